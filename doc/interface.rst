@@ -1,0 +1,190 @@
+=======================
+Interface specification
+=======================
+
+This document gives every port and register of both levels, and what happens
+when two requests meet on one register or resource. Function and timing are
+in the plan (``doc/plan.rst``).
+
+Top ``canceller`` ports
+=======================
+
+All ports but the clocks and resets are timed to the clock in the table.
+
+====================== ===== ====== ========== ==========================================
+port                   dir   width  clock      description
+====================== ===== ====== ========== ==========================================
+link_clk               in    1      -          link clock, south edge middle
+link_rst_n             in    1      -          link reset, active low, asynchronous
+fabric_clk             in    1      -          fabric clock, west edge
+fabric_rst_n           in    1      -          fabric reset (AHB HRESETn), active low
+afe_rx_sample          in    384    link_clk   group g in [96g+95:96g]
+afe_tx_symbol          out   128    link_clk   group g in [32g+31:32g]
+adapter_tx_data        in    48     link_clk   transmit word, group g in [12g+11:12g]
+adapter_tx_ready       out   1      link_clk   word taken at this edge
+adapter_rx_data        out   48     link_clk   decoded, deskewed word
+adapter_rx_valid       out   1      link_clk   adapter_rx_data is valid
+ahb_hsel               in    1      fabric_clk AHB-Lite select
+ahb_haddr              in    12     fabric_clk byte address
+ahb_htrans             in    2      fabric_clk transfer type
+ahb_hwrite             in    1      fabric_clk write
+ahb_hsize              in    3      fabric_clk size, only 3'b010 is accepted
+ahb_hwdata             in    32     fabric_clk write data
+ahb_hready             in    1      fabric_clk bus ready
+ahb_hrdata             out   32     fabric_clk read data
+ahb_hreadyout          out   1      fabric_clk target ready
+ahb_hresp              out   1      fabric_clk 1 for ERROR
+scan_en                in    1      -          scan shift enable
+scan_in                in    20     -          chain inputs
+scan_out               out   20     -          chain outputs
+====================== ===== ====== ========== ==========================================
+
+Scan chains ``[4g+3:4g]`` are those of partition ``g``, ``[17:16]`` the top's
+link-domain chains and ``[19:18]`` its fabric-domain chains.
+
+Field layouts
+-------------
+
+========================= =====================================================
+bus                       layout
+========================= =====================================================
+afe_rx_sample (group)     UI u, wire w in ``[(4u+w)*6+5 : (4u+w)*6]``, signed
+afe_tx_symbol (group)     UI u, wire w in ``[8u+2w+1 : 8u+2w]``, ``{sign, mag}``
+adapter words (group)     UI u in ``[3u+2:3u]`` as ``d[2:0]``
+tx_symbol (partition)     UI u, aggressor a in ``[12u+2a+1 : 12u+2a]``
+capture_data              UI u in ``[15u+14:15u]`` as ``{error, residual[7:0], sample[5:0]}``
+========================= =====================================================
+
+Partition ``lane_group`` ports
+==============================
+
+================== ===== ====== ==========================================================
+port               dir   width  description
+================== ===== ====== ==========================================================
+link_clk           in    1      link clock (north edge, middle)
+link_rst_n         in    1      link reset, active low, asynchronous
+afe_rx_sample      in    96     samples (south)
+afe_tx_symbol      out   32     own symbols to the AFE (south)
+tx_symbol          in    48     six aggressor wires' symbols from the encoder
+rx_data            out   12     decoded group word
+capture_data       out   60     capture bus of the selected wire
+cfg_step           in    4      LMS step, 0 to 15
+cfg_freeze         in    4      freeze the taps of wire w
+cfg_echo_delay     in    6      echo bulk delay D in UI, 8 to 63
+cfg_float_delay0   in    9      window 0 delay in UI, 20 to 511
+cfg_float_delay1   in    9      window 1 delay in UI, 20 to 511
+cfg_float_en       in    2      window enables
+cfg_ref_level      in    5      unit level in sample LSB
+cfg_nbr_en         in    2      bit 0 west, bit 1 east aggressor enable
+cfg_capture_wire   in    2      wire on the capture bus
+cfg_leak           in    4      leak interval 2^(n+7) cycles, 0 off
+coef_index         in    8      readback index (wire, tap)
+coef_value         out   18     readback value
+scan_en            in    1      scan shift enable
+scan_in            in    4      chain inputs
+scan_out           out   4      chain outputs, tied low until stitching
+================== ===== ====== ==========================================================
+
+Every input and output except the clock, reset and scan ports is registered
+inside the partition. The ``cfg_`` inputs are static copies from the top and
+change only in the link cycle in which the top loads a configuration copy.
+
+AHB-Lite target
+===============
+
+The target is a 32-bit AHB-Lite slave with a 4 KiB space. Only word accesses
+(``ahb_hsize = 3'b010``) to the addresses below are accepted. Any other size,
+and any address not in the table, gets a two-cycle ERROR response and changes
+nothing. IDLE and BUSY transfers get a zero-wait OKAY.
+
+Registers
+---------
+
+====== ================ ====== ========= ======================================================
+addr   name             access kind      fields (reset)
+====== ================ ====== ========= ======================================================
+0x000  ID               RO     fabric    0x4543_0100
+0x004  CONTROL          RW     copied    [0] train_en (0), [1] die_role (0), [4] capture_arm (0),
+                                         [5] capture_mode (0 count, 1 trigger), [6] capture_trigger
+                                         (0), [9:8] capture_group (0), [11:10] capture_wire (0),
+                                         [24:16] capture_post (0)
+0x008  STATUS           RO     fabric    [0] link_ready, [1] copy_pending
+0x00C  LINK_STATUS      RO     link      [0] trained, [1] capture_done, [2] capture_running,
+                                         [7:4] locked, [16:8] capture next entry,
+                                         [31:24] deskew delay of group g in [25+2g:24+2g]
+0x010  COEF_INDEX       RW     fabric    [7:0] coef_index (0), [9:8] group (0)
+0x014  COEF_VALUE       RO     link      coefficient accumulator, sign-extended from 18 bits
+0x018  CAPTURE_ADDR     RW     fabric    [9:0] word address (0); entry = addr[9:1], addr[0]
+                                         selects the upper half
+0x01C  CAPTURE_DATA     RO     link      one 32-bit half of a capture entry
+0x040  GROUP0_CFG0      RW     copied    [3:0] step (8), [7:4] freeze (0), [13:8] echo_delay (16),
+                                         [17:16] nbr_en (see below), [19:18] float_en (0),
+                                         [28:24] ref_level (8)
+0x044  GROUP0_CFG1      RW     copied    [8:0] float_delay0 (20), [24:16] float_delay1 (20)
+0x048  GROUP0_CFG2      RW     copied    [3:0] leak (6)
+0x050+ GROUP1 to 3      RW     copied    as group 0, at 0x040 + 0x10g
+====== ================ ====== ========= ======================================================
+
+``nbr_en`` resets to 2'b10 in group 0, 2'b01 in group 3 and 2'b11 in groups 1
+and 2. Bits not listed read as zero and ignore writes. The capture wire
+select of every partition is ``capture_wire``, and the top stores the
+``capture_data`` of ``capture_group``.
+
+A read of a copied register returns the register file, not the link copy.
+
+Link-backed reads
+-----------------
+
+A read of LINK_STATUS, COEF_VALUE or CAPTURE_DATA is performed in the link
+domain. The target holds ``ahb_hreadyout`` low until the result has crossed
+back, then returns it with OKAY. A successful CAPTURE_DATA read increments
+CAPTURE_ADDR (modulo 1024).
+
+Copied registers
+----------------
+
+A write to CONTROL or a GROUPn_CFG register updates the register file and
+starts a copy of the whole copied set into the link domain. STATUS.copy_pending
+is 1 from that write until the link's acknowledge has returned.
+
+Concurrent requests
+===================
+
+=========================================== ===============================================
+case                                        outcome
+=========================================== ===============================================
+write to a copied register, copy pending    waits with ``ahb_hreadyout`` low until the copy
+                                            ends, then is written and starts a new copy
+back-to-back writes to one copied field     each write is copied in order; the link copy
+                                            only holds whole written values and ends at the
+                                            last
+link-backed read while link_ready is 0      ERROR, no request is raised
+link reset during a pending link read       ERROR within 4 fabric_clk cycles of link_ready
+                                            falling
+write to a copied register, link_ready 0    OKAY, register file only; copied when
+                                            link_ready rises
+CAPTURE_DATA read while capture_running     ERROR, CAPTURE_ADDR unchanged
+COEF_VALUE read while the LMS updates       the value of the accumulator in one link cycle
+                                            between the request and the acknowledge
+configuration copy while the link runs      every field of all partitions changes in the
+                                            same link cycle; see the plan for the floating
+                                            windows' settling
+capture_arm rising while capturing          the capture restarts at entry 0
+adapter word while training or in reset     not taken (``adapter_tx_ready`` low)
+fabric reset while a copy is pending        the link copy may be torn; the whole set is
+                                            copied again after the fabric reset ends
+=========================================== ===============================================
+
+Port behaviour in reset
+=======================
+
+=================== ================================= ================================
+port                link reset                        fabric reset
+=================== ================================= ================================
+adapter_tx_ready    0                                 unchanged
+adapter_rx_valid    0                                 unchanged
+adapter_rx_data     0                                 unchanged
+afe_tx_symbol       0                                 unchanged
+ahb_hreadyout       link-backed reads end with ERROR  1
+ahb_hresp           as above                          0
+=================== ================================= ================================

@@ -1,0 +1,65 @@
+# canceller: the top level, with four lane_group partitions.
+kind = "block"
+kit = "asap7"
+
+# twice the top's own estimate of 11,000 cells
+cells = 22000
+
+[limits]
+# 3% per rail in all, shared out: 2.0% at the top, 1.0% inside each partition
+ir_drop_pct = 2.0
+
+[[timing.clock]]
+name = "link_clk"
+modes = ["func"]
+period_ns = 0.941
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "fabric_clk"
+modes = ["func"]
+period_ns = 1.25
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
+
+# south edge: AFE samples in, codewords out
+[[timing.port]]
+name = "afe_*"
+modes = ["func"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+
+# north edge: adapter data
+[[timing.port]]
+name = "adapter_*"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+# west edge: AHB-Lite
+[[timing.port]]
+name = "ahb_*"
+modes = ["func"]
+input_ns = [0.0, 0.560]
+output_ns = [0.0, 0.560]
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeram_256x64 = 2.5
+
+# throughput: 48 bits per link clock each way
+[[goal]]
+figure = "bench_rx_bits_per_clock"
+min = 48
+
+[[goal]]
+figure = "bench_tx_bits_per_clock"
+min = 48
