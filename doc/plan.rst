@@ -193,6 +193,35 @@ samples of cycle ``t`` use the coefficient register as it is in cycle
 the samples in cycle ``t + 8``. The reference model follows this pipeline
 exactly.
 
+Cycle-exact rules
+-----------------
+
+The reference model and the RTL agree cycle for cycle, so the following
+details are fixed.
+
+- Every partition input is registered at the port. A value on an input in
+  cycle ``t`` is held by its port register in cycle ``t + 1``, and all
+  configuration below means the port register's value.
+- The first cycle in which the partition's reset synchronizer output is high
+  is the first cycle out of reset. Every register holds its reset value then.
+- The leak counter holds 0 in the first cycle out of reset and counts up by one
+  a cycle, wrapping at 2^22. An update from cycle ``t`` to ``t + 1`` is a leak
+  update when ``cfg_leak`` is not 0 and the low ``cfg_leak + 7`` bits of the
+  counter are all zero in cycle ``t``.
+- An accumulator's update from cycle ``t`` to ``t + 1`` happens when its wire
+  is not frozen in cycle ``t`` (and, for a floating window, the window is
+  enabled and not in its 8-cycle hold).
+- A window's hold covers the updates from cycles ``t`` to ``t + 7`` when its
+  delay differs between cycles ``t - 1`` and ``t``.
+- Disabled aggressors and windows give zero products for the samples of a
+  cycle ``t`` in which they are disabled. A disabled aggressor's taps take
+  zero in every update.
+- ``coef_value`` in cycle ``t + 2`` is the accumulator, as held in cycle
+  ``t + 1``, of the tap that the ``coef_index`` port register holds in cycle
+  ``t + 1``.
+- ``afe_tx_symbol`` is the symbol output register, so a value on ``tx_symbol``
+  in cycle ``t`` leaves on ``afe_tx_symbol`` in cycle ``t + 2``.
+
 Error sign
 ----------
 

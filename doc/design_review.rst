@@ -1,0 +1,65 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it. Each finding below was shown with a
+failing case, and the plan was changed to remove it. A second set of cases
+(S1 to S5) was found later by reading the plan and the requirements; each is
+entered here in our own words with the fix that the specification now
+carries.
+
+The last column names the test or run that covers the finding. Its state is
+given in the README's table of results and in ``runs/``.
+
+========= ===================================== ======== ===================================== =====================================
+id        failing case                          severity fix                                   covered by
+========= ===================================== ======== ===================================== =====================================
+R1        Two clocks written as one row of a    high     True 1R1W ``fakeregfile_128x64``, one  Cross-check case ``float_sweep``
+          single-port memory miss a quarter of           row written and one read a cycle       (every residue mod 8, 20, 510,
+          the floating delays (D = 511 needs             (and three rows held, see S2)          511); bench run ``test=windows``
+          three rows in one clock)
+R2        Neighbour symbols entered the history high     All 48 symbol bits registered twice;   Cross-check case ``next_lag``;
+          one clock before the neighbour drove           history from the second register       bench run ``test=next`` and its
+          them, so NEXT taps converged to zero                                                  same-cycle assertion
+R3        Dense window started at the symbol    medium   Echo bulk delay D (8 to 63 UI) sets    Bench ``test=workload`` at 13 UI
+          leaving for the AFE, so a 2-clock              the window start; floating delays      and ``test=roundtrip16``; cross-
+          AFE echo fell outside every tap                count from it                          check ``dense_rt13``, ``dense_rt16``
+R4        A write landing during a copy could   high     A write to a copied register waits     Bench ``test=copy`` (writes in every
+          leave a torn value in the link copy            while a copy is pending                fabric cycle of a pending copy)
+R5        Link reset alone left reads hanging   high     Link-ready level; ERROR for link-      Bench ``test=resets`` and
+          and the link copies at defaults                backed accesses while low; full        ``test=linkstop``
+                                                         recopy on its rise
+R6        Registers behind a closed clock gate  medium   Each gate's enable includes the        Four-state reset simulation
+          missed the synchronous reset and kept          domain reset                           (``make xcheck-reset``); bench
+          X in the window rows                                                                  random start with gates closed
+R7        Adapter words were taken unseen       medium   Registered ``adapter_tx_ready``, high  Bench ``test=resets`` and
+          during link reset                              only when a word is taken              ``test=workload`` scoreboards
+R8        Partition outline from 0.12 um2 a     high     Outline from the first full-size       First synthesis in ``runs/`` and
+          cell could not be reached                      synthesis with scan flops              the floorplan check
+R9        Second-level clock node fell in the   medium   Trunk and nodes north of the keep-     Floorplan check (no clock cell in
+          process-monitor keep-out                       out; no partition pins under it        the keep-out); latency spread at
+                                                                                                the partition clock pins
+R10       One feed point per bump read more     medium   1.0% in a partition, 2.0% at the top;  Sign-off drop at both levels and
+          than the top's share of IR drop                bump map with feed points along the    the summed-drop script
+                                                         M9 straps
+S1        ENRZ levels sum to zero, so a common  high     Leak toward zero every                 Model study in ``tests/cases``
+          value on a victim's four own taps              2^(cfg_leak+7) cycles and 18-bit       (``leak``), cross-check case
+          random-walks until the accumulator             saturation                             ``leak_saturate``
+          wraps (about 6.7e7 cycles)
+S2        Four taps over four UIs need three    high     Each window holds the read row and     Cross-check ``float_sweep`` at every
+          aligned rows at half of the delays             the two rows before it                 residue mod 4 and 8
+S3        Link-ready cleared asynchronously     high     Async clear on the two synchronizer    Bench ``test=linkstop`` (reset edge
+          feeds several AHB registers, which can         stages only, then two plain fabric     swept over a pending read)
+          disagree and hang the bus                      registers feed the AHB logic
+S4        Both dies send the same PRBS, so a    medium   PRBS15 or PRBS23 by die role; the      Bench ``test=silent`` (far end
+          die hearing only its own echo locks            checker expects the other              silent, then late)
+          with the echo's skew
+S5        After a link reset alone the copied   medium   Link-domain ``trained`` flag, set      Bench ``test=resets`` (valid stays
+          registers put the link straight back           only when training ends after the      low after link reset until training
+          into service with cleared taps                 reset; gates ``adapter_rx_valid``      is repeated)
+========= ===================================== ======== ===================================== =====================================
+
+Also noted in the first review and kept in the plan: the one-cycle 18-bit
+update fits at the slow corner only as an increment from the step-size bit
+upward.
