@@ -1,0 +1,50 @@
+# Tool commands and options; the Makefile names only the variables below
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
+POPPY ?= poppy
+
+# Synthesis: tools/synth.tcl takes key=value words
+SYNTHESIZE = timeout 3600 $(GATESYN) tools/synth.tcl
+
+# Layout: one Tcl script a stage, with OpenROAD's commands
+LAYOUT = timeout 3600 $(LAYPNR) -exit -no_splash -no_init -threads $(THREADS)
+
+# Equivalence of the last layout netlist with the RTL
+# $(call prove_equal,TOP,RTL_FILES,NETLIST,STAGES,WORK,CLOCKS,CONSTANTS,REMOVED_OUTPUTS)
+# The checker refuses paths through symbolic links and inputs in its working
+# folder, so it runs in the real folder with its inputs one folder below.
+EQCHECK_LIBERTY = $(foreach flavour,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib.gz)) $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_*.lib)) \
+    $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+EQCHECK_BUDGET_S ?= 1800
+
+define prove_equal
+	rm -rf $(5) && mkdir -p $(5)/in/ref $(5)/in/net
+	$(GATESYN) ref --top $(1) $(foreach lib,$(EQCHECK_LIBERTY),--lib $(lib)) \
+	    $(foreach port,$(8),--remove-port $(port)) --findings $(5)/in/ref/findings.txt \
+	    -o $(5)/in/ref/ref.v $(2) > $(5)/ref.log 2>&1
+	python3 scripts/drop_outputs.py $(3) $(5)/in/net/net.v $(8)
+	cp -r $(4) $(5)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref/ref.v', 'in/ref/ref.v.boxes']"; \
+	  echo "  - ['in/net/net.v', 'in/ref/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQCHECK_LIBERTY),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(6),'$(clock)'))]"; \
+	  echo "constants: {$(7)}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'check.log'"; \
+	  echo "budget_wall_s: $(EQCHECK_BUDGET_S)"; \
+	  echo "threads: $(THREADS)"; } > $(5)/job.yaml
+	cd $$(realpath $(5)) && $(EQCHECK) --config job.yaml
+endef
+
+# Short target names used in CI
+eqcheck-lane_group: equivalence-lane_group
+.PHONY: eqcheck-lane_group
