@@ -117,7 +117,7 @@ addr   name             access kind      fields (reset)
 0x018  CAPTURE_ADDR     RW     fabric    [9:0] word address (0); entry = addr[9:1], addr[0]
                                          selects the upper half
 0x01C  CAPTURE_DATA     RO     link      one 32-bit half of a capture entry
-0x040  GROUP0_CFG0      RW     copied    [3:0] step (8), [7:4] freeze (0), [13:8] echo_delay (16),
+0x040  GROUP0_CFG0      RW     copied    [3:0] step (4), [7:4] freeze (0), [13:8] echo_delay (16),
                                          [17:16] nbr_en (see below), [19:18] float_en (0),
                                          [28:24] ref_level (8)
 0x044  GROUP0_CFG1      RW     copied    [8:0] float_delay0 (20), [24:16] float_delay1 (20)

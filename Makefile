@@ -1,0 +1,138 @@
+# Gladstone-EC implementation flow
+#
+# Every stage writes a checkpoint under build/NAME/. A stage reruns only when
+# the content of one of its inputs changes: its inputs are hashed into
+# build/NAME/STAGE.inputs, which is rewritten only when the hashes differ.
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+THREADS ?= 6
+export THREADS
+export FLOW_HOME ?= /opt/orfs/flow
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+include tools/tools.mk
+
+LANE := build/lane_group
+LANE_RTL := rtl/common/reset_synchronizer.sv rtl/common/synchronizer.sv rtl/common/clock_gate.sv \
+    rtl/common/sram_1r1w_128x64.sv $(sort $(wildcard rtl/lane_group/*.sv))
+LANE_SDC := constraints/lane_group_func.sdc
+LANE_SETTINGS := flow/lane_group/config.tcl flow/common/libraries.tcl
+
+.PHONY: all synth floorplan place report ci-flow check-floorplan check-floorplan-negative \
+    picture views equivalence-lane_group clean-lane_group FORCE
+FORCE:
+
+all: place
+
+# Content stamps
+# $(call stamp_rule,STAMP,INPUTS)
+define stamp_rule
+$(1): $(2) FORCE
+	@mkdir -p $$(@D) && sha256sum $(2) > $$@.new && \
+	    if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# One layout stage: a script under flow/lane_group/ that reads the checkpoint
+# before it and writes its own.
+# $(call layout_stage,STAGE,OUTPUT,INPUTS)
+define layout_stage
+$(eval $(call stamp_rule,$(LANE)/$(1).inputs,flow/lane_group/$(1).tcl $(LANE_SETTINGS) $(3)))
+$(2): $(LANE)/$(1).inputs
+	@mkdir -p $(LANE)/logs
+	@echo "lane_group: $(1)"
+	@start=$$$$(date +%s); \
+	if ! $(LAYOUT) flow/lane_group/$(1).tcl > $(LANE)/logs/$(1).log 2>&1; then \
+	    tail -n 40 $(LANE)/logs/$(1).log; rm -f $$@; exit 1; \
+	fi; \
+	echo "lane_group: $(1) took $$$$(( $$$$(date +%s) - start )) s"
+endef
+
+# Partition synthesis
+$(eval $(call stamp_rule,$(LANE)/synth.inputs,tools/synth.tcl $(LANE_RTL) $(LANE_SDC)))
+$(LANE)/synth/lane_group.v: $(LANE)/synth.inputs
+	@mkdir -p $(LANE)/logs $(@D)
+	@printf '%s\n' $(LANE_RTL) > $(LANE)/synth/files.txt
+	@echo "lane_group: synthesis"
+	@start=$$(date +%s); \
+	if ! $(SYNTHESIZE) top=lane_group out=$(LANE)/synth files=$(LANE)/synth/files.txt \
+	        sdc=$(LANE_SDC) threads=$(THREADS) > $(LANE)/logs/synth.log 2>&1; then \
+	    tail -n 40 $(LANE)/logs/synth.log; rm -f $@; exit 1; \
+	fi; \
+	echo "lane_group: synthesis took $$(( $$(date +%s) - start )) s"
+	@python3 scripts/vt_share.py $@ > $(LANE)/synth/vt_share.txt && cat $(LANE)/synth/vt_share.txt
+
+# Partition layout, through detailed placement
+$(eval $(call layout_stage,floorplan,$(LANE)/floorplan.odb,$(LANE)/synth/lane_group.v))
+$(eval $(call layout_stage,macro_place,$(LANE)/macros.odb,$(LANE)/floorplan.odb))
+$(eval $(call layout_stage,pin_place,$(LANE)/pins.odb,$(LANE)/macros.odb))
+$(eval $(call layout_stage,power_grid,$(LANE)/power.odb,$(LANE)/pins.odb))
+$(eval $(call layout_stage,scan_swap,$(LANE)/scan.odb,$(LANE)/power.odb flow/common/scan.tcl))
+$(eval $(call layout_stage,scan_stitch,$(LANE)/stitched.odb,$(LANE)/scan.odb flow/common/scan.tcl $(LANE_SDC)))
+$(eval $(call layout_stage,global_place,$(LANE)/global.odb,$(LANE)/stitched.odb $(LANE_SDC)))
+$(eval $(call layout_stage,detail_place,$(LANE)/placed.odb,$(LANE)/global.odb))
+$(eval $(call layout_stage,report_timing,$(LANE)/reports/timing.rpt,$(LANE)/placed.odb $(LANE_SDC) flow/common/reports.tcl))
+
+# Placement views for the top, from constraints without the driving cells,
+# which a timing model would otherwise count into every arc
+$(LANE)/views/view.sdc: $(LANE_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+$(eval $(call layout_stage,abstract,$(LANE)/views/lane_group_ss.lib,$(LANE)/placed.odb $(LANE)/views/view.sdc))
+
+synth: $(LANE)/synth/lane_group.v
+floorplan: $(LANE)/scan.odb
+place: $(LANE)/placed.odb
+report: $(LANE)/reports/timing.rpt
+views: $(LANE)/views/lane_group_ss.lib
+
+# CI: the partition through global placement, then its checks in both modes
+ci-flow: $(LANE)/global.odb
+	@mkdir -p $(LANE)/reports
+	CHECK_MODE=func $(LAYOUT) flow/lane_group/check_flow.tcl > $(LANE)/logs/check_flow_func.log 2>&1 \
+	    || { grep -E '^FAIL|Error' $(LANE)/logs/check_flow_func.log; exit 1; }
+	CHECK_MODE=shift $(LAYOUT) flow/lane_group/check_flow.tcl > $(LANE)/logs/check_flow_shift.log 2>&1 \
+	    || { grep -E '^FAIL|Error' $(LANE)/logs/check_flow_shift.log; exit 1; }
+	@cat $(LANE)/reports/check_flow_func.rpt $(LANE)/reports/check_flow_shift.rpt
+	$(MAKE) --no-print-directory check-floorplan
+
+check-floorplan: $(LANE)/global.odb
+	@mkdir -p $(LANE)/reports
+	openroad -exit -no_splash -no_init -threads $(THREADS) scripts/check_floorplan.tcl > $(LANE)/logs/check_floorplan.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL)|Error' $(LANE)/logs/check_floorplan.log | tee $(LANE)/reports/check_floorplan.rpt; \
+	    exit $$status
+
+# The floorplan check must fail on a design with a pin in the keep-out, a
+# mirrored memory and a broken chain
+check-floorplan-negative: $(LANE)/global.odb
+	@mkdir -p $(LANE)/negative
+	openroad -exit -no_splash -no_init -threads $(THREADS) tests/cases/floorplan_faults.tcl > $(LANE)/negative/inject.log 2>&1
+	@if FLOORPLAN_DEF=$(LANE)/negative/faulty.def \
+	    openroad -exit -no_splash -no_init -threads $(THREADS) scripts/check_floorplan.tcl > $(LANE)/negative/check.log 2>&1; then \
+	    echo "floorplan check passed a faulty design"; exit 1; \
+	fi
+	@grep -E '^FAIL' $(LANE)/negative/check.log
+	@for fault in pin_keepout macro_orientation scan_chains; do \
+	    grep -q "^FAIL $$fault" $(LANE)/negative/check.log || { echo "not caught: $$fault"; exit 1; }; \
+	done
+	@echo "floorplan check caught every injected fault"
+
+# Picture of the placed partition for the documents
+picture: $(LANE)/placed.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LANE)/placed.def PICTURE_PNG=$(LANE)/placed_full.png \
+	    PICTURE_WIDTH=1200 openroad -exit -no_splash -no_init -threads $(THREADS) scripts/layout_picture.tcl > $(LANE)/logs/picture.log 2>&1
+	convert $(LANE)/placed_full.png -resize 400x -colors 64 doc/images/lane_group_placed.png
+
+# Equivalence of the global-placement netlist with the RTL
+equivalence-lane_group: $(LANE)/global.odb
+	$(call prove_equal,lane_group,$(LANE_RTL),$(LANE)/global.v,$(LANE)/synth/stages,$(LANE)/equivalence,link_clk,scan_en: 0,scan_out)
+
+clean-lane_group:
+	rm -rf $(LANE)
+
+-include flow/canceller/canceller.mk

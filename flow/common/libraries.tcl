@@ -1,0 +1,39 @@
+# Kit views shared by both levels
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set library_dir $platform_dir/lib/NLDM
+
+# Liberty of one corner (SS, TT or FF) in every threshold flavour, then the
+# memories, then any hardened blocks
+proc read_kit_liberty {corner {blocks {}}} {
+    global library_dir
+    foreach flavour {RVT LVT SLVT} {
+        foreach group {INVBUF SIMPLE AO OA} {
+            read_liberty [lindex [glob $library_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib.gz] 0]
+        }
+        read_liberty [lindex [glob $library_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_*.lib] 0]
+    }
+    read_liberty $library_dir/fakeregfile_128x64.lib
+    read_liberty $library_dir/fakeram_256x64.lib
+    foreach block $blocks { read_liberty $block }
+}
+
+proc read_kit_lef {{blocks {}}} {
+    global platform_dir
+    read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+    foreach flavour {R L SL} {
+        read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+    }
+    read_lef $platform_dir/lef/fakeregfile_128x64.lef
+    read_lef $platform_dir/lef/fakeram_256x64.lef
+    foreach block $blocks { read_lef $block }
+}
+
+# A saved stage with its constraints and wire values, ready to time
+proc load_stage {database sdc {blocks_lib {}}} {
+    global platform_dir
+    read_kit_liberty SS $blocks_lib
+    read_db $database
+    read_sdc $sdc
+    source $platform_dir/setRC.tcl
+}

@@ -1,0 +1,57 @@
+# lane_group: the lane-group partition, hardened once and placed four times
+include = "signoff/lane_group.limits.toml"
+design = "designs/lane_group.json"
+
+[files]
+synth = "build/lane_group/synth/lane_group.v"
+def = "build/lane_group/final/lane_group.def"
+gds = "build/lane_group/final/lane_group.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lane_group_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lane_group_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.sv"]
+
+# partition budgets, derived under "Timing budgets" in the plan
+[[timing.port]]
+name = "afe_*"
+modes = ["func"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.360]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.565]
+output_ns = [0.0, 0.565]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 6
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 6
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["link_rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion, released through the partition's reset synchronizer"
