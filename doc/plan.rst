@@ -121,8 +121,9 @@ For the sample with index ``N`` on victim wire ``w``, the replica is
 where ``C`` and ``F`` are the tap coefficients, ``D`` is the echo bulk delay
 and ``E_f`` the delay of floating window ``f``, all in UI. A product
 ``c * x`` is ``c``, ``3c``, ``-c`` or ``-3c``. ``DENSE_TAPS`` is a parameter of
-``lane_group`` (default 4, accepted 3 to 6). At 4 the partition has 128 taps,
-32 a wire.
+``lane_group`` (accepted 3 to 6). Its default is 3, the value whose first
+full-size synthesis came nearest the estimate of 29,000 cells (see
+"Floorplan"). At 3 the partition has 104 taps, 26 a wire.
 
 The residual is ``r_w[N] = sat8(sample_w[N] - R_w[N])``, saturated to the
 signed range -128 to 127. Samples are 6-bit two's complement.
@@ -161,10 +162,15 @@ range a row is never read in the cycle in which it is written.
 The wrapper's model returns the old contents when a read and a write meet on
 one row in the same cycle, and an assertion in the model reports it.
 
-After ``cfg_float_delay`` of a window changes, the window's three-row
-register still holds rows read at the old delay for up to three cycles. The
-window's taps are therefore not updated for 8 cycles after the change. The
-replica may use symbols from either delay in those cycles.
+After ``cfg_float_delay`` of a window changes, the samples of that cycle
+and the next three are multiplied with rows read at both delays, and their
+updates fall 6 to 9 cycles after the change. The window's taps are therefore
+not updated for 10 cycles after the change. The dense taps keep learning, and
+the reference model follows the row pipeline exactly.
+
+Rows that have not been written since reset read as the symbol ``00``, like
+the symbol history. The read path runs while a window is disabled, so its
+products are exact from the first enabled cycle.
 
 Pipeline
 --------
@@ -174,23 +180,30 @@ The partition pipeline, counted from the sample port register (cycle ``t``):
 ======= ===================================================================
 cycle   stage
 ======= ===================================================================
-t       sample port register; product register loads at the end of t
-t+1     partial products (c or 3c, sign applied)
+t       sample port register; product selects and the coefficient pair
+        (``c``, ``3c``) for these samples are registered
+t+1     products formed and reduced in the first carry-save stage
 t+2     first carry-save stage register
 t+3     second carry-save stage register
 t+4     residual register (final add, subtraction, saturation)
 t+5     subchannel sum register
 t+6     decision register (``rx_data``) and error sign register
 t+7     tap accumulators updated with the errors of cycle t
-t+8     coefficient register (``c`` and ``3c``) updated
+t+8     coefficient register ``c`` updated
+t+9     coefficient pair ``c``, ``3c`` updated
 ======= ===================================================================
+
+Registering the 512 products would cost about 5,600 flops, so the products
+are formed at the start of the first carry-save stage from registered
+selects and the coefficient pair.
 
 The sample-to-``rx_data`` latency is 6 cycles (the requirement is at most 9).
 The error-sign-to-coefficient latency is 2 cycles, from the error sign
-register to the coefficient register (at most 6). The products for the
-samples of cycle ``t`` use the coefficient register as it is in cycle
-``t``, so the errors of samples in cycle ``t`` first affect the products of
-the samples in cycle ``t + 8``. The reference model follows this pipeline
+register to the coefficient register ``c`` (at most 6). The products for the
+samples of cycle ``t`` are formed in cycle ``t + 1`` from the coefficient
+pair, which then holds the coefficient ``c`` of cycle ``t``, so the errors of
+samples in cycle ``t`` first affect the products of the samples in cycle
+``t + 8``. The reference model follows this pipeline
 exactly.
 
 Cycle-exact rules
@@ -215,8 +228,13 @@ details are fixed.
 - An accumulator's update from cycle ``t`` to ``t + 1`` happens when its wire
   is not frozen in cycle ``t`` (and, for a floating window, the window is
   enabled and not in its 8-cycle hold).
-- A window's hold covers the updates from cycles ``t`` to ``t + 7`` when its
+- A window's hold covers the updates from cycles ``t`` to ``t + 9`` when its
   delay differs between cycles ``t - 1`` and ``t``.
+- The bulk-delayed row of cycle ``t`` is ``y[4t + u] = x[4t + u - D]`` with
+  ``D`` from the port register of cycle ``t - 1``. The dense taps and the
+  window writes both use it.
+- The capture wire select travels down the pipeline with the samples, so one
+  capture entry never mixes wires.
 - Disabled aggressors and windows give zero products for the samples of a
   cycle ``t`` in which they are disabled. A disabled aggressor's taps take
   zero in every update.

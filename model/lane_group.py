@@ -10,7 +10,8 @@ COEF_SHIFT = 10
 LEAK_COUNTER_MODULUS = 1 << 22
 MIN_ECHO_DELAY = 8
 MIN_FLOAT_DELAY = 20
-HOLD_CYCLES = 8
+HOLD_CYCLES = 10
+DENSE_TAPS = 3
 RESIDUAL_MIN = -128
 RESIDUAL_MAX = 127
 
@@ -84,7 +85,7 @@ class Record:
 
 
 class LaneGroup:
-    def __init__(self, dense_taps=4):
+    def __init__(self, dense_taps=DENSE_TAPS):
         self.dense_taps = dense_taps
         self.tap_count = 6 * dense_taps + 8
         self.cycle = 0

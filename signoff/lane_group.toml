@@ -21,6 +21,11 @@ model = ["sim/macros/fakeregfile_128x64.sv"]
 
 # partition budgets, derived under "Timing budgets" in the plan
 [[timing.port]]
+name = "link_*"
+input_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
 name = "afe_*"
 modes = ["func"]
 input_ns = [0.0, 0.360]
@@ -35,6 +40,14 @@ input_ns = [0.0, 0.565]
 output_ns = [0.0, 0.565]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 6
+
+[[timing.port]]
+name = "afe_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
 
 [[timing.port]]
 name = "*"
