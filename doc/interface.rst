@@ -185,6 +185,7 @@ adapter_tx_ready    0                                 unchanged
 adapter_rx_valid    0                                 unchanged
 adapter_rx_data     0                                 unchanged
 afe_tx_symbol       0                                 unchanged
-ahb_hreadyout       link-backed reads end with ERROR  1
+ahb_hreadyout       link-backed reads end with ERROR  1, then 0 for the two fabric_clk
+                                                      edges after fabric_rst_n rises
 ahb_hresp           as above                          0
 =================== ================================= ================================

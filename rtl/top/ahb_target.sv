@@ -1,13 +1,14 @@
 // AHB-Lite target and register file.
 // The address phase is registered and every accepted transfer is decoded in
-// its first data-phase cycle with ahb_hreadyout low, so all outputs come
-// from registers. A write is taken from ahb_hwdata, which the master holds
+// its first data-phase cycle with ahb_hreadyout low, so all outputs but the
+// ready after reset come from registers. A write is taken from ahb_hwdata, which the master holds
 // through the data phase, into the register file in that cycle, or later if
 // a copy is in flight. Link-backed reads wait for the read crossing.
 module ahb_target
   import canceller_pkg::*;
 (
   input  logic           fabric_clk,
+  input  logic           fabric_rst_n,
   input  logic           fabric_rst_sync_n,
 
   input  logic           ahb_hsel,
@@ -167,6 +168,15 @@ module ahb_target
     end
   end
 
+  // Ready after reset
+  // While fabric_rst_n is low the target shows ready, as AHB-Lite asks. In the
+  // two cycles after it rises, the registers below are still held by the
+  // synchronized reset, so the target holds a transfer off with ready low
+  // instead of letting it pass unanswered.
+  logic hreadyout_q;
+
+  assign ahb_hreadyout = ~fabric_rst_n | (fabric_rst_sync_n & hreadyout_q);
+
   // Transfer state
   always_ff @(posedge fabric_clk) begin
     if (!fabric_rst_sync_n) begin
@@ -174,7 +184,7 @@ module ahb_target
       address       <= 12'd0;
       write         <= 1'b0;
       size          <= 3'd0;
-      ahb_hreadyout <= 1'b1;
+      hreadyout_q <= 1'b1;
       ahb_hresp     <= 1'b0;
       ahb_hrdata    <= 32'd0;
     end else begin
@@ -185,7 +195,7 @@ module ahb_target
             address       <= ahb_haddr;
             write         <= ahb_hwrite;
             size          <= ahb_hsize;
-            ahb_hreadyout <= 1'b0;
+            hreadyout_q <= 1'b0;
             state         <= AHB_DECODE;
           end
         end
@@ -197,20 +207,20 @@ module ahb_target
           end else if (write & write_waits) begin
             state <= AHB_WRITE;
           end else if (write) begin
-            ahb_hreadyout <= 1'b1;
+            hreadyout_q <= 1'b1;
             state         <= AHB_IDLE;
           end else if (link_backed) begin
             state <= AHB_LINK_START;
           end else begin
             ahb_hrdata    <= fabric_read_value;
-            ahb_hreadyout <= 1'b1;
+            hreadyout_q <= 1'b1;
             state         <= AHB_IDLE;
           end
         end
 
         AHB_WRITE: begin
           if (!write_waits) begin
-            ahb_hreadyout <= 1'b1;
+            hreadyout_q <= 1'b1;
             state         <= AHB_IDLE;
           end
         end
@@ -230,13 +240,13 @@ module ahb_target
             state     <= AHB_ERROR;
           end else if (read_done) begin
             ahb_hrdata    <= read_data;
-            ahb_hreadyout <= 1'b1;
+            hreadyout_q <= 1'b1;
             state         <= AHB_IDLE;
           end
         end
 
         default: begin
-          ahb_hreadyout <= 1'b1;
+          hreadyout_q <= 1'b1;
           state         <= AHB_IDLE;
         end
       endcase

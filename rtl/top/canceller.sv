@@ -82,6 +82,7 @@ module canceller
 
   ahb_target u_ahb_target (
     .fabric_clk        (fabric_clk),
+    .fabric_rst_n      (fabric_rst_n),
     .fabric_rst_sync_n (fabric_rst_sync_n),
     .ahb_hsel          (ahb_hsel),
     .ahb_haddr         (ahb_haddr),
