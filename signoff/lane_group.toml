@@ -19,6 +19,17 @@ sdc = ["constraints/lane_group_shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["sim/macros/fakeregfile_128x64.sv"]
 
+# the top's capture memories, met in the top's bench
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.sv"]
+
+# The partition is tested through the top's bench, whose capture buffer
+# needs the model of its memory
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.sv"]
+
 # partition budgets, derived under "Timing budgets" in the plan
 [[timing.port]]
 name = "link_*"
