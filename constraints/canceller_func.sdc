@@ -83,6 +83,10 @@ if {[info exists scan_enable_delay]} {
     set_input_delay {*}$link_outside -min $scan_enable_delay [get_ports scan_en]
     set_input_delay {*}$fabric_outside -max 250 [get_ports scan_en] -add_delay
     set_input_delay {*}$fabric_outside -min $scan_enable_delay [get_ports scan_en] -add_delay
+    # The enable is static in either mode and has 10 ns in shift mode, so its
+    # paths in the flow are false. Its tree is still buffered for slew and
+    # load, and the chain hops keep their checks.
+    set_false_path -from [get_ports scan_en]
 }
 
 # Resets
@@ -90,7 +94,10 @@ if {[info exists scan_enable_delay]} {
 # synchronizer in their own domain (the partitions hold their own for the
 # link reset), so only their reach to the synchronizer stages is bounded and
 # they have no hold check. The link reset also clears the fabric-side stages of
-# the link-ready synchronizer, inside the same bound.
+# the link-ready synchronizer, inside the same bound. The input delay of 0 only
+# gives each of them a clock, so that no input is left without a delay.
+set_input_delay {*}$link_outside 0 [get_ports link_rst_n]
+set_input_delay {*}$fabric_outside 0 [get_ports fabric_rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports link_rst_n] 941
 set_false_path -hold -from [get_ports link_rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports fabric_rst_n] 1250

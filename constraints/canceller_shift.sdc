@@ -65,11 +65,15 @@ set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
 
 # Resets
 # Asserted asynchronously and released through a two-stage synchronizer in
-# their own domain, so only their reach to the synchronizer stages is bounded
-# and they have no hold check.
-set_max_delay -ignore_clock_latency -from [get_ports link_rst_n] 941
+# their own domain, so their reach is bounded and they have no hold check. The
+# bound is one shift period, as for the crossings, because the fabric reset
+# also reaches ahb_hreadyout directly, and that output keeps 4000 ps outside.
+# The input delay of 0 only gives each a clock.
+set_input_delay {*}$link_outside 0 [get_ports link_rst_n]
+set_input_delay {*}$fabric_outside 0 [get_ports fabric_rst_n]
+set_max_delay -ignore_clock_latency -from [get_ports link_rst_n] 10000
 set_false_path -hold -from [get_ports link_rst_n]
-set_max_delay -ignore_clock_latency -from [get_ports fabric_rst_n] 1250
+set_max_delay -ignore_clock_latency -from [get_ports fabric_rst_n] 10000
 set_false_path -hold -from [get_ports fabric_rst_n]
 
 # Clock crossings

@@ -2,6 +2,10 @@
 include = ["signoff/canceller.limits.toml", "signoff/canceller.bumps.toml"]
 design = "designs/canceller.json"
 
+[vars]
+# the partition's abstract and timing views; -D lane_group_views=DIR points elsewhere
+lane_group_views = "build/lane_group/views"
+
 [files]
 synth = "build/canceller/synth/canceller.v"
 def = "build/canceller/final/canceller.def"
@@ -25,10 +29,24 @@ model = ["sim/macros/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "lane_group"
-lef = "build/lane_group/views/lane_group.lef"
+lef = "$lane_group_views/lane_group.lef"
 gds = "build/lane_group/final/lane_group.gds"
-lib = { slow = "build/lane_group/views/lane_group_ss.lib", typical = "build/lane_group/views/lane_group_tt.lib", fast = "build/lane_group/views/lane_group_ff.lib" }
+lib = { slow = "$lane_group_views/lane_group_ss.lib", typical = "$lane_group_views/lane_group_tt.lib", fast = "$lane_group_views/lane_group_ff.lib" }
 report = "build/signoff/lane_group/report.json"
+
+# drivers and loads outside the die, as the constraints set them
+[[timing.port]]
+name = "link_*"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "fabric_*"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
 
 [[timing.port]]
 name = "scan_*"

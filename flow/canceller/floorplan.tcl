@@ -70,7 +70,7 @@ for {set index 0} {$index <= 4} {incr index} {
 }
 
 # Capture memories
-# Flush with the north edge in the north-west, between the AHB pins and the
+# Against the north edge in the north-west, between the AHB pins and the
 # keep-out, pins (west edge, M4) facing the fabric logic. Each has a 10 um
 # lane on its pin side for the address and data wires and their hold buffers,
 # and the east one stands 5 um clear of the keep-out.
@@ -80,7 +80,9 @@ set memory_master [[lindex $memories 0] getMaster]
 set memory_width [expr {[$memory_master getWidth] / double($dbu)}]
 set memory_height [expr {[$memory_master getHeight] / double($dbu)}]
 set memory_lane 10.0
-set memory_y [expr {floor(($die_height - $memory_height) / 0.27) * 0.27}]
+# The pins are on M4, so the memories stand on a 2.16 um grid, a whole number
+# of rows (0.27 um) and of M4 tracks (0.048 um), as near the edge as it allows.
+set memory_y [expr {floor(($die_height - $memory_height) / 2.16) * 2.16}]
 set memory_x [expr {[lindex $keepout 0] - 5.0}]
 foreach inst [lreverse $memories] {
     set memory_x [expr {floor(($memory_x - $memory_width) / $x_grid) * $x_grid}]

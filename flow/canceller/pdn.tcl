@@ -2,7 +2,7 @@
 # the partitions joined at their M6 pins through M7, and the bump map on M9
 
 set build $::env(CANCELLER_BUILD)
-read_db $build/2_pins.odb
+read_db $build/1_floorplan.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -106,4 +106,4 @@ foreach {net_name offset} [list VDD [expr {$bump_pitch / 2}] VSS 0.0] {
 }
 close $sources
 
-write_db $build/3_pdn.odb
+write_db $build/2_pdn.odb

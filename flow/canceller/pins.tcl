@@ -1,18 +1,58 @@
 # Top pins by edge: AFE south under its partition, adapter north, AHB and scan west
 
 set build $::env(CANCELLER_BUILD)
-read_db $build/1_floorplan.odb
+read_db $build/2_pdn.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_width [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
 
+# Supply straps at the north and south edges
+# The M5 straps of the grid run out to both edges, so no M5 pin may stand on
+# one or within a spacing of it. Each strap's x range, widened by 0.1 um, is
+# kept from the pins.
+set north_straps {}
+set south_straps {}
+foreach net_name {VDD VSS} {
+    foreach wire [[$block findNet $net_name] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+            set range [list [expr {[$box xMin] / double($dbu) - 0.1}] [expr {[$box xMax] / double($dbu) + 0.1}]]
+            if {[$box yMax] >= [$die yMax] - $dbu} { lappend north_straps $range }
+            if {[$box yMin] <= [$die yMin] + $dbu} { lappend south_straps $range }
+        }
+    }
+}
+puts "[llength $north_straps] straps reach the north edge, [llength $south_straps] the south edge"
+
 # South edge, AFE
-# Each sample and symbol port sits straight below the partition pin that it
-# feeds, on that pin's layer, so the top wire is one vertical segment across
-# the south channel.
+# Each sample and symbol port sits below the partition pin that it feeds, on
+# that pin's layer, so the top wire is one vertical segment across the south
+# channel. Where that x lies on a supply strap, the port moves sideways by
+# whole M5 tracks to the nearest free place, and its wire gets a short jog.
+set south_taken {}
+proc free_south_x {x width} {
+    for {set step 0} {$step <= 40} {incr step} {
+        foreach candidate [list [expr {$x + $step * 0.048}] [expr {$x - $step * 0.048}]] {
+            set clear 1
+            foreach range $::south_straps {
+                if {$candidate + $width / 2 > [lindex $range 0] && $candidate - $width / 2 < [lindex $range 1]} { set clear 0 }
+            }
+            foreach other $::south_taken {
+                if {abs($candidate - $other) < 0.2} { set clear 0 }
+            }
+            if {$clear} {
+                lappend ::south_taken $candidate
+                return $candidate
+            }
+        }
+    }
+    error [format "no free place on the south edge near x %.3f" $x]
+}
+
 set placed 0
+set moved 0
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {![string match afe_* $name]} continue
@@ -22,13 +62,15 @@ foreach bterm [$block getBTerms] {
     }
     if {$partition_pin eq ""} { error "$name reaches no partition pin" }
     set box [$partition_pin getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set width [expr {([$box xMax] - [$box xMin]) / double($dbu)}]
     set layer [[lindex [[lindex [[$partition_pin getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+    set x [free_south_x $pin_x $width]
+    if {abs($x - $pin_x) > 1e-6} { incr moved }
     place_pin -pin_name $name -layer [$layer getName] -location [list $x 0.15] -pin_size [list $width 0.3]
     incr placed
 }
-puts "$placed AFE pins placed under their partitions"
+puts "$placed AFE pins placed under their partitions, $moved of them moved off a supply strap"
 
 # South edge, link clock and reset
 # Both enter at the middle of the channel between u_group1 and u_group2, where
@@ -37,8 +79,8 @@ set west_box [[$block findInst u_group1] getBBox]
 set east_box [[$block findInst u_group2] getBBox]
 set middle [expr {([$west_box xMax] + [$east_box xMin]) / 2.0 / $dbu}]
 set middle [expr {round(($middle - 0.012) / 0.048) * 0.048 + 0.012}]
-place_pin -pin_name link_clk -layer M5 -location [list $middle 0.15] -pin_size {0.024 0.3}
-place_pin -pin_name link_rst_n -layer M5 -location [list [expr {$middle - 1.92}] 0.15] -pin_size {0.024 0.3}
+place_pin -pin_name link_clk -layer M5 -location [list [free_south_x $middle 0.024] 0.15] -pin_size {0.024 0.3}
+place_pin -pin_name link_rst_n -layer M5 -location [list [free_south_x [expr {$middle - 1.92}] 0.024] 0.15] -pin_size {0.024 0.3}
 
 # North edge, adapter
 # Centred over the partition row, above the encoder and the deskew.
@@ -64,6 +106,8 @@ foreach bterm [$block getBTerms] {
 set_io_pin_constraint -pin_names $ahb_pins -region [format "left:%.3f-%.3f" $split [expr {$die_height - 2}]]
 set_io_pin_constraint -pin_names $scan_pins -region [format "left:%.3f-%.3f" [expr {$row_top + 2}] $split]
 
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
+set excluded {}
+foreach range $north_straps { lappend excluded -exclude [format "top:%.3f-%.3f" {*}$range] }
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 {*}$excluded
 
-write_db $build/2_pins.odb
+write_db $build/3_pins.odb

@@ -62,11 +62,14 @@ proc order_strip {flops} {
 }
 
 # Stitches the scan flops into equal chains, one strip of the core each from
-# west to east. Chain i runs from port scan_in[i] to scan_out[i].
-proc stitch_scan_chains {chains scan_in_port scan_out_port exclude} {
+# west to east. Chain i runs from port scan_in[i] to scan_out[i]. A level with
+# chains in several clock domains passes each domain's flops as candidates,
+# and the port index of its first chain.
+proc stitch_scan_chains {chains scan_in_port scan_out_port exclude {candidates {}} {first_port 0}} {
     set block [ord::get_db_block]
+    if {![llength $candidates]} { set candidates [$block getInsts] }
     set flops {}
-    foreach inst [$block getInsts] {
+    foreach inst $candidates {
         if {![string match SDFH* [[$inst getMaster] getName]]} continue
         if {[scan_excluded [$inst getName] $exclude]} continue
         lappend flops [list $inst {*}[instance_center $inst]]
@@ -80,13 +83,14 @@ proc stitch_scan_chains {chains scan_in_port scan_out_port exclude} {
         set last [expr {($chain + 1) * $count / $chains - 1}]
         set order [order_strip [lrange $flops $first $last]]
 
-        set in_term [$block findBTerm "$scan_in_port\[$chain\]"]
-        set out_term [$block findBTerm "$scan_out_port\[$chain\]"]
-        if {$in_term eq "NULL" || $out_term eq "NULL"} { error "stitch_scan_chains: no port for chain $chain" }
+        set port [expr {$first_port + $chain}]
+        set in_term [$block findBTerm "$scan_in_port\[$port\]"]
+        set out_term [$block findBTerm "$scan_out_port\[$port\]"]
+        if {$in_term eq "NULL" || $out_term eq "NULL"} { error "stitch_scan_chains: no port for chain $port" }
 
         set in_net [$in_term getNet]
         if {$in_net eq "NULL"} {
-            set in_net [odb::dbNet_create $block "$scan_in_port\[$chain\]"]
+            set in_net [odb::dbNet_create $block "$scan_in_port\[$port\]"]
             $in_term connect $in_net
         }
         set previous $in_net
@@ -100,12 +104,22 @@ proc stitch_scan_chains {chains scan_in_port scan_out_port exclude} {
             }
         }
 
-        # The RTL ties the output low until now: drop the tie and its net
+        # The RTL ties the output low until now: drop the tie and its net.
+        # A tie net that still feeds other logic stays, but it loses the
+        # port's name, which it took when synthesis's buffer was removed and
+        # which a reader of the DEF would join to the port again.
         set tied [$out_term getNet]
         $out_term disconnect
-        if {$tied ne "NULL"} { release_tie_net $tied }
+        if {$tied ne "NULL"} {
+            set tied_name [$tied getName]
+            release_tie_net $tied
+            set left [$block findNet $tied_name]
+            if {$left ne "NULL" && $tied_name eq [$out_term getName]} {
+                $left rename "tie_[regsub -all {[^A-Za-z0-9]} $tied_name _]"
+            }
+        }
         $out_term connect $previous
-        puts "scan: chain $chain holds [llength $order] flops, ends at [[lindex $order end 0] getName]"
+        puts "scan: chain $port holds [llength $order] flops, ends at [[lindex $order end 0] getName]"
     }
 }
 
