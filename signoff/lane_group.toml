@@ -30,6 +30,13 @@ model = ["sim/macros/fakeram_256x64.sv"]
 name = "fakeram_256x64"
 model = ["sim/macros/fakeram_256x64.sv"]
 
+# The cross-check against the reference model compares every port of the
+# partition bit for bit with the model's vectors.
+[[extra_bench]]
+top = "lane_group_xcheck_tb"
+files = ["tests/xcheck/lane_group_xcheck_tb.sv"]
+plusargs = ["+cases=tests/cases"]
+
 # partition budgets, derived under "Timing budgets" in the plan
 [[timing.port]]
 name = "link_*"

@@ -263,8 +263,10 @@ module lane_group_xcheck_tb;
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0 || passed == 0) begin
+      $display("BENCH FAIL");
       $fatal(1, "cross-check failed");
     end
+    $display("BENCH PASS");
     $finish;
   end
 
