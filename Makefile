@@ -25,7 +25,7 @@ LANE_SDC := constraints/lane_group_func.sdc
 LANE_SETTINGS := flow/lane_group/config.tcl flow/common/libraries.tcl
 
 .PHONY: all synth floorplan place report ci-flow check-floorplan check-floorplan-negative \
-    picture views equivalence-lane_group clean-lane_group FORCE
+    clock_tree global_route antenna detail_route fill final picture views lane_group-views equivalence-lane_group clean-lane_group FORCE
 FORCE:
 
 all: place
@@ -68,7 +68,7 @@ $(LANE)/synth/lane_group.v: $(LANE)/synth.inputs
 	@python3 scripts/vt_share.py $@ > $(LANE)/synth/vt_share.txt && cat $(LANE)/synth/vt_share.txt
 
 # Partition layout, through detailed placement
-$(eval $(call layout_stage,floorplan,$(LANE)/floorplan.odb,$(LANE)/synth/lane_group.v))
+$(eval $(call layout_stage,floorplan,$(LANE)/floorplan.odb,$(LANE)/synth/lane_group.v flow/common/scan.tcl))
 $(eval $(call layout_stage,macro_place,$(LANE)/macros.odb,$(LANE)/floorplan.odb))
 $(eval $(call layout_stage,pin_place,$(LANE)/pins.odb,$(LANE)/macros.odb))
 $(eval $(call layout_stage,power_grid,$(LANE)/power.odb,$(LANE)/pins.odb))
@@ -78,18 +78,54 @@ $(eval $(call layout_stage,global_place,$(LANE)/global.odb,$(LANE)/stitched.odb 
 $(eval $(call layout_stage,detail_place,$(LANE)/placed.odb,$(LANE)/global.odb))
 $(eval $(call layout_stage,report_timing,$(LANE)/reports/timing.rpt,$(LANE)/placed.odb $(LANE_SDC) flow/common/reports.tcl))
 
-# Placement views for the top, from constraints without the driving cells,
-# which a timing model would otherwise count into every arc
+# Partition layout, from the clock tree to the final database
+$(eval $(call layout_stage,clock_tree,$(LANE)/cts.odb,$(LANE)/placed.odb $(LANE_SDC) flow/common/reports.tcl))
+$(eval $(call layout_stage,global_route,$(LANE)/groute.odb,$(LANE)/cts.odb $(LANE_SDC) flow/common/reports.tcl))
+$(eval $(call layout_stage,antenna,$(LANE)/antenna.odb,$(LANE)/groute.odb))
+$(eval $(call layout_stage,detail_route,$(LANE)/routed.odb,$(LANE)/antenna.odb))
+$(eval $(call layout_stage,fill,$(LANE)/filled.odb,$(LANE)/routed.odb))
+$(eval $(call layout_stage,final,$(LANE)/final/lane_group.def,$(LANE)/filled.odb $(LANE_SDC) flow/common/reports.tcl))
+$(LANE)/final/lane_group.odb $(LANE)/final/lane_group.v: $(LANE)/final/lane_group.def ;
+
+# GDS: the final DEF merged with the kit's cell layouts. The window memories
+# have no layout in the kit, so they stay empty cells in the GDS.
+$(eval $(call stamp_rule,$(LANE)/gds.inputs,scripts/merge_gds.py $(LANE)/final/lane_group.def))
+$(LANE)/final/lane_group.gds: $(LANE)/gds.inputs
+	@echo "lane_group: GDS"
+	@MERGE_DEF=$(LANE)/final/lane_group.def MERGE_GDS=$@ MERGE_EMPTY='fakeregfile_*' \
+	    klayout -zz -r scripts/merge_gds.py > $(LANE)/logs/gds.log 2>&1 \
+	    || { tail -n 20 $(LANE)/logs/gds.log; rm -f $@; exit 1; }
+	@tail -n 3 $(LANE)/logs/gds.log
+
+# Views for the top: an abstract and one timing model a corner, each written
+# in a session with that corner alone, from constraints without the driving
+# cells, which a timing model would otherwise count into every arc
+LANE_VIEW_STAGE ?= final
+LANE_VIEW_DB = $(if $(filter final,$(LANE_VIEW_STAGE)),$(LANE)/final/lane_group.odb,$(LANE)/$(LANE_VIEW_STAGE).odb)
 $(LANE)/views/view.sdc: $(LANE_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
-$(eval $(call layout_stage,abstract,$(LANE)/views/lane_group_ss.lib,$(LANE)/placed.odb $(LANE)/views/view.sdc))
+$(eval $(call stamp_rule,$(LANE)/views.inputs,flow/lane_group/views.tcl $(LANE_SETTINGS) $(LANE_VIEW_DB) $(LANE)/views/view.sdc))
+$(LANE)/views/lane_group.lef: $(LANE)/views.inputs
+	@echo "lane_group: views from $(LANE_VIEW_DB)"
+	@for corner in SS TT FF; do \
+	    VIEW_CORNER=$$corner VIEW_DB=$(LANE_VIEW_DB) $(LAYOUT) flow/lane_group/views.tcl \
+	        > $(LANE)/logs/views_$$corner.log 2>&1 || { tail -n 30 $(LANE)/logs/views_$$corner.log; rm -f $@; exit 1; }; \
+	done
+	@ls $(LANE)/views
+$(LANE)/views/lane_group_ss.lib $(LANE)/views/lane_group_tt.lib $(LANE)/views/lane_group_ff.lib: $(LANE)/views/lane_group.lef ;
 
 synth: $(LANE)/synth/lane_group.v
 floorplan: $(LANE)/scan.odb
 place: $(LANE)/placed.odb
 report: $(LANE)/reports/timing.rpt
-views: $(LANE)/views/lane_group_ss.lib
+clock_tree: $(LANE)/cts.odb
+global_route: $(LANE)/groute.odb
+antenna: $(LANE)/antenna.odb
+detail_route: $(LANE)/routed.odb
+fill: $(LANE)/filled.odb
+final: $(LANE)/final/lane_group.def $(LANE)/final/lane_group.gds
+views lane_group-views: $(LANE)/views/lane_group.lef
 
 # CI: the partition through global placement, then its checks in both modes
 ci-flow: $(LANE)/global.odb
@@ -136,3 +172,8 @@ clean-lane_group:
 	rm -rf $(LANE)
 
 -include flow/canceller/canceller.mk
+
+# Continuous integration: every CI step, with a closing count
+.PHONY: ci
+ci:
+	tests/ci/run_checks.sh

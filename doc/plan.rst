@@ -538,40 +538,56 @@ Floorplan
 Outline
 -------
 
-The partition's outline is sized from the first full-size synthesis, with
-every flop counted as the scan flop that replaces it.
+The partition's outline is computed by the floorplan step from the netlist
+that synthesis hands it, with every flop that joins a chain counted as the
+scan flop that replaces it. The figures below are from run 009, the first
+full-size synthesis with ``DENSE_TAPS`` = 3, and the floorplan step writes
+them to ``reports/outline.rpt`` on every run.
 
 ============================================= ==========
 item                                          area (um2)
 ============================================= ==========
-70,247 standard cells as synthesized          10,183
-scan swap, 9,970 flops at 0.073 each          727
-two ``fakeregfile_128x64``, 8.36 x 33.6 um    562
-well taps, about 2,700                        79
-total                                         11,551
-core at 52% utilization                       22,213
+56,226 standard cells as synthesized          8,395.8
+scan swap, 8,809 flops (0.073 each)           642.2
+two ``fakeregfile_128x64``, 8.36 x 33.6 um    561.8
+well taps and end caps, about 2,480           72.4
+total                                         9,672.2
+core at 52% utilization                       18,600.3
 ============================================= ==========
 
-At 1:1.5 this gives a core of 121.176 x 182.790 um (2,244 sites of 0.054 um
-and 677 rows of 0.27 um, 22,150 um2). With 1.08 um on every side the die is
-123.336 x 184.950 um, 1:1.500. At the floorplan, after the scan swap and the
-removal of the buffers that synthesis placed before the cells had places, the
-cells, taps and memories take 51.7% of the core.
+The die keeps a margin of 1.08 um on every side, so a core of width ``w``
+gives a 1:1.5 die when its height is ``1.5 w + 1.08`` um. Solving for the
+core area and rounding to whole sites (0.054 um) and rows (0.27 um) gives a
+core of 2,055 sites by 621 rows, 110.970 x 167.670 um (18,606 um2), and a die
+of 113.130 x 169.830 um (1:1.501). The tap count depends on the outline, so
+the step sizes the core again until the site and row counts settle, which
+takes two or three passes. The kit's tap step then inserted 2,490 taps and
+end caps. After the scan swap and the removal of the buffers that synthesis
+placed before the cells had places, the cells, taps and memories take 51.5%
+of the core.
 
 This is larger than the first estimate of about 85 x 127 um. The synthesis
-holds 9,972 flops, against about 6,000 in the first count. The taps alone take
-5,632 of them (an 18-bit accumulator, an 8-bit coefficient and the 18-bit
-pair of c and 3c for each of the 128 taps), and the carry-save stages about
-2,000. Four partitions with channels of at most 12 um need a die width of
-about 4 x 123.3 + 5 x 12 = 553 um.
+holds 8,811 flops, against about 6,000 in the first count. The taps alone
+take 4,576 of them (an 18-bit accumulator, an 8-bit coefficient and the
+18-bit pair of c and 3c for each of the 104 taps), and the replica trees
+1,856. Four partitions with channels of at most 12 um need a die width of
+about 4 x 113.1 + 5 x 12 = 513 um.
 
 Memories
 --------
 
-Both window memories stand flush with the east core edge. The first is flush
-with the north core edge and the second lies 2.16 um below it. They are
+Both window memories stand flush with the east core edge. The first starts at
+the north core edge and the second lies 2.16 um below it. Each is moved down
+by less than one M4 track (48 nm) to the first height at which its pins lie
+on the M4 tracks, because the router can't reach an off-track pin. They are
 unrotated (R0), so their pins on the west edge (M4) face the logic. Rows are
 cut around them with a halo of 1.08 um.
+
+The memory's M4 supply bars start 24 nm east of its pins and in line with
+them, so a via dropped onto a pin from M5 shorts or crowds a bar. The first
+route left 477 such markers, all at the pin edge. A 0.1 um strip along each
+memory's west edge is therefore blocked on V4 and M5, and the router enters
+every pin along M4 from the west, which routed without a marker.
 
 Pins
 ----
@@ -618,105 +634,174 @@ the chains. After a first global placement driven by wire length, the core is
 cut into four strips of equal flop counts, from west to east, one for each
 chain. A chain runs south along the west half of its strip and back north
 along the east half, so that it starts and ends near the scan pins. The
-chains hold 2,492 or 2,493 flops. SDFH has only an inverted output, so the
+chains hold 2,202 or 2,203 flops. SDFH has only an inverted output, so the
 data inverts at every step of a chain.
+
+Clock tree and routing
+----------------------
+
+The partition's tree is built after detailed placement from LVT buffers
+(BUFx4, BUFx8 and BUFx12, with a BUFx12 at the root), so that the insertion
+delay, and with it the share of the tree that the 5% derate acts on, stays
+short. Its skew is bounded at 30 ps and the slew at the register pins at
+60 ps (SS). The tree builder estimates clock wires on M5, where the router
+puts most of them, rather than at the kit's default of about 51 ohm/um.
+
+The two window memories are not left to the tree builder, which would give
+them a macro tree of their own, clocked well ahead of the flops. Their clock
+pins are taken off the clock before the tree is built. Each memory then gets
+a BUFx8 of its own, 3 um west of its clock pins, driven from the same net as
+the nearest leaf buffer of the register tree that no clock gate drives, so
+that the memory is clocked at the depth of the flops. Hanging the pins on
+that leaf directly was tried first, but their 50 fF slowed the leaf's edge to
+98 ps at TT. The six clock gates get their own subtrees, balanced against
+the rest.
+
+=================================== ====================================
+item (run 015)                      figure
+=================================== ====================================
+clock buffers                       228 and two for the memories
+latency, SS, as the tree is built   224 to 240 ps (estimate)
+mean latency, sign-off              212 ps SS, 155 ps TT, 123 ps FF
+skew, sign-off                      18.8 ps
+largest clock slew at TT, sign-off  40.9 ps
+=================================== ====================================
+
+After the tree the constraints are read again with the tree built, so the
+port budgets count from the mean clock arrival. Setup is then repaired at
+SS, and hold at SS and FF with 15 ps of margin, once on the placement and
+once more on the global routes. Signals route on M2 to M6. Global routing
+takes a quarter off every layer's capacity and uses about 36% of the tracks.
+In run 015 one M2 edge ended one track over that reduced capacity, and the
+detailed route closed without a marker. Every switching port has a buffer,
+placed after global placement, so that the top sees one known cell behind
+each pin.
 
 Top floorplan
 =============
 
-The top is 551.016 x 275.400 um (2.0:1). Its width follows from the partition
-row: four copies of the partition's outline (123.336 x 184.950 um) stand side
-by side along the south edge, all in R0, with channels of at most 12 um. The
+The top's outline follows the partition row, and the floorplan step derives it
+from the partition's abstract, so it moves with every new outline of the
+partition. Four copies of the partition (113.130 x 169.830 um at
+``DENSE_TAPS`` = 3) stand side by side along the south edge, all in R0. The
 partition pitch is the partition width plus 11.7 um, rounded down to a
-0.432 um grid, which gives 134.784 um. That grid is the smallest step that is
+0.432 um grid, which gives 124.416 um. That grid is the smallest step that is
 a whole number of placement sites (0.054 um) and of M5 tracks (0.048 um), so
 every copy's pins land on the top's tracks. The height is half the width,
-rounded down to a row.
+rounded down to a row, so the die is 509.706 x 254.610 um (2.0:1).
 
 =================== ===================== =================
 object              lower left (um)       size (um)
 =================== ===================== =================
-``u_group0``        11.664, 11.340        123.336 x 184.950
-``u_group1``        146.448, 11.340       123.336 x 184.950
-``u_group2``        281.232, 11.340       123.336 x 184.950
-``u_group3``        416.016, 11.340       123.336 x 184.950
-monitor keep-out    128.724, 196.290      24.000 x 24.000
-capture memory 0    79.920, 233.280       16.720 x 42.000
-capture memory 1    106.704, 233.280      16.720 x 42.000
+``u_group0``        11.664, 11.340        113.130 x 169.830
+``u_group1``        136.080, 11.340       113.130 x 169.830
+``u_group2``        260.496, 11.340       113.130 x 169.830
+``u_group3``        384.912, 11.340       113.130 x 169.830
+monitor keep-out    118.437, 181.170      24.000 x 24.000
+capture memory 0    69.552, 211.680       16.720 x 42.000
+capture memory 1    96.336, 211.680       16.720 x 42.000
 =================== ===================== =================
 
-The channels are 11.448 um between partitions, 11.664 um to the west and east
+The channels are 11.286 um between partitions, 11.664 um to the west and east
 edges and 11.340 um to the south edge. Above the partition row, the north band
-is 79.110 um tall. Rows in the vertical channels would be under 14 um wide and
+is 73.440 um tall. Rows in the vertical channels would be under 14 um wide and
 get no tap, so they are cut away and those channels carry wires only. The
-south channel keeps its rows, for the clock's root buffer and any repair.
+south channel keeps its rows, for the clock's root buffer and the AFE port
+buffers.
 
-Group g's AFE ports lie on the south edge, each straight below the partition
-pin that it feeds and on that pin's layer (M5), so each one is a single
-11.34 um wire. They get no buffer at the top, because the partition budget
-leaves the top 30 ps between the 330 ps outside and the 360 ps at the
-partition pin. Every other switching port gets a BUFx4 next to its pin.
+Every switching port has a buffer, because sign-off reads each partition as a
+block and does not count the partition's own input and output cells. A port
+that meets only a partition pin would fail its port buffer check. Group g's
+AFE ports lie on the south edge below the partition pins that they feed, on
+the same layer (M5). The M5 supply straps of the top's grid run out to both
+die edges, so the pins step is done after the power grid. A port whose
+partition pin lies over a strap moves sideways by whole M5 tracks to the
+nearest free place (52 of the 512 AFE ports), and its wire takes a short jog.
+The north and west pins are kept off the straps in the same way.
+
+The AFE port buffers take part of the 30 ps that the partition budget leaves
+the top between the 330 ps outside and the 360 ps at the partition pin. On
+the routed top at SS, a sample port reaches its partition pin 33.6 ps after
+the port (1.9 ps of wire, 31.3 ps in a BUFx2 and 0.4 ps to the pin), which is
+3.6 ps over that share. A symbol leaves its partition pin and reaches its
+port through the port buffer and three hold buffers, 141.3 ps in all, which
+the 221 ps left on the output side covers. Against the partition's routed
+views, the worst sample path has 225.5 ps of slack and the worst symbol path
+287.8 ps, so the partition's input budget is to be raised to 365 ps at the
+budget revision.
 
 =========================================== ====== ======================================= =====
 ports                                       edge   place                                   layer
 =========================================== ====== ======================================= =====
-``afe_rx_sample``, ``afe_tx_symbol``        south  below the partition pin they connect to M5
+``afe_rx_sample``, ``afe_tx_symbol``        south  below the partition pin they connect     M5
+                                                   to, or the nearest free track
 ``link_clk``, ``link_rst_n``                south  middle of the channel between           M5
                                                    ``u_group1`` and ``u_group2``
-                                                   (x = 275.484 and 273.564 um)
-``adapter_*``                               north  the middle half, x = 137.8 to 413.3 um  M5
-``ahb_*``, ``fabric_clk``, ``fabric_rst_n``  west   north band, y = 222.7 to 273.4 um       M4
-``scan_*``                                  west   north band, y = 198.3 to 222.7 um       M4
+                                                   (x = 254.844 and 252.924 um)
+``adapter_*``                               north  the middle half, x = 127.4 to 382.3 um  M5
+``ahb_*``, ``fabric_clk``, ``fabric_rst_n``  west   north band, y = 205.7 to 252.6 um       M4
+``scan_*``                                  west   north band, y = 183.2 to 205.7 um       M4
 =========================================== ====== ======================================= =====
 
 The speed-binning monitor's keep-out (20 x 20 um and a 2 um halo) is centred
-on the channel between ``u_group0`` and ``u_group1`` (x = 140.724 um) and
-stands on the partition row. It reaches 6.3 um over the north edge of each
+on the channel between ``u_group0`` and ``u_group1`` (x = 130.437 um) and
+stands on the partition row. It reaches 6.4 um over the north edge of each
 of the two partitions, inside the 10 um at each end that holds no partition
 pin. It has a placement blockage, routing obstructions on M1 to M7 and no
 rows, so no tap lands in it either. Only the M8 and M9 straps cross it. The
 capture and readback buses of ``u_group1`` to ``u_group3`` therefore pass
-north of it, above y = 220.3 um, on their way to the north-west.
+north of it, above y = 205.2 um, on their way to the north-west.
 
-The two capture memories stand flush with the north edge in the north-west,
-between the AHB pins and the keep-out. They are unrotated, so their pins
-(west edge, M4) face the AHB logic. Each has a 10 um lane on its pin side for
-the address and data wires and their hold buffers, and the east one stands
-5 um clear of the keep-out.
+The two capture memories stand against the north edge in the north-west,
+between the AHB pins and the keep-out. Their pins are on M4, so they stand on
+a 2.16 um grid (whole rows and whole M4 tracks), 0.93 um below the edge. They
+are unrotated, so their pins (west edge, M4) face the AHB logic. Each has a
+10 um lane on its pin side for the address and data wires and their hold
+buffers, and the east one stands 5.4 um clear of the keep-out.
 
-The top's own logic is left to the placer, which follows the pins and the
-memories. At the first placement, against the partition's budget view, each
-unit's cells landed as below (figures are estimates, see the note at the end
-of this section).
+The top's own logic is left to the placer, which follows the pins, the
+memories and the partition pins. At the placement against the partition's
+routed views, each unit's cells landed as below.
 
 ======================= ====== ================
 unit                    cells  centre (um)
 ======================= ====== ================
-``u_ahb_target``        271    105, 212
-``u_capture_buffer``    345    185, 206
-``u_config_crossing``   206    143, 206
-``u_readback_crossing`` 128    120, 208
-``u_codeword_encoder``  179    287, 208
-``u_training_prbs``     502    175, 224
-``u_group_deskew``      671    162, 234
+``u_ahb_target``        271    98, 195
+``u_capture_buffer``    345    177, 191
+``u_config_crossing``   206    131, 190
+``u_readback_crossing`` 128    103, 195
+``u_codeword_encoder``  179    203, 194
+``u_training_prbs``     502    160, 203
+``u_group_deskew``      671    164, 212
 ======================= ====== ================
 
 The fabric-side units and the capture buffer sit in the north-west as
-planned. The encoder sits in the middle, over the partitions that it feeds.
-The PRBS checkers and the deskew sit west of the middle, between the
-partitions' ``rx_data`` pins and the status readback. We tried holding the
-units in placement regions, but the placer then packed them against the
-region edges and the configuration copy missed its 941 ps bound by 513 ps, so
-the regions were dropped.
+planned. The encoder, the PRBS checkers and the deskew do not sit in the
+north middle (x = 255 um) but west of it, between x = 160 and 203 um. They
+are pulled there by the status and capture readback to the AHB target and by
+the configuration copy, whose registers feed all four partitions and sit
+next to the fabric logic. We tried holding the units in placement regions,
+but the placer then packed them against the region edges and the
+configuration copy missed its 941 ps bound by 513 ps, so the regions were
+dropped. The grouping that the plan asked for is therefore reached only for
+the fabric-side units. The placed top meets setup with 86.1 ps to spare at
+SS, so the west shift of the link-side units costs no timing.
 
 Top signals route on M2 to M7 and cross the partitions on M7 only, because the
-partition's view obstructs M1 to M6. The clock uses M4 to M7.
+partition's view obstructs M1 to M6. M1 is left to the cells' own pins. The
+clock uses M4 to M7.
 
-Until the partition flow writes its own abstract and timing views, the top is
-placed against an abstract taken from the partition's placed database and a
-slow-corner view whose arcs are the partition budget (346 ps behind each north
-pin, 551 ps behind each south pin, clock-to-output divided by the top's 5%
-derate). Timing figures of the top that rest on it are estimates.
+Scan
+----
+
+After the pins, every top flop except the synchronizer stages is swapped for
+its scan twin. Both stages of every synchronizer stay off the chains, and so
+do the reset synchronizers and the link-alive flop, which clear
+asynchronously and have no scan twin. After a first global placement driven
+by wire length, each clock domain is cut into two strips of equal flop
+counts. The link domain holds chains 16 and 17 (1,005 flops each) and the
+fabric domain chains 18 and 19 (139 and 140 flops). Ports 0 to 15 pass
+straight to the partitions' own chains.
 
 Clock tree plan
 ===============
@@ -724,46 +809,61 @@ Clock tree plan
 ``link_clk`` enters at the middle of the south edge and climbs the channel
 between ``u_group1`` and ``u_group2``. It then feeds a two-level H-tree whose
 four leaves are the partitions' clock pins, at the middle of each partition's
-north edge. The west second-level node would fall at x = 140.748 um, the
-centre of the keep-out, so the trunk and both second-level nodes run north
-of the keep-out at one height.
+north edge. The west second-level node would fall at x = 130.4 um, inside the
+keep-out, so the trunk and both second-level nodes stand north of the
+keep-out at one height, 5.7 um above it.
 
-============================= ==================== ==============================
-node                          position (um)        wire to the next level (um)
-============================= ==================== ==============================
-root, ``link_clk`` pin        275.484, 0           226 up the middle channel
-centre node                   275.5, 226.0         134.8 west and 134.8 east
-west node                     140.748, 226.0       67.4 sideways, 29.7 down
-east node                     410.316, 226.0       67.4 sideways, 29.7 down
-``u_group0/link_clk``         73.356, 196.290      leaf
-``u_group1/link_clk``         208.140, 196.290     leaf
-``u_group2/link_clk``         342.924, 196.290     leaf
-``u_group3/link_clk``         477.708, 196.290     leaf
-============================= ==================== ==============================
+The H-tree is built by script. Its buffers are placed at the nodes, the
+partition pins and the top's sinks are moved onto their own nets, and the
+H-tree cells and nets are then kept from every later repair. The tree builder
+works only on the nets behind it: the top's link net, the nets behind the
+top's clock gates and the fabric clock. The gated nets are built first, so
+that the top's tree sees the delay behind each gate and balances its
+registers to it. The positions below are those after legalization.
 
-The H-bar runs at y = 226.0 um, 5.7 um above the keep-out, and each leaf drops
-to its pin at x = 73.4, 208.1, 342.9 or 477.7 um, outside the keep-out's
-x range of 128.7 to 152.7 um. Every path from the root to a partition pin is
-the same 457.9 um long. The middle channel has no rows, so the trunk's first
-buffer stands in the south channel at the pin and the next one in the north
-band, 185 um up. A 185 um M7 wire at double width and spacing has about
-1.2 kohm and 28 fF, or about 23 ps of Elmore delay behind a BUFx12, so the
-kit's 60 ps clock slew limit is the figure to watch there.
+============================= ==================== =========================================
+node                          position (um)        cell and wire to the next level (um)
+============================= ==================== =========================================
+root, ``link_clk`` pin        254.844, 0           BUFx16f at the pin, 209 up the channel
+centre node                   254.826, 210.870     BUFx16f, 124.4 west and 124.4 east
+west node                     130.410, 210.600     BUFx12f, 62.2 sideways to each leaf
+east node                     379.242, 210.870     BUFx12f, 62.2 sideways to each leaf
+leaf buffers                  x = 68.2, 192.8,     BUFx24 each, just above its pin
+                              317.2, 441.9;
+                              y = 183.330
+partition clock pins          x = 68.220, 192.636, leaves of the H-tree
+                              317.052, 441.468;
+                              y = 181.170
+top registers                 from the centre node BUFx12f, then the tree builder's tree
+============================= ==================== =========================================
 
-The top's own registers hang from the centre node on a tree that the tree
-builder makes. The partition's flops sit a partition insertion delay ``I``
-behind its pin. So that top and partition registers are clocked together, the
-top's tree reaches its registers a delay ``d`` later than the H-tree reaches
-the partition pins, with ``d = I``. In other words each partition pin is
-clocked earlier than the top's registers by that partition's own insertion
-delay. We expect ``I`` near 300 ps and the H-tree near 150 ps, so the top's
-registers get about 450 ps of latency. ``I`` is taken from each partition's
-routed database once its tree exists.
+Each leaf drops from the bar to its buffer outside the keep-out's x range of
+118.4 to 142.4 um. The middle channel has no rows, so the root buffer stands
+in the south channel at the pin and the next one in the north band.
 
-The tree is built in the next pass. Its buffers are placed at the nodes by
-script, the sinks are moved onto the leaf nets, and the tree builder then
-works on the leaf nets only, so that the H-tree is not rebuffered. The trunk
-and bars use a rule of double width and spacing on M6 and M7. The fabric
+The partition's registers sit its insertion delay ``I`` behind its clock pin,
+and its timing views count that delay into every arc. So that the registers
+of both levels are clocked together, each partition pin is clocked earlier
+than the top's registers by ``I``. ``I`` is the mean clock arrival at the
+partition's registers at SS, taken from its final database: 191 ps. After the
+tree is built, the script compares the lead of the partition pins with ``I``
+and puts a BUFx4 either ahead of the top's tree (lead too short) or ahead of
+every leaf (lead too long), one at a time, until the lead is within 20 ps of
+``I`` or the miss changes sign.
+
+Against the partition's routed views, at SS with placement parasitics:
+
+=============================================== ==========
+figure                                          value
+=============================================== ==========
+latency at the four partition pins              282.1 to 282.6 ps
+spread at the partition pins                    0.5 ps
+mean latency at the top's link registers        478.1 ps
+lead of the partition pins (aim 191 ps)         195.8 ps
+delay buffers added by the balancing            1
+=============================================== ==========
+
+The trunk and bars have no rule of double width and spacing yet. The fabric
 clock has no partition sink and gets a plain tree in the north-west.
 
 Power grid and bump map
@@ -803,7 +903,7 @@ pad gives 20 points. These pieces of strap are the top's supply pins too.
 ==== ===== ===========
 rail bumps feed points
 ==== ===== ===========
-VDD  72    1,298
+VDD  60    880
 VSS  55    1,100
 ==== ===== ===========
 
@@ -824,6 +924,6 @@ sign-off measures the drop at the workload's power.
 ==== ================ ==========
 rail worst drop (mV)  share (%)
 ==== ================ ==========
-VDD  5.38             0.85
-VSS  5.55             0.88
+VDD  5.23             0.83
+VSS  4.98             0.79
 ==== ================ ==========

@@ -7,3 +7,18 @@ run,level,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflow,DRC
 006,lane_group,detailed placement,+41.2,0.0,+1.6,not routed,not routed,11501,11.5%,,"later RTL: 68,451 cells, 10,110 flops; from a clean build"
 007,lane_group,detailed placement,+28.3,0.0,-2.6,not routed,not routed,11339,9.4%,,"later RTL: 66,907 cells, 10,110 flops; hold miss on a chain hop, ideal clock"
 008,lane_group,detailed placement,+31.4,0.0,-2.4,not routed,not routed,11460,9.7%,,"later RTL: 68,165 cells, 10,121 flops; hold misses on chain hops, ideal clock"
+009,lane_group,synthesis,-81 (estimate),,,,,8396,7.7%,009-three-dense-taps.rst,"DENSE_TAPS = 3: 56,228 cells, 8,811 flops; sets the outline"
+010,lane_group,detailed placement,+18.9,0.0,+1.1,not routed,not routed,9532,8.5%,009-three-dense-taps.rst,"outline 113.130 x 169.830 um, 54.2% placed; ideal clock"
+011,lane_group,global route,+17.2,0.0,+15.1,0,not routed,9686,10.4%,011-memory-pins.rst,detailed route stopped: memory pins off the M4 tracks
+012,lane_group,detailed route,,,,0,477,9622,10.0%,011-memory-pins.rst,all markers at the memory pin edge
+013,lane_group,final,+37.6,0.0,+12.3,0,0,,9.7%,013-port-buffers.rst,"sign-off slack and hold; 177 ports without a buffer"
+014,lane_group,final,+39.4,0.0,+10.7,0,0,9624,8.3%,014-first-signoff.rst,"port buffers; whole sign-off: clock slew 98 ps, tie net on scan_out[0], bench config"
+101,canceller,detailed placement,+23.4,0.0,+49.2,not routed,not routed,1676,2.1%,101-top-placement.rst,"against the partition's placement views; 9,912 cells; top chains stitched, AFE ports buffered"
+102,canceller,clock tree,-1254.8,-350678.5,-1246.6,not routed,not routed,,,102-top-clock-pin-load.rst,partition link_clk pin at 3.6 pF in the placement view; 2896 hold buffers
+103,canceller,clock tree,+20.8,0.0,+20.2,not routed,not routed,,,102-top-clock-pin-load.rst,"view copy with a root buffer's pin load; pin spread 0.5 ps"
+104,canceller,detailed route,,,,0,12,,,103-top-route-pins.rst,north adapter pins on the M5 supply straps
+105,canceller,detailed route,+34.5,0.0,+9.0,0,0,2179,4.9%,103-top-route-pins.rst,"placement views; 15,352 cells"
+106,canceller,detailed route,+63.7,0.0,+26.9,0,0,1892,3.5%,104-top-routed-views.rst,"partition's routed views, 113.13 x 169.83 um; 12,708 cells; sign-off hold at FF -6.9 ps"
+107,canceller,final,+90.0,0.0,+3.1,0,0,1899,1.9%,104-top-routed-views.rst,"hold repair at SS and FF; 12,684 cells; sign-off slack, electrical, clocks and routing passed"
+015,lane_group,final,+35.2,0.0,+10.9,1 (M2 edge),0,9626,9.5%,014-first-signoff.rst,"memory clock buffers, tie net renamed; whole sign-off: layout and timing pass, fails coverage, mutants, gatesim, record"
+108,canceller,final,+129.5,0.0,+3.0,0,0,1863,3.4%,104-top-routed-views.rst,"from a fresh synthesis; 12,249 cells; reset bound of one shift period in shift mode"

@@ -77,7 +77,10 @@ set flush_east [lmap macro $macros { expr {[[$macro getBBox] xMax] == [$core xMa
 set highest [lindex [lsort -integer -decreasing [lmap macro $macros { [$macro getBBox] yMax }]] 0]
 set lowest [lindex [lsort -integer [lmap macro $macros { [$macro getBBox] yMin }]] 0]
 set stack_limit [expr {2 * [[[lindex $macros 0] getMaster] getHeight] + 2 * [$block getDbUnitsPerMicron] * $macro_gap}]
-verdict macro_flush [expr {"0" ni $flush_east && $highest == [$core yMax] && $highest - $lowest <= $stack_limit}] \
+# The stack may start up to one M4 track below the core top, where its pins
+# meet the tracks
+set track_step [expr {round(0.048 * [$block getDbUnitsPerMicron])}]
+verdict macro_flush [expr {"0" ni $flush_east && [$core yMax] - $highest < $track_step && $highest - $lowest <= $stack_limit}] \
     [format "east edges flush %s, stack from %.3f to %.3f um under a core top of %.3f um" \
         $flush_east [um $block $lowest] [um $block $highest] [um $block [$core yMax]]]
 

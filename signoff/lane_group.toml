@@ -24,12 +24,6 @@ model = ["sim/macros/fakeregfile_128x64.sv"]
 name = "fakeram_256x64"
 model = ["sim/macros/fakeram_256x64.sv"]
 
-# The partition is tested through the top's bench, whose capture buffer
-# needs the model of its memory
-[[macro]]
-name = "fakeram_256x64"
-model = ["sim/macros/fakeram_256x64.sv"]
-
 # The cross-check against the reference model compares every port of the
 # partition bit for bit with the model's vectors.
 [[extra_bench]]

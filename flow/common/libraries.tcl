@@ -4,18 +4,32 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set library_dir $platform_dir/lib/NLDM
 
 # Liberty of one corner (SS, TT or FF) in every threshold flavour, then the
-# memories, then any hardened blocks
-proc read_kit_liberty {corner {blocks {}}} {
+# memories
+proc kit_liberty_files {corner} {
     global library_dir
+    set files {}
     foreach flavour {RVT LVT SLVT} {
         foreach group {INVBUF SIMPLE AO OA} {
-            read_liberty [lindex [glob $library_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib.gz] 0]
+            lappend files [lindex [glob $library_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib.gz] 0]
         }
-        read_liberty [lindex [glob $library_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_*.lib] 0]
+        lappend files [lindex [glob $library_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_*.lib] 0]
     }
-    read_liberty $library_dir/fakeregfile_128x64.lib
-    read_liberty $library_dir/fakeram_256x64.lib
+    lappend files $library_dir/fakeregfile_128x64.lib $library_dir/fakeram_256x64.lib
+}
+
+# One corner, then any hardened blocks
+proc read_kit_liberty {corner {blocks {}}} {
+    foreach file [kit_liberty_files $corner] { read_liberty $file }
     foreach block $blocks { read_liberty $block }
+}
+
+# Several corners in one session, each named in lower case (ss, ff). The
+# memories have a typical view only, so every corner gets the same one.
+proc read_kit_corners {corners} {
+    define_corners {*}[lmap corner $corners { string tolower $corner }]
+    foreach corner $corners {
+        foreach file [kit_liberty_files $corner] { read_liberty -corner [string tolower $corner] $file }
+    }
 }
 
 proc read_kit_lef {{blocks {}}} {

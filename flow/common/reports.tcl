@@ -38,7 +38,7 @@ proc vt_share_text {} {
     return $text
 }
 
-# Standard cells, taps and macros over the core
+# Standard cells, taps and macros over the core; filler cells left out
 proc core_utilization_text {} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
@@ -47,6 +47,7 @@ proc core_utilization_text {} {
     set macro_area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER"} continue
         set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
         if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
     }

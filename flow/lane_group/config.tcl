@@ -9,11 +9,10 @@ set threads 6
 if {[info exists ::env(THREADS)]} { set threads $::env(THREADS) }
 
 # Floorplan
-# Outline 1:1.5 for 52% utilization, derived in the plan's floorplan section.
-# Sizes are in rows (0.27 um) and sites (0.054 um), so nothing is lost to snapping.
+# The outline is computed at the floorplan from the synthesized netlist: cells,
+# scan swap growth, memories and taps over the target utilization, at 1:1.5
+# (width to height) for the die. The derivation is in the plan's floorplan section.
 set site asap7sc7p5t
-set core_rows 677
-set core_sites 2244
 set core_space {1.08 1.08 1.08 1.08}
 set outline_aspect 1.5
 set target_utilization 52.0
@@ -26,6 +25,7 @@ set macro_master fakeregfile_128x64
 set macro_orientation R0
 set macro_gap 2.16
 set macro_halo 1.08
+set pin_strip_width 0.1
 
 # Taps
 set tap_master TAPCELL_ASAP7_75t_R
@@ -65,3 +65,26 @@ set place_density 0.62
 set place_seed 1
 set dont_use_cells {DFF* SDF* ICG* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
 set slvt_limit 32.0
+
+# Clock tree
+# LVT buffers keep the insertion delay, and with it the derated part of the
+# tree, short. Clock wires are estimated on M5, where the router puts most of
+# them, not at the platform's default of about 51 ohm/um.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 30
+set clock_max_slew 60
+set memory_clock_pins {rclk wclk}
+set clock_memory_buffer BUFx8_ASAP7_75t_L
+set memory_buffer_offset 3.0
+
+# Timing repair after the tree: setup at SS, hold at SS and FF
+set repair_corners {SS FF}
+set hold_margin 15
+
+# Routing
+set routing_adjustment 0.25
+set route_time_limit 3600
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

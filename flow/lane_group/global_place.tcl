@@ -13,6 +13,10 @@ set_dont_use $dont_use_cells
 
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
+# A buffer at every switching port, so that the top sees one known cell at
+# each pin whatever the repairs do inside
+buffer_ports -inputs -outputs
+
 # Slew, capacitance and fanout; this buffers the scan enable too
 estimate_parasitics -placement
 repair_design

@@ -28,9 +28,16 @@ module fakeregfile_128x64 (
     end
   end
 
-  // The check assumes that both ports run on one clock, as in this design.
+  // The check assumes that both ports run on one clock, as in this design. It
+  // starts after the first edge without a read, which every reset of the
+  // design gives, so that a random state before reset is not reported.
+  logic armed = 1'b0;
+
   always @(posedge rclk) begin
-    assert (!(ren_in && wen_in && raddr_in == waddr_in))
+    if (!ren_in) begin
+      armed <= 1'b1;
+    end
+    assert (!(armed && ren_in && wen_in && raddr_in == waddr_in))
       else $error("fakeregfile_128x64: read and write meet on row %0d", raddr_in);
   end
 

@@ -25,13 +25,24 @@ $memory setPlacementStatus PLACED
 $memory setOrient MY
 $memory setPlacementStatus FIRM
 
-# Chain 2 cut at the scan input of its tenth flop
+# Chain 2 cut at the scan input of its tenth flop, passing the port buffer
+# and any other buffer on the way
 set net [[$block findBTerm "$scan_in_port\[2\]"] getNet]
-for {set step 0} {$step < 10} {incr step} {
+set step 0
+while {$step < 10} {
     set flop ""
+    set buffer ""
     foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
         if {[[$iterm getMTerm] getName] eq "SI"} { set flop [$iterm getInst] }
+        if {[$iterm isInputSignal] && [string match BUF* [$master getName]]} { set buffer [$iterm getInst] }
     }
+    if {$flop eq ""} {
+        if {$buffer eq ""} { error "floorplan_faults: chain 2 ends after $step flops" }
+        set net [[$buffer findITerm Y] getNet]
+        continue
+    }
+    incr step
     set net [[$flop findITerm QN] getNet]
 }
 [$flop findITerm SI] disconnect

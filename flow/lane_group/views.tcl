@@ -1,0 +1,48 @@
+# Views of the partition for the top: the abstract and a timing model of one corner
+#
+# Each corner runs in a session of its own, because with several corners
+# loaded every model would take the slow corner's clock-to-output.
+
+source flow/common/libraries.tcl
+source flow/lane_group/config.tcl
+
+set corner $::env(VIEW_CORNER)
+set views $build_dir/views
+file mkdir $views
+
+read_kit_liberty $corner
+read_db $::env(VIEW_DB)
+
+# A database with a built tree is timed with its clock propagated, and its
+# port budgets count from the mean arrival at the registers
+set block [ord::get_db_block]
+set ::clock_tree_built 0
+foreach net [$block getNets] {
+    if {[string match clknet_* [$net getName]]} {
+        set ::clock_tree_built 1
+        break
+    }
+}
+read_sdc $views/view.sdc
+source $platform_dir/setRC.tcl
+
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+    set_wire_rc -clock -layer $clock_wire_layer
+    estimate_parasitics -placement
+}
+puts "views: corner $corner, clock tree built $::clock_tree_built, routed $routed"
+
+set name [string tolower $corner]
+write_timing_model -library_name ${design}_$name $views/${design}_$name.lib
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $views/$design.lef
+}
