@@ -1,0 +1,69 @@
+#!/usr/bin/env bash
+# CI checks, run from the repository root by `make ci`
+#
+# Every step runs even when an earlier one fails, so that one landing shows
+# all that is broken. The last line counts the steps.
+
+set -u
+cd "$(dirname "$0")/../.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log="$out/$name.log"
+  local start=$SECONDS
+  echo "ci: $name"
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name FAILED in $((SECONDS - start)) s, last lines of $log:"
+    tail -n 25 "$log"
+  fi
+}
+
+# functional sign-off items of both levels, in the background while the
+# other steps run
+functional() {
+  local level=$1
+  signoff run "signoff/$level.toml" --only lock,design,bench,mutants --out "$out/signoff_$level" \
+    > "$out/signoff_$level.log" 2>&1
+}
+functional lane_group &
+lane_group_job=$!
+functional canceller &
+canceller_job=$!
+
+# bit-true cross-check of the partition against the reference model
+step xcheck make -f tests/xcheck/xcheck.mk xcheck
+
+# partition flow through global placement, its equivalence and floorplan targets
+step flow_lane_group make ci-flow
+step equivalence_lane_group make equivalence-lane_group
+step floorplan_lane_group make check-floorplan
+step floorplan_negative make check-floorplan-negative
+
+# constraints and taps of both levels before routing
+step early_lane_group signoff run signoff/lane_group.toml --early build/lane_group/global.def --out "$out/early_lane_group"
+step views_lane_group make lane_group-views LANE_VIEW_STAGE=global
+step synth_canceller make canceller-synth LANE_VIEW_STAGE=global
+step early_canceller signoff run signoff/canceller.toml --early build/canceller/synth/canceller.v --out "$out/early_canceller"
+
+step signoff_lane_group wait "$lane_group_job"
+tail -n 20 "$out/signoff_lane_group.log"
+step signoff_canceller wait "$canceller_job"
+tail -n 20 "$out/signoff_canceller.log"
+
+if [ "$failed" -gt 0 ]; then
+  echo "ci: failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
