@@ -70,7 +70,8 @@
       "+test=silent +seed=8",
       "+test=ahb +seed=9",
       "+test=latency +seed=10",
-      "+test=randstart +seed=11 +verilator+rand+reset+2 +verilator+seed+11"
+      "+test=randstart +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=taps +seed=12"
     ],
     "instance": "dut.u_group1"
   },

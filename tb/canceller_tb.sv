@@ -1677,6 +1677,373 @@ module canceller_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // every tap read back, and the captured residual rebuilt from the taps
+
+  localparam int EXACT_ENTRIES = 32;
+
+  // afe_tx_symbol by the cycle in which it is held, as the channel sees it
+  logic [127:0] sent_symbols [HISTORY];
+
+  always @(posedge link_clk) begin
+    sent_symbols[cycle % HISTORY] = afe_tx_symbol;
+  end
+
+  int tap_first [4][4][TAPS_PER_WIRE];
+  int tap_second [4][4][TAPS_PER_WIRE];
+
+  task automatic read_all_taps(input bit second);
+    int value;
+    for (int g = 0; g < 4; g++) begin
+      for (int w = 0; w < 4; w++) begin
+        for (int tap = 0; tap < TAPS_PER_WIRE; tap++) begin
+          read_coefficient(g, w, tap, value);
+          if (second) begin
+            tap_second[g][w][tap] = value;
+          end else begin
+            tap_first[g][w][tap] = value;
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic freeze_all(input int freeze);
+    for (int g = 0; g < 4; g++) begin
+      write_register(cfg0_address(g), (shadow[cfg0_address(g)] & ~32'hF0) | 32'(freeze << 4));
+    end
+    wait_copy_done();
+  endtask
+
+  // level of aggressor a of a group in UI n; the ends of the row are tied to the symbol 00
+  function automatic int sent_level(input int group, input int aggressor, input int ui);
+    int wire_index;
+    logic [127:0] symbols;
+    wire_index = (aggressor < 4) ? 4 * group + aggressor : (aggressor == 4) ? 4 * group - 1 : 4 * group + 4;
+    if (wire_index < 0 || wire_index > 15) begin
+      return 1;
+    end
+    symbols = sent_symbols[((ui / 4) % HISTORY + HISTORY) % HISTORY];
+    return symbol_level(symbols[32 * (wire_index / 4) + 8 * (ui % 4) + 2 * (wire_index % 4) +: 2]);
+  endfunction
+
+  // residual of one UI from the driven sample, the sent symbols and the read-back taps
+  function automatic int model_residual(input int group, input int wire_number, input int driven_cycle, input int u,
+                                        input int neighbours, input int float_enable, input int delay0, input int delay1);
+    int ui;
+    int replica;
+    int value;
+    int delay [2];
+    logic [383:0] samples;
+    delay[0] = delay0;
+    delay[1] = delay1;
+    // samples driven in cycle c are in the port register in cycle c + 1
+    ui = 4 * (driven_cycle + 1) + u - round_trip;
+    replica = 0;
+    for (int a = 0; a < 6; a++) begin
+      if (a < 4 || ((neighbours >> (a - 4)) & 1) == 1) begin
+        for (int k = 0; k < DENSE_TAPS; k++) begin
+          replica += coefficient_of(tap_first[group][wire_number][a * DENSE_TAPS + k]) * sent_level(group, a, ui - k);
+        end
+      end
+    end
+    for (int f = 0; f < 2; f++) begin
+      if (((float_enable >> f) & 1) == 1) begin
+        for (int k = 0; k < 4; k++) begin
+          replica += coefficient_of(tap_first[group][wire_number][6 * DENSE_TAPS + 4 * f + k])
+                     * sent_level(group, wire_number, ui - delay[f] - k);
+        end
+      end
+    end
+    samples = driven_at(driven_cycle);
+    value = int'(signed'(samples[96 * group + (4 * u + wire_number) * 6 +: 6])) - replica;
+    if (value > 127) begin
+      value = 127;
+    end
+    if (value < -128) begin
+      value = -128;
+    end
+    return value;
+  endfunction
+
+  // count mode on one wire, keeping the die role
+  task automatic capture_wire_as(input bit role, input int group, input int wire_number);
+    write_control(0, role, 0, 0, 0, group, wire_number, 0);
+    write_control(0, role, 1, 0, 0, group, wire_number, 0);
+    wait_capture_done();
+  endtask
+
+  // Every field of every entry is rebuilt: the decision comes from the four rebuilt residuals of the group, so the error
+  // sign does not rest on the far die's symbols.
+  task automatic check_capture_exact(input int group, input int wire_number, input int neighbours, input int float_enable,
+                                     input int delay0, input int delay1);
+    int first_cycle;
+    int residual [4];
+    int level;
+    int got;
+    int mismatches;
+    logic [2:0] bits;
+    logic [7:0] symbols;
+    logic [63:0] entry;
+    bit error_bit;
+
+    capture_wire_as(0, group, wire_number);
+    read_capture(0, EXACT_ENTRIES);
+    first_cycle = find_capture_cycle(0, EXACT_ENTRIES, group, wire_number);
+    if (first_cycle < 0) begin
+      fail($sformatf("captured samples match no %0d consecutive cycles of group %0d wire %0d", EXACT_ENTRIES, group, wire_number));
+      return;
+    end
+    mismatches = 0;
+    for (int i = 0; i < EXACT_ENTRIES; i++) begin
+      entry = capture_entry[i];
+      for (int u = 0; u < 4; u++) begin
+        for (int v = 0; v < 4; v++) begin
+          residual[v] = model_residual(group, v, first_cycle + i, u, neighbours, float_enable, delay0, delay1);
+        end
+        bits[0] = (residual[0] + residual[1] - residual[2] - residual[3]) < 0;
+        bits[1] = (residual[0] - residual[1] + residual[2] - residual[3]) < 0;
+        bits[2] = (residual[0] - residual[1] - residual[2] + residual[3]) < 0;
+        symbols = enrz_symbols(bits);
+        level = symbol_level(symbols[2 * wire_number +: 2]);
+        error_bit = (residual[wire_number] - level * amplitude) < 0;
+        got = int'(signed'(entry[15 * u + 6 +: 8]));
+        if (got != residual[wire_number] || entry[15 * u + 14] != error_bit) begin
+          mismatches++;
+          if (mismatches <= 3) begin
+            fail($sformatf("group %0d wire %0d capture entry %0d UI %0d: residual %0d error %0d, expected residual %0d error %0d",
+                           group, wire_number, i, u, got, entry[15 * u + 14], residual[wire_number], error_bit));
+          end
+        end
+      end
+    end
+    if (mismatches > 3) begin
+      fail($sformatf("group %0d wire %0d: %0d of %0d captured UIs differ from the rebuilt residual", group, wire_number,
+                     mismatches, 4 * EXACT_ENTRIES));
+    end
+    $display("NOTE group %0d wire %0d: %0d of %0d captured UIs match the rebuilt residual and error sign", group, wire_number,
+             4 * EXACT_ENTRIES - mismatches, 4 * EXACT_ENTRIES);
+  endtask
+
+  // Own-wire taps at one lag are known only up to a common value, because the levels of a codeword sum to zero, so they are
+  // compared as differences. Dither and truncation allow 1 LSB on each tap.
+  task automatic check_taps_against_channel();
+    int expected [26];
+    int own;
+    int got;
+    for (int g = 0; g < 4; g++) begin
+      for (int w = 0; w < 4; w++) begin
+        for (int tap = 0; tap < TAPS_PER_WIRE; tap++) begin
+          expected[tap] = 0;
+        end
+        for (int k = 0; k < DENSE_TAPS; k++) begin
+          expected[w * DENSE_TAPS + k] = u_channel.echo_taps[k];
+        end
+        expected[((w + 1) % 4) * DENSE_TAPS + 1] += u_channel.cross_tap;
+        if (w == 0 && g > 0) begin
+          expected[4 * DENSE_TAPS + u_channel.west_lag] = u_channel.west_amplitude;
+        end
+        if (w == 3 && g < 3) begin
+          expected[5 * DENSE_TAPS + u_channel.east_lag] = u_channel.east_amplitude;
+        end
+        expected[6 * DENSE_TAPS] = u_channel.reflection_amplitude[0];
+        expected[6 * DENSE_TAPS + 4] = u_channel.reflection_amplitude[1];
+
+        for (int k = 0; k < DENSE_TAPS; k++) begin
+          own = coefficient_of(tap_first[g][w][w * DENSE_TAPS + k]);
+          for (int a = 0; a < 4; a++) begin
+            got = coefficient_of(tap_first[g][w][a * DENSE_TAPS + k]) - own;
+            if (a != w && (got < expected[a * DENSE_TAPS + k] - expected[w * DENSE_TAPS + k] - 2
+                           || got > expected[a * DENSE_TAPS + k] - expected[w * DENSE_TAPS + k] + 2)) begin
+              fail($sformatf("group %0d wire %0d: own-wire tap %0d less tap %0d is %0d, expected %0d +- 2", g, w,
+                             a * DENSE_TAPS + k, w * DENSE_TAPS + k, got,
+                             expected[a * DENSE_TAPS + k] - expected[w * DENSE_TAPS + k]));
+            end
+          end
+        end
+        for (int tap = 4 * DENSE_TAPS; tap < TAPS_PER_WIRE; tap++) begin
+          got = coefficient_of(tap_first[g][w][tap]);
+          if ((g == 0 && tap < 5 * DENSE_TAPS) || (g == 3 && tap >= 5 * DENSE_TAPS && tap < 6 * DENSE_TAPS)) begin
+            if (tap_first[g][w][tap] != 0) begin
+              fail($sformatf("group %0d wire %0d: tap %0d of a disabled neighbour holds %0d", g, w, tap, tap_first[g][w][tap]));
+            end
+          end else if (got < expected[tap] - 1 || got > expected[tap] + 1) begin
+            fail($sformatf("group %0d wire %0d: tap %0d is %0d, expected %0d +- 1", g, w, tap, got, expected[tap]));
+          end
+        end
+      end
+    end
+  endtask
+
+  // Each register is written with a pattern and its complement, the group's first register last, and the whole file is read
+  // after every write.
+  task automatic check_group_registers();
+    logic [31:0] pattern [2] = '{32'h5A5A_A5A5, 32'hA5A5_5A5A};
+    for (int g = 0; g < 4; g++) begin
+      for (int p = 0; p < 2; p++) begin
+        write_register(cfg1_address(g), pattern[p]);
+        check_all_registers();
+        write_register(cfg2_address(g), pattern[p]);
+        check_all_registers();
+        write_register(cfg0_address(g), pattern[p]);
+        check_all_registers();
+      end
+    end
+  endtask
+
+  task automatic test_taps();
+    int neighbours [4];
+    int earlier [4][4][2];
+    int tied [2][DENSE_TAPS];
+    int value;
+    int moved;
+    int released;
+    int first_window;
+
+    watchdog_us = 200.0;
+    set_channel(13, 1, 1);
+    start_up();
+    check_group_registers();
+    program_groups(5, 0, 3, 37, 301, 6);
+
+    // The far die sends PRBS15, so the checkers run on the second polynomial.
+    u_channel.far_order = 15;
+    u_channel.start_far_training(cycle + 2);
+    write_control(1, 1);
+    u_rx.checking = 0;
+    fork
+      begin
+        link_cycles(40);
+        u_tx.ready_forbidden = 1;
+        u_tx.prbs_order = 23;
+        u_tx.check_prbs = 1;
+      end
+    join_none
+    wait_locked(3000);
+    settle_taps();
+    finish_training();
+    link_cycles(100);
+
+    // frozen: taps against the channel, the residual rebuilt bit for bit, and no tap moves
+    freeze_all(4'hF);
+    read_all_taps(0);
+    check_taps_against_channel();
+    for (int g = 0; g < 4; g++) begin
+      neighbours[g] = int'(cfg0_reset(g) >> 16) & 3;
+      for (int w = 0; w < 4; w++) begin
+        check_capture_exact(g, w, neighbours[g], 3, 37, 301);
+      end
+    end
+    read_all_taps(1);
+    for (int g = 0; g < 4; g++) begin
+      for (int w = 0; w < 4; w++) begin
+        for (int tap = 0; tap < TAPS_PER_WIRE; tap++) begin
+          if (tap_first[g][w][tap] != tap_second[g][w][tap]) begin
+            fail($sformatf("group %0d wire %0d: frozen tap %0d moved from %0d to %0d", g, w, tap, tap_first[g][w][tap],
+                           tap_second[g][w][tap]));
+          end
+        end
+      end
+    end
+
+    // each wire frozen alone: only its own taps stay
+    for (int w = 0; w < 4; w++) begin
+      freeze_all(1 << w);
+      for (int g = 0; g < 4; g++) begin
+        for (int v = 0; v < 4; v++) begin
+          read_coefficient(g, v, v * DENSE_TAPS, earlier[g][v][0]);
+          read_coefficient(g, v, 6 * DENSE_TAPS, earlier[g][v][1]);
+        end
+      end
+      link_cycles(60);
+      for (int g = 0; g < 4; g++) begin
+        for (int v = 0; v < 4; v++) begin
+          moved = 0;
+          read_coefficient(g, v, v * DENSE_TAPS, value);
+          moved += (value != earlier[g][v][0]);
+          read_coefficient(g, v, 6 * DENSE_TAPS, value);
+          moved += (value != earlier[g][v][1]);
+          if (v == w && moved != 0) begin
+            fail($sformatf("group %0d wire %0d: %0d taps moved while the wire is frozen", g, v, moved));
+          end
+          if (v != w && moved == 0) begin
+            fail($sformatf("group %0d wire %0d: no tap moved while only wire %0d is frozen", g, v, w));
+          end
+        end
+      end
+    end
+    freeze_all(0);
+
+    // The tied ends enabled: their three taps on a wire see the same symbol in every UI, so they must stay equal.
+    write_register(cfg0_address(0), shadow[cfg0_address(0)] | (32'd3 << 16));
+    write_register(cfg0_address(3), shadow[cfg0_address(3)] | (32'd3 << 16));
+    link_cycles(400);
+    freeze_all(4'hF);
+    for (int w = 0; w < 4; w++) begin
+      for (int k = 0; k < DENSE_TAPS; k++) begin
+        read_coefficient(0, w, 4 * DENSE_TAPS + k, tied[0][k]);
+        read_coefficient(3, w, 5 * DENSE_TAPS + k, tied[1][k]);
+      end
+      if (tied[0][1] != tied[0][0] || tied[0][2] != tied[0][0] || tied[1][1] != tied[1][0] || tied[1][2] != tied[1][0]) begin
+        fail($sformatf("wire %0d: taps on a tied neighbour differ, west %0d %0d %0d, east %0d %0d %0d", w, tied[0][0], tied[0][1],
+                       tied[0][2], tied[1][0], tied[1][1], tied[1][2]));
+      end
+      $display("NOTE wire %0d: tied neighbour accumulators west %0d, east %0d", w, tied[0][0], tied[1][0]);
+    end
+
+    // disabled again: cleared at the first update
+    write_register(cfg0_address(0), (shadow[cfg0_address(0)] & ~32'h3_00F0) | (32'd2 << 16));
+    write_register(cfg0_address(3), (shadow[cfg0_address(3)] & ~32'h3_00F0) | (32'd1 << 16));
+    freeze_all(0);
+    link_cycles(20);
+    for (int w = 0; w < 4; w++) begin
+      for (int k = 0; k < DENSE_TAPS; k++) begin
+        read_coefficient(0, w, 4 * DENSE_TAPS + k, value);
+        if (value != 0) begin
+          fail($sformatf("group 0 wire %0d: west tap %0d holds %0d after the neighbour was disabled", w, k, value));
+        end
+        read_coefficient(3, w, 5 * DENSE_TAPS + k, value);
+        if (value != 0) begin
+          fail($sformatf("group 3 wire %0d: east tap %0d holds %0d after the neighbour was disabled", w, k, value));
+        end
+      end
+    end
+
+    // After a link reset the window rows read as the symbol 00 until they are written again. At the longest delays that
+    // lasts over 100 cycles, and until then all eight window taps of a wire take the same updates.
+    u_rx.checking = 0;
+    for (int g = 0; g < 4; g++) begin
+      write_register(cfg1_address(g), cfg1_value(510, 511));
+    end
+    link_cycles(20);
+    assert_resets(1, 0, 16, 0);
+    released = cycle;
+    wait_link_ready();
+    freeze_all(4'hF);
+    $display("NOTE taps frozen %0d cycles after the link reset", cycle - released);
+    if (cycle - released > 100) begin
+      fail($sformatf("taps frozen only %0d cycles after the link reset, too late to see unwritten window rows", cycle - released));
+    end
+    moved = 0;
+    for (int g = 0; g < 4; g++) begin
+      for (int w = 0; w < 4; w++) begin
+        read_coefficient(g, w, 6 * DENSE_TAPS, first_window);
+        moved += (first_window != 0);
+        for (int k = 1; k < 8; k++) begin
+          read_coefficient(g, w, 6 * DENSE_TAPS + k, value);
+          if (value != first_window) begin
+            fail($sformatf("group %0d wire %0d: window tap %0d is %0d and tap 0 is %0d while the rows are unwritten", g, w, k,
+                           value, first_window));
+          end
+        end
+      end
+    end
+    if (moved == 0) begin
+      fail("no window tap was updated after the link reset");
+    end
+    check_all_registers();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
 
   initial begin
     #0.001;
@@ -1695,6 +2062,7 @@ module canceller_tb;
       "ahb": test_ahb();
       "latency": test_latency();
       "randstart": test_randstart();
+      "taps": test_taps();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();

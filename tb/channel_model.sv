@@ -14,6 +14,7 @@ module channel_model
 
   // settings, written by the test
   int far_mode = FAR_DATA;
+  int far_order = 23;
   int amplitude = 6;
   int round_trip = 13;
   int skew [4] = '{0, 0, 0, 0};
@@ -61,7 +62,7 @@ module channel_model
     far_history = '1;
     prbs_start = start_cycle;
     for (int i = 0; i < HISTORY; i++) begin
-      prbs_sequence[i] = prbs_word(23, far_history);
+      prbs_sequence[i] = prbs_word(far_order, far_history);
     end
     far_mode = FAR_PRBS;
   endtask
