@@ -380,6 +380,33 @@ trigger mode it writes round the 512 entries until ``capture_trigger`` rises,
 then writes ``capture_post`` more entries and stops. The link domain reports
 ``capture_done``, ``capture_running`` and the next write entry.
 
+Top latencies
+-------------
+
+The latencies below were measured by the testbench and are held by it where
+the requirements set a bound.
+
+============================================== ==================================
+path                                           latency
+============================================== ==================================
+adapter word taken to ``afe_tx_symbol``        4 link cycles
+partition ``rx_data`` to ``adapter_rx_data``   2 link cycles plus the group's
+                                               deskew delay (0 to 3)
+``afe_rx_sample`` to ``adapter_rx_data``       8 link cycles before deskew
+link reset release to ``adapter_tx_ready``     6 link edges
+configuration copy, write to link copy         about 3 link edges after the write
+                                               edge, one more to the partitions
+``link_ready`` fall after ``link_rst_n`` falls acts at the third fabric edge
+pending link-backed read when link-ready falls ERROR 2 fabric cycles later
+============================================== ==================================
+
+The AHB target decodes every accepted transfer in one wait cycle, so
+``ahb_hreadyout`` comes from a register, gated only by the fabric reset as
+the interface specification states. An ERROR response is one OKAY wait
+followed by the usual two ERROR cycles. Writes to read-only registers are
+ignored with OKAY. Words taken in the last 4 link cycles before a link reset
+are lost in the pipeline.
+
 Clocks, resets and crossings
 ============================
 

@@ -35,7 +35,7 @@ step() {
 functional() {
   local level=$1
   signoff run "signoff/$level.toml" --only lock,design,bench,mutants --out "$out/signoff_$level" \
-    > "$out/signoff_$level.log" 2>&1
+    > "$out/functional_$level.log" 2>&1
 }
 functional lane_group &
 lane_group_job=$!
@@ -58,9 +58,9 @@ step synth_canceller make canceller-synth LANE_VIEW_STAGE=global
 step early_canceller signoff run signoff/canceller.toml --early build/canceller/synth/canceller.v --out "$out/early_canceller"
 
 step signoff_lane_group wait "$lane_group_job"
-tail -n 20 "$out/signoff_lane_group.log"
+tail -n 20 "$out/functional_lane_group.log"
 step signoff_canceller wait "$canceller_job"
-tail -n 20 "$out/signoff_canceller.log"
+tail -n 20 "$out/functional_canceller.log"
 
 if [ "$failed" -gt 0 ]; then
   echo "ci: failed steps: ${failures[*]}"
