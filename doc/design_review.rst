@@ -20,8 +20,12 @@ R1        Two clocks written as one row of a    high     True 1R1W ``fakeregfile
           the floating delays (D = 511 needs             (and three rows held, see S2)          511); bench run ``test=windows``
           three rows in one clock)
 R2        Neighbour symbols entered the history high     All 48 symbol bits registered twice;   Cross-check case ``next_lag``;
-          one clock before the neighbour drove           history from the second register       bench run ``test=next`` and its
-          them, so NEXT taps converged to zero                                                  same-cycle assertion
+          one clock before the neighbour drove           history from the second register       bench ``test=next`` (lags 0 and 2,
+          them, so NEXT taps converged to zero                                                  the window's ends at three taps)
+                                                                                                and ``test=taps``, whose residual
+                                                                                                is rebuilt bit for bit from the
+                                                                                                neighbours' ``afe_tx_symbol`` of
+                                                                                                the same cycle
 R3        Dense window started at the symbol    medium   Echo bulk delay D (8 to 63 UI) sets    Bench ``test=workload`` at 13 UI
           leaving for the AFE, so a 2-clock              the window start; floating delays      and ``test=roundtrip16``; cross-
           AFE echo fell outside every tap                count from it                          check ``dense_rt13``, ``dense_rt16``
@@ -30,9 +34,10 @@ R4        A write landing during a copy could   high     A write to a copied reg
 R5        Link reset alone left reads hanging   high     Link-ready level; ERROR for link-      Bench ``test=resets`` and
           and the link copies at defaults                backed accesses while low; full        ``test=linkstop``
                                                          recopy on its rise
-R6        Registers behind a closed clock gate  medium   Each gate's enable includes the        Four-state reset simulation
-          missed the synchronous reset and kept          domain reset                           (``make xcheck-reset``); bench
-          X in the window rows                                                                  random start with gates closed
+R6        Registers behind a closed clock gate  medium   Each gate's enable includes the        Bench ``test=randstart`` (random
+          missed the synchronous reset and kept          domain reset                           start, windows disabled and taps
+          X in the window rows                                                                  frozen at reset); the four-state
+                                                                                                reset script is not written yet
 R7        Adapter words were taken unseen       medium   Registered ``adapter_tx_ready``, high  Bench ``test=resets`` and
           during link reset                              only when a word is taken              ``test=workload`` scoreboards
 R8        Partition outline from 0.12 um2 a     high     Outline from the first full-size       First synthesis in ``runs/`` and
@@ -50,8 +55,8 @@ S1        ENRZ levels sum to zero, so a common  high     Leak toward zero every 
 S2        Four taps over four UIs need three    high     Each window holds the read row and     Cross-check ``float_sweep`` at every
           aligned rows at half of the delays             the two rows before it                 residue mod 4 and 8
 S3        Link-ready cleared asynchronously     high     Async clear on the two synchronizer    Bench ``test=linkstop`` (reset edge
-          feeds several AHB registers, which can         stages only, then two plain fabric     swept over a pending read)
-          disagree and hang the bus                      registers feed the AHB logic
+          feeds several AHB registers, which             stages only, then two plain fabric     swept over a pending read)
+          can disagree and hang the bus                  registers feed the AHB logic
 S4        Both dies send the same PRBS, so a    medium   PRBS15 or PRBS23 by die role; the      Bench ``test=silent`` (far end
           die hearing only its own echo locks            checker expects the other              silent, then late)
           with the echo's skew

@@ -22,3 +22,5 @@ run,level,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflow,DRC
 107,canceller,final,+90.0,0.0,+3.1,0,0,1899,1.9%,104-top-routed-views.rst,"hold repair at SS and FF; 12,684 cells; sign-off slack, electrical, clocks and routing passed"
 015,lane_group,final,+35.2,0.0,+10.9,1 (M2 edge),0,9626,9.5%,014-first-signoff.rst,"memory clock buffers, tie net renamed; whole sign-off: layout and timing pass, fails coverage, mutants, gatesim, record"
 108,canceller,final,+129.5,0.0,+3.0,0,0,1863,3.4%,104-top-routed-views.rst,"from a fresh synthesis; 12,249 cells; reset bound of one shift period in shift mode"
+201,lane_group,functional,,,,,,,,201-mutants.rst,"lock, design, bench and mutants pass; 28 of 30 mutants with the cross-check as a second bench"
+202,canceller,functional,,,,,,,,201-mutants.rst,"lock, design, bench and mutants pass; 28 of 30 mutants with test=taps"
