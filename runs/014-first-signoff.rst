@@ -78,3 +78,14 @@ record   ``runs/signoff.csv`` has no row for the partition, because the
 
 The run took 36 minutes, alongside the top's own sign-off. Figures on paths
 through the window memories rest on their typical view and are estimates.
+
+Run 016 repeated the whole run with ``--record`` on the same layout, after
+the memory model's collision check was made to start after the first edge
+without a read and the bench gained ``test=taps``. Gate-level simulation then
+passed 23 of 24 runs. The one failure is ``test=taps`` on the synthesized
+netlist from random start 3::
+
+   ERROR at 47991000 ps: group 0 wire 0: no tap moved while only wire 3 is frozen
+
+Its cause is not found yet. Branch coverage stayed at 89.5%. The recorded
+figures are in ``runs/signoff.csv``.

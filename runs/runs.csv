@@ -24,3 +24,4 @@ run,level,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflow,DRC
 108,canceller,final,+129.5,0.0,+3.0,0,0,1863,3.4%,104-top-routed-views.rst,"from a fresh synthesis; 12,249 cells; reset bound of one shift period in shift mode"
 201,lane_group,functional,,,,,,,,201-mutants.rst,"lock, design, bench and mutants pass; 28 of 30 mutants with the cross-check as a second bench"
 202,canceller,functional,,,,,,,,201-mutants.rst,"lock, design, bench and mutants pass; 28 of 30 mutants with test=taps"
+016,lane_group,sign-off,+35.2,0.0,+10.9,0,0,9554,9.5%,014-first-signoff.rst,"whole run with --record: 25 checks pass; coverage (branches 89.5%) and gatesim (23 of 24) open"

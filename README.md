@@ -46,15 +46,16 @@ timing.
 | partition routing, DRC, LVS | clean | 0 router markers, DRC and LVS pass | run 015, af394ec |
 | mutants, partition | 85% of 30, 70% of 20 | 28 of 30, control 15 of 20 | functional run of 398ae6b (run 201) |
 | mutants, top | 85% of 30, 70% of 20 | 28 of 30, control 17 of 20 | functional run of 2a21444 (run 202) |
-| coverage, partition | 90% of lines and branches | lines 91.7%, branches 89.5% | run 015 |
-| sign-off verdict | SIGNOFF PASS | partition FAIL (coverage, mutants, gatesim, record); top: no whole run yet | run 015 |
+| coverage, partition | 90% of lines and branches | lines 91.7%, branches 89.5% | run 016 |
+| sign-off verdict | SIGNOFF PASS | partition: 25 checks pass, coverage and gatesim open, record written; top: no whole run yet | run 016, 724e405 |
 
 ## Status
 
 Both levels are placed, routed and streamed to GDS at full size. The
-partition's whole sign-off run (run 015) passes every layout, timing, DRC,
-LVS, power and drop check, and fails on branch coverage (89.5%), gate-level
-simulation and the missing recorded row; these stand in `signoff/pending`.
+partition's whole sign-off run (run 016) passes 25 checks, among them every
+layout, timing, DRC, LVS, equivalence, mutant, power and drop check. Branch
+coverage (89.5%) and one of 24 gate-level runs fail; both stand in
+`signoff/pending`.
 The top has passed sign-off's `slack`, `electrical`, `clocks` and `routing`
 items against the partition's views, but no whole run yet, and the flat
 timing across both levels, the budget revision, the scan flush and
