@@ -11,6 +11,17 @@ SYNTHESIZE = timeout 3600 $(GATESYN) tools/synth.tcl
 # Layout: one Tcl script a stage, with OpenROAD's commands
 LAYOUT = timeout 3600 $(LAYPNR) -exit -no_splash -no_init -threads $(THREADS)
 
+# Simulation in four states, every register and memory from X
+# $(SIMULATE) $(SIM_TOP) TB FILES $(SIM_CELL_LIBRARY) CELLS.v ... +PLUSARGS
+SIM_THREADS ?= 3
+SIM_TIMEOUT_S ?= 1800
+SIMULATE = timeout $(SIM_TIMEOUT_S) $(POPPY) sim --threads $(SIM_THREADS) --timescale 1ns/1ps
+SIM_TOP = --top
+SIM_DEFINE = -D
+SIM_INCLUDE_DIR = +incdir+
+SIM_CELL_LIBRARY = -v
+SIM_NO_TIMING = -nospecify
+
 # Equivalence of the last layout netlist with the RTL
 # $(call prove_equal,TOP,RTL_FILES,NETLIST,STAGES,WORK,CLOCKS,CONSTANTS,REMOVED_OUTPUTS)
 # The checker refuses paths through symbolic links and inputs in its working
