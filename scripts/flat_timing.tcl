@@ -1,0 +1,234 @@
+# Flat timing of one corner and mode: both levels' netlists, each with its own parasitics
+
+source flow/common/libraries.tcl
+
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set top $::env(FLAT_TOP)
+set instances $::env(FLAT_INSTANCES)
+set partition_spef $::env(FLAT_PARTITION_SPEF)
+set side [expr {$corner eq "FF" ? "min" : "max"}]
+set out [open $::env(FLAT_OUT).part w]
+
+proc emit {args} { puts $::out [join $args \t] }
+proc ps {value} { format %.2f $value }
+proc none_or_ps {value} { expr {$value eq "" ? "none" : [ps $value]} }
+
+# The design named in a SPEF header, checked before each read so that the
+# top's file can't stand in for a partition's
+proc spef_design {file} {
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\*DESIGN\s+"?([^"]+)"?} $line -> name]} { close $channel; return $name }
+        if {[string match {\*NAME_MAP*} $line]} break
+    }
+    close $channel
+    error "$file names no design in its header"
+}
+
+# Libraries and netlists
+foreach file [kit_liberty_files $corner] { read_liberty $file }
+foreach netlist $::env(FLAT_NETLISTS) { read_verilog $netlist }
+link_design $top
+
+# Parasitics
+if {[spef_design $::env(FLAT_TOP_SPEF)] ne $top} {
+    error "$::env(FLAT_TOP_SPEF) describes [spef_design $::env(FLAT_TOP_SPEF)], not $top"
+}
+read_spef $::env(FLAT_TOP_SPEF)
+foreach instance $instances {
+    set module [get_property [get_cells $instance] ref_name]
+    if {[spef_design $partition_spef] ne $module} {
+        error "$partition_spef describes [spef_design $partition_spef], not $module of $instance"
+    }
+    read_spef -path $instance $partition_spef
+}
+
+# Every driver with a load must have its parasitics, from one file or the
+# other. Outputs left open (unused memory bits and flop outputs) have none.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
+    error "cannot read the parasitic annotation report"
+}
+set missing {}
+foreach line [split $annotation \n] {
+    if {![string match " *" $line]} continue
+    set name [string trim $line]
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} { set pin [get_ports -quiet $name] }
+    if {![llength $pin]} { error "unannotated driver $name not found" }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+        lappend missing [get_full_name $pin]
+    }
+}
+puts "parasitics: $listed unannotated drivers, [llength $missing] of them with a load"
+if {[llength $missing]} { error "[llength $missing] loaded drivers have no parasitics, such as [lrange $missing 0 4]" }
+
+# Constraints, with the clock trees propagated. The port budgets count from
+# the mean register arrival, which in a flat design takes in the partitions'
+# registers too, so the top's ports are referred to a partition register.
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+
+emit session $mode $corner [expr {$side eq "max" ? "setup" : "hold"}] $top
+
+# Whole design
+emit section worst
+set worst [worst_slack -$side]
+emit worst [none_or_ps $worst]
+set ends [find_timing_paths -path_delay $side -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
+set ranked [lsort -real -index 0 [lmap end $ends {
+    list [get_property $end slack] [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]
+}]]
+set rank 0
+foreach path [lrange $ranked 0 9] {
+    lassign $path slack start finish
+    emit path [incr rank] [ps $slack] $start $finish
+}
+report_checks -path_delay $side -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew capacitance} -digits 2 > $::env(FLAT_PATHS)
+
+# Early and late clock arrival at a rising edge, or nothing where none arrives
+proc rise_arrivals {pin} {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    foreach value [list $early $late] {
+        if {![string is double -strict $value] || abs($value) > 1e20} { return {} }
+    }
+    list $early $late
+}
+
+proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
+
+# Early and late means over a level's registers, with their count and the
+# spread of their midway arrivals
+proc register_arrivals {pins} {
+    set early {}
+    set late {}
+    set middle {}
+    foreach pin $pins {
+        set pair [rise_arrivals $pin]
+        if {![llength $pair]} continue
+        lappend early [lindex $pair 0]
+        lappend late [lindex $pair 1]
+        lappend middle [mean $pair]
+    }
+    if {![llength $early]} { return {} }
+    list [llength $pins] [llength $early] [ps [mean $early]] [ps [mean $late]] \
+        [ps [tcl::mathfunc::min {*}$middle]] [ps [tcl::mathfunc::max {*}$middle]]
+}
+
+# Rising-edge registers of one level: a partition instance, the top without
+# its partitions (top), or both levels (all). Memories are left out.
+proc registers_of {level clock} {
+    global instances
+    set found {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        set owner top
+        foreach instance $instances {
+            if {[string match $instance/* [get_full_name $pin]]} { set owner $instance }
+        }
+        if {$level eq "all" || $level eq $owner} { lappend found $pin }
+    }
+    return $found
+}
+
+# Link clock arrival at each partition's clock pin and at its registers
+emit section clock
+set link_clock [get_clocks link_clk]
+foreach level {all top} {
+    set found [register_arrivals [registers_of $level $link_clock]]
+    if {![llength $found]} { error "no link clock arrival at the registers ($level)" }
+    emit registers $level {*}$found
+}
+foreach instance $instances {
+    set at_pin [rise_arrivals [get_pins $instance/link_clk]]
+    set found [register_arrivals [registers_of $instance $link_clock]]
+    if {![llength $at_pin] || ![llength $found]} { error "$instance: no link clock arrival at its pin or registers" }
+    emit clock $instance [ps [lindex $at_pin 0]] [ps [lindex $at_pin 1]] {*}$found
+}
+
+# Boundary paths by port group of the partition
+set port_groups {
+    link      {link_rst_n}
+    afe       {afe_rx_sample[*] afe_tx_symbol[*]}
+    tx_symbol {tx_symbol[*]}
+    cfg       {cfg_*}
+    coef      {coef_index[*] coef_value[*]}
+    rx        {rx_data[*]}
+    capture   {capture_data[*]}
+    scan      {scan_in[*] scan_out[*]}
+}
+
+# Latest (setup) or earliest (hold) data arrival over the pins, and the pin
+proc extreme_arrival {pins side} {
+    set best ""
+    set best_pin ""
+    set timed 0
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_$side]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e20} continue
+        incr timed
+        if {$best eq "" || ($side eq "max" ? $arrival > $best : $arrival < $best)} {
+            set best $arrival
+            set best_pin [get_full_name $pin]
+        }
+    }
+    list $best $best_pin $timed
+}
+
+if {[llength $instances]} { emit section boundary }
+foreach instance $instances {
+    foreach {group patterns} $port_groups {
+        set all_pins [get_pins -quiet [lmap pattern $patterns { string cat $instance/ $pattern }]]
+        foreach direction {input output} {
+            set pins [lsearch -all -inline -exact -index 0 [lmap pin $all_pins {
+                list [get_property $pin direction] $pin
+            }] $direction]
+            set pins [lmap entry $pins { lindex $entry 1 }]
+            if {![llength $pins]} continue
+            lassign [extreme_arrival $pins $side] arrival pin timed
+            set slack ""
+            set start ""
+            set finish ""
+            foreach end [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+                if {$slack eq "" || [get_property $end slack] < $slack} {
+                    set slack [get_property $end slack]
+                    set start [get_full_name [get_property $end startpoint]]
+                    set finish [get_full_name [get_property $end endpoint]]
+                }
+            }
+            emit boundary $instance [expr {$direction eq "input" ? "in" : "out"}] $group [llength $pins] $timed \
+                [none_or_ps $slack] [none_or_ps $arrival] \
+                [expr {$pin eq "" ? "none" : $pin}] [expr {$start eq "" ? "none" : $start}] [expr {$finish eq "" ? "none" : $finish}]
+        }
+    }
+}
+
+# Paths that start and end inside one partition, or inside the whole design
+# when it is timed alone
+emit section internal
+proc under {pins prefix} {
+    if {$prefix eq ""} { return $pins }
+    lmap pin $pins { if {![string match $prefix/* [get_full_name $pin]]} continue; set pin }
+}
+set starts [all_registers -clock_pins]
+set finishes [concat [all_registers -data_pins] [all_registers -async_pins]]
+foreach instance [expr {[llength $instances] ? $instances : [list ""]}] {
+    set label [expr {$instance eq "" ? $top : $instance}]
+    set ends [find_timing_paths -from [under $starts $instance] -to [under $finishes $instance] \
+        -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} { error "$label: no path inside" }
+    set worst_end [lindex [lsort -real -index 0 [lmap end $ends {
+        list [get_property $end slack] [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]
+    }]] 0]
+    set failing [find_timing_paths -from [under $starts $instance] -to [under $finishes $instance] \
+        -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+    emit internal $label [ps [lindex $worst_end 0]] [llength $failing] [lindex $worst_end 1] [lindex $worst_end 2]
+}
+
+emit end
+close $out
+file rename -force $::env(FLAT_OUT).part $::env(FLAT_OUT)
