@@ -43,8 +43,12 @@ for path in sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_*_220
         continue
     layout.read(path, cell_options)
     print(f"merge_gds: read {os.path.basename(path)}")
+# A block's GDS replaces its empty cell and its copies of the kit's cells,
+# since adding to them would draw every shape twice
+block_options = pya.LoadLayoutOptions()
+block_options.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
 for path in extra_cells:
-    layout.read(path, cell_options)
+    layout.read(path, block_options)
     print(f"merge_gds: read {path}")
 
 # Every cell that the design places must now have a layout
