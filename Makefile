@@ -113,7 +113,7 @@ $(LANE)/views/lane_group.lef: $(LANE)/views.inputs
 	        > $(LANE)/logs/views_$$corner.log 2>&1 || { tail -n 30 $(LANE)/logs/views_$$corner.log; rm -f $@; exit 1; }; \
 	done
 	@ls $(LANE)/views
-$(LANE)/views/lane_group_ss.lib $(LANE)/views/lane_group_tt.lib $(LANE)/views/lane_group_ff.lib: $(LANE)/views/lane_group.lef ;
+$(LANE)/views/lane_group_ss.lib $(LANE)/views/lane_group_tt.lib $(LANE)/views/lane_group_ff.lib $(LANE)/views/insertion_ps.txt: $(LANE)/views/lane_group.lef ;
 
 synth: $(LANE)/synth/lane_group.v
 floorplan: $(LANE)/scan.odb
@@ -173,7 +173,19 @@ clean-lane_group:
 
 -include flow/canceller/canceller.mk
 
+# The project's own checks across both levels
+include flow/canceller/check_top.mk
+include flow/flat_timing.mk
+include flow/summed_drop.mk
+include tests/scan/scan.mk
+include tests/reset/reset.mk
+
 # Continuous integration: every CI step, with a closing count
-.PHONY: ci
+.PHONY: ci signoff
 ci:
 	tests/ci/run_checks.sh
+
+# Both levels from RTL to GDS, the sign-off command on each, then the
+# project's own checks; SIGNOFF_RECORD=--record adds the figures to runs/
+signoff:
+	scripts/signoff_all.sh

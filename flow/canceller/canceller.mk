@@ -23,22 +23,24 @@ LANE_GROUP_FAST_LIB ?= $(LANE)/views/lane_group_ff.lib
 LANE_GROUP_TREE_LIB ?= $(LANE_GROUP_LIB)
 PARTITION_CLOCK_PIN_FF ?= 2.18
 
-# Mean clock arrival at the partition's registers at SS, from its final
-# database; each partition pin leads the top's registers by this much
-PARTITION_INSERTION_PS ?= 191
+# Mean clock arrival at the partition's registers at SS, which the views step
+# measures on the partition's database; each partition pin leads the top's
+# registers by this much. PARTITION_INSERTION_PS overrides the measured value.
+PARTITION_INSERTION_FILE := $(LANE)/views/insertion_ps.txt
+PARTITION_INSERTION_PS ?=
 
 # The partition's layout for the top's GDS
 LANE_GROUP_GDS ?= $(LANE)/final/lane_group.gds
 
-# Power drawn by each partition in the top's own drop estimate, until the
-# partition's run gives a figure
-PARTITION_POWER_MW ?= 25
+# Power drawn by each partition in the top's own drop estimate: the
+# partition's sign-off figure at the workload, rounded up
+PARTITION_POWER_MW ?= 52
 
 CANCELLER_ENV = THREADS=$(CANCELLER_THREADS) CANCELLER_BUILD=$(CANCELLER) \
     CANCELLER_NETLIST=$(CANCELLER)/synth/canceller.v CANCELLER_SDC=$(CANCELLER_SDC) \
     LANE_GROUP_LEF=$(LANE_GROUP_LEF) LANE_GROUP_LIB=$(LANE_GROUP_LIB) LANE_GROUP_TREE_LIB=$(LANE_GROUP_TREE_LIB) \
     LANE_GROUP_FAST_LIB=$(LANE_GROUP_FAST_LIB) \
-    PARTITION_INSERTION_PS=$(PARTITION_INSERTION_PS) PARTITION_POWER_MW=$(PARTITION_POWER_MW)
+    PARTITION_INSERTION_FILE=$(PARTITION_INSERTION_FILE) PARTITION_INSERTION_PS=$(PARTITION_INSERTION_PS) PARTITION_POWER_MW=$(PARTITION_POWER_MW)
 
 .PHONY: canceller-synth canceller-floorplan canceller-place canceller-cts canceller-route canceller-fill \
     canceller-final canceller-bumps clean-canceller
@@ -80,7 +82,7 @@ $(eval $(call canceller_stage,scan_swap,$(CANCELLER)/3_scan.odb,$(CANCELLER)/3_p
 $(eval $(call canceller_stage,scan_stitch,$(CANCELLER)/4_stitched.odb,$(CANCELLER)/3_scan.odb flow/common/scan.tcl $(CANCELLER_SDC) $(LANE_GROUP_LIB)))
 $(eval $(call canceller_stage,global_place,$(CANCELLER)/4_global_place.odb,$(CANCELLER)/4_stitched.odb $(CANCELLER_SDC) $(LANE_GROUP_LIB)))
 $(eval $(call canceller_stage,detail_place,$(CANCELLER)/5_detail_place.odb,$(CANCELLER)/4_global_place.odb))
-$(eval $(call canceller_stage,cts,$(CANCELLER)/6_cts.odb,$(CANCELLER)/5_detail_place.odb $(CANCELLER_SDC) $(LANE_GROUP_TREE_LIB) flow/canceller/canceller.mk))
+$(eval $(call canceller_stage,cts,$(CANCELLER)/6_cts.odb,$(CANCELLER)/5_detail_place.odb $(CANCELLER_SDC) $(LANE_GROUP_TREE_LIB) $(PARTITION_INSERTION_FILE) flow/canceller/canceller.mk))
 $(eval $(call canceller_stage,route,$(CANCELLER)/7_route.odb,$(CANCELLER)/6_cts.odb $(CANCELLER_SDC) $(LANE_GROUP_TREE_LIB) $(LANE_GROUP_FAST_LIB)))
 $(eval $(call canceller_stage,fill,$(CANCELLER)/8_fill.odb,$(CANCELLER)/7_route.odb))
 $(eval $(call canceller_stage,final,$(CANCELLER)/final/canceller.def,$(CANCELLER)/8_fill.odb))

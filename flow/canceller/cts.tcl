@@ -177,6 +177,12 @@ proc add_delay_buffer {name} {
 # A buffer moves the lead by some 30 ps, so the loop stops within 20 ps of
 # the aim, or once the miss changes sign.
 set insertion $::env(PARTITION_INSERTION_PS)
+if {$insertion eq ""} {
+    set file [open $::env(PARTITION_INSERTION_FILE)]
+    set insertion [string trim [read $file]]
+    close $file
+}
+puts "partition insertion delay $insertion ps"
 set previous 0.0
 for {set round 0} {$round < 8} {incr round} {
     set pin_mean [expr {[tcl::mathop::+ {*}[partition_pin_latencies]] / 4.0}]

@@ -101,8 +101,7 @@ if {$inside > 0} { error "$inside cells overlap a placement blockage or the keep
 
 # Static drop estimate
 # Fed at the bump pins on M9. The kit gives M8 and M9 no resistance, so they
-# take 0.01 kohm/um here, as M7. The partitions draw their planned share until
-# their own runs give a figure.
+# take 0.01 kohm/um here, as M7. Each partition draws its sign-off power.
 set_layer_rc -layer M8 -resistance 0.01 -capacitance 0.147
 set_layer_rc -layer M9 -resistance 0.01 -capacitance 0.147
 set_pdnsim_net_voltage -net VDD -voltage 0.63

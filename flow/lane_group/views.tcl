@@ -41,6 +41,16 @@ if {$routed} {
 }
 puts "views: corner $corner, clock tree built $::clock_tree_built, routed $routed"
 
+# Insertion delay for the top
+# The top clocks each partition pin earlier than its own registers by the
+# mean clock arrival at the partition's registers at SS.
+if {$corner eq "SS"} {
+    if {!$::clock_tree_built} { error "views: no clock tree in $::env(VIEW_DB), so no insertion delay" }
+    set insertion [open $views/insertion_ps.txt w]
+    puts $insertion [format %.1f [mean_clock_arrival link_clk]]
+    close $insertion
+}
+
 set name [string tolower $corner]
 write_timing_model -library_name ${design}_$name $views/${design}_$name.lib
 if {$corner eq "SS"} {
