@@ -40,18 +40,20 @@ set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival link_clk]
 
-# South edge: AFE samples and symbols, 330 ps outside the top plus 30 ps of top wire
-set_input_delay {*}$outside -max 360 [get_ports {afe_rx_sample[*]}]
+# South edge: AFE samples and symbols, 330 ps outside the top plus 40 ps for
+# the top's port buffer and wire
+set_input_delay {*}$outside -max 370 [get_ports {afe_rx_sample[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {afe_rx_sample[*]}]
 set_output_delay {*}$outside -max 360 [get_ports {afe_tx_symbol[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {afe_tx_symbol[*]}]
 
-# North edge: registered at both levels, 60% of the period outside
+# North edge: registered at both levels, 565 ps outside for inputs and 545 ps
+# for outputs
 set north_inputs [get_ports {tx_symbol[*] cfg_* coef_index[*] scan_in[*]}]
 set north_outputs [get_ports {rx_data[*] capture_data[*] coef_value[*] scan_out[*]}]
 set_input_delay {*}$outside -max 565 $north_inputs
 set_input_delay {*}$outside -min 0 $north_inputs
-set_output_delay {*}$outside -max 565 $north_outputs
+set_output_delay {*}$outside -max 545 $north_outputs
 set_output_delay {*}$outside -min 0 $north_outputs
 
 # The scan enable settles over whole shift cycles, so where the flow times it
@@ -63,7 +65,7 @@ if {$scan_enable_timed} {
 # Link reset
 # The reset is asserted asynchronously and released through the partition's
 # own synchronizer, so only its reach to the two synchronizer stages is bounded
-# and it has no hold check.
-set_input_delay {*}$outside 0 [get_ports link_rst_n]
+# and it has no hold check. The top's reset tree takes 350 ps of the bound.
+set_input_delay {*}$outside 350 [get_ports link_rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports link_rst_n] 941
 set_false_path -hold -from [get_ports link_rst_n]

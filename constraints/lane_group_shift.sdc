@@ -34,8 +34,9 @@ set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival link_clk]
 
-# Scan chains, 40% of the shift period outside
-set_input_delay {*}$outside -max 4000 [get_ports {scan_in[*]}]
+# Scan chains, 40% of the shift period outside, and 300 ps more on inputs for
+# the top's own route
+set_input_delay {*}$outside -max 4300 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 4000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
@@ -43,7 +44,7 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 # Functional ports keep the same share, so that no path is left open in shift
 set data_inputs [get_ports {afe_rx_sample[*] tx_symbol[*] cfg_* coef_index[*]}]
 set data_outputs [get_ports {afe_tx_symbol[*] rx_data[*] capture_data[*] coef_value[*]}]
-set_input_delay {*}$outside -max 4000 $data_inputs
+set_input_delay {*}$outside -max 4300 $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max 4000 $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs
@@ -52,6 +53,6 @@ set_output_delay {*}$outside -min 0 $data_outputs
 # Asserted asynchronously and released through the partition's own
 # synchronizer, so only its reach to the synchronizer stages is bounded and it
 # has no hold check.
-set_input_delay {*}$outside 0 [get_ports link_rst_n]
+set_input_delay {*}$outside 350 [get_ports link_rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports link_rst_n] 941
 set_false_path -hold -from [get_ports link_rst_n]

@@ -510,8 +510,9 @@ The partition is closed on its own against one set of port budgets, and the
 top is closed against the same set from the other side. Every budget counts
 from the mean clock arrival at the registers of its own level, so the
 insertion delay of either clock tree drops out and only the time between the
-two registers is shared. This is the first set, written at RTL freeze. It will
-be revised once, from the flat timing of the first full assembly.
+two registers is shared. The first set below was written before the first
+full assembly and revised once from its flat timing, as the next section
+describes.
 
 ==================================================== ====== ======== ========
 partition ports                                      edge   max (ps) min (ps)
@@ -558,6 +559,40 @@ every arc.
 Cells and nets carry 5% derates, early and late. The ``fakeregfile_128x64``
 has a typical view only, so its arcs and checks carry 10%, and every figure
 that rests on the memories is an estimate.
+
+Budget revision
+---------------
+
+The one revision comes from the flat timing of the first full assembly: the
+routed top of run 108 with the partition of run 016, both netlists and their
+extracted parasitics in one session a corner (``make flat-timing``). The whole
+design met timing there (setup +6.7 ps at SS, hold +3.0 ps at FF), and paths
+inside each copy had exactly the slack of the partition alone. The arrival at
+the partition pins, counted from the mean clock arrival at the partition's
+registers, overran the first set in four places:
+
+============================ ============== ============ ============
+partition ports              measured (ps)  first set    revised
+============================ ============== ============ ============
+``afe_rx_sample`` (in)       355 to 366     360          370
+north outputs                up to 364      565 outside  545 outside
+                             inside         (346 inside) (366 inside)
+``link_rst_n`` (in)          155 to 314     0            350
+shift-mode inputs            up to 4,258    4,000        4,300
+============================ ============== ============ ============
+
+The AFE samples reach the partition 6 ps later than the 30 ps that the first
+set left for the top's port buffer, so the top now keeps 40 ps. The north
+outputs (``coef_value`` and ``capture_data``) take up to 18 ps more inside the
+partition than the first set allowed, while the top's side of the same paths
+kept at least 71 ps, so 20 ps moves from the top's share to the partition.
+The link reset crosses the die in the top's buffer tree before it reaches the
+partition pins, so the partition's bound of one period from its pin becomes
+591 ps (941 less 350). In shift mode the top adds its own route behind the
+4,000 ps outside budget, so partition inputs get 4,300 ps. All other budgets
+stand. The revised set is in the partition's constraints and in its sign-off
+configuration, and the flat report of this revision is kept in
+``runs/excerpts/flat_timing_108.txt``.
 
 Floorplan
 =========
@@ -754,8 +789,7 @@ the port (1.9 ps of wire, 31.3 ps in a BUFx2 and 0.4 ps to the pin), which is
 port through the port buffer and three hold buffers, 141.3 ps in all, which
 the 221 ps left on the output side covers. Against the partition's routed
 views, the worst sample path has 225.5 ps of slack and the worst symbol path
-287.8 ps, so the partition's input budget is to be raised to 365 ps at the
-budget revision.
+287.8 ps. The budget revision raised the partition's input budget to 370 ps.
 
 =========================================== ====== ======================================= =====
 ports                                       edge   place                                   layer

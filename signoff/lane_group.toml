@@ -31,16 +31,17 @@ top = "lane_group_xcheck_tb"
 files = ["tests/xcheck/lane_group_xcheck_tb.sv"]
 plusargs = ["+cases=tests/cases"]
 
-# partition budgets, derived under "Timing budgets" in the plan
+# partition budgets, derived under "Timing budgets" in the plan and revised
+# there from the flat timing of the first assembly
 [[timing.port]]
 name = "link_*"
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.350]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "afe_*"
 modes = ["func"]
-input_ns = [0.0, 0.360]
+input_ns = [0.0, 0.370]
 output_ns = [0.0, 0.360]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
@@ -49,14 +50,14 @@ load_ff = 4
 name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.565]
-output_ns = [0.0, 0.565]
+output_ns = [0.0, 0.545]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 6
 
 [[timing.port]]
 name = "afe_*"
 modes = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [0.0, 4.3]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
@@ -64,7 +65,7 @@ load_ff = 4
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [0.0, 4.3]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 6
