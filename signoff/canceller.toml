@@ -66,8 +66,39 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
+# Each partition releases the raw link reset through its own reset
+# synchronizer, which the partition's sign-off checks
+[[crossing]]
+scheme = "other"
+from = ["link_rst_n"]
+to = ["u_group0.link_rst_n", "u_group1.link_rst_n", "u_group2.link_rst_n", "u_group3.link_rst_n"]
+modes = ["func"]
+reason = "raw link reset into the partitions' own reset synchronizers, checked by the partition's sign-off"
+
 [[crossing]]
 scheme = "reset"
 from = ["link_rst_n", "fabric_rst_n"]
 modes = ["func"]
 reason = "asynchronous assertion, released through a reset synchronizer in each domain"
+
+# AHB inputs that no register reads
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "NONSEQ and SEQ transfers are served alike, and bits 14, 15 and 29 to 31 are reserved in every writable register, so writes ignore them"
+
+# Handshakes between the fabric and link domains
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_crossing.copy_request", "u_config_crossing.copy_acknowledge", "u_readback_crossing.read_request", "u_readback_crossing.read_acknowledge", "u_link_ready.link_alive"]
+reason = "request and acknowledge levels of the configuration copy and the link-backed read, and the link-ready level, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_target.config_file", "u_ahb_target.coef_index", "u_ahb_target.coef_group", "u_ahb_target.capture_address", "u_readback_crossing.request_kind"]
+reason = "held in the fabric domain from the request until its acknowledge returns; the link domain takes them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_readback_crossing.read_data", "u_readback_crossing.read_error"]
+reason = "held in the link domain from the acknowledge until the next request; the fabric domain takes them only on the synchronized acknowledge"
