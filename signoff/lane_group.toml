@@ -31,6 +31,16 @@ top = "lane_group_xcheck_tb"
 files = ["tests/xcheck/lane_group_xcheck_tb.sv"]
 plusargs = ["+cases=tests/cases"]
 
+# The adder tree's width functions run only at elaboration, where they size
+# its registers, so no stimulus can reach their branches.
+[[coverage.exclude]]
+module = "replica_tree"
+text = ["function automatic int reduced_count", "for (int layer = 0; layer < layers; layer++)",
+        "function automatic int operand_width", "if (level == 0) begin", "return (index < TAPS)",
+        "if (index >= 2 * groups) begin", "widest = (first > second)", "widest = (third > widest)",
+        "return (index < groups)"]
+reason = "reduced_count and operand_width are called only in localparam declarations, so they are evaluated at elaboration and never while the design runs"
+
 # partition budgets, derived under "Timing budgets" in the plan and revised
 # there from the flat timing of the first assembly
 [[timing.port]]
