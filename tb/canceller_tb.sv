@@ -1304,7 +1304,82 @@ module canceller_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
-  // far end silent, then late: no lock on our own echo
+  // far end silent, then late: no lock on our own echo, and a broken stream unlocks its group
+
+  // locked bits that stayed set in every LINK_STATUS read over about most_cycles link cycles
+  task automatic watch_locked(input int most_cycles, output logic [3:0] stayed);
+    logic [31:0] status;
+    int start;
+    int reads;
+    start = cycle;
+    stayed = 4'hF;
+    reads = 0;
+    while (cycle - start < most_cycles) begin
+      read_link_status(status);
+      stayed &= status[7:4];
+      reads++;
+    end
+    if (reads < 3) begin
+      fail($sformatf("only %0d LINK_STATUS reads in %0d link cycles", reads, most_cycles));
+    end
+  endtask
+
+  // A flipped bit 0 of a group word breaks the recurrence in its own cycle and, as b[n-18] and b[n-23], in the next one
+  // (bits 6 and 11). Flips in two adjacent cycles therefore give three error cycles, and two flips ten cycles apart four.
+  task automatic check_unlock();
+    logic [3:0] stayed;
+    logic [31:0] status;
+    int start;
+
+    // three error cycles in a window of 64: every group stays locked
+    link_cycles(100);
+    u_channel.flip_cycles[2] = 2;
+    watch_locked(120, stayed);
+    if (stayed != 4'hF) begin
+      fail($sformatf("three error cycles of group 2 unlocked groups 0b%04b", ~stayed));
+    end
+
+    // four error cycles: group 2 alone unlocks, and locks again once 64 cycles in a row are clean
+    u_channel.flip_cycles[2] = 1;
+    link_cycles(10);
+    u_channel.flip_cycles[2] = 1;
+    watch_locked(60, stayed);
+    if (stayed != 4'b1011) begin
+      fail($sformatf("after four error cycles of group 2 the groups that stayed locked are 0b%04b, expected 0b1011", stayed));
+    end
+    start = cycle;
+    forever begin
+      read_link_status(status);
+      if (status[7:4] == 4'hF) begin
+        break;
+      end
+      if (cycle - start > 200) begin
+        fail($sformatf("group 2 not locked again %0d cycles after its errors ended (locked 0b%04b)", cycle - start, status[7:4]));
+        break;
+      end
+    end
+
+    // a broken stream on group 3 while training ends: the trained flag stays clear
+    u_channel.flip_cycles[3] = 1 << 30;
+    link_cycles(40);
+    read_link_status(status);
+    if (status[7:4] != 4'b0111) begin
+      fail($sformatf("groups locked 0b%04b with group 3's stream broken, expected 0b0111", status[7:4]));
+    end
+    u_tx.check_prbs = 0;
+    u_tx.ready_forbidden = 0;
+    write_control(0);
+    wait_copy_done();
+    link_cycles(10);
+    read_link_status(status);
+    if (status[0]) begin
+      fail($sformatf("LINK_STATUS.trained set although group 3 was not locked when training ended (0x%08h)", status));
+    end
+    link_cycles(100);
+    u_channel.flip_cycles[3] = 0;
+    start_training();
+    wait_locked(1000);
+  endtask
 
   task automatic test_silent();
     logic [31:0] status;
@@ -1325,6 +1400,7 @@ module canceller_tb;
     u_channel.start_far_training(cycle + 2);
     wait_locked(2000);
     settle_taps();
+    check_unlock();
     finish_training();
     link_cycles(300);
   endtask
@@ -1957,11 +2033,19 @@ module canceller_tb;
       link_cycles(60);
       for (int g = 0; g < 4; g++) begin
         for (int v = 0; v < 4; v++) begin
+          // A settled tap can read the same value again later, because sign-sign LMS adds nothing in three cycles
+          // out of eight and the tap wanders back. A wire that is not frozen gets up to four more looks, 60 cycles
+          // apart, before it counts as stopped.
           moved = 0;
-          read_coefficient(g, v, v * DENSE_TAPS, value);
-          moved += (value != earlier[g][v][0]);
-          read_coefficient(g, v, 6 * DENSE_TAPS, value);
-          moved += (value != earlier[g][v][1]);
+          for (int look = 0; look < ((v == w) ? 1 : 5) && moved == 0; look++) begin
+            if (look > 0) begin
+              link_cycles(60);
+            end
+            read_coefficient(g, v, v * DENSE_TAPS, value);
+            moved += (value != earlier[g][v][0]);
+            read_coefficient(g, v, 6 * DENSE_TAPS, value);
+            moved += (value != earlier[g][v][1]);
+          end
           if (v == w && moved != 0) begin
             fail($sformatf("group %0d wire %0d: %0d taps moved while the wire is frozen", g, v, moved));
           end

@@ -30,6 +30,9 @@ module channel_model
   bit override_on = 0;
   logic [383:0] override_samples = '0;
 
+  // bit 0 of group g's far word is inverted in each of its next flip_cycles[g] cycles
+  int flip_cycles [4] = '{0, 0, 0, 0};
+
   // far die training state, restarted by start_far_training
   logic [22:0] far_history = '1;
   logic [11:0] prbs_sequence [HISTORY];
@@ -120,7 +123,14 @@ module channel_model
 
     // far die word for cycle now + 2
     far_cycle = now + 2;
-    far_words[far_cycle % HISTORY] = far_word_for(far_cycle);
+    far_word = far_word_for(far_cycle);
+    for (int g = 0; g < 4; g++) begin
+      if (flip_cycles[g] > 0) begin
+        far_word[12 * g] = ~far_word[12 * g];
+        flip_cycles[g]--;
+      end
+    end
+    far_words[far_cycle % HISTORY] = far_word;
     far_active[far_cycle % HISTORY] = far_mode != FAR_SILENT;
 
     // samples seen in the port register in cycle now + 2, UI index 4 (now + 2) + u

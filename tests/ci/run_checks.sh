@@ -30,11 +30,11 @@ step() {
   fi
 }
 
-# functional sign-off items of both levels, in the background while the
-# other steps run
+# functional sign-off items and coverage of both levels, in the background
+# while the other steps run
 functional() {
   local level=$1
-  signoff run "signoff/$level.toml" --only lock,design,bench,mutants --out "$out/signoff_$level" \
+  signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants --out "$out/signoff_$level" \
     > "$out/functional_$level.log" 2>&1
 }
 functional lane_group &
