@@ -44,11 +44,14 @@ puts "views: corner $corner, clock tree built $::clock_tree_built, routed $route
 # Insertion delay for the top
 # The top clocks each partition pin earlier than its own registers by the
 # mean clock arrival at the partition's registers at SS.
+# A database without a tree has none, and any older figure is removed.
 if {$corner eq "SS"} {
-    if {!$::clock_tree_built} { error "views: no clock tree in $::env(VIEW_DB), so no insertion delay" }
-    set insertion [open $views/insertion_ps.txt w]
-    puts $insertion [format %.1f [mean_clock_arrival link_clk]]
-    close $insertion
+    file delete $views/insertion_ps.txt
+    if {$::clock_tree_built} {
+        set insertion [open $views/insertion_ps.txt w]
+        puts $insertion [format %.1f [mean_clock_arrival link_clk]]
+        close $insertion
+    }
 }
 
 set name [string tolower $corner]

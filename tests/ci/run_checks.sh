@@ -57,6 +57,15 @@ step views_lane_group make lane_group-views LANE_VIEW_STAGE=global
 step synth_canceller make canceller-synth LANE_VIEW_STAGE=global
 step early_canceller signoff run signoff/canceller.toml --early build/canceller/synth/canceller.v --out "$out/early_canceller"
 
+# top placement against those views, and its floorplan and scan targets
+step place_canceller make canceller-place LANE_VIEW_STAGE=global
+step floorplan_canceller make check-top-floorplan
+step floorplan_canceller_negative make check-top-floorplan-negative
+
+# four-state reset of the whole design from all X, and its fault cases
+step reset_four_state make reset-xcheck
+step reset_four_state_negative make reset-xcheck-negative
+
 step signoff_lane_group wait "$lane_group_job"
 tail -n 20 "$out/functional_lane_group.log"
 step signoff_canceller wait "$canceller_job"
