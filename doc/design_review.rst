@@ -36,8 +36,9 @@ R5        Link reset alone left reads hanging   high     Link-ready level; ERROR
                                                          recopy on its rise
 R6        Registers behind a closed clock gate  medium   Each gate's enable includes the        Bench ``test=randstart`` (random
           missed the synchronous reset and kept          domain reset                           start, windows disabled and taps
-          X in the window rows                                                                  frozen at reset); the four-state
-                                                                                                reset script is not written yet
+          X in the window rows                                                                  frozen at reset); four-state
+                                                                                                ``make reset-xcheck`` on the RTL
+                                                                                                and the synthesized netlists
 R7        Adapter words were taken unseen       medium   Registered ``adapter_tx_ready``, high  Bench ``test=resets`` and
           during link reset                              only when a word is taken              ``test=workload`` scoreboards
 R8        Partition outline from 0.12 um2 a     high     Outline from the first full-size       First synthesis in ``runs/`` and

@@ -125,3 +125,11 @@ canceller-final: $(CANCELLER)/final/canceller.def $(CANCELLER)/final/canceller.g
 clean-canceller:
 	rm -rf $(CANCELLER)/synth $(CANCELLER)/*.odb $(CANCELLER)/*.def $(CANCELLER)/*.inputs \
 	    $(CANCELLER)/logs $(CANCELLER)/reports $(CANCELLER)/bumps.toml $(CANCELLER)/final
+
+# Picture of the routed top for the documents
+.PHONY: canceller-picture
+canceller-picture: $(CANCELLER)/final/canceller.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CANCELLER)/final/canceller.def PICTURE_PNG=$(CANCELLER)/route_full.png \
+	    PICTURE_LEFS=$(LANE_GROUP_LEF) PICTURE_WIDTH=1600 openroad -exit -no_splash -no_init -threads $(THREADS) \
+	    scripts/layout_picture.tcl > $(CANCELLER)/logs/picture.log 2>&1
+	convert $(CANCELLER)/route_full.png -resize 700x -colors 64 doc/images/canceller_routed.png
