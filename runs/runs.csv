@@ -25,3 +25,6 @@ run,level,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflow,DRC
 201,lane_group,functional,,,,,,,,201-mutants.rst,"lock, design, bench and mutants pass; 28 of 30 mutants with the cross-check as a second bench"
 202,canceller,functional,,,,,,,,201-mutants.rst,"lock, design, bench and mutants pass; 28 of 30 mutants with test=taps"
 016,lane_group,sign-off,+35.2,0.0,+10.9,0,0,9554,9.5%,014-first-signoff.rst,"whole run with --record: 25 checks pass; coverage (branches 89.5%) and gatesim (23 of 24) open"
+017,lane_group,sign-off,+30.4,0.0,+13.1,0,0,9591,11.1%,017-revised-budgets.rst,"revised budgets, bench and coverage fixes; whole run with --record: SIGNOFF PASS, 27 checks"
+109,canceller,sign-off,+129.5,0.0,+3.0,0,,1863,3.4%,109-top-first-signoff.rst,"first whole top run, stopped in drc: structure, crossings, lvs and ir failed"
+110,both,flat timing,+6.7,0.0,+3.0,,,,,110-flat-timing.rst,"run 108 with run 016, flat with SPEF per copy; basis of the budget revision"
