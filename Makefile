@@ -105,11 +105,15 @@ LANE_VIEW_DB = $(if $(filter final,$(LANE_VIEW_STAGE)),$(LANE)/final/lane_group.
 $(LANE)/views/view.sdc: $(LANE_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
-$(eval $(call stamp_rule,$(LANE)/views.inputs,flow/lane_group/views.tcl $(LANE_SETTINGS) $(LANE_VIEW_DB) $(LANE)/views/view.sdc))
+# The final views take the partition's sign-off parasitics once its run has
+# written them (LANE_VIEW_SPEF_DIR empty: the flow's own extraction).
+LANE_VIEW_SPEF_DIR ?= $(if $(filter final,$(LANE_VIEW_STAGE)),$(if $(wildcard build/signoff/lane_group/parasitics/SS.spef),build/signoff/lane_group/parasitics))
+LANE_VIEW_SPEF = $(if $(LANE_VIEW_SPEF_DIR),$(foreach corner,SS TT FF,$(LANE_VIEW_SPEF_DIR)/$(corner).spef))
+$(eval $(call stamp_rule,$(LANE)/views.inputs,flow/lane_group/views.tcl $(LANE_SETTINGS) $(LANE_VIEW_DB) $(LANE)/views/view.sdc $(LANE_VIEW_SPEF)))
 $(LANE)/views/lane_group.lef: $(LANE)/views.inputs
-	@echo "lane_group: views from $(LANE_VIEW_DB)"
+	@echo "lane_group: views from $(LANE_VIEW_DB) $(if $(LANE_VIEW_SPEF_DIR),with the parasitics in $(LANE_VIEW_SPEF_DIR))"
 	@for corner in SS TT FF; do \
-	    VIEW_CORNER=$$corner VIEW_DB=$(LANE_VIEW_DB) $(LAYOUT) flow/lane_group/views.tcl \
+	    VIEW_CORNER=$$corner VIEW_DB=$(LANE_VIEW_DB) VIEW_SPEF_DIR=$(LANE_VIEW_SPEF_DIR) $(LAYOUT) flow/lane_group/views.tcl \
 	        > $(LANE)/logs/views_$$corner.log 2>&1 || { tail -n 30 $(LANE)/logs/views_$$corner.log; rm -f $@; exit 1; }; \
 	done
 	@ls $(LANE)/views

@@ -34,12 +34,12 @@ step() {
   return 1
 }
 
-# Partition to GDS, its views from the final layout, and its sign-off
-if step build_lane_group make final lane_group-views LANE_VIEW_STAGE=final; then
+# Partition to GDS and its sign-off, then its views for the top from the
+# final layout with the sign-off run's parasitics
+lane_built=0
+if step build_lane_group make final; then
   step signoff_lane_group signoff run signoff/lane_group.toml -j "$jobs" $record --out build/signoff/lane_group
-  lane_built=1
-else
-  lane_built=0
+  step views_lane_group make lane_group-views LANE_VIEW_STAGE=final && lane_built=1
 fi
 
 # Top to GDS against the partition's routed views, and its sign-off

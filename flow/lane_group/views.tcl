@@ -33,13 +33,20 @@ foreach net [$block getNets] {
         break
     }
 }
-if {$routed} {
+# A routed partition takes the parasitics of its sign-off run where they are
+# given. The flow's own extraction put the clock tree's mean arrival 87 ps
+# earlier than sign-off and flat timing do, and a top balanced on that
+# clocked the partitions' registers late.
+set spef_dir [expr {[info exists ::env(VIEW_SPEF_DIR)] ? $::env(VIEW_SPEF_DIR) : ""}]
+if {$routed && $spef_dir ne ""} {
+    read_spef $spef_dir/$corner.spef
+} elseif {$routed} {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 } else {
     set_wire_rc -clock -layer $clock_wire_layer
     estimate_parasitics -placement
 }
-puts "views: corner $corner, clock tree built $::clock_tree_built, routed $routed"
+puts "views: corner $corner, clock tree built $::clock_tree_built, routed $routed, parasitics [expr {$spef_dir eq "" ? "of the flow" : "from $spef_dir"}]"
 
 # Insertion delay for the top
 # The top clocks each partition pin earlier than its own registers by the
