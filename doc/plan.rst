@@ -906,22 +906,25 @@ The partition's registers sit its insertion delay ``I`` behind its clock pin,
 and its timing views count that delay into every arc. So that the registers
 of both levels are clocked together, each partition pin is clocked earlier
 than the top's registers by ``I``. ``I`` is the mean clock arrival at the
-partition's registers at SS, taken from its final database: 191 ps. After the
+partition's registers at SS, which the views step measures on the final
+database with the parasitics of the partition's sign-off run: 226.9 ps. The
+flow's own extraction gave 143.9 ps for the same tree, 87 ps short of what
+sign-off and flat timing see, so the views wait for the sign-off run. After the
 tree is built, the script compares the lead of the partition pins with ``I``
 and puts a BUFx4 either ahead of the top's tree (lead too short) or ahead of
 every leaf (lead too long), one at a time, until the lead is within 20 ps of
 ``I`` or the miss changes sign.
 
-Against the partition's routed views, at SS with placement parasitics:
+Against the partition's routed views of run 113, at SS with placement parasitics:
 
 =============================================== ==========
 figure                                          value
 =============================================== ==========
-latency at the four partition pins              282.1 to 282.6 ps
+latency at the four partition pins              282.6 to 283.1 ps
 spread at the partition pins                    0.5 ps
-mean latency at the top's link registers        478.1 ps
-lead of the partition pins (aim 191 ps)         195.8 ps
-delay buffers added by the balancing            1
+mean latency at the top's link registers        500.3 ps
+lead of the partition pins (aim 226.9 ps)       217.6 ps
+delay buffers added by the balancing            2
 =============================================== ==========
 
 The trunk and bars have no rule of double width and spacing yet. The fabric

@@ -28,3 +28,5 @@ run,level,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflow,DRC
 017,lane_group,sign-off,+30.4,0.0,+13.1,0,0,9591,11.1%,017-revised-budgets.rst,"revised budgets, bench and coverage fixes; whole run with --record: SIGNOFF PASS, 27 checks"
 109,canceller,sign-off,+129.5,0.0,+3.0,0,,1863,3.4%,109-top-first-signoff.rst,"first whole top run, stopped in drc: structure, crossings, lvs and ir failed"
 110,both,flat timing,+6.7,0.0,+3.0,,,,,110-flat-timing.rst,"run 108 with run 016, flat with SPEF per copy; basis of the budget revision"
+111,canceller,sign-off (stopped),+128.3 (flow),0.0,+9.7 (flow),0,,,3.1%,111-view-parasitics.rst,"on run 017's views; every sign-off item reached passed, stopped when flat timing failed"
+112,both,flat timing,-78.7,,-29.0,,,,,111-view-parasitics.rst,"partition registers 85 ps behind the top's: views timed with the flow's extraction"
