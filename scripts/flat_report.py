@@ -276,8 +276,8 @@ def summary(flat, alone, instances, ports, clocks):
     setup = min((session["worst"], name) for name, session in flat.items() if session["check"] == "setup")
     hold = min((session["worst"], name) for name, session in flat.items() if session["check"] == "hold")
     verdict = "met" if setup[0] >= 0 and hold[0] >= 0 else "VIOLATED"
-    out.append("The link reset's budget of 0 only gives it a clock. The partition bounds it by a")
-    out.append("maximum delay of one period from the pin to its synchronizer instead.")
+    out.append("The link reset has no hold check, and both levels bound it by a maximum delay of")
+    out.append("one period, from the port at the top and from its input delay at the partition.")
     out.append("")
     out.append(f"result: {verdict}, worst setup slack {setup[0]:.2f} ps ({setup[1]}), "
                f"worst hold slack {hold[0]:.2f} ps ({hold[1]})")
