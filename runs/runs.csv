@@ -30,3 +30,5 @@ run,level,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflow,DRC
 110,both,flat timing,+6.7,0.0,+3.0,,,,,110-flat-timing.rst,"run 108 with run 016, flat with SPEF per copy; basis of the budget revision"
 111,canceller,sign-off (stopped),+128.3 (flow),0.0,+9.7 (flow),0,,,3.1%,111-view-parasitics.rst,"on run 017's views; every sign-off item reached passed, stopped when flat timing failed"
 112,both,flat timing,-78.7,,-29.0,,,,,111-view-parasitics.rst,"partition registers 85 ps behind the top's: views timed with the flow's extraction"
+113,canceller,sign-off,+88.6,0.0,+11.4,0,0,1752,3.1%,113-top-signoff.rst,"views with the partition's sign-off parasitics; whole run with --record: 28 checks pass, ir open (tool row)"
+114,both,flat timing,-9.3,,-6.0,,,,,113-top-signoff.rst,"partitions' registers 29 ps behind the top's; scan flush, reset, floorplan and summed drop pass"

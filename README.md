@@ -12,65 +12,95 @@ the deskew and a capture buffer.
 
 ![routed top level](doc/images/canceller_routed.png)
 
-The routed top (run 108): four `lane_group` partitions along the south edge,
+The routed top (run 113): four `lane_group` partitions along the south edge,
 the process-monitor keep-out north of the channel between `u_group0` and
 `u_group1`, and the top's logic and capture memories in the north band.
 
-The design is **not signed off**. See "Results" for what has been run.
+The partition is signed off (`SIGNOFF PASS lane_group`, run 017). The top
+is **not signed off**: see "Status".
 
 ## Results
 
 Each figure names the run in `runs/` that made it and the commit of that run.
-Figures that rest on the memories' typical-only timing views are estimates,
-and the top's timing rests on the partition's timing views, not on flat
-timing.
+Figures that rest on the memories' typical-only timing views are estimates.
 
 | target | limit | result | run, commit |
 |---|---|---|---|
-| receive throughput | 48 bits per link clock | 48.000 | bench `test=workload`, functional sign-off run of 6a7251f |
+| receive throughput | 48 bits per link clock | 48.000 | bench `test=workload`, run 017, db8a9a4 |
 | transmit throughput | 48 bits per link clock | 48.000 | same |
-| sample to `rx_data` | at most 9 cycles | 6 in the partition, 8 to `adapter_rx_data` before deskew | bench `test=latency`, 6a7251f |
-| error sign to updated coefficient | at most 6 cycles | 2 (whole loop 8) | bench `test=latency`, 6a7251f |
-| partition cells | 58,000 planned, synthesis at most 87,000 | 56,226 (55,650 logic) at `DENSE_TAPS` = 3 | run 009, af394ec |
-| top's own cells | 11,000 estimated, 22,000 planned | 7,951 synthesized, 12,249 after layout | runs 101 and 108, b79560f |
-| partition outline | 1:1.5 at 52% | 113.13 x 169.83 um, 51.5% at floorplan, 54.8% routed | runs 009 and 015, af394ec |
-| top outline | about 2:1, channels at most 12 um | 509.706 x 254.610 um, channels 11.286 um | run 108, b79560f |
-| placed setup at SS | -47 ps or better | partition +18.9 ps, top +86.1 ps | runs 010 and 108 |
-| partition setup at SS, sign-off | 0 or better | +35.2 ps | run 015, af394ec |
-| partition hold at FF, sign-off | 0 or better | +10.9 ps | run 015, af394ec |
-| top setup and hold, sign-off `slack` | 0 or better | +129.5 ps, +3.0 ps (against partition views) | run 108, b79560f |
-| clock slew at TT | at most 60 ps | partition 40.9 ps, top 27.2 ps | runs 015 and 108 |
-| SLVT share | at most 32% of cells | partition 9.5%, top 3.4% | runs 015 and 108 |
-| static IR drop, partition | at most 1.0% | 0.74% at 51.5 mW | run 015, af394ec |
-| static IR drop, top | at most 2.0% | not run by sign-off; the flow's own estimate is 0.83% at 25 mW a partition, below the 51.5 mW measured | run 108 |
-| partition routing, DRC, LVS | clean | 0 router markers, DRC and LVS pass | run 015, af394ec |
-| mutants, partition | 85% of 30, 70% of 20 | 28 of 30, control 15 of 20 | functional run of 398ae6b (run 201) |
-| mutants, top | 85% of 30, 70% of 20 | 28 of 30, control 17 of 20 | functional run of 2a21444 (run 202) |
-| coverage, partition | 90% of lines and branches | lines 91.7%, branches 89.5% | run 016 |
-| sign-off verdict | SIGNOFF PASS | partition: 25 checks pass, coverage and gatesim open, record written; top: no whole run yet | run 016, 724e405 |
+| sample to `rx_data` | at most 9 cycles | 6 in the partition, 8 to `adapter_rx_data` before deskew | bench `test=latency`, run 017, db8a9a4 |
+| error sign to updated coefficient | at most 6 cycles | 2 (whole loop 8) | bench `test=latency`, run 017, db8a9a4 |
+| partition cells | 58,000 planned, synthesis at most 87,000 | 56,099 synthesized at `DENSE_TAPS` = 3 | run 017, db8a9a4 |
+| top's own cells | 11,000 estimated, 22,000 planned | 7,616 synthesized, 11,963 placed | run 113, 28539d0 |
+| partition outline | 1:1.5 at 52% | 113.13 x 169.83 um, 55.0% routed | run 017, db8a9a4 |
+| top outline | about 2:1, channels at most 12 um | 509.706 x 254.610 um, channels 11.286 um | run 113, 28539d0 |
+| partition setup at SS, sign-off | 0 or better | +30.4 ps | run 017, db8a9a4 |
+| partition hold at FF, sign-off | 0 or better | +13.1 ps | run 017, db8a9a4 |
+| top setup at SS and hold at FF, sign-off | 0 or better | +88.6 ps, +11.4 ps (against the partition's views) | run 113, 28539d0 |
+| flat setup at SS, hold at FF, both modes | 0 or better | **-9.3 ps, -6.1 ps**: the partitions' registers are clocked 29 ps after the top's | run 114, 28539d0 |
+| clock slew at TT | at most 60 ps | partition 43.9 ps, top 23.4 ps | runs 017 and 113 |
+| partition clock pins, spread | planned H-tree | 0.5 ps in the flow (282.6 to 283.1 ps), 3.5 ps flat (249.8 to 253.3 ps) | runs 113 and 114 |
+| SLVT share | at most 32% of cells | partition 11.1%, top 3.1% | runs 017 and 113 |
+| static IR drop, partition | at most 1.0% | 0.74% (5.2 mV) at 52.2 mW | run 017, db8a9a4 |
+| static IR drop, top | at most 2.0% | **2.10% (14.7 mV) at a partition's single supply terminal**, open as a tool item; top standard cells at most 3.6 mV | run 113, 28539d0 |
+| summed IR drop, partition and top | at most 3% (21 mV) | 19.8 mV worst (VDD, `u_group3`) | run 114, 28539d0 |
+| partition routing, DRC, LVS | clean | pass | run 017, db8a9a4 |
+| top routing, DRC, LVS | clean | 0 router markers, DRC and LVS pass | run 113, 28539d0 |
+| mutants, partition | 85% of 30, 70% of 20 | pass (80% by the top bench alone, control 90%) | run 017, db8a9a4 |
+| mutants, top | 85% of 30, 70% of 20 | 28 of 30, control 17 of 20 | run 113, 28539d0 |
+| coverage | 90% of lines and branches | partition 100% and 100%, top 97.0% and 96.5% | runs 017 and 113 |
+| gate-level runs | all pass | partition 24 of 24, top 24 of 24 | runs 017 and 113 |
+| scan flush, 20 chains | all pass | 20 of 20 (2,202 to 2,203 flops a partition chain, 139 to 1,005 at the top) | run 114, 28539d0 |
+| four-state reset, RTL and synthesized | no X on control outputs or accumulators | pass, both starts | run 114, 28539d0 |
+| sign-off verdict | SIGNOFF PASS | partition: PASS (27 checks); top: OPEN (28 pass, `ir` open) | runs 017 and 113 |
 
 ## Status
 
-Both levels are placed, routed and streamed to GDS at full size. The
-partition's whole sign-off run (run 016) passes 25 checks, among them every
-layout, timing, DRC, LVS, equivalence, mutant, power and drop check. Branch
-coverage (89.5%) and one of 24 gate-level runs fail; both stand in
-`signoff/pending`.
-The top has passed sign-off's `slack`, `electrical`, `clocks` and `routing`
-items against the partition's views, but no whole run yet, and the flat
-timing across both levels, the budget revision, the scan flush and
-four-state reset scripts, the summed IR drop and RTL freeze are still to
-come.
+Both levels are placed, routed and streamed to GDS at full size, and both
+have had a whole sign-off run in both modes. The partition passed all 27 of
+its checks (run 017). The top's run (run 113) passed 28 checks, DRC, LVS,
+timing against the partition's views and `levels` among them, and left one
+open: its drop of 2.10% at the partitions' supply terminals, against a 2.0%
+bar. The sign-off command draws each partition copy's whole current at one
+terminal point, so the current converges there over the partition's own
+straps, while no standard cell of the top sees more than 3.6 mV. The item
+stands in `signoff/pending` as a tool item, and the project's summed-drop
+script stands in for it: partition plus top stays within 3% at every copy
+(19.8 of 21 mV at worst).
+
+The project's flat timing of both levels **fails** by 9.3 ps of setup (the
+link reset's one-period bound) and 6.1 ps of hold (top output ports). The
+top's tree leads the partition pins by about 202 ps with the sign-off
+parasitics, against a partition insertion of 231 ps, so the partitions'
+registers are clocked 29 ps after the top's, and the top's port budgets,
+which count from the whole design's mean register clock, move with them.
+A tighter balance at the top's tree is the next step (run records 111 and
+113).
+
+The flat timing of the first assembly (run 110) was the basis of the one
+budget revision (plan, Budget revision): AFE inputs 370 ps, north outputs
+545 ps outside, the link reset 350 ps of its one-period bound and shift-mode
+inputs 4,300 ps. The partition was then rebuilt and signed off against the
+revised set, the top rebuilt on its views, and the flat timing repeated
+(runs 112 and 114). Run 112 showed that views timed with the flow's own
+extraction put the partition's clock tree 87 ps early; the views now take
+the partition's sign-off parasitics.
+
+The SDC sets no limit on clock slew (sign-off's own 60 ps bar applies), so
+the project has no clock-slew script of its own.
+
+**RTL freeze.** The RTL (`rtl/`, with the models under `sim/`) is frozen as
+of commit af394ec, its last change, and the freeze is declared in the commit
+that adds this paragraph. Every later RTL change needs a reason from a
+report, a review or a failing test, written in its commit message. The runs
+of this pass found none: the two open items of run 016 were a bench
+expectation and coverage of elaboration-time functions.
 
 `DENSE_TAPS` is 3: the first full-size syntheses gave 70,167 cells at four
 dense taps and 57,616 at three, and the lower value comes nearest the
-estimate of 29,000. The top's own logic synthesizes to 7,951 cells against
-an estimate of 11,000, because its units (register file, crossings,
-encoder, PRBS, deskew, capture control) are small; nothing was added to
-reach the estimate.
-
-A clean CI run took 14 minutes (836 s) on this machine, mostly the two
-mutant checks, which run side by side.
+estimate of 29,000. The top's own logic synthesizes to about 8,000 cells
+against an estimate of 11,000, because its units are small; nothing was
+added to reach the estimate.
 
 ## Building and testing
 
@@ -79,20 +109,40 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the sign-off command's functional items (`lock`, `design`, `bench`,
-`mutants`) on both levels, the bit-true cross-check of the partition against
-the reference model, the partition flow through global placement with its
-equivalence proof and floorplan checks, and the early sign-off of both levels.
-Its last line counts the steps that passed and failed.
+`coverage`, `mutants`) on both levels, the bit-true cross-check of the
+partition against the reference model, the partition flow through global
+placement with its equivalence proof and floorplan checks, the early
+sign-off of both levels, the top's placement with its floorplan and scan
+checks, and the four-state reset check, each with its fault cases. Its last
+line counts the steps that passed and failed. A clean run in a fresh clone
+with an empty HOME took 21 minutes (16 steps passed) at commit ea524b9.
+
+The whole sign-off, from a clean checkout:
+
+    make signoff
+
+It builds the partition to GDS with its views, signs it off, builds the top
+on those views, signs it off, and then runs the project's own checks:
+floorplan and scan targets of both levels, the scan flush through all 20
+chains of the assembled netlist, the four-state reset check, the flat timing
+of both levels with boundary slack per copy and interface, and the summed IR
+drop. `SIGNOFF_RECORD=--record` writes the figures to `runs/signoff.csv`. It
+takes about two hours on this machine (partition flow 5 minutes, its
+sign-off 55, the top's flow 5 and its sign-off 41, by runs 017 and 113).
 
 Other targets:
 
 | target | what it does |
 |---|---|
-| `make synth` | partition synthesis |
-| `make place` | partition through detailed placement |
-| `make final` | partition to routed DEF and GDS |
-| `make lane_group-views` | partition LEF and one Liberty view per corner |
+| `make synth`, `make place`, `make final` | partition synthesis, placement, routed DEF and GDS |
+| `make lane_group-views` | partition LEF, one Liberty view per corner, insertion delay |
 | `make canceller-place`, `make canceller-final` | top through placement, and to GDS |
+| `make canceller-picture` | the picture above |
+| `make check-floorplan`, `make check-top-floorplan` | floorplan and scan targets of each level |
+| `make scan-flush` | the scan flush of the assembled final netlists |
+| `make reset-xcheck`, `make reset-xcheck-gates` | the four-state reset check on the RTL and on the synthesized netlists |
+| `make flat-timing` | flat timing of both levels from their sign-off runs |
+| `make summed-drop` | partition drop plus top drop at each copy, against 3% |
 | `make -f tb/bench.mk bench` | the top-level testbench in Verilator |
 | `make -f tests/xcheck/xcheck.mk xcheck` | partition against the reference model |
 
@@ -115,10 +165,10 @@ with NumPy and KLayout do the rest.
 | `sim/` | the project's simulation models of the two memories and the clock-gate cell |
 | `model/` | the bit-true reference model and the case generator |
 | `tb/` | the top-level testbench `canceller_tb` |
-| `tests/` | cross-check cases and testbench, CI steps, floorplan faults |
+| `tests/` | cross-check cases and testbench, scan flush, four-state reset, CI steps, floorplan faults of both levels |
 | `constraints/` | SDC by level and mode |
-| `flow/` | layout scripts, one per stage, for each level |
-| `scripts/` | the project's own checks (floorplan, SLVT share) |
+| `flow/` | layout scripts, one per stage, for each level, and the make includes of the project's checks |
+| `scripts/` | the project's own checks (floorplan of both levels, flat timing, summed drop, SLVT share) and `signoff_all.sh` |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `runs/` | the table of runs and a record of each run that decided something |
+| `runs/` | the table of runs, a record of each run that decided something, and report excerpts |
 | `tools/` | the tool layer: make include, synthesis script, log excerpts |
