@@ -46,7 +46,7 @@ Figures that rest on the memories' typical-only timing views are estimates.
 | summed IR drop, partition and top | at most 3% (21 mV) | 19.8 mV worst (VDD, `u_group3`) | run 114, 28539d0 |
 | partition routing, DRC, LVS | clean | pass | run 017, db8a9a4 |
 | top routing, DRC, LVS | clean | 0 router markers, DRC and LVS pass | run 113, 28539d0 |
-| mutants, partition | 85% of 30, 70% of 20 | pass (80% by the top bench alone, control 90%) | run 017, db8a9a4 |
+| mutants, partition | 85% of 30, 70% of 20 | 28 of 30, control 19 of 20 (80% and 90% by the top bench alone) | run 017, db8a9a4 |
 | mutants, top | 85% of 30, 70% of 20 | 28 of 30, control 17 of 20 | run 113, 28539d0 |
 | coverage | 90% of lines and branches | partition 100% and 100%, top 97.0% and 96.5% | runs 017 and 113 |
 | gate-level runs | all pass | partition 24 of 24, top 24 of 24 | runs 017 and 113 |
