@@ -910,22 +910,31 @@ partition's registers at SS, which the views step measures on the final
 database with the parasitics of the partition's sign-off run: 226.9 ps. The
 flow's own extraction gave 143.9 ps for the same tree, 87 ps short of what
 sign-off and flat timing see, so the views wait for the sign-off run. After the
-tree is built, the script compares the lead of the partition pins with ``I``
-and puts a BUFx4 either ahead of the top's tree (lead too short) or ahead of
-every leaf (lead too long), one at a time, until the lead is within 20 ps of
-``I`` or the miss changes sign.
+tree is built, the script compares the lead of the partition pins with its
+aim and puts a BUFx4 either ahead of the top's tree (lead too short) or ahead
+of every leaf (lead too long), one at a time, until the lead is within 20 ps
+of the aim or the miss changes sign.
 
-Against the partition's routed views of run 113, at SS with placement parasitics:
+The aim is ``I`` plus 20.1 ps. The flat timing of run 114, which balanced on
+``I`` alone, found the partitions' registers 29 ps behind the top's: the
+flow's placement estimate of the lead was 15.6 ps above what sign-off's
+parasitics give (217.6 against 202.0 ps), and behind the top's leaf buffer
+the partition's registers sit 4.5 ps later than its views say (231.4
+against 226.9 ps). The sum of the two is the correction.
 
-=============================================== ==========
-figure                                          value
-=============================================== ==========
-latency at the four partition pins              282.6 to 283.1 ps
-spread at the partition pins                    0.5 ps
-mean latency at the top's link registers        500.3 ps
-lead of the partition pins (aim 226.9 ps)       217.6 ps
-delay buffers added by the balancing            2
-=============================================== ==========
+Against the partition's routed views, at SS with placement parasitics:
+
+=============================================== ========== ==========
+figure                                          run 113    run 115
+=============================================== ========== ==========
+latency at the four partition pins (ps)         282.6 to   282.6 to
+                                                283.1      283.1
+spread at the partition pins (ps)               0.5        0.5
+mean latency at the top's link registers (ps)   500.3      532.1
+aim of the lead (ps)                            226.9      247.0
+lead of the partition pins (ps)                 217.6      249.3
+delay buffers added by the balancing            2          3
+=============================================== ========== ==========
 
 The trunk and bars have no rule of double width and spacing yet. The fabric
 clock has no partition sink and gets a plain tree in the north-west.

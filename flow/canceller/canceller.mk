@@ -29,6 +29,12 @@ PARTITION_CLOCK_PIN_FF ?= 2.18
 PARTITION_INSERTION_FILE := $(LANE)/views/insertion_ps.txt
 PARTITION_INSERTION_PS ?=
 
+# Added to that aim: flat timing of run 114 put the lead 15.6 ps below the
+# flow's placement estimate (202.0 against 217.6 ps) and the partition's
+# insertion behind the top's leaf buffer 4.5 ps above its views' figure
+# (231.4 against 226.9 ps)
+CLOCK_LEAD_CORRECTION_PS ?= 20.1
+
 # The partition's layout for the top's GDS
 LANE_GROUP_GDS ?= $(LANE)/final/lane_group.gds
 
@@ -40,7 +46,7 @@ CANCELLER_ENV = THREADS=$(CANCELLER_THREADS) CANCELLER_BUILD=$(CANCELLER) \
     CANCELLER_NETLIST=$(CANCELLER)/synth/canceller.v CANCELLER_SDC=$(CANCELLER_SDC) \
     LANE_GROUP_LEF=$(LANE_GROUP_LEF) LANE_GROUP_LIB=$(LANE_GROUP_LIB) LANE_GROUP_TREE_LIB=$(LANE_GROUP_TREE_LIB) \
     LANE_GROUP_FAST_LIB=$(LANE_GROUP_FAST_LIB) \
-    PARTITION_INSERTION_FILE=$(PARTITION_INSERTION_FILE) PARTITION_INSERTION_PS=$(PARTITION_INSERTION_PS) PARTITION_POWER_MW=$(PARTITION_POWER_MW)
+    PARTITION_INSERTION_FILE=$(PARTITION_INSERTION_FILE) PARTITION_INSERTION_PS=$(PARTITION_INSERTION_PS) CLOCK_LEAD_CORRECTION_PS=$(CLOCK_LEAD_CORRECTION_PS) PARTITION_POWER_MW=$(PARTITION_POWER_MW)
 
 .PHONY: canceller-synth canceller-floorplan canceller-place canceller-cts canceller-route canceller-fill \
     canceller-final canceller-bumps clean-canceller

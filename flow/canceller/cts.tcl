@@ -182,7 +182,12 @@ if {$insertion eq ""} {
     set insertion [string trim [read $file]]
     close $file
 }
-puts "partition insertion delay $insertion ps"
+# The placement estimate here puts the lead higher than sign-off's
+# parasitics do, and the partition's registers sit a little later behind a
+# real clock driver than in its views, so the aim carries the correction
+# that flat timing measured.
+set insertion [expr {$insertion + $::env(CLOCK_LEAD_CORRECTION_PS)}]
+puts "partition insertion delay with the lead correction $insertion ps"
 set previous 0.0
 for {set round 0} {$round < 8} {incr round} {
     set pin_mean [expr {[tcl::mathop::+ {*}[partition_pin_latencies]] / 4.0}]
