@@ -62,9 +62,8 @@ The project's checks on this assembly (run 114):
   202 ps with the sign-off parasitics, against an insertion of 231.4 ps.
   The top's port budgets count from the mean register arrival of the whole
   design, which the partitions dominate, so the top's output ports lose
-  hold and the reset's bound loses setup by about that much. The next step
-  is a tighter balance at the top's clock tree, checked against the
-  sign-off parasitics; it was not run in this pass.
+  hold and the reset's bound loses setup by about that much. Run 115
+  corrects the balance by the measured offset, and flat timing then meets.
 - The flat report's column of arrivals against the partition's budgets did
   not track slack in this run (AFE inputs read up to 115 ps over their
   budget while their flat slack was at least +189.6 ps), so the budget

@@ -32,3 +32,5 @@ run,level,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflow,DRC
 112,both,flat timing,-78.7,,-29.0,,,,,111-view-parasitics.rst,"partition registers 85 ps behind the top's: views timed with the flow's extraction"
 113,canceller,sign-off,+88.6,0.0,+11.4,0,0,1752,3.1%,113-top-signoff.rst,"views with the partition's sign-off parasitics; whole run with --record: 28 checks pass, ir open (tool row)"
 114,both,flat timing,-9.3,,-6.0,,,,,113-top-signoff.rst,"partitions' registers 29 ps behind the top's; scan flush, reset, floorplan and summed drop pass"
+115,canceller,sign-off,+115.5,0.0,+11.5,0,0,1715,3.8%,115-lead-correction.rst,"lead aim +20.1 ps from run 114; whole run with --record: 28 checks pass, ir open (tool row)"
+116,both,flat timing,+4.3,0.0,+11.5,,,,,115-lead-correction.rst,"flat meets in both modes; scan flush, floorplan and summed drop pass"
