@@ -75,7 +75,10 @@ because the top's tree led the partition pins by 29 ps too little: its
 placement estimate of the lead ran 15.6 ps above sign-off's parasitics,
 and the partition's registers sit 4.5 ps later behind a real clock driver
 than in its views. The top's balance now aims 20.1 ps higher (runs 113 and
-115 have the details).
+115 have the details). The flat report's column of pin arrivals against the
+partition's budgets does not track slack yet (AFE inputs read 76 ps over
+their budget in run 116 with at least +228.6 ps of slack), so the one budget
+revision rests on run 110, and that column needs review.
 
 The flat timing of the first assembly (run 110) was the basis of the one
 budget revision (plan, Budget revision): AFE inputs 370 ps, north outputs
