@@ -985,8 +985,13 @@ The power-grid step writes the points as ``power.sources`` in TOML to
 committed copy that the sign-off configuration includes. The two must be
 equal, so the copy is renewed whenever the die changes.
 
-The static drop limit is 3% of the supply per rail, shared out as 2.0% at the
-top (12.6 mV at 0.63 V) and 1.0% inside a partition. At placement, the flow's
+The static drop limit is 3% of the supply per rail, and the drops of the two
+levels add. It was first shared out as 2.0% at the top and 1.0% inside a
+partition. Both signed-off layouts then measured their own part (0.74% in the
+partition in run 017, 2.10% at ``u_group3``'s supply terminal in run 115), and
+the split was revised once to 2.2% at the top (15.4 mV of 0.7 V) and 0.8%
+inside a partition (5.6 mV). The sum stays 3%, and the summed-drop check
+holds it at each copy and rail. At placement, the flow's
 own analysis, fed at the bump pins, gives the figures below. It takes 25 mW
 for each partition (its share of the planned 110 to 120 mW, with its two
 128x64 memories at 3 mW each), 2.5 mW for each capture memory and the top's

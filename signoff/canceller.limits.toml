@@ -6,8 +6,10 @@ kit = "asap7"
 cells = 22000
 
 [limits]
-# 3% per rail in all, shared out: 2.0% at the top, 1.0% inside each partition
-ir_drop_pct = 2.0
+# 3% per rail in all, shared out between the levels, whose drops add:
+# 2.2% at the top, 0.8% inside each partition. The first split (2.0% and
+# 1.0%) was revised once from the measured drops of both signed-off layouts.
+ir_drop_pct = 2.2
 
 [[timing.clock]]
 name = "link_clk"
@@ -63,3 +65,9 @@ min = 48
 [[goal]]
 figure = "bench_tx_bits_per_clock"
 min = 48
+
+# outline at RTL freeze: the partition row with channels of at most 12 um,
+# and the north band, at about 2:1 (509.7 x 254.6 um, 129,776 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 130000
