@@ -9,7 +9,9 @@ POPPY ?= poppy
 SYNTHESIZE = timeout 3600 $(GATESYN) tools/synth.tcl
 
 # Layout: one Tcl script a stage, with OpenROAD's commands
-LAYOUT = timeout 3600 $(LAYPNR) -exit -no_splash -no_init -threads $(THREADS)
+# LAYOUT_SETTINGS names the folder of settings that only this tool takes, which
+# a stage sources by name
+LAYOUT = timeout 3600 env LAYOUT_SETTINGS=tools/layout $(LAYPNR) -exit -no_splash -no_init -threads $(THREADS)
 
 # Simulation in four states, every register and memory from X
 # $(SIMULATE) $(SIM_TOP) TB FILES $(SIM_CELL_LIBRARY) CELLS.v ... +PLUSARGS
