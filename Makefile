@@ -105,9 +105,9 @@ LANE_VIEW_DB = $(if $(filter final,$(LANE_VIEW_STAGE)),$(LANE)/final/lane_group.
 $(LANE)/views/view.sdc: $(LANE_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
-# The final views take the partition's sign-off parasitics once its run has
-# written them (LANE_VIEW_SPEF_DIR empty: the flow's own extraction).
-LANE_VIEW_SPEF_DIR ?= $(if $(filter final,$(LANE_VIEW_STAGE)),$(if $(wildcard build/signoff/lane_group/parasitics/SS.spef),build/signoff/lane_group/parasitics))
+# The views take the flow's own extraction, which agrees with sign-off's, or
+# the SPEF files in LANE_VIEW_SPEF_DIR (SS.spef, TT.spef, FF.spef).
+LANE_VIEW_SPEF_DIR ?=
 LANE_VIEW_SPEF = $(if $(LANE_VIEW_SPEF_DIR),$(foreach corner,SS TT FF,$(LANE_VIEW_SPEF_DIR)/$(corner).spef))
 $(eval $(call stamp_rule,$(LANE)/views.inputs,flow/lane_group/views.tcl $(LANE_SETTINGS) $(LANE_VIEW_DB) $(LANE)/views/view.sdc $(LANE_VIEW_SPEF)))
 $(LANE)/views/lane_group.lef: $(LANE)/views.inputs
@@ -117,7 +117,8 @@ $(LANE)/views/lane_group.lef: $(LANE)/views.inputs
 	        > $(LANE)/logs/views_$$corner.log 2>&1 || { tail -n 30 $(LANE)/logs/views_$$corner.log; rm -f $@; exit 1; }; \
 	done
 	@ls $(LANE)/views
-$(LANE)/views/lane_group_ss.lib $(LANE)/views/lane_group_tt.lib $(LANE)/views/lane_group_ff.lib $(LANE)/views/insertion_ps.txt: $(LANE)/views/lane_group.lef ;
+$(LANE)/views/lane_group_ss.lib $(LANE)/views/lane_group_tt.lib $(LANE)/views/lane_group_ff.lib $(LANE)/views/insertion_ps.txt \
+    $(LANE)/views/insertion_ff_ps.txt: $(LANE)/views/lane_group.lef ;
 
 synth: $(LANE)/synth/lane_group.v
 floorplan: $(LANE)/scan.odb

@@ -2,12 +2,12 @@
 
 source flow/common/libraries.tcl
 source flow/common/reports.tcl
+source flow/common/parasitics.tcl
 source flow/lane_group/config.tcl
 
 read_kit_corners $repair_corners
 read_db $build_dir/filled.odb
 set ::clock_tree_built 1
-read_sdc $flow_sdc
 source $platform_dir/setRC.tcl
 set_thread_count $threads
 
@@ -20,7 +20,9 @@ write_db $final/$design.odb
 write_verilog -remove_cells [list $tap_master {*}$filler_cells] $final/$design.v
 write_def $final/$design.def
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# Timing on the extracted wires, with the constraints read after them
+read_routed_parasitics $final/$design.spef
+read_sdc $flow_sdc
 set summary [open $reports/final_summary.rpt w]
 puts $summary [slack_summary_text]
 puts $summary [core_utilization_text]
