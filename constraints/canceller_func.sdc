@@ -42,8 +42,17 @@ set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x64]
 
 # Port budgets, counted from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
-set link_outside [at_mean_arrival link_clk]
-set fabric_outside [at_mean_arrival fabric_clk]
+# Timed flat, the design also holds the partitions' registers, which would
+# move the mean. The flat timing then names the top register nearest the
+# top's own mean in flat_reference.
+proc outside_reference {clock} {
+    if {[info exists ::flat_reference($clock)]} {
+        return [list -clock $clock -reference_pin [get_pins $::flat_reference($clock)]]
+    }
+    at_mean_arrival $clock
+}
+set link_outside [outside_reference link_clk]
+set fabric_outside [outside_reference fabric_clk]
 
 # South edge: AFE samples in, symbols out
 set_input_delay {*}$link_outside -max 330 [get_ports {afe_rx_sample[*]}]
@@ -95,11 +104,17 @@ if {[info exists scan_enable_delay]} {
 # link reset), so only their reach to the synchronizer stages is bounded and
 # they have no hold check. The link reset also clears the fabric-side stages of
 # the link-ready synchronizer, inside the same bound. The input delay of 0 only
-# gives each of them a clock, so that no input is left without a delay.
-set_input_delay {*}$link_outside 0 [get_ports link_rst_n]
-set_input_delay {*}$fabric_outside 0 [get_ports fabric_rst_n]
+# gives each of them a clock, so that no input is left without a delay. It
+# takes no reference register, because the bound ignores clock latency and is
+# counted from the port: a referenced delay would start the reset at that
+# register's clock arrival and shorten the bound by the whole insertion delay.
+set_input_delay -clock link_clk 0 [get_ports link_rst_n]
+set_input_delay -clock fabric_clk 0 [get_ports fabric_rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports link_rst_n] 941
 set_false_path -hold -from [get_ports link_rst_n]
+# Of that bound the top's reset tree takes 350 ps to the partition pins, where
+# the partitions' own share begins.
+set_max_delay -ignore_clock_latency -from [get_ports link_rst_n] -to [get_pins u_group*/link_rst_n] 350
 set_max_delay -ignore_clock_latency -from [get_ports fabric_rst_n] 1250
 set_false_path -hold -from [get_ports fabric_rst_n]
 

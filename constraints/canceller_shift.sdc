@@ -35,8 +35,17 @@ set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x64]
 
 # Port budgets, counted from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
-set link_outside [at_mean_arrival link_clk]
-set fabric_outside [at_mean_arrival fabric_clk]
+# Timed flat, the design also holds the partitions' registers, which would
+# move the mean. The flat timing then names the top register nearest the
+# top's own mean in flat_reference.
+proc outside_reference {clock} {
+    if {[info exists ::flat_reference($clock)]} {
+        return [list -clock $clock -reference_pin [get_pins $::flat_reference($clock)]]
+    }
+    at_mean_arrival $clock
+}
+set link_outside [outside_reference link_clk]
+set fabric_outside [outside_reference fabric_clk]
 
 # Scan chains, 40% of the shift period outside
 # Chains 0 to 17 shift on the link clock, 18 and 19 on the fabric clock.
@@ -68,9 +77,10 @@ set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
 # their own domain, so their reach is bounded and they have no hold check. The
 # bound is one shift period, as for the crossings, because the fabric reset
 # also reaches ahb_hreadyout directly, and that output keeps 4000 ps outside.
-# The input delay of 0 only gives each a clock.
-set_input_delay {*}$link_outside 0 [get_ports link_rst_n]
-set_input_delay {*}$fabric_outside 0 [get_ports fabric_rst_n]
+# The input delay of 0 only gives each a clock. It takes no reference
+# register, because the bound is counted from the port.
+set_input_delay -clock link_clk 0 [get_ports link_rst_n]
+set_input_delay -clock fabric_clk 0 [get_ports fabric_rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports link_rst_n] 10000
 set_false_path -hold -from [get_ports link_rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports fabric_rst_n] 10000

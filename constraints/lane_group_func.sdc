@@ -65,7 +65,9 @@ if {$scan_enable_timed} {
 # Link reset
 # The reset is asserted asynchronously and released through the partition's
 # own synchronizer, so only its reach to the two synchronizer stages is bounded
-# and it has no hold check. The top's reset tree takes 350 ps of the bound.
-set_input_delay {*}$outside 350 [get_ports link_rst_n]
+# and it has no hold check. The top's reset tree takes 350 ps of the bound,
+# counted from the top's port. The delay takes no reference register, which
+# would add the clock's insertion delay to a bound that ignores it.
+set_input_delay -clock link_clk 350 [get_ports link_rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports link_rst_n] 941
 set_false_path -hold -from [get_ports link_rst_n]

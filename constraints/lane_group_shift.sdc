@@ -52,7 +52,8 @@ set_output_delay {*}$outside -min 0 $data_outputs
 # Link reset
 # Asserted asynchronously and released through the partition's own
 # synchronizer, so only its reach to the synchronizer stages is bounded and it
-# has no hold check.
-set_input_delay {*}$outside 350 [get_ports link_rst_n]
+# has no hold check. The delay is counted from the top's port, without a
+# reference register, as in the functional mode.
+set_input_delay -clock link_clk 350 [get_ports link_rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports link_rst_n] 941
 set_false_path -hold -from [get_ports link_rst_n]
