@@ -22,7 +22,7 @@ FLAT_JOBS ?= 3
 FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
 FLAT_RESULTS := $(foreach session,$(FLAT_SESSIONS),$(FLAT)/$(session).timing $(FLAT)/alone_$(session).timing)
 
-.PHONY: flat-timing flat-sessions
+.PHONY: flat-timing flat-sessions flat-timing-negative
 
 flat_mode = $(word 1,$(subst _, ,$(1)))
 flat_corner = $(word 2,$(subst _, ,$(1)))
@@ -70,3 +70,21 @@ flat-timing:
 	[ $$sessions -eq 0 ] || { echo "flat timing: a session failed"; exit 1; }; \
 	grep -q '^result: met' $(FLAT)/flat_timing.txt || \
 	    { echo "flat timing: negative slack, see $(FLAT)/flat_timing.txt"; grep '^result' $(FLAT)/flat_timing.txt; exit 1; }
+
+# The budget comparison must fail on a bad input: the same sessions against a
+# copy of the partition's budgets with the AFE input budget cut from 370 to
+# 200 ps, below every measured arrival, must report a miss at every copy.
+FLAT_NEGATIVE := $(FLAT)/negative
+flat-timing-negative:
+	@mkdir -p $(FLAT_NEGATIVE)
+	@grep -q 'input_ns = \[0.0, 0.370\]' signoff/lane_group.toml || { echo "flat negative: no AFE input budget of 370 ps to cut"; exit 1; }
+	@sed 's/input_ns = \[0.0, 0.370\]/input_ns = [0.0, 0.200]/' signoff/lane_group.toml > $(FLAT_NEGATIVE)/lane_group.toml
+	@python3 scripts/flat_report.py --dir $(FLAT) --sessions $(FLAT_SESSIONS) --instances $(FLAT_INSTANCES) \
+	    --budgets $(FLAT_NEGATIVE)/lane_group.toml --summary $(FLAT_NEGATIVE)/flat_timing.txt > $(FLAT_NEGATIVE)/report.log 2>&1 \
+	    || { echo "flat negative: the report did not run"; tail -n 5 $(FLAT_NEGATIVE)/report.log; exit 1; }
+	@grep -q '^result: VIOLATED' $(FLAT_NEGATIVE)/flat_timing.txt || { echo "flat negative: cut budget not reported"; exit 1; }
+	@for instance in $(FLAT_INSTANCES); do \
+	    grep -q "^  func_SS $$instance afe_in arrival" $(FLAT_NEGATIVE)/flat_timing.txt \
+	        || { echo "flat negative: no AFE miss at $$instance"; exit 1; }; \
+	done
+	@echo "flat negative: the cut AFE budget is reported at every copy"

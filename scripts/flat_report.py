@@ -7,19 +7,20 @@ import sys
 import tomllib
 from pathlib import Path
 
-# Port groups that each session must report for every instance
+# Interfaces that each session must report for every instance
 EXPECTED_BOUNDARY = [
-    ("in", "link"), ("in", "afe"), ("in", "tx_symbol"), ("in", "cfg"), ("in", "coef"), ("in", "scan"),
-    ("out", "afe"), ("out", "coef"), ("out", "rx"), ("out", "capture"), ("out", "scan"),
+    ("in", "afe_in"), ("out", "afe_out"), ("in", "tx_symbol"), ("in", "cfg"), ("in", "coef_index"),
+    ("out", "coef_value"), ("out", "rx_data"), ("out", "capture_data"), ("in", "scan_in"),
+    ("out", "scan_out"), ("in", "link_rst_n"),
 ]
 
 # Both modes' constraints cut the link reset's hold paths, so at the hold
 # corner it has neither a slack nor an early arrival
-UNTIMED = {("hold", "in", "link"): "link_rst_n has no hold check (false path in both modes)"}
+UNTIMED = {("hold", "in", "link_rst_n"): "no hold check (false path in both modes)"}
 
 FIELDS = {
     "session": 4, "section": 1, "worst": 1, "path": 4, "registers": 7, "clock": 9,
-    "boundary": 10, "internal": 5, "end": 0,
+    "boundary": 12, "internal": 5, "end": 0,
 }
 
 
@@ -78,7 +79,8 @@ def read_session(path, instances, alone):
             session["boundary"][(instance, direction, group)] = {
                 "pins": int(number(values[3], where)), "timed": int(number(values[4], where)),
                 "slack": optional(values[5], where), "arrival": optional(values[6], where),
-                "pin": values[7], "start": values[8], "end": values[9],
+                "pin": values[7], "required": optional(values[8], where), "required_pin": values[9],
+                "start": values[10], "end": values[11],
             }
         elif kind == "internal":
             session["internal"][values[0]] = {
@@ -111,8 +113,10 @@ def read_session(path, instances, alone):
                 raise ReportError(f"{path}: no {direction} {group} boundary line for {instance}")
             if (session["check"], direction, group) in UNTIMED:
                 continue
-            if entry["slack"] is None or entry["arrival"] is None or entry["timed"] == 0:
-                raise ReportError(f"{path}: {instance} {direction} {group} has no slack or arrival")
+            if entry["timed"] == 0:
+                raise ReportError(f"{path}: {instance} {direction} {group}: no pin has an arrival")
+            if None in (entry["slack"], entry["arrival"], entry["required"]):
+                raise ReportError(f"{path}: {instance} {direction} {group} has no slack, arrival or required time")
     for label in ([session["top"]] if alone else instances):
         if label not in session["internal"]:
             raise ReportError(f"{path}: no internal paths for {label}")
@@ -164,28 +168,69 @@ def budget_limit(ports, clocks, port, direction, mode, check):
     return period - setup_uncertainty - high if check == "setup" else hold_uncertainty - low
 
 
+# Counted from the top's port, without a clock: the link reset's bound
+# ignores clock latency at both levels
+FROM_PORT = {"link_rst_n"}
+
+
+def references(clock, group, check):
+    """The times from which the partition's budget counts at its pins, flat (ps).
+
+    A budget counts from the mean clock arrival at the partition's registers.
+    An arrival is taken from that mean on its own side (late for setup, early
+    for hold), so that the variation of both trees up to the registers drops
+    out, as it does where both levels launch and capture in their own checks. A
+    required time is taken from the mean on the capture side. The early and late
+    spread of the clock between the two levels' registers is then in neither
+    margin, but in the slack, and the reports show it as the clock term.
+    """
+    if group in FROM_PORT:
+        return 0.0, 0.0
+    if check == "setup":
+        return clock["late"], clock["early"]
+    return clock["early"], clock["late"]
+
+
 def boundary_rows(session, instances, ports, clocks):
-    """One row per instance and port group, with the arrival against the clock pin and the budget."""
+    """One row per instance and interface: the arrival and required time at the
+    partition pins against the budget, each with its margin.
+
+    The arrival margin is the driving level's and the required margin the
+    receiving level's. The slack is their sum and the clock term.
+    """
     rows = []
     check, mode = session["check"], session["mode"]
     for instance in instances:
         clock = session["clock"][instance]
-        pin_middle = (clock["pin_early"] + clock["pin_late"]) / 2
         for direction, group in EXPECTED_BOUNDARY:
             entry = session["boundary"][(instance, direction, group)]
             row = {"instance": instance, "direction": direction, "group": group, "entry": entry}
             if entry["arrival"] is not None:
-                # The partition's checks take an input's reference on the
-                # data's own side and an output's on the capture side.
-                same_side = "late" if check == "setup" else "early"
-                other_side = "early" if check == "setup" else "late"
-                reference = clock[same_side if direction == "in" else other_side]
-                row["from_pin"] = entry["arrival"] - pin_middle
-                row["measured"] = entry["arrival"] - reference
-                row["limit"] = budget_limit(ports, clocks, port_name(entry["pin"]), direction, mode, check)
-                row["margin"] = (row["limit"] - row["measured"]) if check == "setup" else (row["measured"] - row["limit"])
+                arrival_origin, required_origin = references(clock, group, check)
+                limit = budget_limit(ports, clocks, port_name(entry["pin"]), direction, mode, check)
+                arrival = entry["arrival"] - arrival_origin
+                required = entry["required"] - required_origin
+                row.update(limit=limit, arrival=arrival, required=required)
+                if check == "setup":
+                    row.update(arrival_margin=limit - arrival, required_margin=required - limit)
+                else:
+                    row.update(arrival_margin=arrival - limit, required_margin=limit - required)
+                row["clock_term"] = entry["slack"] - row["arrival_margin"] - row["required_margin"]
             rows.append(row)
     return rows
+
+
+def misses(flat, instances, ports, clocks):
+    """Every copy and interface whose arrival or required time misses its budget."""
+    found = []
+    for name, session in flat.items():
+        for row in boundary_rows(session, instances, ports, clocks):
+            if "limit" not in row:
+                continue
+            for side in ("arrival", "required"):
+                if row[f"{side}_margin"] < 0:
+                    found.append(f"{name} {row['instance']} {row['group']} {side} {row[f'{side}_margin']:.1f} ps")
+    return found
 
 
 def cell(value, width=8):
@@ -220,18 +265,21 @@ def session_table(name, session, alone, instances, ports, clocks):
 
     if not alone:
         side = "late" if check == "setup" else "early"
-        out.append(f"Boundary paths ({side} arrival at the partition pin, ps)")
-        out.append("  from pin: after the clock at the partition's clock pin")
-        out.append("  vs budget: after the partition's mean register clock, on the side its own check takes")
-        out.append(f"{'instance':<9} {'dir':<3} {'group':<9} {'pins':>7} {'slack':>8} {'from pin':>8} "
-                   f"{'vs budget':>9} {'limit':>8} {'margin':>8}  worst pin")
+        out.append(f"Boundary paths at the partition pins ({side} arrivals, ps)")
+        out.append("  arrival: after the partition's mean register clock on the same side; required: after it on the")
+        out.append("  capture side; the link reset counts from the top's port. Margins below 0 miss the budget, and")
+        out.append("  the clock term is the slack less both margins")
+        out.append(f"{'instance':<9} {'dir':<3} {'interface':<13} {'pins':>7} {'slack':>8} "
+                   f"{'budget':>7} {'arrival':>8} {'margin':>7} {'required':>8} {'margin':>7} {'clock':>7}  worst arrival pin")
         for row in boundary_rows(session, instances, ports, clocks):
             entry = row["entry"]
             note = UNTIMED.get((check, row["direction"], row["group"]), "") if entry["arrival"] is None else entry["pin"]
-            flag = "  OVER" if row.get("margin") is not None and row["margin"] < 0 else ""
-            out.append(f"{row['instance']:<9} {row['direction']:<3} {row['group']:<9} "
-                       f"{entry['timed']:3d}/{entry['pins']:<3d} {cell(entry['slack'])} {cell(row.get('from_pin'))} "
-                       f"{cell(row.get('measured'), 9)} {cell(row.get('limit'))} {cell(row.get('margin'))}  {note}{flag}")
+            late = [side for side in ("arrival", "required") if row.get(f"{side}_margin", 0) < 0]
+            flag = f"  MISS ({', '.join(late)})" if late else ""
+            out.append(f"{row['instance']:<9} {row['direction']:<3} {row['group']:<13} "
+                       f"{entry['timed']:3d}/{entry['pins']:<3d} {cell(entry['slack'])} "
+                       f"{cell(row.get('limit'), 7)} {cell(row.get('arrival'))} {cell(row.get('arrival_margin'), 7)} "
+                       f"{cell(row.get('required'))} {cell(row.get('required_margin'), 7)} {cell(row.get('clock_term'), 7)}  {note}{flag}")
         out.append("")
 
     out.append("Paths inside a partition")
@@ -249,19 +297,20 @@ def summary(flat, alone, instances, ports, clocks):
         out.append(f"{name:<12} {session['check']:<6} {session['worst']:9.2f} {alone[name]['worst']:9.2f}  {start} -> {end}")
     out.append("")
 
-    out.append("Arrival at the partition pins against the budget (ps; margin below 0 is over budget)")
+    out.append("Boundary slack per copy and interface, with the margins of the arrival (driving level)")
+    out.append("and of the required time (receiving level) against the revised budgets (ps; below 0 misses)")
     names = list(flat)
-    out.append(f"{'instance':<9} {'dir':<3} {'group':<9}" + "".join(f" {name:>20}" for name in names))
-    out.append(f"{'':<23}" + "".join(f" {'meas/limit/margin':>20}" for _ in names))
+    out.append(f"{'instance':<9} {'dir':<3} {'interface':<13}" + "".join(f" {name:>22}" for name in names))
+    out.append(f"{'':<27}" + "".join(f" {'slack/arrival/required':>22}" for _ in names))
     tables = {name: boundary_rows(session, instances, ports, clocks) for name, session in flat.items()}
     for index, row in enumerate(tables[names[0]]):
-        text = f"{row['instance']:<9} {row['direction']:<3} {row['group']:<9}"
+        text = f"{row['instance']:<9} {row['direction']:<3} {row['group']:<13}"
         for name in names:
             other = tables[name][index]
-            if other.get("measured") is None:
-                text += f" {'untimed':>20}"
+            if "limit" not in other:
+                text += f" {'untimed':>22}"
             else:
-                text += f" {other['measured']:6.0f}/{other['limit']:5.0f}/{other['margin']:5.0f}".rjust(21)
+                text += f" {other['entry']['slack']:7.0f}/{other['arrival_margin']:6.0f}/{other['required_margin']:6.0f}".rjust(23)
         out.append(text)
     out.append("")
 
@@ -275,12 +324,16 @@ def summary(flat, alone, instances, ports, clocks):
 
     setup = min((session["worst"], name) for name, session in flat.items() if session["check"] == "setup")
     hold = min((session["worst"], name) for name, session in flat.items() if session["check"] == "hold")
-    verdict = "met" if setup[0] >= 0 and hold[0] >= 0 else "VIOLATED"
+    missed = misses(flat, instances, ports, clocks)
+    out.append(f"Budget misses: {len(missed)}")
+    out.extend(f"  {line}" for line in missed)
+    out.append("")
+    verdict = "met" if setup[0] >= 0 and hold[0] >= 0 and not missed else "VIOLATED"
     out.append("The link reset has no hold check, and both levels bound it by a maximum delay of")
     out.append("one period, from the port at the top and from its input delay at the partition.")
     out.append("")
     out.append(f"result: {verdict}, worst setup slack {setup[0]:.2f} ps ({setup[1]}), "
-               f"worst hold slack {hold[0]:.2f} ps ({hold[1]})")
+               f"worst hold slack {hold[0]:.2f} ps ({hold[1]}), {len(missed)} budget misses")
     return "\n".join(out) + "\n"
 
 

@@ -65,30 +65,6 @@ foreach line [split $annotation \n] {
 puts "parasitics: $listed unannotated drivers, [llength $missing] of them with a load"
 if {[llength $missing]} { error "[llength $missing] loaded drivers have no parasitics, such as [lrange $missing 0 4]" }
 
-# Constraints, with the clock trees propagated. The port budgets count from
-# the mean register arrival, which in a flat design takes in the partitions'
-# registers too, so the top's ports are referred to a partition register.
-set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
-
-emit session $mode $corner [expr {$side eq "max" ? "setup" : "hold"}] $top
-
-# Whole design
-emit section worst
-set worst [worst_slack -$side]
-emit worst [none_or_ps $worst]
-set ends [find_timing_paths -path_delay $side -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
-set ranked [lsort -real -index 0 [lmap end $ends {
-    list [get_property $end slack] [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]
-}]]
-set rank 0
-foreach path [lrange $ranked 0 9] {
-    lassign $path slack start finish
-    emit path [incr rank] [ps $slack] $start $finish
-}
-report_checks -path_delay $side -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
-    -fields {slew capacitance} -digits 2 > $::env(FLAT_PATHS)
-
 # Early and late clock arrival at a rising edge, or nothing where none arrives
 proc rise_arrivals {pin} {
     set early [get_property $pin arrival_min_rise]
@@ -135,6 +111,54 @@ proc registers_of {level clock} {
     return $found
 }
 
+# Top's own reference registers
+# The top's port budgets count from the mean clock arrival at the top's
+# registers. The partitions' registers are in this design too, so the
+# constraints take the top register nearest the top's own mean, found here
+# on the clocks alone before they are read.
+set top_clocks [expr {[llength $instances] ? {link_clk 941 fabric_clk 1250} : {}}]
+foreach {clock period} $top_clocks {
+    create_clock -name $clock -period $period [get_ports $clock]
+    set_propagated_clock [get_clocks $clock]
+}
+foreach {clock period} $top_clocks {
+    set pins [registers_of top [get_clocks $clock]]
+    set middles {}
+    foreach pin $pins {
+        set pair [rise_arrivals $pin]
+        if {[llength $pair]} { lappend middles [list [get_full_name $pin] [mean $pair]] }
+    }
+    if {![llength $middles]} { error "no $clock arrival at the top's registers" }
+    set top_mean [mean [lmap entry $middles { lindex $entry 1 }]]
+    set nearest [lindex [lsort -real -index 1 [lmap entry $middles {
+        list [lindex $entry 0] [expr {abs([lindex $entry 1] - $top_mean)}]
+    }]] 0 0]
+    set ::flat_reference($clock) $nearest
+    puts [format "reference for %s: %s, top mean %.2f ps over %d registers" $clock $nearest $top_mean [llength $middles]]
+}
+
+# Constraints, with the clock trees propagated
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+
+emit session $mode $corner [expr {$side eq "max" ? "setup" : "hold"}] $top
+
+# Whole design
+emit section worst
+set worst [worst_slack -$side]
+emit worst [none_or_ps $worst]
+set ends [find_timing_paths -path_delay $side -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
+set ranked [lsort -real -index 0 [lmap end $ends {
+    list [get_property $end slack] [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]
+}]]
+set rank 0
+foreach path [lrange $ranked 0 9] {
+    lassign $path slack start finish
+    emit path [incr rank] [ps $slack] $start $finish
+}
+report_checks -path_delay $side -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew capacitance} -digits 2 > $::env(FLAT_PATHS)
+
 # Link clock arrival at each partition's clock pin and at its registers
 emit section clock
 set link_clock [get_clocks link_clk]
@@ -150,60 +174,80 @@ foreach instance $instances {
     emit clock $instance [ps [lindex $at_pin 0]] [ps [lindex $at_pin 1]] {*}$found
 }
 
-# Boundary paths by port group of the partition
-set port_groups {
-    link      {link_rst_n}
-    afe       {afe_rx_sample[*] afe_tx_symbol[*]}
-    tx_symbol {tx_symbol[*]}
-    cfg       {cfg_*}
-    coef      {coef_index[*] coef_value[*]}
-    rx        {rx_data[*]}
-    capture   {capture_data[*]}
-    scan      {scan_in[*] scan_out[*]}
+# Boundary paths by interface of the partition
+set interfaces {
+    link_rst_n    in  {link_rst_n}
+    afe_in        in  {afe_rx_sample[*]}
+    afe_out       out {afe_tx_symbol[*]}
+    tx_symbol     in  {tx_symbol[*]}
+    cfg           in  {cfg_*}
+    coef_index    in  {coef_index[*]}
+    coef_value    out {coef_value[*]}
+    rx_data       out {rx_data[*]}
+    capture_data  out {capture_data[*]}
+    scan_in       in  {scan_in[*]}
+    scan_out      out {scan_out[*]}
 }
 
-# Latest (setup) or earliest (hold) data arrival over the pins, and the pin
-proc extreme_arrival {pins side} {
-    set best ""
-    set best_pin ""
+proc finite {value} { expr {[string is double -strict $value] && abs($value) < 1e20} }
+
+# Latest (setup) or earliest (hold) data arrival over the pins, and the
+# tightest required time: earliest for setup, latest for hold. A pin's
+# required time is its arrival plus its slack, taken per transition.
+proc pin_extremes {pins side} {
+    set arrival ""
+    set arrival_pin ""
+    set required ""
+    set required_pin ""
     set timed 0
     foreach pin $pins {
-        set arrival [get_property $pin arrival_$side]
-        if {![string is double -strict $arrival] || abs($arrival) > 1e20} continue
-        incr timed
-        if {$best eq "" || ($side eq "max" ? $arrival > $best : $arrival < $best)} {
-            set best $arrival
-            set best_pin [get_full_name $pin]
+        set counted 0
+        foreach edge {rise fall} {
+            set at [get_property $pin arrival_${side}_$edge]
+            if {![finite $at]} continue
+            set counted 1
+            if {$arrival eq "" || ($side eq "max" ? $at > $arrival : $at < $arrival)} {
+                set arrival $at
+                set arrival_pin [get_full_name $pin]
+            }
+            set slack [get_property $pin slack_${side}_$edge]
+            if {![finite $slack]} continue
+            set need [expr {$side eq "max" ? $at + $slack : $at - $slack}]
+            if {$required eq "" || ($side eq "max" ? $need < $required : $need > $required)} {
+                set required $need
+                set required_pin [get_full_name $pin]
+            }
         }
+        incr timed $counted
     }
-    list $best $best_pin $timed
+    list $arrival $arrival_pin $required $required_pin $timed
 }
+
+proc none_or_name {value} { expr {$value eq "" ? "none" : $value} }
 
 if {[llength $instances]} { emit section boundary }
 foreach instance $instances {
-    foreach {group patterns} $port_groups {
-        set all_pins [get_pins -quiet [lmap pattern $patterns { string cat $instance/ $pattern }]]
-        foreach direction {input output} {
-            set pins [lsearch -all -inline -exact -index 0 [lmap pin $all_pins {
-                list [get_property $pin direction] $pin
-            }] $direction]
-            set pins [lmap entry $pins { lindex $entry 1 }]
-            if {![llength $pins]} continue
-            lassign [extreme_arrival $pins $side] arrival pin timed
-            set slack ""
-            set start ""
-            set finish ""
-            foreach end [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
-                if {$slack eq "" || [get_property $end slack] < $slack} {
-                    set slack [get_property $end slack]
-                    set start [get_full_name [get_property $end startpoint]]
-                    set finish [get_full_name [get_property $end endpoint]]
-                }
-            }
-            emit boundary $instance [expr {$direction eq "input" ? "in" : "out"}] $group [llength $pins] $timed \
-                [none_or_ps $slack] [none_or_ps $arrival] \
-                [expr {$pin eq "" ? "none" : $pin}] [expr {$start eq "" ? "none" : $start}] [expr {$finish eq "" ? "none" : $finish}]
+    foreach {interface direction patterns} $interfaces {
+        set pins [get_pins -quiet [lmap pattern $patterns { string cat $instance/ $pattern }]]
+        set wanted [expr {$direction eq "in" ? "input" : "output"}]
+        foreach pin $pins {
+            if {[get_property $pin direction] ne $wanted} { error "[get_full_name $pin] is not an $wanted" }
         }
+        if {![llength $pins]} { error "$instance has no pins for $interface" }
+        lassign [pin_extremes $pins $side] arrival arrival_pin required required_pin timed
+        set slack ""
+        set start ""
+        set finish ""
+        foreach end [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+            if {$slack eq "" || [get_property $end slack] < $slack} {
+                set slack [get_property $end slack]
+                set start [get_full_name [get_property $end startpoint]]
+                set finish [get_full_name [get_property $end endpoint]]
+            }
+        }
+        emit boundary $instance $direction $interface [llength $pins] $timed \
+            [none_or_ps $slack] [none_or_ps $arrival] [none_or_name $arrival_pin] \
+            [none_or_ps $required] [none_or_name $required_pin] [none_or_name $start] [none_or_name $finish]
     }
 }
 
