@@ -29,11 +29,9 @@ PARTITION_CLOCK_PIN_FF ?= 2.18
 PARTITION_INSERTION_FILE := $(LANE)/views/insertion_ps.txt
 PARTITION_INSERTION_PS ?=
 
-# Added to that aim: flat timing of run 114 put the lead 15.6 ps below the
-# flow's placement estimate (202.0 against 217.6 ps) and the partition's
-# insertion behind the top's leaf buffer 4.5 ps above its views' figure
-# (231.4 against 226.9 ps)
-CLOCK_LEAD_CORRECTION_PS ?= 20.1
+# Mean clock arrival at the partition's registers at FF, which the clock
+# balance after routing holds as the lead at that corner too
+PARTITION_INSERTION_FF_FILE := $(LANE)/views/insertion_ff_ps.txt
 
 # The partition's layout for the top's GDS
 LANE_GROUP_GDS ?= $(LANE)/final/lane_group.gds
@@ -46,16 +44,16 @@ CANCELLER_ENV = THREADS=$(CANCELLER_THREADS) CANCELLER_BUILD=$(CANCELLER) \
     CANCELLER_NETLIST=$(CANCELLER)/synth/canceller.v CANCELLER_SDC=$(CANCELLER_SDC) \
     LANE_GROUP_LEF=$(LANE_GROUP_LEF) LANE_GROUP_LIB=$(LANE_GROUP_LIB) LANE_GROUP_TREE_LIB=$(LANE_GROUP_TREE_LIB) \
     LANE_GROUP_FAST_LIB=$(LANE_GROUP_FAST_LIB) \
-    PARTITION_INSERTION_FILE=$(PARTITION_INSERTION_FILE) PARTITION_INSERTION_PS=$(PARTITION_INSERTION_PS) CLOCK_LEAD_CORRECTION_PS=$(CLOCK_LEAD_CORRECTION_PS) PARTITION_POWER_MW=$(PARTITION_POWER_MW)
+    PARTITION_INSERTION_FILE=$(PARTITION_INSERTION_FILE) PARTITION_INSERTION_FF_FILE=$(PARTITION_INSERTION_FF_FILE) PARTITION_INSERTION_PS=$(PARTITION_INSERTION_PS) PARTITION_POWER_MW=$(PARTITION_POWER_MW)
 
-.PHONY: canceller-synth canceller-floorplan canceller-place canceller-cts canceller-route canceller-fill \
+.PHONY: canceller-synth canceller-floorplan canceller-place canceller-cts canceller-route canceller-balance canceller-fill \
     canceller-final canceller-bumps clean-canceller
 
 # One top layout stage: flow/canceller/STAGE.tcl reads the checkpoint before it
 # and writes its own.
 # $(call canceller_stage,STAGE,OUTPUT,INPUTS)
 define canceller_stage
-$(eval $(call stamp_rule,$(CANCELLER)/$(1).inputs,flow/canceller/$(1).tcl flow/common/libraries.tcl $(3)))
+$(eval $(call stamp_rule,$(CANCELLER)/$(1).inputs,flow/canceller/$(1).tcl flow/common/libraries.tcl tools/layout/top_repair.tcl $(3)))
 $(2): $(CANCELLER)/$(1).inputs
 	@mkdir -p $(CANCELLER)/logs
 	@echo "canceller: $(1)"
@@ -88,9 +86,10 @@ $(eval $(call canceller_stage,scan_swap,$(CANCELLER)/3_scan.odb,$(CANCELLER)/3_p
 $(eval $(call canceller_stage,scan_stitch,$(CANCELLER)/4_stitched.odb,$(CANCELLER)/3_scan.odb flow/common/scan.tcl $(CANCELLER_SDC) $(LANE_GROUP_LIB)))
 $(eval $(call canceller_stage,global_place,$(CANCELLER)/4_global_place.odb,$(CANCELLER)/4_stitched.odb $(CANCELLER_SDC) $(LANE_GROUP_LIB)))
 $(eval $(call canceller_stage,detail_place,$(CANCELLER)/5_detail_place.odb,$(CANCELLER)/4_global_place.odb))
-$(eval $(call canceller_stage,cts,$(CANCELLER)/6_cts.odb,$(CANCELLER)/5_detail_place.odb $(CANCELLER_SDC) $(LANE_GROUP_TREE_LIB) $(PARTITION_INSERTION_FILE) flow/canceller/canceller.mk))
+$(eval $(call canceller_stage,cts,$(CANCELLER)/6_cts.odb,$(CANCELLER)/5_detail_place.odb $(CANCELLER_SDC) $(LANE_GROUP_TREE_LIB) $(PARTITION_INSERTION_FILE)))
 $(eval $(call canceller_stage,route,$(CANCELLER)/7_route.odb,$(CANCELLER)/6_cts.odb $(CANCELLER_SDC) $(LANE_GROUP_TREE_LIB) $(LANE_GROUP_FAST_LIB)))
-$(eval $(call canceller_stage,fill,$(CANCELLER)/8_fill.odb,$(CANCELLER)/7_route.odb))
+$(eval $(call canceller_stage,clock_balance,$(CANCELLER)/7_balance.odb,$(CANCELLER)/7_route.odb flow/common/parasitics.tcl flow/common/reports.tcl $(CANCELLER_SDC) $(LANE_GROUP_TREE_LIB) $(LANE_GROUP_FAST_LIB) $(PARTITION_INSERTION_FILE) $(PARTITION_INSERTION_FF_FILE)))
+$(eval $(call canceller_stage,fill,$(CANCELLER)/8_fill.odb,$(CANCELLER)/7_balance.odb))
 $(eval $(call canceller_stage,final,$(CANCELLER)/final/canceller.def,$(CANCELLER)/8_fill.odb))
 
 # GDS: the final DEF merged with the kit's cell layouts and the partition's
@@ -125,6 +124,7 @@ canceller-floorplan: $(CANCELLER)/3_pins.odb
 canceller-place: $(CANCELLER)/5_detail_place.odb
 canceller-cts: $(CANCELLER)/6_cts.odb
 canceller-route: $(CANCELLER)/7_route.odb
+canceller-balance: $(CANCELLER)/7_balance.odb
 canceller-fill: $(CANCELLER)/8_fill.odb
 canceller-final: $(CANCELLER)/final/canceller.def $(CANCELLER)/final/canceller.gds
 

@@ -13,6 +13,7 @@ read_sdc $::env(CANCELLER_SDC)
 source $platform_dir/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {DFF* SDF* ICG* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+source_tool_settings top_repair
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -91,7 +92,11 @@ foreach iterm $partition_sinks {
     set leaf_net [add_buffer clock_leaf$index BUFx24_ASAP7_75t_R $pin_x [expr {$row_top + 1.0}] $node_net]
     $iterm connect $leaf_net
 }
-set top_net [add_buffer clock_top BUFx12f_ASAP7_75t_R [expr {$root_x + 3.0}] $bar_y $bar_net]
+# The top's own branch is built of the partition tree's LVT buffers, so that
+# its delay scales between corners as the partition's insertion does. With
+# RVT it grew 1.82 times from FF to SS against the partition's 1.67, and the
+# top's registers, level with the partitions' at SS, ran 14 ps ahead at FF.
+set top_net [add_buffer clock_top BUFx12f_ASAP7_75t_L [expr {$root_x + 3.0}] $bar_y $bar_net]
 foreach iterm $top_sinks { $iterm connect $top_net }
 global_connect
 detailed_placement
@@ -120,10 +125,10 @@ for {set index 0} {$index < [llength $clock_nets]} {incr index} {
 # The trees behind the clock gates are built first, so that the top's tree
 # sees their delay behind each gate and balances its own registers to it.
 set_wire_rc -clock -layer M5
-set tree_cells {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-clock_tree_synthesis -clk_nets [lmap net [lrange $clock_nets 2 end] { $net getName }] -root_buf BUFx12f_ASAP7_75t_R \
+set tree_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis -clk_nets [lmap net [lrange $clock_nets 2 end] { $net getName }] -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list $tree_cells -max_skew 20
-clock_tree_synthesis -clk_nets [lmap net [lrange $clock_nets 0 1] { $net getName }] -root_buf BUFx12f_ASAP7_75t_R \
+clock_tree_synthesis -clk_nets [lmap net [lrange $clock_nets 0 1] { $net getName }] -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list $tree_cells -max_skew 20
 set_propagated_clock [all_clocks]
 
@@ -152,7 +157,7 @@ proc add_delay_buffer {name} {
     set driven [[$block findInst $name] findITerm A]
     set net [$driven getNet]
     set index [llength [get_cells -quiet clock_delay*]]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] clock_delay$index]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clock_delay$index]
     $buffer setLocation {*}[[$block findInst $name] getLocation]
     $buffer setPlacementStatus PLACED
     set delayed [odb::dbNet_create $block clock_delay${index}_out]
@@ -182,12 +187,9 @@ if {$insertion eq ""} {
     set insertion [string trim [read $file]]
     close $file
 }
-# The placement estimate here puts the lead higher than sign-off's
-# parasitics do, and the partition's registers sit a little later behind a
-# real clock driver than in its views, so the aim carries the correction
-# that flat timing measured.
-set insertion [expr {$insertion + $::env(CLOCK_LEAD_CORRECTION_PS)}]
-puts "partition insertion delay with the lead correction $insertion ps"
+# The placement estimate here is coarse, so the clock balance after routing
+# sets the lead at both corners.
+puts "partition insertion delay $insertion ps"
 set previous 0.0
 for {set round 0} {$round < 8} {incr round} {
     set pin_mean [expr {[tcl::mathop::+ {*}[partition_pin_latencies]] / 4.0}]

@@ -12,6 +12,7 @@ read_sdc $::env(CANCELLER_SDC)
 source $platform_dir/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {DFF* SDF* ICG* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+source_tool_settings top_repair
 
 # Slew, capacitance and fanout
 estimate_parasitics -placement

@@ -17,11 +17,30 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # partitions' M6 straps, and M8 and M9 carry the bump current over the whole
 # die at 1.6 um, every 8 um per rail.
 define_pdn_grid -name top -voltage_domains CORE
+
+# M7 over the partitions
+# The M7 pitch divides the partition pitch, and a VDD and VSS pair straddles
+# each partition's centre line, where the drop analysis lands the partition's
+# current on every M6 strap. Every copy then gets the same via stacks.
+set partition_edges {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "lane_group"} {
+        set box [$inst getBBox]
+        lappend partition_edges [list [$box xMin] [$box xMax]]
+    }
+}
+set partition_edges [lsort -integer -index 0 $partition_edges]
+lassign [lindex $partition_edges 0] first_low first_high
+set partition_pitch [expr {([lindex $partition_edges 1 0] - $first_low) / double($dbu)}]
+set m7_pitch [expr {$partition_pitch / round($partition_pitch / 10.8)}]
+set m7_pair [expr {0.544 + 0.48}]
+set m7_offset [expr {fmod(($first_low + $first_high) / 2.0 / $dbu - $m7_pair / 2, $m7_pitch)}]
+puts [format "M7 straps every %.4f um from %.4f um" $m7_pitch $m7_offset]
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}

@@ -17,6 +17,7 @@ read_sdc $::env(CANCELLER_SDC)
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use {DFF* SDF* ICG* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+source_tool_settings top_repair
 
 # Layers
 # Signals use M2 to M7 and clocks M4 to M7. The partitions' abstracts

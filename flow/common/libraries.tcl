@@ -51,3 +51,12 @@ proc load_stage {database sdc {blocks_lib {}}} {
     read_sdc $sdc
     source $platform_dir/setRC.tcl
 }
+
+# Settings that only the layout tool takes stand apart, in the folder that
+# LAYOUT_SETTINGS names. Another tool runs the stages without them.
+proc source_tool_settings {name} {
+    if {![info exists ::env(LAYOUT_SETTINGS)]} return
+    set file $::env(LAYOUT_SETTINGS)/$name.tcl
+    if {![file exists $file]} { error "tool settings $file are missing" }
+    uplevel #0 [list source $file]
+}
