@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # Whole sign-off of both levels, run from the repository root by `make signoff`
 #
-# The partition is built to GDS and signed off first, since the top reads its
-# views and its sign-off report. A sign-off or project check that fails does
+# The partition is built to GDS first, since the top reads its views and its
+# sign-off report. A sign-off or project check that fails does
 # not stop the later ones; a build that fails stops whatever needs it.
 
 set -u
@@ -34,19 +34,29 @@ step() {
   return 1
 }
 
-# Partition to GDS and its sign-off, then its views for the top from the
-# final layout with the sign-off run's parasitics
-lane_built=0
-if step build_lane_group make final; then
-  step signoff_lane_group signoff run signoff/lane_group.toml -j "$jobs" $record --out build/signoff/lane_group
-  step views_lane_group make lane_group-views LANE_VIEW_STAGE=final && lane_built=1
-fi
+# Runs a step's command that was started in the background: waits for it and
+# shows its log
+finish() {
+  local job=$1 log=$2
+  wait "$job"
+  local status=$?
+  cat "$log"
+  return $status
+}
 
-# Top to GDS against the partition's routed views, and its sign-off
+# Partition to GDS and its views, then its sign-off while the top is built
+# against those views. Only one sign-off runs at a time.
+lane_built=0
 top_built=0
-if [ "$lane_built" -eq 1 ] && step build_canceller make canceller-final LANE_VIEW_STAGE=final; then
-  step signoff_canceller signoff run signoff/canceller.toml -j "$jobs" $record --out build/signoff/canceller
-  top_built=1
+if step build_lane_group make final && step views_lane_group make lane_group-views LANE_VIEW_STAGE=final; then
+  lane_built=1
+  make canceller-final LANE_VIEW_STAGE=final > "$out/build_canceller.run.log" 2>&1 &
+  top_job=$!
+  step signoff_lane_group signoff run signoff/lane_group.toml -j "$jobs" $record --out build/signoff/lane_group
+  if step build_canceller finish "$top_job" "$out/build_canceller.run.log"; then
+    step signoff_canceller signoff run signoff/canceller.toml -j "$jobs" $record --out build/signoff/canceller
+    top_built=1
+  fi
 fi
 
 # The project's own checks on the final layouts
@@ -57,7 +67,9 @@ if [ "$top_built" -eq 1 ]; then
   step floorplan_canceller make check-top-floorplan TOP_FLOORPLAN_DEF=build/canceller/final/canceller.def
   step scan_flush make scan-flush
   step reset_four_state make reset-xcheck
+  step reset_four_state_final make reset-xcheck-final
   step flat_timing make flat-timing
+  step flat_timing_negative make flat-timing-negative
   step summed_drop make summed-drop
 fi
 
