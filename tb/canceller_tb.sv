@@ -1614,7 +1614,9 @@ module canceller_tb;
     int sign;
     int half_period;
     int loop;
+    int started;
 
+    started = cycle;
     set_channel(13, 0, 0);
     samples = '0;
     for (int u = 0; u < 4; u++) begin
@@ -1693,6 +1695,132 @@ module canceller_tb;
     end
     if (loop - 6 > 6) begin
       fail($sformatf("error sign to updated coefficient takes %0d cycles, more than 6", loop - 6));
+    end
+    check_lms_arithmetic(started);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // LMS arithmetic of group 1 at a known sign sum
+
+  // Group 1 is driven at -32 on every wire with its reference level at 0, so every error sign is negative. In the first
+  // phase every UI carries one codeword, so the four sign products of a tap agree and it moves by 4 each cycle at step 0.
+  // The neighbour taps are cleared and the window taps have never run, so these start at 0 and stay under 1024 in size,
+  // with coefficients of 0 or -1. The own-group taps start where the cycles before the freeze left them, and the captured
+  // error signs show that the residuals stay negative all the same. In the second phase UIs 2 and 3 carry the complement,
+  // so any four consecutive UIs of an aggressor hold two symbols of each sign. Every sign sum is then zero and only the
+  // leak may move a tap.
+  localparam logic [2:0] LMS_CODEWORD [4] = '{3'b000, 3'b010, 3'b111, 3'b000};
+
+  function automatic logic [47:0] lms_word(input bit balanced);
+    logic [47:0] word;
+    logic [2:0] later;
+    for (int g = 0; g < 4; g++) begin
+      later = balanced ? ~LMS_CODEWORD[g] : LMS_CODEWORD[g];
+      word[12 * g +: 12] = {later, later, LMS_CODEWORD[g], LMS_CODEWORD[g]};
+    end
+    return word;
+  endfunction
+
+  // change in size of a tap over a number of cycles; a leak may only shrink it
+  task automatic leak_over(input int wire_number, input int tap, input int cycles, output int shrink);
+    int first;
+    int last;
+    read_coefficient(1, wire_number, tap, first);
+    link_cycles(cycles);
+    read_coefficient(1, wire_number, tap, last);
+    shrink = ((first < 0) ? -first : first) - ((last < 0) ? -last : last);
+    if ((first < 0) != (last < 0) || (last != first && shrink <= 0)) begin
+      fail($sformatf("group 1 wire %0d tap %0d went from %0d to %0d with a zero sign sum", wire_number, tap, first, last));
+    end
+  endtask
+
+  task automatic check_lms_arithmetic(input int started);
+    logic [383:0] samples;
+    int value;
+    int size;
+    int shrink;
+    int allowed;
+    int wire_number;
+    int tap;
+    int west_last;
+
+    // neighbour taps cleared, then the first phase
+    freeze_all(4'hF);
+    samples = u_channel.override_samples;
+    samples[96 +: 96] = {16{6'b100000}};
+    u_channel.override_samples = samples;
+    u_tx.constant_word = lms_word(0);
+    write_register(cfg0_address(1), cfg0_value(0, 0, 13, 0, 0, 0));
+    wait_copy_done();
+    link_cycles(20);
+    write_register(cfg0_address(1), cfg0_value(0, 0, 13, 3, 3, 0));
+    wait_copy_done();
+    link_cycles(150);
+
+    // second phase: the taps that started at 0 have moved, and the captured residuals are rebuilt from the taps
+    u_tx.constant_word = lms_word(1);
+    link_cycles(40);
+    for (int w = 0; w < 4; w++) begin
+      for (int k = 0; k < TAPS_PER_WIRE; k++) begin
+        read_coefficient(1, w, k, tap_first[1][w][k]);
+        size = (tap_first[1][w][k] < 0) ? -tap_first[1][w][k] : tap_first[1][w][k];
+        if (k >= 4 * DENSE_TAPS && (size < 200 || size > 1023)) begin
+          fail($sformatf("group 1 wire %0d tap %0d holds %0d after the first phase, expected 200 to 1023 in size", w, k,
+                         tap_first[1][w][k]));
+        end
+      end
+    end
+    for (int w = 0; w < 4; w++) begin
+      check_capture_exact(1, w, 3, 3, 20, 20, 0, 4, cycle - 64);
+      for (int i = 0; i < 4; i++) begin
+        for (int u = 0; u < 4; u++) begin
+          if (!capture_entry[i][15 * u + 14]) begin
+            fail($sformatf("group 1 wire %0d: captured residual %0d in UI %0d is not negative", w,
+                           int'(signed'(capture_entry[i][15 * u + 6 +: 8])), u));
+          end
+        end
+      end
+    end
+
+    // At a zero sign sum no step moves a tap. The west tap next to the window is read twice at each step.
+    west_last = 4 * DENSE_TAPS + DENSE_TAPS - 1;
+    for (int step = 1; step < 16; step++) begin
+      write_register(cfg0_address(1), cfg0_value(step, 0, 13, 3, 3, 0));
+      wait_copy_done();
+      link_cycles(8);
+      for (int look = 0; look < 3; look++) begin
+        wire_number = (look == 1) ? (step + 1) % 4 : 0;
+        tap = (look == 1) ? (7 * step) % TAPS_PER_WIRE : west_last;
+        read_coefficient(1, wire_number, tap, value);
+        if (value != tap_first[1][wire_number][tap]) begin
+          fail($sformatf("step %0d: group 1 wire %0d tap %0d moved from %0d to %0d with a zero sign sum", step, wire_number,
+                         tap, tap_first[1][wire_number][tap], value));
+        end
+      end
+    end
+
+    // Leak setting 1 acts every 256 cycles, so 2048 cycles take 8 or 9 steps of 1 at step 0.
+    write_register(cfg0_address(1), cfg0_value(0, 0, 13, 3, 3, 0));
+    write_register(cfg2_address(1), 1);
+    wait_copy_done();
+    leak_over(0, 0, 2048, shrink);
+    $display("NOTE leak setting 1: a tap shrank by %0d in 2048 cycles", shrink);
+    if (shrink < 7 || shrink > 9) begin
+      fail($sformatf("leak setting 1 shrank a tap by %0d in 2048 cycles, expected 8 or 9", shrink));
+    end
+
+    // Every other setting acts at most once in 100 cycles, and off, 9 to 15 not at all this soon after reset.
+    for (int setting = 0; setting < 16; setting++) begin
+      if (setting == 1) begin
+        continue;
+      end
+      write_register(cfg2_address(1), setting);
+      wait_copy_done();
+      allowed = (setting == 0 || cycle - started < (1 << (setting + 7)) - 200) ? 0 : 1;
+      leak_over(0, 0, 100, shrink);
+      if (shrink > allowed) begin
+        fail($sformatf("leak setting %0d shrank a tap by %0d in 100 cycles, at most %0d expected", setting, shrink, allowed));
+      end
     end
   endtask
 
@@ -1849,9 +1977,11 @@ module canceller_tb;
   endtask
 
   // Every field of every entry is rebuilt: the decision comes from the four rebuilt residuals of the group, so the error
-  // sign does not rest on the far die's symbols.
+  // sign does not rest on the far die's symbols. Where every cycle drives the same samples, the entries cannot be placed by
+  // their samples, so the caller gives the driven cycle of the first entry (aligned_cycle), and every entry must then match it.
   task automatic check_capture_exact(input int group, input int wire_number, input int neighbours, input int float_enable,
-                                     input int delay0, input int delay1);
+                                     input int delay0, input int delay1, input int reference = -1,
+                                     input int entries = EXACT_ENTRIES, input int aligned_cycle = -1);
     int first_cycle;
     int residual [4];
     int level;
@@ -1862,26 +1992,33 @@ module canceller_tb;
     logic [63:0] entry;
     bit error_bit;
 
+    if (reference < 0) begin
+      reference = amplitude;
+    end
     capture_wire_as(0, group, wire_number);
-    read_capture(0, EXACT_ENTRIES);
-    first_cycle = find_capture_cycle(0, EXACT_ENTRIES, group, wire_number);
+    read_capture(0, entries);
+    first_cycle = aligned_cycle;
+    if (aligned_cycle < 0) begin
+      first_cycle = find_capture_cycle(0, entries, group, wire_number);
+    end
     if (first_cycle < 0) begin
-      fail($sformatf("captured samples match no %0d consecutive cycles of group %0d wire %0d", EXACT_ENTRIES, group, wire_number));
+      fail($sformatf("captured samples match no %0d consecutive cycles of group %0d wire %0d", entries, group, wire_number));
       return;
     end
     mismatches = 0;
-    for (int i = 0; i < EXACT_ENTRIES; i++) begin
+    for (int i = 0; i < entries; i++) begin
       entry = capture_entry[i];
       for (int u = 0; u < 4; u++) begin
         for (int v = 0; v < 4; v++) begin
-          residual[v] = model_residual(group, v, first_cycle + i, u, neighbours, float_enable, delay0, delay1);
+          residual[v] = model_residual(group, v, first_cycle + ((aligned_cycle < 0) ? i : 0), u, neighbours, float_enable,
+                                       delay0, delay1);
         end
         bits[0] = (residual[0] + residual[1] - residual[2] - residual[3]) < 0;
         bits[1] = (residual[0] - residual[1] + residual[2] - residual[3]) < 0;
         bits[2] = (residual[0] - residual[1] - residual[2] + residual[3]) < 0;
         symbols = enrz_symbols(bits);
         level = symbol_level(symbols[2 * wire_number +: 2]);
-        error_bit = (residual[wire_number] - level * amplitude) < 0;
+        error_bit = (residual[wire_number] - level * reference) < 0;
         got = int'(signed'(entry[15 * u + 6 +: 8]));
         if (got != residual[wire_number] || entry[15 * u + 14] != error_bit) begin
           mismatches++;
@@ -1894,15 +2031,15 @@ module canceller_tb;
     end
     if (mismatches > 3) begin
       fail($sformatf("group %0d wire %0d: %0d of %0d captured UIs differ from the rebuilt residual", group, wire_number,
-                     mismatches, 4 * EXACT_ENTRIES));
+                     mismatches, 4 * entries));
     end
     $display("NOTE group %0d wire %0d: %0d of %0d captured UIs match the rebuilt residual and error sign", group, wire_number,
-             4 * EXACT_ENTRIES - mismatches, 4 * EXACT_ENTRIES);
+             4 * entries - mismatches, 4 * entries);
   endtask
 
   // Own-wire taps at one lag are known only up to a common value, because the levels of a codeword sum to zero, so they are
   // compared as differences. Dither and truncation allow 1 LSB on each tap.
-  task automatic check_taps_against_channel();
+  task automatic check_taps_against_channel(input int delay0, input int delay1);
     int expected [26];
     int own;
     int got;
@@ -1921,8 +2058,8 @@ module canceller_tb;
         if (w == 3 && g < 3) begin
           expected[5 * DENSE_TAPS + u_channel.east_lag] = u_channel.east_amplitude;
         end
-        expected[6 * DENSE_TAPS] = u_channel.reflection_amplitude[0];
-        expected[6 * DENSE_TAPS + 4] = u_channel.reflection_amplitude[1];
+        expected[6 * DENSE_TAPS + u_channel.reflection_delay[0] - delay0] = u_channel.reflection_amplitude[0];
+        expected[6 * DENSE_TAPS + 4 + u_channel.reflection_delay[1] - delay1] = u_channel.reflection_amplitude[1];
 
         for (int k = 0; k < DENSE_TAPS; k++) begin
           own = coefficient_of(tap_first[g][w][w * DENSE_TAPS + k]);
@@ -1975,8 +2112,12 @@ module canceller_tb;
     int released;
     int first_window;
 
+    // The first reflection lands on window tap 2 at 4 LSB, so that the exact residual meets a tap off the window's start
+    // whose triple and single value differ in their middle bits.
     watchdog_us = 200.0;
     set_channel(13, 1, 1);
+    u_channel.reflection_delay = '{39, 301};
+    u_channel.reflection_amplitude = '{4, -1};
     start_up();
     check_group_registers();
     program_groups(5, 0, 3, 37, 301, 6);
@@ -2002,7 +2143,7 @@ module canceller_tb;
     // frozen: taps against the channel, the residual rebuilt bit for bit, and no tap moves
     freeze_all(4'hF);
     read_all_taps(0);
-    check_taps_against_channel();
+    check_taps_against_channel(37, 301);
     for (int g = 0; g < 4; g++) begin
       neighbours[g] = int'(cfg0_reset(g) >> 16) & 3;
       for (int w = 0; w < 4; w++) begin
@@ -2092,31 +2233,38 @@ module canceller_tb;
       end
     end
 
-    // After a link reset the window rows read as the symbol 00 until they are written again. At the longest delays that
-    // lasts over 100 cycles, and until then all eight window taps of a wire take the same updates.
+    // After a link reset the window rows read as the symbol 00 until they are written again. From just before the reset
+    // the adapter sends codeword 111 in every UI, which is 00 on wires 1 to 3, so there the written rows equal the unwritten
+    // ones and all eight window taps of such a wire take the same updates for good. At these delays the first written row
+    // is read about 125 cycles after the reset, and the taps run past that before they are frozen, so an unwritten row that
+    // is read as a written one shows as taps that differ.
     u_rx.checking = 0;
     for (int g = 0; g < 4; g++) begin
       write_register(cfg1_address(g), cfg1_value(510, 511));
     end
     link_cycles(20);
+    u_tx.constant_word = {4{12'hFFF}};
+    u_tx.constant_words = 1;
+    link_cycles(2);
     assert_resets(1, 0, 16, 0);
     released = cycle;
     wait_link_ready();
-    freeze_all(4'hF);
-    $display("NOTE taps frozen %0d cycles after the link reset", cycle - released);
-    if (cycle - released > 100) begin
-      fail($sformatf("taps frozen only %0d cycles after the link reset, too late to see unwritten window rows", cycle - released));
+    if (cycle - released < 200) begin
+      link_cycles(200 - (cycle - released));
     end
+    freeze_all(4'hF);
+    u_tx.constant_words = 0;
+    $display("NOTE taps frozen %0d cycles after the link reset", cycle - released);
     moved = 0;
     for (int g = 0; g < 4; g++) begin
-      for (int w = 0; w < 4; w++) begin
+      for (int w = 1; w < 4; w++) begin
         read_coefficient(g, w, 6 * DENSE_TAPS, first_window);
         moved += (first_window != 0);
         for (int k = 1; k < 8; k++) begin
           read_coefficient(g, w, 6 * DENSE_TAPS + k, value);
           if (value != first_window) begin
-            fail($sformatf("group %0d wire %0d: window tap %0d is %0d and tap 0 is %0d while the rows are unwritten", g, w, k,
-                           value, first_window));
+            fail($sformatf("group %0d wire %0d: window tap %0d is %0d and tap 0 is %0d, though every row holds the symbol 00", g,
+                           w, k, value, first_window));
           end
         end
       end
