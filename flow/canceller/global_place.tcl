@@ -22,19 +22,16 @@ set_dont_use {DFF* SDF* ICG* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
 set_opt_config -keep_port_buffers 1
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 
-# The AFE port buffers have 30 to 40 ps between the outside budget and the
-# partition's at SS. A BUFx2 takes about 31 ps into the short wire to the
-# partition pin, and a BUFx6f drives the symbol into the port's 10 fF in about
-# 25 ps, where the repairs had left a BUFx2 at 61 ps. Both sizes are held.
+# The AFE symbol ports have 30 ps between the outside budget and the
+# partition's at SS. A BUFx6f drives a symbol into the port's 10 fF in about
+# 25 ps, where the repairs had left a BUFx2 at 61 ps, so its size is held.
 set block [ord::get_db_block]
-foreach {pattern master} {afe_rx_sample* BUFx2_ASAP7_75t_R afe_tx_symbol* BUFx6f_ASAP7_75t_R} {
-    foreach bterm [$block getBTerms] {
-        if {![string match $pattern [$bterm getName]]} continue
-        foreach iterm [[$bterm getNet] getITerms] {
-            set inst [$iterm getInst]
-            replace_cell [$inst getName] $master
-            set_dont_touch [get_cells [$inst getName]]
-        }
+foreach bterm [$block getBTerms] {
+    if {![string match afe_tx_symbol* [$bterm getName]]} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        replace_cell [$inst getName] BUFx6f_ASAP7_75t_R
+        set_dont_touch [get_cells [$inst getName]]
     }
 }
 
