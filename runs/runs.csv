@@ -34,3 +34,5 @@ run,level,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflow,DRC
 114,both,flat timing,-9.3,,-6.0,,,,,113-top-signoff.rst,"partitions' registers 29 ps behind the top's; scan flush, reset, floorplan and summed drop pass"
 115,canceller,sign-off,+115.5,0.0,+11.5,0,0,1715,3.8%,115-lead-correction.rst,"lead aim +20.1 ps from run 114; whole run with --record: 28 checks pass, ir open (tool row)"
 116,both,flat timing,+4.3,0.0,+11.5,,,,,115-lead-correction.rst,"flat meets in both modes; scan flush, floorplan and summed drop pass"
+018,lane_group,sign-off,+37.0,0.0,+12.2,0,0,9681,12.8%,018-own-extraction.rst,"reset bound from the port, flow timed on its own extraction read back; whole run with --record: SIGNOFF PASS, 28 checks"
+117,canceller,flow and flat (flow extraction),+75.5 (flow),0.0,+5.8 (flow),0,0,1783,2.5%,117-clock-balance.rst,"LVT top tree, clock balance by threshold swaps, noise cures off, M7 at 10.368 um; flat +45.3/+5.7 ps, 12 budget misses"

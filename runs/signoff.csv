@@ -20,16 +20,16 @@ lane_group,bench_lms_loop_cycles,8
 lane_group,bench_rx_bits_per_clock,48
 lane_group,bench_rx_latency_cycles,8
 lane_group,bench_tx_bits_per_clock,48
-lane_group,cell_area_um2,9591.02
+lane_group,cell_area_um2,9681.05
 lane_group,core_area_um2,18606.3
 lane_group,die_area_um2,19212.9
 lane_group,excepted_endpoints,8
 lane_group,exceptions,6
-lane_group,hold_slack_ns,0.01313
+lane_group,hold_slack_ns,0.012171
 lane_group,max_delays_ns,0.941
 lane_group,period_ns,0.941
-lane_group,power_mw,52.1658
-lane_group,setup_slack_ns,0.030424
+lane_group,power_mw,52.5787
+lane_group,setup_slack_ns,0.037007
 lane_group,synth_cells,56099
 lane_group,timed_endpoints,35694
-lane_group,wire_length_um,472055
+lane_group,wire_length_um,468473
