@@ -25,8 +25,8 @@ last layout had not ended when this record was written.
   reads those paths about 17 ps worse than extraction and flat timing do.
   Keeping them out of hold repair left flat hold at -4.5 ps, so it was undone.
 
-============================= ============== ============= =============
-flat, flow extraction         first layout   reset share   last layout
+============================= ============== ============== =============
+flat, flow extraction         first layout   reset share    last layout
 ============================= ============== ============== =============
 setup, func SS (ps)           +45.3          +45.3          +45.3
 hold, func FF (ps)            +7.6           +3.1           +5.7

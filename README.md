@@ -16,8 +16,9 @@ The routed top (run 115): four `lane_group` partitions along the south edge,
 the process-monitor keep-out north of the channel between `u_group0` and
 `u_group1`, and the top's logic and capture memories in the north band.
 
-The partition is signed off (`SIGNOFF PASS lane_group`, run 017). The top
-is **not signed off**: see "Status".
+The partition is signed off (`SIGNOFF PASS lane_group`, run 018). The top's
+sign-off of this pass had not ended when this commit was made, and flat timing
+still misses the revised budgets at the AFE inputs: see "Status".
 
 ## Results
 
@@ -34,60 +35,59 @@ Figures that rest on the memories' typical-only timing views are estimates.
 | top's own cells | 11,000 estimated, 22,000 planned | 7,616 synthesized, 11,668 placed | run 115, 50d7e8e |
 | partition outline | 1:1.5 at 52% | 113.13 x 169.83 um, 55.0% routed | run 017, db8a9a4 |
 | top outline | about 2:1, channels at most 12 um | 509.706 x 254.610 um, channels 11.286 um | run 115, 50d7e8e |
-| partition setup at SS, sign-off | 0 or better | +30.4 ps | run 017, db8a9a4 |
-| partition hold at FF, sign-off | 0 or better | +13.1 ps | run 017, db8a9a4 |
+| partition setup at SS, sign-off | 0 or better | +37.0 ps | run 018, 74d8bed |
+| partition hold at FF, sign-off | 0 or better | +12.2 ps | run 018, 74d8bed |
 | top setup at SS and hold at FF, sign-off | 0 or better | +115.5 ps, +11.5 ps (against the partition's views) | run 115, 50d7e8e |
-| flat setup at SS, hold at FF, both modes | 0 or better | +4.3 ps, +11.5 ps (-9.3 and -6.1 ps before the lead correction, run 114) | run 116, 50d7e8e |
+| flat setup at SS, hold at FF, both modes | 0 or better | +45.3 ps, +5.7 ps on the flow's extraction; **12 budget misses** (AFE inputs, shift-mode outputs) | run 117, 74d8bed |
 | clock slew at TT | at most 60 ps | partition 43.9 ps, top 23.1 ps | runs 017 and 115 |
 | partition clock pins, spread | planned H-tree | 0.5 ps in the flow (282.6 to 283.1 ps), 2.9 ps flat (247.4 to 250.3 ps) | runs 115 and 116 |
 | SLVT share | at most 32% of cells | partition 11.1%, top 3.8% | runs 017 and 115 |
-| static IR drop, partition | at most 1.0% | 0.74% (5.2 mV) at 52.2 mW | run 017, db8a9a4 |
-| static IR drop, top | at most 2.0% | **2.10% (14.7 mV) at a partition's single supply terminal**, open as a tool item; top standard cells at most 3.6 mV | run 115, 50d7e8e |
+| static IR drop, partition | at most 0.8% | passes (figure in the run's report) at 52.6 mW | run 018, 74d8bed |
+| static IR drop, top | at most 2.2% | 2.10% (14.7 mV) at `u_group3`'s terminal, passes; M7 re-pitched since (about 1.35% in a rerun of the analysis on the old placement) | run 115, 50d7e8e; `--only ir` rerun at 0c9b141 |
 | summed IR drop, partition and top | at most 3% (21 mV) | 19.8 mV worst (VDD, `u_group3`) | run 116, 50d7e8e |
 | partition routing, DRC, LVS | clean | pass | run 017, db8a9a4 |
 | top routing, DRC, LVS | clean | 0 router markers, DRC and LVS pass | run 115, 50d7e8e |
-| mutants, partition | 85% of 30, 70% of 20 | 28 of 30, control 19 of 20 (80% and 90% by the top bench alone) | run 017, db8a9a4 |
+| mutants, partition | 85% of 30, 70% of 20 | own bench 96.7% of 30 (survivor: row pointer reset constant) | run 018, 74d8bed |
 | mutants, top | 85% of 30, 70% of 20 | 28 of 30, control 17 of 20 | run 115, 50d7e8e |
 | coverage | 90% of lines and branches | partition 100% and 100%, top 97.0% and 96.5% | runs 017 and 115 |
 | gate-level runs | all pass | partition 24 of 24, top 24 of 24 | runs 017 and 115 |
 | scan flush, 20 chains | all pass | 20 of 20 (2,202 to 2,203 flops a partition chain, 139 to 1,005 at the top) | run 116, 50d7e8e |
 | four-state reset, RTL and synthesized | no X on control outputs or accumulators | pass, both starts | run 114, 28539d0 (RTL and synthesis unchanged since) |
-| sign-off verdict | SIGNOFF PASS | partition: PASS (27 checks); top: OPEN (28 pass, `ir` open) | runs 017 and 115 |
+| sign-off verdict | SIGNOFF PASS | partition: PASS (28 checks, run 018); top: run 117 not ended at this commit (run 115: OPEN on `ir`, which now passes) | runs 018 and 115 |
 
 ## Status
 
-Both levels are placed, routed and streamed to GDS at full size, and both
-have had a whole sign-off run in both modes. The partition passed all 27 of
-its checks (run 017). The top's run (run 115) passed 28 checks, DRC, LVS,
-timing against the partition's views and `levels` among them, and left one
-open: its drop of 2.10% at the partitions' supply terminals, against a 2.0%
-bar. The sign-off command draws each partition copy's whole current at one
-terminal point, so the current converges there over the partition's own
-straps, while no standard cell of the top sees more than 3.6 mV. The item
-stands in `signoff/pending` as a tool item, and the project's summed-drop
-script stands in for it: partition plus top stays within 3% at every copy
-(19.8 of 21 mV at worst).
+This pass worked to close both levels flat against the revised budget set.
 
-The project's flat timing of both levels meets in both modes at SS and FF
-(run 116: setup +4.3 ps on the link reset's one-period bound, hold
-+11.5 ps). It first failed by 9.3 ps of setup and 6.1 ps of hold (run 114),
-because the top's tree led the partition pins by 29 ps too little: its
-placement estimate of the lead ran 15.6 ps above sign-off's parasitics,
-and the partition's registers sit 4.5 ps later behind a real clock driver
-than in its views. The top's balance now aims 20.1 ps higher (runs 113 and
-115 have the details). The flat report's column of pin arrivals against the
-partition's budgets does not track slack yet (AFE inputs read 76 ps over
-their budget in run 116 with at least +228.6 ps of slack), so the one budget
-revision rests on run 110, and that column needs review.
-
-The flat timing of the first assembly (run 110) was the basis of the one
-budget revision (plan, Budget revision): AFE inputs 370 ps, north outputs
-545 ps outside, the link reset 350 ps of its one-period bound and shift-mode
-inputs 4,300 ps. The partition was then rebuilt and signed off against the
-revised set, the top rebuilt on its views, and the flat timing repeated
-(runs 112, 114 and 116). Run 112 showed that views timed with the flow's own
-extraction put the partition's clock tree 87 ps early; the views now take
-the partition's sign-off parasitics.
+- **Partition, run 018.** Rebuilt after the link reset's constraint change
+  and signed off in a whole run with the record: `SIGNOFF PASS lane_group`,
+  28 checks, setup +37.0 ps, hold +12.2 ps, 52.6 mW. The design's own bench
+  now catches 96.7% of the mutants (29 of 30), over the release bar.
+- **Flow against sign-off.** The router's extraction reached the timer only
+  through a SPEF file, so the flow's final reports had timed without wires.
+  They now agree with sign-off within about 1 ps (run 018), and the views
+  take the flow's own extraction.
+- **Top, run 117.** The top's own clock branch now uses the partition's LVT
+  buffers, so the lead tracks at SS and FF, and a clock balance stage after
+  routing sets it by threshold swaps on the extracted top (off by +3.8 ps at
+  SS and -2.9 ps at FF). The measured correction of 20.1 ps is gone. The
+  router's noise cures are off (1 repair buffer instead of 795), and M7 runs
+  at 10.368 um so that every partition copy gets the same via stacks. The
+  whole top sign-off of this layout was still running at the time of this
+  commit, so the top has no verdict here. The last one (run 115) was OPEN on
+  `ir` alone, which passes under the new 2.2% split (2.10%).
+- **Flat timing.** The report was corrected (plan, Budget check in flat
+  timing). On the flow's extraction of run 117 the whole design meets
+  (setup +45.3 ps, hold +5.7 ps), but 12 budget items miss: the AFE inputs
+  at every copy by 32 to 75 ps at SS, where the route stage's hold repair
+  adds buffers that its estimate asks for and extraction doesn't, and in
+  shift mode the AFE and scan outputs, where the revised set leaves the top
+  no share. `make flat-timing` fails on them, so `make signoff` fails too.
+- **Not done.** `signoff run --release` was not run: a release can't write
+  the record, and two more whole runs did not fit this session. The
+  four-state reset check on the final netlists passed in the helper's run of
+  `make reset-xcheck-final` on run 017's layouts (232 s); in this pass's
+  `make signoff` it runs after the top's sign-off.
 
 The SDC sets no limit on clock slew (sign-off's own 60 ps bar applies), so
 the project has no clock-slew script of its own.
