@@ -594,6 +594,53 @@ stand. The revised set is in the partition's constraints and in its sign-off
 configuration, and the flat report of this revision is kept in
 ``runs/excerpts/flat_timing_108.txt``.
 
+Budget check in flat timing
+---------------------------
+
+``make flat-timing`` times both levels flat, each copy with the partition's
+own parasitics, and compares every copy's pins with the revised set. For each
+copy, interface, mode and corner it reports the worst boundary slack, the
+latest arrival (setup at SS) or earliest arrival (hold at FF) at the
+partition pins, and the tightest required time there. Both times count from
+the mean clock arrival at the copy's registers:
+
+- The arrival counts from the mean on its own side, late for setup and early
+  for hold. The variation of both trees up to the registers then drops out,
+  as in each level's own check, and the arrival margin is the share of the
+  driving level: the top for inputs, the partition for outputs.
+- The required time counts from the mean on the capture side, early for
+  setup and late for hold. Its margin is the share of the receiving level.
+- What the slack holds beyond both margins is the clock term, the early and
+  late spread between the two levels' registers, which neither budget covers.
+- The link reset counts from the top's port, as its bound does.
+
+The top's own port budgets count from the mean clock arrival at the top's
+registers. Timed flat, the design also holds the partitions' registers,
+which would move that mean, so the flat script names the top register
+nearest the top's own mean as the reference of the top's port delays.
+
+The first form of the report gave only the arrival, counted outputs from the
+capture-side mean, and let the top's ports count from the mean of all
+registers. Run 116 read the AFE inputs 76 ps over their budget with at least
++228.6 ps of slack. The arrival was measured rightly: the top had put two
+hold buffers behind every AFE port buffer, so a sample took 112 ps from the
+port to the partition pin at SS against the top's share of 40 ps. The slack
+stayed large because the partition's path from the pin to its port register
+takes about 130 of the 551 ps that it is given, which only a required-time
+margin shows. Three faults of measurement came with it. The top's ports
+were referred to a partition register, 8 ps off at SS and 15 ps at FF. The
+outputs carried the whole flat tree's early and late spread (about 45 ps at
+SS), which the partition's own check never sees. The link reset's input
+delays took a reference register, so that the reset started at that
+register's clock arrival while its one-period bound ignores clock latency,
+and the bound was short by the whole insertion delay at both levels. The
+input delays of both resets now take no reference register, and the top
+bounds its own share of the link reset, 350 ps to the partition pins.
+
+``make flat-timing`` fails where a copy misses the set on either side or where
+flat slack is negative, and ``make flat-timing-negative`` shows the check
+failing on a budget set whose AFE input budget is cut to 200 ps.
+
 Floorplan
 =========
 
@@ -915,12 +962,16 @@ aim and puts a BUFx4 either ahead of the top's tree (lead too short) or ahead
 of every leaf (lead too long), one at a time, until the lead is within 20 ps
 of the aim or the miss changes sign.
 
-The aim is ``I`` plus 20.1 ps. The flat timing of run 114, which balanced on
-``I`` alone, found the partitions' registers 29 ps behind the top's: the
-flow's placement estimate of the lead was 15.6 ps above what sign-off's
-parasitics give (217.6 against 202.0 ps), and behind the top's leaf buffer
-the partition's registers sit 4.5 ps later than its views say (231.4
-against 226.9 ps). The sum of the two is the correction.
+After routing, a clock balance stage extracts the top, measures the lead at
+SS and FF against the partition's insertion at each corner (227.5 and
+135.8 ps in run 018's views), and swaps the threshold flavour of the delay
+buffers and of ``clock_top`` to bring both corners in. A swap keeps the
+footprint and the pins, so no wire moves. The top's own branch behind the
+centre node is built of LVT buffers, as the partition's tree is, so that its
+delay scales between corners as the insertion does. With RVT it did not, and
+the top's registers, level with the partitions' at SS, ran 14 ps ahead at FF.
+The measured correction of 20.1 ps that the top carried before is gone. In
+run 117 the balance left the lead 3.8 ps long at SS and 2.9 ps short at FF.
 
 Against the partition's routed views, at SS with placement parasitics:
 
@@ -952,14 +1003,14 @@ layer  direction  width (um)  pitch per rail (um)       where
 M1, M2 rails      0.018       0.54                      rows
 M5     vertical   0.12        5.4                       rows and memories
 M6     horizontal 0.288       5.4                       rows
-M7     vertical   0.544       10.8                      whole die
+M7     vertical   0.544       10.368                    whole die
 M8     horizontal 1.6         8.0                       whole die
 M9     vertical   1.6         8.0                       whole die
 ====== ========== =========== ========================= ======================
 
 The partitions' supply pins are their M6 straps (0.288 um every 5.4 um per
 rail). Each top M7 strap that crosses one drops vias onto it, so a partition
-has 11 M7 straps and 34 M6 straps per rail and 374 via arrays per rail. The
+has 11 M7 straps and 31 M6 straps per rail and 341 via arrays per rail. The
 V6 arrays use a cut pitch of 0.078 um and the V8 arrays 0.114 um, because the
 default pitches break the cut spacing rules. The capture memories' M4 supply
 bars join the M5 straps that cross them.
@@ -1005,3 +1056,49 @@ rail worst drop (mV)  share (%)
 VDD  5.23             0.83
 VSS  4.98             0.79
 ==== ================ ==========
+
+Drop at a partition's supply terminal
+-------------------------------------
+
+The drop analysis joins a partition's 31 M6 supply straps per rail at one
+terminal, which it ties to each strap at the partition's centre line. All of
+a partition's 74.5 mA therefore runs along its straps from the nearest V6
+arrays to that line, and this short stretch of 0.288 um M6 (1.32 ohm/um)
+holds most of the top's drop. The table follows the current of ``u_group3``
+from the bumps to its terminal, averaged over its straps and weighted by
+their current. The bump feed points are ideal, so they add nothing. With M7
+every 10.8 um from the die's west edge, the partition pitch of 124.416 um is
+11.52 M7 pitches, so the copies alternate. In ``u_group0`` and ``u_group2`` a
+VDD strap runs within 0.9 um of the centre line, and 11 VDD straps cross the
+partition. In ``u_group1`` and ``u_group3`` the nearest VDD straps are 4.3 to
+6.5 um away, and only 10 cross it. This is why ``u_group3``
+measured 14.68 mV (2.10%) and ``u_group0`` 8.77 mV, although the bump map is
+symmetric about the die's centre and the two end copies sit alike against it.
+
+================== ============ ============ ============== ==============
+``u_group3`` (mV)  VDD, 10.8 um VSS, 10.8 um VDD, 10.368 um VSS, 10.368 um
+================== ============ ============ ============== ==============
+bump feed point    0.00         0.00         0.00           0.00
+M9 straps          0.59         0.26         0.65           0.76
+V8 arrays          0.27         0.19         0.29           0.29
+M8 straps          2.78         2.30         2.54           2.30
+V7 arrays          0.16         0.17         0.21           0.20
+M7 straps          0.89         0.63         0.78           0.82
+V6 arrays          0.21         0.22         0.30           0.35
+partition M6 strap 9.60         9.13         4.21           3.56
+top cell rows      0.17         0.04         0.45           0.21
+total              14.68        12.94        9.44           8.48
+================== ============ ============ ============== ==============
+
+We therefore set the M7 pitch to a whole fraction of the partition pitch
+(124.416 / 12 = 10.368 um) and place one VDD and VSS pair astride each
+partition's centre line. Each rail's strap then lies 0.512 um from that line,
+and every copy gets 11 M7 straps and 341 V6 arrays per rail. On the signed-off
+placement this grid gave a worst drop of 9.44 mV for VDD (``u_group3``) and
+9.38 mV for VSS (``u_group2``) in a rerun of the same analysis, about 1.35% of
+0.7 V. The results table in the README gives the figure of the top's
+sign-off on the new grid. Most of the M6
+share that remains comes from the way the analysis lumps a partition's
+current. Spread evenly along a strap, the same current would drop about
+0.4 mV midway between two V6 arrays. The partition's own analysis feeds its
+M6 straps as ideal sources, so the strap is counted at the top only.
