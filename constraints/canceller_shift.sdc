@@ -50,11 +50,18 @@ set fabric_outside [outside_reference fabric_clk]
 # Scan chains, 40% of the shift period outside
 # Chains 0 to 17 shift on the link clock, 18 and 19 on the fabric clock.
 set link_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17]}]
-set link_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17]}]
+set partition_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set link_scan_outputs [get_ports {scan_out[16] scan_out[17]}]
 set_input_delay {*}$link_outside -max 4000 $link_scan_inputs
 set_input_delay {*}$link_outside -min 0 $link_scan_inputs
 set_output_delay {*}$link_outside -max 4000 $link_scan_outputs
 set_output_delay {*}$link_outside -min 0 $link_scan_outputs
+
+# The partitions keep 4000 ps outside on their own outputs, so the top's route
+# from a partition pin to its port needs a share of its own: these ports keep
+# 3700 ps outside, as partition inputs get 4300 behind the top's 4000.
+set_output_delay {*}$link_outside -max 3700 $partition_scan_outputs
+set_output_delay {*}$link_outside -min 0 $partition_scan_outputs
 set_input_delay {*}$fabric_outside -max 4000 [get_ports {scan_in[18] scan_in[19]}]
 set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[18] scan_in[19]}]
 set_output_delay {*}$fabric_outside -max 4000 [get_ports {scan_out[18] scan_out[19]}]
@@ -62,11 +69,13 @@ set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[18] scan_out[19]
 
 # Functional ports keep the same share, so that no path is left open in shift
 set link_inputs [get_ports {afe_rx_sample[*] adapter_tx_data[*]}]
-set link_outputs [get_ports {afe_tx_symbol[*] adapter_tx_ready adapter_rx_data[*] adapter_rx_valid}]
+set link_outputs [get_ports {adapter_tx_ready adapter_rx_data[*] adapter_rx_valid}]
 set_input_delay {*}$link_outside -max 4000 $link_inputs
 set_input_delay {*}$link_outside -min 0 $link_inputs
 set_output_delay {*}$link_outside -max 4000 $link_outputs
 set_output_delay {*}$link_outside -min 0 $link_outputs
+set_output_delay {*}$link_outside -max 3700 [get_ports {afe_tx_symbol[*]}]
+set_output_delay {*}$link_outside -min 0 [get_ports {afe_tx_symbol[*]}]
 set_input_delay {*}$fabric_outside -max 4000 $ahb_inputs
 set_input_delay {*}$fabric_outside -min 0 $ahb_inputs
 set_output_delay {*}$fabric_outside -max 4000 $ahb_outputs

@@ -54,10 +54,22 @@ modes = ["func"]
 input_ns = [0.0, 0.250]
 output_ns = [0.0, 0.250]
 
+# shift: outputs that a partition drives keep 3.7 ns outside, since the
+# partition's own outputs already keep 4.0 ns behind its pins
 [[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
+output_ns = [0.0, 3.7]
+
+[[timing.port]]
+name = "adapter_*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
 output_ns = [0.0, 4.0]
 
 [[inserted]]
