@@ -64,64 +64,109 @@ foreach scene $scenes {
         $scene $top_mean($scene) $pins($scene) [expr {$top_mean($scene) - $pins($scene)}] $aim($scene) $miss($scene)]
 }
 
-# Threshold flavours of the chain
-# A flavour swap keeps the footprint and the pins, so no wire moves. LVT is
-# the chain's own flavour; RVT slows a buffer more at SS than at FF and SLVT
-# speeds it up, so the chain can hold the lead at both corners together.
+# Threshold flavours of the chain and of the partition branches
+# A flavour swap keeps the footprint and the pins, so no wire moves. The chain
+# ahead of the top's registers sets the lead. The branch buffers to the four
+# partition pins set the copies' spread, which the routes leave uneven: in
+# one run the west pair came 9 ps after the east pair at SS. RVT slows a
+# buffer more at SS than at FF and SLVT speeds it up, so the cells together
+# can hold every copy's lead at both corners.
 set chain [lsort [lmap cell [get_cells {clock_delay* clock_top}] { get_full_name $cell }]]
-foreach name $chain { unset_dont_touch [get_cells $name] }
+set branches {clock_west clock_east clock_leaf0 clock_leaf1 clock_leaf2 clock_leaf3}
+set cells [concat $chain $branches]
+set copies {u_group0 u_group1 u_group2 u_group3}
+set points [concat clock_top/Y [lmap copy $copies { string cat $copy /link_clk }]]
+foreach name $cells { unset_dont_touch [get_cells $name] }
 proc flavoured {master flavour} { regsub {_[A-Z]+$} $master "_$flavour" }
 set flavours {L R SL}
-foreach scene $scenes { set base($scene) [chain_end $scene] }
-foreach name $chain {
+foreach scene $scenes {
+    foreach point $points { set base($point,$scene) [rising_latency $point $scene] }
+}
+
+# Shift of each point for each single swap
+foreach name $cells {
     set master [get_property [get_cells $name] ref_name]
     set original($name) $master
     foreach flavour $flavours {
         if {![replace_cell $name [flavoured $master $flavour]]} { error "cannot make $name $flavour" }
-        foreach scene $scenes { set shift($name,$flavour,$scene) [expr {[chain_end $scene] - $base($scene)}] }
+        set delta($name,$flavour) {}
+        foreach scene $scenes {
+            foreach point $points {
+                lappend delta($name,$flavour) [expr {[rising_latency $point $scene] - $base($point,$scene)}]
+            }
+        }
     }
     replace_cell $name $master
+    set own [regsub {.*_} $master {}]
+    foreach flavour $flavours {
+        set delta($name,$flavour) [lmap value $delta($name,$flavour) own_value $delta($name,$own) { expr {$value - $own_value} }]
+    }
 }
 
-# Every combination, on the sum of single shifts. The smallest miss at the
-# worse corner wins, but a swap must gain more than 1 ps, since the sum of
-# single shifts is good to about half a picosecond.
-set best {}
-set combinations {{}}
-foreach name $chain {
-    set longer {}
-    foreach combination $combinations {
-        foreach flavour $flavours { lappend longer [concat $combination [list $flavour]] }
-    }
-    set combinations $longer
-}
-foreach combination $combinations {
-    set worst 0.0
-    foreach scene $scenes {
-        set total $miss($scene)
-        foreach name $chain flavour $combination {
-            set total [expr {$total + $shift($name,$flavour,$scene) - $shift($name,[regsub {.*_} $original($name) {}],$scene)}]
+# Each copy's lead miss, from the sums of single shifts: the top's registers
+# move with the chain's end, and each copy with its own pin
+set offsets {}
+foreach scene $scenes {
+    foreach point $points {
+        if {$point eq "clock_top/Y"} {
+            lappend offsets $top_mean($scene)
+        } else {
+            lappend offsets [expr {-$base($point,$scene) - $aim($scene)}]
         }
-        set worst [expr {max($worst, abs($total))}]
-    }
-    set swaps 0
-    foreach name $chain flavour $combination {
-        if {"_$flavour" ne [regexp -inline {_[A-Z]+$} $original($name)]} { incr swaps }
-    }
-    set score [list $worst $swaps]
-    if {![llength $best] || [lindex $score 0] < [lindex $best 0] - 1.0 ||
-        (abs([lindex $score 0] - [lindex $best 0]) <= 1.0 && $swaps < [lindex $best 1])} {
-        set best [list $worst $swaps $combination]
     }
 }
-foreach name $chain flavour [lindex $best 2] {
+proc copy_misses {offsets shifts} {
+    set misses {}
+    set count [expr {[llength $offsets] / 2}]
+    foreach first [list 0 $count] {
+        set top [expr {[lindex $offsets $first] + [lindex $shifts $first]}]
+        for {set index [expr {$first + 1}]} {$index < $first + $count} {incr index} {
+            lappend misses [expr {$top + [lindex $offsets $index] - [lindex $shifts $index]}]
+        }
+    }
+    return $misses
+}
+
+# Every combination. The smallest worst miss over copies and corners wins, but
+# a swap must gain more than 1 ps, since the sum of single shifts is good to
+# about half a picosecond.
+proc search {cells shifts swaps chosen} {
+    global best delta flavours original offsets
+    if {![llength $cells]} {
+        set worst [tcl::mathfunc::max {*}[lmap miss [copy_misses $offsets $shifts] { expr {abs($miss)} }]]
+        if {![llength $best] || $worst < [lindex $best 0] - 1.0 ||
+            ($worst <= [lindex $best 0] + 1.0 && $swaps < [lindex $best 1])} {
+            set best [list $worst $swaps $chosen]
+        }
+        return
+    }
+    set name [lindex $cells 0]
+    set own [regsub {.*_} $original($name) {}]
+    foreach flavour $flavours {
+        set sum [lmap value $shifts change $delta($name,$flavour) { expr {$value + $change} }]
+        search [lrange $cells 1 end] $sum [expr {$swaps + ($flavour ne $own)}] [concat $chosen [list $flavour]]
+    }
+}
+set best {}
+search $cells [lmap value $offsets { expr {0.0} }] 0 {}
+foreach name $cells flavour [lindex $best 2] {
     set master [flavoured $original($name) $flavour]
     if {$master ne $original($name)} {
         replace_cell $name $master
         append report_text "$name: $original($name) to $master\n"
     }
 }
-foreach name $chain { set_dont_touch [get_cells $name] }
+foreach name $cells { set_dont_touch [get_cells $name] }
+
+# Each copy's lead as balanced
+foreach scene $scenes {
+    set top_now [mean_clock_arrival link_clk $scene]
+    foreach copy $copies {
+        set pin [rising_latency $copy/link_clk $scene]
+        append report_text [format "balanced %s %s: lead %.1f ps, off by %+.1f ps\n" \
+            $scene $copy [expr {$top_now - $pin}] [expr {$top_now - $pin - $aim($scene)}]]
+    }
+}
 
 # Lead as balanced, measured again over every register
 foreach scene $scenes {

@@ -35,6 +35,38 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# AFE sample ports have 40 ps from the port to the partition pin at SS, and an
+# RVT port buffer alone took 40. An SLVT buffer takes about 28, and still
+# keeps the sample after the partition's mean clock at FF, so its size is held
+# and no hold buffer goes on either side of it: the hold repair before the clock
+# balance, on global routes, asked for one that the extracted top does not need.
+foreach bterm [$block getBTerms] {
+    if {![string match afe_rx_sample* [$bterm getName]]} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        replace_cell [$inst getName] BUFx4_ASAP7_75t_SL
+        set_dont_touch [get_cells [$inst getName]]
+        set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
+    }
+    set_dont_touch [get_nets [[$bterm getNet] getName]]
+}
+
 global_placement -timing_driven -density 0.55 -pad_left 1 -pad_right 1
+
+# AFE port buffers under their pins
+# The global placer left a few AFE port buffers north of the partition row,
+# 180 um from both their port and their partition pin. Each goes to the
+# middle of the south channel, straight above its port, and the legalizer
+# takes it from there.
+set channel_middle [expr {[[[$block findInst u_group0] getBBox] yMin] / 2}]
+foreach bterm [$block getBTerms] {
+    if {![string match afe_* [$bterm getName]]} continue
+    set port_x [[$bterm getBBox] xCenter]
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        set width [[$inst getMaster] getWidth]
+        $inst setLocation [expr {$port_x - $width / 2}] $channel_middle
+    }
+}
 
 write_db $build/4_global_place.odb
