@@ -184,6 +184,7 @@ include flow/flat_timing.mk
 include flow/summed_drop.mk
 include tests/scan/scan.mk
 include tests/reset/reset.mk
+include flow/handoff.mk
 
 # Continuous integration: every CI step, with a closing count
 .PHONY: ci signoff

@@ -71,6 +71,7 @@ if [ "$top_built" -eq 1 ]; then
   step flat_timing make flat-timing
   step flat_timing_negative make flat-timing-negative
   step summed_drop make summed-drop
+  step handoff make handoff
 fi
 
 if [ "$failed" -gt 0 ]; then

@@ -1,0 +1,216 @@
+# Hand-off to chip integration
+#
+# Both levels as hard blocks, every view written from the layout and the
+# parasitics that the level's sign-off run judged, with both partition budget
+# sets and a manifest. HANDOFF_BUILD names the build folder that holds the
+# final layouts, HANDOFF_SIGNOFF_DIR the folder that holds the sign-off out
+# folders lane_group/ and canceller/ (or HANDOFF_RUN_lane_group and
+# HANDOFF_RUN_canceller each one). The hand-off never rebuilds a layout.
+
+HANDOFF ?= build/handoff
+HANDOFF_WORK ?= build/handoff_work
+HANDOFF_BUILD ?= build
+HANDOFF_SIGNOFF_DIR ?= $(HANDOFF_BUILD)/signoff
+HANDOFF_RUN_lane_group ?= $(HANDOFF_SIGNOFF_DIR)/lane_group
+HANDOFF_RUN_canceller ?= $(HANDOFF_SIGNOFF_DIR)/canceller
+HANDOFF_FLAT ?= $(FLAT)
+# Flat sessions side by side, one thread each
+HANDOFF_FLAT_JOBS ?= 2
+
+# The partition's budgets were revised once, in this commit, so its parent
+# holds the first set
+HANDOFF_REVISION_COMMIT ?= 9307e41d5f837f20dea98acd06946dd103e902eb
+HANDOFF_FIRST_COMMIT = $(shell git rev-parse $(HANDOFF_REVISION_COMMIT)^)
+HANDOFF_FIRST_FLAT ?= runs/excerpts/flat_timing_108.txt
+
+.PHONY: handoff handoff-negative
+
+handoff_lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
+
+# Timing model constraints
+# The functional constraints without their driving cells, which a timing
+# model would count into every arc
+$(HANDOFF_WORK)/%_view.sdc: constraints/%_func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+# Views of one level at one corner, in a session of their own. Their inputs
+# are stamped by path and content, so that a view follows any change of run.
+# $(call handoff_views,LEVEL,CORNER,OUTPUTS,BLOCK_LEFS,BLOCK_LIBS)
+define handoff_views
+$(eval $(call stamp_rule,$(HANDOFF_WORK)/views_$(1)_$(2).inputs,$(HANDOFF_RUN_$(1))/layout/final.def \
+    $(HANDOFF_RUN_$(1))/parasitics/$(2).spef $(HANDOFF_WORK)/$(1)_view.sdc scripts/handoff/views.tcl \
+    flow/common/libraries.tcl flow/common/parasitics.tcl $(4) $(5)))
+$(3) &: $(HANDOFF_WORK)/views_$(1)_$(2).inputs
+	@mkdir -p $(HANDOFF)/$(1) $(HANDOFF_WORK)/logs
+	@echo "handoff: $(1) views at $(2)"
+	@start=$$$$(date +%s); \
+	HANDOFF_DESIGN=$(1) HANDOFF_CORNER=$(2) HANDOFF_OUT=$(HANDOFF)/$(1) \
+	    HANDOFF_DEF=$(HANDOFF_RUN_$(1))/layout/final.def HANDOFF_SPEF=$(HANDOFF_RUN_$(1))/parasitics/$(2).spef \
+	    HANDOFF_SDC=$(HANDOFF_WORK)/$(1)_view.sdc HANDOFF_BLOCK_LEFS="$(4)" HANDOFF_BLOCK_LIBS="$(5)" \
+	    $(LAYOUT) scripts/handoff/views.tcl > $(HANDOFF_WORK)/logs/views_$(1)_$(2).log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_WORK)/logs/views_$(1)_$(2).log; rm -f $(3); exit 1; }; \
+	echo "handoff: $(1) views at $(2) took $$$$(( $$$$(date +%s) - start )) s"
+endef
+
+HANDOFF_LANE_LEF := $(HANDOFF)/lane_group/lane_group.lef
+handoff_lane_lib = $(HANDOFF)/lane_group/lane_group_$(call handoff_lower,$(1)).lib
+$(eval $(call handoff_views,lane_group,SS,$(call handoff_lane_lib,SS) $(HANDOFF_LANE_LEF)))
+$(eval $(call handoff_views,lane_group,TT,$(call handoff_lane_lib,TT)))
+$(eval $(call handoff_views,lane_group,FF,$(call handoff_lane_lib,FF)))
+
+# The top's views take the partition's own hand-off views of the same corner
+$(eval $(call handoff_views,canceller,SS,$(HANDOFF)/canceller/canceller_ss.lib $(HANDOFF)/canceller/canceller.lef,$(HANDOFF_LANE_LEF),$(call handoff_lane_lib,SS)))
+$(eval $(call handoff_views,canceller,TT,$(HANDOFF)/canceller/canceller_tt.lib,$(HANDOFF_LANE_LEF),$(call handoff_lane_lib,TT)))
+$(eval $(call handoff_views,canceller,FF,$(HANDOFF)/canceller/canceller_ff.lib,$(HANDOFF_LANE_LEF),$(call handoff_lane_lib,FF)))
+
+handoff_views_of = $(HANDOFF)/$(1)/$(1).lef $(foreach corner,ss tt ff,$(HANDOFF)/$(1)/$(1)_$(corner).lib)
+
+# Hand-off files and their sources, a line each: LEVEL KIND TARGET SOURCE...
+# A copy takes its first source. A source @LEVEL/PATH lies in that level's
+# sign-off out folder, git:COMMIT:PATH in a commit, handoff:PATH in the
+# hand-off itself, and any other path in the checkout or the build.
+# Sign-off times SS with the maximum RC and FF with the minimum RC.
+define handoff_level_sources
+$(1) copy $(1)/$(1).gds $(HANDOFF_BUILD)/$(1)/final/$(1).gds
+$(1) copy $(1)/$(1).v @$(1)/layout/final.v
+$(1) copy $(1)/$(1)_max_rc.spef @$(1)/parasitics/SS.spef
+$(1) copy $(1)/$(1)_min_rc.spef @$(1)/parasitics/FF.spef
+$(1) copy $(1)/$(1)_func.sdc constraints/$(1)_func.sdc
+$(1) copy $(1)/$(1)_shift.sdc constraints/$(1)_shift.sdc
+$(1) made $(1)/$(1).lef @$(1)/layout/final.def @$(1)/parasitics/SS.spef constraints/$(1)_func.sdc $(2)
+$(1) made $(1)/$(1)_ss.lib @$(1)/layout/final.def @$(1)/parasitics/SS.spef constraints/$(1)_func.sdc $(subst CORNER,ss,$(3))
+$(1) made $(1)/$(1)_tt.lib @$(1)/layout/final.def @$(1)/parasitics/TT.spef constraints/$(1)_func.sdc $(subst CORNER,tt,$(3))
+$(1) made $(1)/$(1)_ff.lib @$(1)/layout/final.def @$(1)/parasitics/FF.spef constraints/$(1)_func.sdc $(subst CORNER,ff,$(3))
+endef
+
+HANDOFF_BLOCK_SOURCES := handoff:lane_group/lane_group.lef
+HANDOFF_BLOCK_LIB_SOURCE := handoff:lane_group/lane_group_CORNER.lib
+
+define handoff_budget_sources
+lane_group copy budgets/first/lane_group_func.sdc git:$(HANDOFF_FIRST_COMMIT):constraints/lane_group_func.sdc
+lane_group copy budgets/first/lane_group_shift.sdc git:$(HANDOFF_FIRST_COMMIT):constraints/lane_group_shift.sdc
+lane_group copy budgets/first/lane_group.toml git:$(HANDOFF_FIRST_COMMIT):signoff/lane_group.toml
+lane_group copy budgets/revised/lane_group_func.sdc constraints/lane_group_func.sdc
+lane_group copy budgets/revised/lane_group_shift.sdc constraints/lane_group_shift.sdc
+lane_group copy budgets/revised/lane_group.toml signoff/lane_group.toml
+lane_group made budgets/budgets.txt handoff:budgets/first/lane_group_func.sdc handoff:budgets/revised/lane_group_func.sdc
+lane_group made budgets/budgets.csv handoff:budgets/first/lane_group_func.sdc handoff:budgets/revised/lane_group_func.sdc
+lane_group copy budgets/flat_timing_first.txt $(HANDOFF_FIRST_FLAT)
+both copy budgets/flat_timing_final.txt $(HANDOFF_FLAT)/flat_timing.txt @lane_group/layout/final.v @lane_group/parasitics/SS.spef @lane_group/parasitics/FF.spef @canceller/layout/final.v @canceller/parasitics/SS.spef @canceller/parasitics/FF.spef constraints/canceller_func.sdc constraints/canceller_shift.sdc constraints/lane_group_func.sdc constraints/lane_group_shift.sdc signoff/lane_group.toml
+both made README handoff:lane_group/lane_group.lef handoff:canceller/canceller.lef @lane_group/parasitics/SS.spef @lane_group/parasitics/FF.spef @canceller/parasitics/SS.spef @canceller/parasitics/FF.spef
+endef
+
+# Copies a sources file's copies into the hand-off, each only when it differs
+# $(call handoff_copy,SOURCES_FILE)
+define handoff_copy
+	@while read -r level kind target source rest; do \
+	    [ "$$kind" = copy ] || continue; \
+	    mkdir -p $(HANDOFF)/$$(dirname $$target); \
+	    case $$source in \
+	        git:*) commit=$${source#git:}; git show "$${commit%%:*}:$${commit#*:}" > $(HANDOFF)/$$target || exit 1 ;; \
+	        @lane_group/*) source=$(HANDOFF_RUN_lane_group)/$${source#@lane_group/} ;; \
+	        @canceller/*) source=$(HANDOFF_RUN_canceller)/$${source#@canceller/} ;; \
+	    esac; \
+	    [ "$${source#git:}" = "$$source" ] || continue; \
+	    [ -f "$$source" ] || { echo "handoff: $$source is missing, for $$target"; exit 1; }; \
+	    cmp -s $$source $(HANDOFF)/$$target || cp $$source $(HANDOFF)/$$target || exit 1; \
+	done < $(1)
+endef
+
+# Layouts, netlists, parasitics and constraints of each level
+$(HANDOFF_WORK)/sources_lane_group.txt $(HANDOFF_WORK)/sources_canceller.txt $(HANDOFF_WORK)/sources_budgets.txt &: FORCE
+	$(shell mkdir -p $(HANDOFF_WORK))
+	$(file >$(HANDOFF_WORK)/sources_lane_group.txt,$(call handoff_level_sources,lane_group))
+	$(file >$(HANDOFF_WORK)/sources_canceller.txt,$(call handoff_level_sources,canceller,$(HANDOFF_BLOCK_SOURCES),$(HANDOFF_BLOCK_LIB_SOURCE)))
+	$(file >$(HANDOFF_WORK)/sources_budgets.txt,$(handoff_budget_sources))
+
+$(HANDOFF_WORK)/files_%.done: $(HANDOFF_WORK)/sources_%.txt FORCE
+	$(call handoff_copy,$<)
+	@touch $@
+
+# Final flat timing of both sign-off runs together
+# A miss on slack or budgets does not stop the hand-off: the report goes in as
+# it stands, and its result line into the manifest. A session that did not
+# finish stops it.
+HANDOFF_FLAT_RESULTS = $(foreach session,$(FLAT_SESSIONS),$(HANDOFF_FLAT)/$(session).timing $(HANDOFF_FLAT)/alone_$(session).timing)
+$(eval $(call stamp_rule,$(HANDOFF_WORK)/flat.inputs,$(foreach level,lane_group canceller,$(HANDOFF_RUN_$(level))/layout/final.v \
+    $(HANDOFF_RUN_$(level))/parasitics/SS.spef $(HANDOFF_RUN_$(level))/parasitics/FF.spef) \
+    constraints/canceller_func.sdc constraints/canceller_shift.sdc constraints/lane_group_func.sdc \
+    constraints/lane_group_shift.sdc signoff/lane_group.toml scripts/flat_timing.tcl scripts/flat_report.py))
+$(HANDOFF_WORK)/flat.done: $(HANDOFF_WORK)/flat.inputs
+	@mkdir -p $(@D)
+	@rm -f $(HANDOFF_FLAT)/flat_timing.txt
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing FLAT=$(HANDOFF_FLAT) \
+	    FLAT_TOP_RUN=$(HANDOFF_RUN_canceller) FLAT_PARTITION_RUN=$(HANDOFF_RUN_lane_group) \
+	    FLAT_JOBS=$(HANDOFF_FLAT_JOBS) THREADS=1 \
+	    || echo "handoff: flat timing did not meet, and its report goes into the hand-off as it stands"
+	@for result in $(HANDOFF_FLAT_RESULTS); do \
+	    [ -f $$result ] || { echo "handoff: flat timing session $$result did not finish"; exit 1; }; \
+	done
+	@grep '^result:' $(HANDOFF_FLAT)/flat_timing.txt || { echo "handoff: the flat timing report has no result"; exit 1; }
+	@touch $@
+
+# Both budget sets, their table and the flat timing before and after the revision
+$(HANDOFF_WORK)/budgets.done: $(HANDOFF_WORK)/files_budgets.done scripts/handoff/budget_table.py
+	python3 scripts/handoff/budget_table.py \
+	    --first $(foreach file,lane_group_func.sdc lane_group_shift.sdc lane_group.toml,$(HANDOFF)/budgets/first/$(file)) \
+	    --revised $(foreach file,lane_group_func.sdc lane_group_shift.sdc lane_group.toml,$(HANDOFF)/budgets/revised/$(file)) \
+	    --first-label "commit $(HANDOFF_FIRST_COMMIT), before the revision" \
+	    --revised-label "commit $$(git rev-parse HEAD), as signed off" \
+	    --text $(HANDOFF)/budgets/budgets.txt --csv $(HANDOFF)/budgets/budgets.csv
+	@touch $@
+$(HANDOFF_WORK)/files_budgets.done: $(HANDOFF_WORK)/flat.done
+
+$(HANDOFF)/README: $(call handoff_views_of,lane_group) $(call handoff_views_of,canceller) $(HANDOFF_WORK)/files_budgets.done \
+        scripts/handoff/readme.py
+	python3 scripts/handoff/readme.py --handoff $(HANDOFF) --first-commit $(HANDOFF_FIRST_COMMIT) \
+	    --level lane_group $(HANDOFF_RUN_lane_group) --level canceller $(HANDOFF_RUN_canceller) --out $@
+
+# Manifest
+# Written only when both sign-off reports pass and every file that they
+# judged, and every source of a hand-off file, is unchanged
+HANDOFF_MANIFEST_ARGS = --handoff $(HANDOFF) --build $(HANDOFF_BUILD) --signoff $(HANDOFF_SIGNOFF_DIR) --made $(HANDOFF_FLAT)
+$(HANDOFF)/MANIFEST: $(call handoff_views_of,lane_group) $(call handoff_views_of,canceller) $(HANDOFF)/README \
+        $(HANDOFF_WORK)/files_lane_group.done $(HANDOFF_WORK)/files_canceller.done $(HANDOFF_WORK)/budgets.done \
+        scripts/handoff/manifest.py FORCE
+	@rm -f $@
+	@cat $(HANDOFF_WORK)/sources_lane_group.txt $(HANDOFF_WORK)/sources_canceller.txt \
+	    $(HANDOFF_WORK)/sources_budgets.txt > $(HANDOFF_WORK)/sources.txt
+	python3 scripts/handoff/manifest.py $(HANDOFF_MANIFEST_ARGS) --sources $(HANDOFF_WORK)/sources.txt \
+	    --level lane_group $(HANDOFF_RUN_lane_group) --level canceller $(HANDOFF_RUN_canceller) --out $@
+
+handoff: $(HANDOFF)/MANIFEST
+	@ls -l $(HANDOFF) $(HANDOFF)/lane_group $(HANDOFF)/canceller $(HANDOFF)/budgets
+
+# The manifest check must fail on a partition run whose report is missing,
+# whose verdict is not PASS, or which judged another GDS. The unchanged run
+# must pass the same check first, or the faults would prove nothing.
+HANDOFF_NEGATIVE := $(HANDOFF_WORK)/negative
+handoff-negative: $(call handoff_views_of,lane_group) $(HANDOFF_WORK)/files_lane_group.done
+	@rm -rf $(HANDOFF_NEGATIVE) && mkdir -p $(HANDOFF_NEGATIVE)
+	@python3 scripts/handoff/manifest.py $(HANDOFF_MANIFEST_ARGS) --sources $(HANDOFF_WORK)/sources_lane_group.txt \
+	    --level lane_group $(HANDOFF_RUN_lane_group) 2> $(HANDOFF_NEGATIVE)/unchanged.log \
+	    || { cat $(HANDOFF_NEGATIVE)/unchanged.log; echo "handoff negative: the unchanged partition run fails already"; exit 1; }
+	@for fault in missing verdict checksum; do \
+	    run=$(HANDOFF_NEGATIVE)/$$fault/lane_group; \
+	    mkdir -p $$run; \
+	    ln -s $$(realpath $(HANDOFF_RUN_lane_group)/layout) $$run/layout; \
+	    ln -s $$(realpath $(HANDOFF_RUN_lane_group)/parasitics) $$run/parasitics; \
+	    case $$fault in \
+	        verdict) python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); r["verdict"] = "OPEN"; json.dump(r, open(sys.argv[2], "w"))' \
+	            $(HANDOFF_RUN_lane_group)/report.json $$run/report.json; \
+	            expected="sign-off verdict is OPEN, not PASS" ;; \
+	        checksum) python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); r["inputs"]["build/lane_group/final/lane_group.gds"] = "0" * 64; json.dump(r, open(sys.argv[2], "w"))' \
+	            $(HANDOFF_RUN_lane_group)/report.json $$run/report.json; \
+	            expected="differs from the build/lane_group/final/lane_group.gds that sign-off judged" ;; \
+	        missing) expected="no sign-off report" ;; \
+	    esac; \
+	    if python3 scripts/handoff/manifest.py $(HANDOFF_MANIFEST_ARGS) --sources $(HANDOFF_WORK)/sources_lane_group.txt \
+	        --level lane_group $$run --out $(HANDOFF_NEGATIVE)/$$fault/MANIFEST 2> $(HANDOFF_NEGATIVE)/$$fault.log; then \
+	        echo "handoff negative: a manifest was written with the $$fault fault"; exit 1; \
+	    fi; \
+	    [ ! -e $(HANDOFF_NEGATIVE)/$$fault/MANIFEST ] || { echo "handoff negative: $$fault left a manifest"; exit 1; }; \
+	    grep -F "$$expected" $(HANDOFF_NEGATIVE)/$$fault.log || { echo "handoff negative: $$fault not reported"; cat $(HANDOFF_NEGATIVE)/$$fault.log; exit 1; }; \
+	done
+	@echo "handoff negative: the manifest check caught every fault"
