@@ -7,7 +7,8 @@ working concrete cases through it. Each finding below was shown with a
 failing case, and the plan was changed to remove it. A second set of cases
 (S1 to S5) was found later by reading the plan and the requirements; each is
 entered here in our own words with the fix that the specification now
-carries.
+carries. A third set (C1 to C11) are faults of the implementation and of our
+own checks that the closure runs showed, each with the run that showed it.
 
 The last column names the test or run that covers the finding. Its state is
 given in the README's table of results and in ``runs/``.
@@ -64,6 +65,43 @@ S4        Both dies send the same PRBS, so a    medium   PRBS15 or PRBS23 by die
 S5        After a link reset alone the copied   medium   Link-domain ``trained`` flag, set      Bench ``test=resets`` (valid stays
           registers put the link straight back           only when training ends after the      low after link reset until training
           into service with cleared taps                 reset; gates ``adapter_rx_valid``      is repeated)
+C1        The flat report compared only pin     high     Arrival and required time at every     ``make flat-timing`` and
+          arrivals with the budgets: AFE                 partition pin, each with its margin,   ``make flat-timing-negative`` in
+          samples read 76 ps over with +229 ps           per copy, interface, mode and corner   ``make signoff`` (run 119)
+          of slack (run 116)
+C2        The flat report referred the top's    medium   Top ports refer to the top register    Flat report of run 119
+          ports to a partition register and              nearest the top's own mean; outputs
+          gave outputs the whole flat tree's             count from their own side's mean
+          spread
+C3        Both resets' input delays took a      high     Reset input delays without a           Sign-off timing at both levels
+          reference register, so the one-period          reference; the top bounds its own      (runs 018 and 119)
+          bound ignoring latency was short by            350 ps to the partition pins
+          the insertion delay
+C4        The flow timed its final reports      high     Extraction written to SPEF and read    Run 018: flow within 1 ps of
+          without wires: its extraction never            back for each corner, with a check     sign-off in setup, hold and
+          reached the timer                              that fails on unextracted nets         insertion
+C5        The top's lead carried a measured     medium   Post-route clock balance by threshold  Runs 117 and 118; per-copy lead in
+          20.1 ps correction                             swaps against the views' insertion at  the flat report
+                                                         SS and FF
+C6        The router added 795 noise-cure       low      Noise cures off at the top (no limit   Run 117 (1 repair buffer)
+          buffers at the top that no check               asks for them)
+          asks for
+C7        AFE samples took 72 to 115 ps from    high     SLVT port buffer under its pin, no     Runs 118 and 119 (flat, every copy)
+          port to partition pin against a                hold buffer on its nets
+          40 ps share: an RVT port buffer and
+          hold buffers from a repair before the
+          clock balance
+C8        The top's shift outputs had no share  medium   Top ports that a partition drives      Runs 118 and 119 (flat, shift mode)
+          behind the partitions' 4,000 ps                keep 3,700 ps outside in shift mode
+          outside
+C9        The routes left the west partition    medium   Clock balance also swaps the H-tree's  Runs 118 and 119 (per-copy lead)
+          pins 9 ps after the east ones                  branch buffers, per copy at SS and FF
+C10       M7's 10.8 um pitch did not divide     medium   M7 at 10.368 um                        Summed drop in run 119
+          the partition pitch, so odd copies
+          got one strap fewer (u_group3 2.10%)
+C11       The partition's own bench caught 80%  medium   Bench runs that observe the leak       Mutants in run 018 (own bench
+          of its mutants, below the release              timer, window bits and taps directly   96.7%)
+          bar
 ========= ===================================== ======== ===================================== =====================================
 
 Also noted in the first review and kept in the plan: the one-cycle 18-bit

@@ -532,6 +532,14 @@ allow 30 ps and set 360 ps at the partition pin. A sample then has
 941 - 30 - 360 = 551 ps from the pin to its port register, and a symbol the
 same from its output register to the pin.
 
+The routed top showed the buffer slower than that: an RVT BUFx4 took 40 ps
+from an AFE sample port at SS (run 117). Each sample port buffer is now an
+SLVT BUFx4 placed in the south channel straight above its port, and neither
+of its nets takes hold buffers, since the sample reaches the partition after
+the partition's mean clock at FF through the buffer alone. In run 118 the
+samples reach the pins with 9.6 to 13.7 ps to spare at SS and 7.6 to 9.2 ps
+after the mean at FF.
+
 Every north port is registered at both levels, so its path runs from a
 register at one level to a register at the other within one period. Of the
 911 ps left after the 30 ps setup uncertainty, the top takes 565 ps (60% of
@@ -640,6 +648,34 @@ bounds its own share of the link reset, 350 ps to the partition pins.
 ``make flat-timing`` fails where a copy misses the set on either side or where
 flat slack is negative, and ``make flat-timing-negative`` shows the check
 failing on a budget set whose AFE input budget is cut to 200 ps.
+
+We recomputed the comparison for the first assembly with the corrected
+report, on a rebuild of run 110 (``build/flat_110_rebuilt``). The partition
+rebuilt exactly. The top did not (12,837 cells against 12,249), probably
+because it had been synthesized against views that were never committed, so
+the top's own figures below are those of the rebuild. Each revised figure
+stands on it:
+
+=============================== ============================== ==========
+revised figure                  measured on the rebuild        stands
+=============================== ============================== ==========
+AFE inputs, 370 ps              arrival margin +27 to +42 ps   yes
+north outputs, 545 ps outside   partition's margin +59 ps or   yes
+                                more, top's +54 ps or more
+``link_rst_n``, 350 ps          top's margin +62 to +204 ps    yes
+shift-mode inputs, 4,300 ps     top's margin +43 ps or more    yes
+=============================== ============================== ==========
+
+The rebuild misses in the top's own shares, not in the set. Its AFE outputs
+miss by up to 175 ps (before the symbol port buffers were held at BUFx6f),
+its scan outputs in functional mode by
+up to 91 ps, and its AFE samples arrive up to 17 ps early at FF, where the
+top's registers ran ahead of the partitions' before the LVT tree and the
+clock balance. In shift mode the outputs miss by up to 386 ps, because the
+top's ports kept the same 4,000 ps outside as the partitions' outputs. The
+top's ports that a partition drives now keep 3,700 ps in shift mode, as the
+partitions' shift inputs got 4,300 ps behind the top's 4,000, and the
+partition set is unchanged. Runs 117 and 118 fixed the rest at the top.
 
 Floorplan
 =========
@@ -972,6 +1008,14 @@ delay scales between corners as the insertion does. With RVT it did not, and
 the top's registers, level with the partitions' at SS, ran 14 ps ahead at FF.
 The measured correction of 20.1 ps that the top carried before is gone. In
 run 117 the balance left the lead 3.8 ps long at SS and 2.9 ps short at FF.
+
+The routes do not keep the H-tree symmetric. In run 118 the west pair of
+partition pins came 9 ps after the east pair at SS, and flat hold at the AFE
+samples of ``u_group0`` fell to +0.45 ps. The balance therefore also swaps
+the flavour of the west, east and leaf buffers, and takes the combination
+with the smallest lead error over the four copies at both corners. Run 118
+ends within 4.9 ps at every copy (+2.5 to +4.3 ps at SS, -3.7 to -4.9 ps at
+FF), and flat timing reports each copy's lead at both corners.
 
 Against the partition's routed views, at SS with placement parasitics:
 

@@ -36,3 +36,4 @@ run,level,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflow,DRC
 116,both,flat timing,+4.3,0.0,+11.5,,,,,115-lead-correction.rst,"flat meets in both modes; scan flush, floorplan and summed drop pass"
 018,lane_group,sign-off,+37.0,0.0,+12.2,0,0,9681,12.8%,018-own-extraction.rst,"reset bound from the port, flow timed on its own extraction read back; whole run with --record: SIGNOFF PASS, 28 checks"
 117,canceller,flow and flat (flow extraction),+75.5 (flow),0.0,+5.8 (flow),0,0,1783,2.5%,117-clock-balance.rst,"LVT top tree, clock balance by threshold swaps, noise cures off, M7 at 10.368 um; flat +45.3/+5.7 ps, 12 budget misses"
+118,canceller,flow and flat (flow extraction),+74.7 (flow),0.0,+5.7 (flow),0,0,1768,7.3%,118-afe-ports-copy-lead.rst,"SLVT AFE sample buffers under their pins without hold buffers, top shift outputs at 3,700 ps, per-copy lead balance; flat +45.3/+5.56 ps, 0 budget misses"
