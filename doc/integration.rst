@@ -1,0 +1,874 @@
+=================
+Integration notes
+=================
+
+Gladstone-EC is delivered as one hard block, ``canceller``, for the receive
+side of one simultaneous-bidirectional link module. It takes the AFE's 6-bit
+samples of 16 wires at its south edge, drives the AFE's transmit symbols from
+the same edge, exchanges 48-bit words with the link adapter at its north edge
+and is programmed over AHB-Lite from its west edge. Inside it, four copies of
+the hardened partition ``lane_group`` (``u_group0`` to ``u_group3``, west to
+east) stand along the south edge, one over each group's AFE slice, and the
+top's own logic and two capture memories fill the band above them. The kit
+is ASAP7.
+
+Function, registers and port behaviour are in the interface specification,
+and the derivations behind the floorplan, the clocking and the budgets are in
+the plan. Every figure here names the run that made it, as kept in the run
+table. The partition is signed off (run 018). The top is not yet: its last
+whole sign-off (run 115) ended OPEN on the drop item, which has passed since
+the drop split was revised, and its final layout (run 117) has no finished
+sign-off run (see "Open items").
+
+Outline and placement
+=====================
+
+The block is a rectangle with its origin at the lower left corner, and the
+core fills the whole die. It is built in R0 (``N`` in DEF). Group ``g``'s AFE
+pins lie under partition ``g``, so the chip must place the block with its
+south edge against the AFE and the groups in the AFE's order from west to
+east. Any other orientation moves the AFE pins off their slices.
+
+=================== ==========================================
+item                value (run 117)
+=================== ==========================================
+die                 509.706 x 254.610 um (129,776 um2)
+partition copies    113.130 x 169.830 um each, all R0
+channels            11.286 um between copies, 11.664 um to the
+                    west and east edges, 11.340 um to the south
+north band          73.440 um tall
+top standard cells  10,589, of which 3.3% SLVT
+signal layers       M1 to M7, the clock on M4 to M7
+supply layers       M1, M2, M5 and M6 over the cells, M7 to M9
+                    over the whole die
+=================== ==========================================
+
+================== ===================== =================
+object             lower left (um)       size (um)
+================== ===================== =================
+``u_group0``       11.664, 11.340        113.130 x 169.830
+``u_group1``       136.080, 11.340       113.130 x 169.830
+``u_group2``       260.496, 11.340       113.130 x 169.830
+``u_group3``       384.912, 11.340       113.130 x 169.830
+monitor keep-out   118.437, 181.170      24.000 x 24.000
+capture memory 0   69.552, 211.680       16.720 x 42.000
+capture memory 1   96.336, 211.680       16.720 x 42.000
+================== ===================== =================
+
+The block's wiring uses every layer of the kit up to M9, signals on M1 to M7
+and its supply grid on M7 to M9 over the whole die. The hand-off does not
+plan for chip signals over the block.
+
+Pins
+====
+
+The pins below are read from the final DEF of run 117. Each signal pin is a
+rectangle at the die edge, 0.024 x 0.300 um on M5 at the south edge,
+0.024 x 0.084 um on M5 at the north edge and 0.084 x 0.024 um on M4 at the
+west edge. The east edge has no pin. Positions give the pin centres along
+their edge, x for the south and north edges and y for the west edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 8 8 10 26
+
+   * - ports
+     - dir
+     - edge
+     - layer
+     - count
+     - along the edge (um)
+   * - ``afe_rx_sample[383:0]``
+     - in
+     - south
+     - M5
+     - 384
+     - 13.116 to 489.660
+   * - ``afe_tx_symbol[127:0]``
+     - out
+     - south
+     - M5
+     - 128
+     - 33.948 to 496.620
+   * - ``link_clk``
+     - in
+     - south
+     - M5
+     - 1
+     - 254.844
+   * - ``link_rst_n``
+     - in
+     - south
+     - M5
+     - 1
+     - 252.924
+   * - ``adapter_tx_data[47:0]``
+     - in
+     - north
+     - M5
+     - 48
+     - 128.268 to 377.484
+   * - ``adapter_tx_ready``
+     - out
+     - north
+     - M5
+     - 1
+     - 130.380
+   * - ``adapter_rx_data[47:0]``
+     - out
+     - north
+     - M5
+     - 48
+     - 127.500 to 161.100
+   * - ``adapter_rx_valid``
+     - out
+     - north
+     - M5
+     - 1
+     - 129.324
+   * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``,
+       ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``,
+       ``ahb_hready``
+     - in
+     - west
+     - M4
+     - 52
+     - 205.740 to 251.532
+   * - ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``
+     - out
+     - west
+     - M4
+     - 34
+     - 206.892 to 210.060
+   * - ``fabric_clk``, ``fabric_rst_n``
+     - in
+     - west
+     - M4
+     - 2
+     - 213.420, 213.516
+   * - ``scan_en``, ``scan_in[19:0]``
+     - in
+     - west
+     - M4
+     - 21
+     - 183.180 to 205.644
+   * - ``scan_out[19:0]``
+     - out
+     - west
+     - M4
+     - 20
+     - 184.716 to 186.540
+   * - ``VDD``
+     - inout
+     - face
+     - M9
+     - 120 shapes
+     - see "Bump map and feed points"
+   * - ``VSS``
+     - inout
+     - face
+     - M9
+     - 110 shapes
+     - see "Bump map and feed points"
+
+That is 741 signal pins. The AFE pins of each group lie below the partition
+pins that they feed, on the same layer, so that the top's wire is one
+vertical segment across the south channel. Where that place fell on an M5
+supply strap, the pin moved sideways by whole M5 tracks (52 of the 512 AFE
+pins when the pin step learned this, in run 105).
+
+===== ============================ =========================== ======================
+group samples                      symbols                     AFE pins, x (um)
+===== ============================ =========================== ======================
+0     ``afe_rx_sample[95:0]``      ``afe_tx_symbol[31:0]``     13.116 to 123.372
+1     ``afe_rx_sample[191:96]``    ``afe_tx_symbol[63:32]``    137.532 to 247.788
+2     ``afe_rx_sample[287:192]``   ``afe_tx_symbol[95:64]``    261.948 to 372.204
+3     ``afe_rx_sample[383:288]``   ``afe_tx_symbol[127:96]``   386.364 to 496.620
+===== ============================ =========================== ======================
+
+Within a group the pins run wire by wire, wire 0 at the west, each wire's 24
+sample bits followed by its 8 symbol bits, as the partition's south edge
+orders them.
+
+The top's floorplan check (``make check-top-floorplan``) holds the die, the
+partition and memory places, the keep-out, the pin edges, layers and spans
+above, the routing layers, the scan chains and the SLVT share. It passes on
+the final DEF of run 117.
+
+Process-monitor keep-out
+========================
+
+The test team places a speed-binning process monitor, 20 x 20 um, inside the
+block's outline, north of the channel between ``u_group0`` and ``u_group1``.
+The block keeps a 24 x 24 um area clear for it (the monitor and a 2 um halo),
+from 118.437, 181.170 to 142.437, 205.170 um. The area is centred on the
+channel at x = 130.437 um and stands on the partition row, so the monitor
+itself belongs from 120.437, 183.170 to 140.437, 203.170 um.
+
+In that area the block has a placement blockage, routing obstructions on M1
+to M7 and no rows, so no cell, tap or fill lands in it. Only the top's M8 and
+M9 supply straps cross it (1.6 um wide, one every 8 um per rail). The final
+DEF of run 117 holds no wire or via of any signal or supply net on M1 to M7
+inside it. The area's x range covers the last 6.4 um of ``u_group0``'s north
+edge and the first 6.4 um of ``u_group1``'s, where the partitions keep no
+pin. The block's own wires go around it:
+
+- The clock H-tree runs north of it, 5.7 um above its north edge, and each
+  leaf drops to its partition pin outside x = 118.4 to 142.4 um.
+- The capture and readback buses of ``u_group1`` to ``u_group3`` pass north
+  of it, above y = 205.2 um, on their way to the fabric logic in the
+  north-west.
+- The top's grid stops M1 to M7 at its edges.
+
+The block gives the monitor no route out on M1 to M7, because the block's own
+wiring fills those layers all round the area. How the monitor's signals and
+supply reach it is therefore still to be agreed (see "Open items").
+
+Power
+=====
+
+Rails and grid
+--------------
+
+The block has one supply, ``VDD``, and one ground, ``VSS``. Timing is signed
+off at 0.63 V (SS), and the drop analysis and the limits below take 0.7 V.
+The top's grid joins each partition's M6 supply straps through M7.
+
+====== ========== =========== ==================== ======================
+layer  direction  width (um)  pitch per rail (um)  where
+====== ========== =========== ==================== ======================
+M1, M2 rails      0.018       0.54                 rows
+M5     vertical   0.12        5.4                  rows and memories
+M6     horizontal 0.288       5.4                  rows
+M7     vertical   0.544       10.368               whole die
+M8     horizontal 1.6         8.0                  whole die
+M9     vertical   1.6         8.0                  whole die
+====== ========== =========== ==================== ======================
+
+We set the M7 pitch to the partition pitch (124.416 um) divided by 12 and
+put one VDD and VSS pair astride each partition's centre line, so that every
+copy gets the same via stacks. The layout has this grid from run 117 on.
+
+Bump map and feed points
+------------------------
+
+The block's supply pins are the pieces of M9 strap that lie under its bumps.
+Each rail has a square lattice of bumps at a 50 um pitch, each with a 16 um
+square pad. The VSS lattice is centred on the die (254.853, 127.305 um) and
+the VDD lattice is offset from it by 25 um on both axes, so the nearest bumps
+of one rail are 50 um apart and the nearest VDD and VSS bumps 35.4 um apart.
+A pad covers two straps of its rail, and a bump whose pad lies partly off the
+die feeds only the part on the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 28 28 8 14 14
+
+   * - rail
+     - bump centres, x (um)
+     - bump centres, y (um)
+     - bumps
+     - pin shapes
+     - feed points
+   * - VDD
+     - 29.853 to 479.853, every 50
+     - 2.305 to 252.305, every 50
+     - 60
+     - 120
+     - 880
+   * - VSS
+     - 4.853 to 504.853, every 50
+     - 27.305 to 227.305, every 50
+     - 55
+     - 110
+     - 1,100
+
+The feed points stand every 1.6 um along each strap under a pad. They are
+listed, layer and place, in ``signoff/canceller.bumps.toml``, which the
+top's drop analysis takes as its ideal sources. The power-grid step of the
+flow writes the same list for every build, and the committed copy must equal
+it (``make canceller-bumps`` renews it). The chip's bumps must land on these
+places, or the drop figures below no longer hold.
+
+Current at the workload
+-----------------------
+
+Power is measured by sign-off on the testbench's ``workload`` run, which
+trains the link and then carries 48 bits per link clock each way, at the TT
+corner in functional mode. The current per rail is that power over 0.7 V, and
+it flows in equal measure through ``VDD`` and ``VSS``.
+
+================ ========== ===================== ==========
+part             power (mW) current per rail (mA)  run
+================ ========== ===================== ==========
+one partition    52.58      75.1                  018
+whole block      227.13     324.5                 115
+top alone        18.45      26.4                  115
+================ ========== ===================== ==========
+
+Run 115 counted each partition with run 017's 52.17 mW, so the top alone is
+the whole block less four times that. Averaged over the bumps, the whole
+block's current is 5.4 mA a VDD bump and 5.9 mA a VSS bump. The current of
+single bumps has not been measured. The memories' power is the figure that
+sign-off is told (3 mW for each ``fakeregfile_128x64``, 2.5 mW for each
+``fakeram_256x64``), so all of these are estimates. A sign-off run on run
+117's layout read 228 mW for the whole block, with each partition at run
+018's 52.58 mW.
+
+Static IR drop
+--------------
+
+The limit is 3% of the supply (21 mV) per rail, and the drops of the two
+levels add. It was first shared out as 1.0% inside a partition and 2.0% at
+the top. Both signed-off layouts then measured their own part, and the split
+was revised once to 0.8% (5.6 mV) inside a partition and 2.2% (15.4 mV) at
+the top. The partition's drop is counted from its M6 supply pins, and the
+top's from the bump feed points to each partition's supply terminal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 32 20
+
+   * - drop
+     - limit
+     - measured
+     - run
+   * - partition, VDD
+     - 0.8%, 5.6 mV
+     - 0.738%, 5.17 mV, at a window memory
+     - 018
+   * - partition, VSS
+     - 0.8%, 5.6 mV
+     - 0.730%, 5.11 mV
+     - 018
+   * - top, VDD, M7 every 10.8 um
+     - 2.2%, 15.4 mV
+     - 2.10%, 14.7 mV at ``u_group3``
+     - 115
+   * - top, VDD, M7 every 10.368 um
+     - 2.2%, 15.4 mV
+     - 1.36%, 9.51 mV at ``u_group3``
+     - 117, sign-off run not finished
+   * - top, VSS, M7 every 10.368 um
+     - 2.2%, 15.4 mV
+     - 1.35%, 9.46 mV at ``u_group2``
+     - 117, sign-off run not finished
+   * - partition and top summed, VDD
+     - 3%, 21 mV
+     - 19.8 mV at ``u_group3``
+     - 116, on run 115's top
+
+The figures of run 117 come from the drop item of a sign-off run on run
+117's layout. That item passed, but the run stopped before its last checks
+and wrote no report, so it is not yet in the run table. The drop at each
+copy's terminal in that run was as follows.
+
+========== =========== ===========
+copy       VDD (mV)    VSS (mV)
+========== =========== ===========
+u_group0   8.98        8.90
+u_group1   8.78        8.70
+u_group2   8.47        9.46
+u_group3   9.51        8.54
+========== =========== ===========
+
+The summed-drop check (``make summed-drop``) has not run on run 117's
+layout, so its figure is to be measured by the release run. Adding the
+measured parts gives 5.17 + 9.51 = 14.7 mV for VDD at ``u_group3``, well
+inside 21 mV.
+
+Most of the top's drop comes from the way the analysis lumps a partition's
+current. It joins the copy's M6 straps at one terminal on its centre line,
+so the whole copy's current runs along a short stretch of M6 to that point.
+With M7 every 10.8 um the copies sat differently against the M7 straps, and
+``u_group3`` read 14.7 mV against 8.8 mV at ``u_group0`` (run 115). We
+re-pitched M7 so that every copy sees the same straps, and the figures of
+run 117 above show the copies now within 1.1 mV of each other.
+
+Clocks
+======
+
+The block has two clocks, and they are asynchronous. No phase or frequency
+relation is assumed between them. Every path between them is a two-stage
+synchronizer or data held stable under a synchronized request and
+acknowledge, as listed in the top's sign-off configuration. The constraints
+bound each crossing to 941 ps, without clock latency and without a hold
+check.
+
+========== =========== ============ ============= ===========================
+clock      pin         func         shift         domain
+========== =========== ============ ============= ===========================
+link_clk   south, M5,  0.941 ns     10 ns         partitions, encoder, PRBS,
+           x 254.844   (1.0625 GHz) (100 MHz)     deskew, capture write,
+                                                  configuration copy
+fabric_clk west, M4,   1.25 ns      10 ns         AHB-Lite target and
+           y 213.420   (800 MHz)    (100 MHz)     register file
+========== =========== ============ ============= ===========================
+
+Uncertainty is 30 ps for setup and 10 ps for hold in both modes. Both clock
+pins are driven by a BUFx4_ASAP7_75t_R in the constraints.
+
+Link clock tree
+---------------
+
+``link_clk`` enters at the middle of the south edge and climbs the channel
+between ``u_group1`` and ``u_group2`` to a centre node in the north band.
+From there a two-level H-tree, laid out by script, feeds the four partition
+clock pins (each at the middle of its partition's north edge), and a branch
+behind the centre node feeds the top's own registers. The trunk and both
+second-level nodes run north of the keep-out. The top's branch uses the same
+LVT buffers as the partition's own tree, so that both scale alike between
+corners.
+
+Each partition's registers sit its insertion delay behind its clock pin, and
+its timing views count that delay into every arc. So that the registers of
+both levels are clocked together, the top's tree clocks each partition pin
+earlier than its own registers by the partition's mean clock arrival. We
+take that arrival from the partition's views step, which measures it at SS
+and FF (227.5 and 135.8 ps for run 018's partition, on the flow's own
+extraction). After routing, a clock
+balance stage measures the lead on the extracted top at both corners and
+swaps the threshold flavour of the buffers in the top's branch until both
+corners come as close as they can.
+
+===================================== ============ ============
+lead of the partition pins (run 117)  SS           FF
+===================================== ============ ============
+aim, the partition's insertion        227.5 ps     135.8 ps
+as routed, before the balance         206.4 ps     124.9 ps
+after the balance                     231.3 ps     132.9 ps
+left over                             +3.8 ps      -2.9 ps
+===================================== ============ ============
+
+Timed flat, the same layout gives the arrivals below. They count from the
+``link_clk`` pin and are the mean of the early and late arrival, and a spread
+is the range over the registers of that level. The figures rest on the
+flow's own extraction of both levels (run 117's flat timing), which for the
+partition agrees with sign-off's to about 1 ps (run 018).
+
+=============================================== ================ ================
+link_clk arrival, ps (run 117, flat)            SS               FF
+=============================================== ================ ================
+partition clock pins                            248.7 to 250.9   154.4 to 157.4
+spread of the four pins                         2.2              3.0
+partition insertion, pin to registers, mean     231.8 to 232.1   137.9 to 138.1
+partition registers, mean, per copy             480.7 to 483.0   292.4 to 295.5
+spread within a copy                            17.2             13.8
+top registers, mean                             481.4            289.0
+spread over the top's registers                 35.2             35.6
+all registers, mean                             481.7            293.5
+=============================================== ================ ================
+
+So at SS the top's registers and the partitions' lie within 1.6 ps of each
+other on average, and at FF the partitions' run 3.4 to 6.5 ps later. The TT
+corner was not timed at the top. For the partition alone, sign-off measured
+a mean arrival of 236.4 ps (SS), 175.3 ps (TT) and 140.5 ps (FF), a skew of
+16.6 ps and a largest clock slew of 42.8 ps at TT (run 018).
+
+Note that the port budgets below count from the mean clock arrival at the
+top's registers, not from the clock pin. For them to hold as signed off, the chip's
+own interface registers must be clocked level with the block's registers.
+A chip that clocks the AFE and the adapter from the same link clock therefore
+delivers ``link_clk`` to the block's pin earlier than to those registers by
+that arrival (481.4 ps at SS and 289.0 ps at FF in run 117), just as the top
+leads its partitions.
+
+Fabric clock tree
+-----------------
+
+``fabric_clk`` has no partition sink. It gets a plain tree in the north-west,
+built by the tree builder. At the clock tree stage of run 117, with placement
+parasitics, its latency at SS was 107.8 to 127.5 ps (skew 19.8 ps). This is
+an estimate, and the routed figure is to be measured by the release run.
+
+Resets
+======
+
+``link_rst_n`` and ``fabric_rst_n`` are active low. Each is asserted
+asynchronously and released through a two-stage reset synchronizer in its
+own domain, one at the top for each domain and one in each partition for the
+link reset. ASAP7's scan flops have no asynchronous reset, so every other
+register takes a synchronous reset from its synchronizer. A reset therefore
+clears these registers only while its clock runs, and both clocks must run
+for the minimum length below.
+
+======= =============== ======================== =======================================
+reset   pin             minimum low time          effect alone
+======= =============== ======================== =======================================
+link    south, M5,      16 link_clk and          link domain to its reset values, every
+        x 252.924       4 fabric_clk cycles      tap cleared, ``trained`` cleared,
+                        (15.1 ns at the          link-ready falls
+                        functional clocks)
+fabric  west, M4,       16 fabric_clk and        register file to its reset values, any
+        y 213.516       8 link_clk cycles        AHB access ends, the whole file is
+                        (20.0 ns)                copied to the link after release
+======= =============== ======================== =======================================
+
+The link minimum covers the synchronizer, the 8-cycle partition pipeline and
+the fabric-side synchronizer of link-ready. A longer link reset with
+``link_clk`` stopped is allowed. Link-ready then falls at once, and the
+fabric side answers link-backed accesses with ERROR.
+
+The specification defines each reset alone and both together, so no order is
+required between them. After a link reset alone, the ``trained`` flag stays
+clear and firmware must train the link again. A fabric reset alone returns
+the register file to its reset values, and after its release the whole file
+is copied to the link, so the link then runs on the reset configuration
+until firmware programs it again. What each port does during a reset, and
+the outcome of an access in the first cycle after one, is in the interface
+specification (Port behaviour in reset, Concurrent requests).
+
+Both reset pins have an input delay of 0 and no hold check. ``link_rst_n``
+must reach the synchronizer stages within 941 ps of the pin, of which the
+top's buffer tree takes 350 ps to the partition pins. ``fabric_rst_n`` must
+reach its stages within 1,250 ps. In shift mode both bounds are 10 ns. Both
+pins are driven by a BUFx4_ASAP7_75t_R in the constraints.
+
+Scan
+====
+
+Every flip-flop is on a scan chain except the synchronizer stages, the reset
+synchronizers and the top's link-alive flop. The chains hold 2,289 flops at
+the top and 8,809 in each partition. Shift drives both clocks at 10 ns
+(100 MHz) with ``scan_en`` high, and capture uses the functional
+constraints. Each partition has four chains of its own, and the top's four
+chains are cut by clock domain.
+
+========= ======================== ============ ========== ============
+chain     runs through             clock        flops      output
+========= ======================== ============ ========== ============
+0 to 2    ``u_group0``             link_clk     2,202      true
+3         ``u_group0``             link_clk     2,203      inverted
+4 to 7    ``u_group1``             link_clk     as 0 to 3  as 0 to 3
+8 to 11   ``u_group2``             link_clk     as 0 to 3  as 0 to 3
+12 to 15  ``u_group3``             link_clk     as 0 to 3  as 0 to 3
+16        top                      link_clk     1,005      inverted
+17        top                      link_clk     1,005      inverted
+18        top                      fabric_clk   139        inverted
+19        top                      fabric_clk   140        true
+========= ======================== ============ ========== ============
+
+Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``, and chains ``4g`` to
+``4g+3`` are those of partition ``g``. The lengths and output polarities are
+those traced on the final netlists of run 117's top and run 018's partition.
+The scan flop has only an inverted output, so the data inverts at every step
+and a chain's output is true or inverted as its path gives. The longest
+chain sets the load time. One load of all chains in parallel takes 2,203
+shift cycles, 22.03 us at 100 MHz.
+
+Off the chains:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 14 36
+
+   * - flops
+     - count
+     - reason
+   * - partition reset synchronizer, both stages
+     - 2 in each copy
+     - asynchronous clear, and the kit has no scan flop with one
+   * - top reset synchronizers, link and fabric
+     - 4
+     - the same
+   * - link-ready release stages and ``link_alive``
+     - 3
+     - cleared asynchronously by ``link_rst_n``, the same
+   * - both stages of the configuration and readback handshake
+       synchronizers and of the link-alive synchronizer
+     - 10
+     - the plan keeps every synchronizer stage off the chains
+
+The logic that only these flops feed is therefore not observed by scan. The
+clock gates take ``scan_en`` as their test enable, so every gated register
+shifts.
+
+The scan flush (``make scan-flush``) shifts a pattern through all 20 chains
+of the assembled final netlists and compares at least 512 bits of each. It
+passed on all 20 chains in run 116 (run 115's top with run 017's partition).
+On run 117's layout it has not run yet, and it is to be measured by the
+release run.
+
+Port budgets of the top
+=======================
+
+Every budget counts from the mean clock arrival at the top's registers (see
+"Clocks"). Minimum delays are 0 throughout. In functional mode:
+
+=========================================== ====== =========== ======== ========
+ports                                       edge   clock       in (ps)  out (ps)
+=========================================== ====== =========== ======== ========
+``afe_rx_sample``, ``afe_tx_symbol``        south  link_clk    330      330
+``adapter_*``                               north  link_clk    470      470
+``ahb_*``                                   west   fabric_clk  560      560
+``scan_in[17:0]``, ``scan_out[17:0]``       west   link_clk    250      250
+``scan_in[19:18]``, ``scan_out[19:18]``     west   fabric_clk  250      250
+``scan_en``                                 west   held at 0
+=========================================== ====== =========== ======== ========
+
+In shift mode both clocks run at 10 ns and ``scan_en`` is held at 1. Every
+input keeps 4,000 ps outside. Outputs keep 4,000 ps outside, except those
+that a partition drives (``afe_tx_symbol`` and ``scan_out[15:0]``), which
+keep 3,700 ps. The partition's own outputs already keep 4,000 ps behind its
+pins, so the top's route needs a share of its own. Run 117 was laid out and
+timed while these ports still kept 4,000 ps.
+
+========================== ===================================================
+assumption                 value
+========================== ===================================================
+data and scan inputs       driven by BUFx2_ASAP7_75t_R
+clocks and resets          driven by BUFx4_ASAP7_75t_R
+every output               10 fF of load
+derates                    5% early and late on cells and wires, 10% on the
+                           ``fakeram_256x64`` arcs and checks
+========================== ===================================================
+
+Every switching port has a buffer at the top, so the chip sees one known cell
+behind each pin. The constraints are ``constraints/canceller_func.sdc`` and
+``constraints/canceller_shift.sdc``. The top's sign-off configuration holds
+the same budgets, drivers and loads, and fails a constraint that loosens
+them.
+
+At the top's last whole sign-off (run 115) every budget was met, with setup
++115.5 ps at SS and hold +11.5 ps at FF over both modes. On run 117's layout
+the flow's own timing after the clock balance read setup +75.5 ps and hold
++5.8 ps.
+
+Partition budgets and flat timing
+=================================
+
+The partition is closed on its own against one set of port budgets, and the
+top is closed against the same set from the other side. The first set was
+written before the first full assembly. It was revised once from the flat
+timing of that assembly (run 110, run 108's top with run 016's partition),
+and both levels were then built against the revised set (the partition from
+run 017 on, the top from run 111 on). Budgets count from the mean clock
+arrival at the partition's registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 12 18 18
+
+   * - partition ports
+     - edge
+     - first set
+     - revised
+   * - ``afe_rx_sample`` (in)
+     - south
+     - 360 ps
+     - 370 ps
+   * - ``afe_tx_symbol`` (out)
+     - south
+     - 360 ps
+     - 360 ps
+   * - ``tx_symbol``, ``cfg_*``, ``coef_index``, ``scan_in`` (in)
+     - north
+     - 565 ps
+     - 565 ps
+   * - ``rx_data``, ``capture_data``, ``coef_value``, ``scan_out`` (out),
+       outside the partition
+     - north
+     - 565 ps
+     - 545 ps
+   * - ``link_rst_n`` (in)
+     - north
+     - 0 ps
+     - 350 ps
+   * - all inputs in shift mode
+     - both
+     - 4,000 ps
+     - 4,300 ps
+   * - all outputs in shift mode
+     - both
+     - 4,000 ps
+     - 4,000 ps
+
+Minimum delays are 0. The partition's inputs are driven by
+BUFx2_ASAP7_75t_R (BUFx4_ASAP7_75t_R for its clock and reset), its south
+outputs load 4 fF and its north outputs 6 fF, and its outputs are held to a
+slew of 100 ps. Run 110 showed why the set changed:
+
+- ``afe_rx_sample`` reached the partition pins 355 to 366 ps after the
+  partition's mean register clock (first set 360 ps), so the top's share
+  behind the 330 ps outside grew from 30 to 40 ps.
+- ``coef_value`` and ``capture_data`` took up to 18 ps more inside the
+  partition than the 346 ps that the first set allowed, while the top's side
+  kept at least 71 ps, so 20 ps moved to the partition.
+- The link reset reached the pins 155 to 314 ps after the top's pin, so the
+  top now takes 350 ps of the 941 ps bound and the partition 591 ps.
+- In shift mode the top's route added up to 258 ps to the 4,000 ps outside
+  budget of the inputs.
+
+``make flat-timing`` times both levels flat, each copy with the partition's
+own parasitics, at SS for setup and at FF for hold, in both modes. For every
+copy and interface it reports the boundary slack and whether each level kept
+its own share of the revised set. Its recent results:
+
+===== ======================== ============== ============= ==============================
+run   layouts                  setup, SS      hold, FF      budget check
+===== ======================== ============== ============= ==============================
+110   top 108, partition 016   +6.74 ps       +2.98 ps      basis of the revision
+112   top 111, partition 017   -78.70 ps      -29.02 ps     partition views timed 87 ps
+                                                            early
+114   top 113, partition 017   -9.30 ps       -6.05 ps      clock lead 29 ps short
+116   top 115, partition 017   +4.28 ps       +11.49 ps     first form of the check, which
+                                                            did not track slack
+117   top 117, partition 018   +45.30 ps      +5.70 ps      12 misses
+===== ======================== ============== ============= ==============================
+
+Run 117 is the latest, and it rests on the flow's own extraction of both
+levels. Paths inside each copy keep the partition's own slack there
+(+45.30 ps at SS and +12.22 ps at FF). The worst boundary slack of each copy
+in functional mode:
+
+========== ================================ ================================
+copy       setup, SS (interface)            hold, FF (interface)
+========== ================================ ================================
+u_group0   +78.2 ps (``afe_tx_symbol``)     +29.4 ps (``afe_rx_sample``)
+u_group1   +76.6 ps (``afe_tx_symbol``)     +18.6 ps (``afe_rx_sample``)
+u_group2   +75.9 ps (``afe_tx_symbol``)     +16.1 ps (``afe_rx_sample``)
+u_group3   +78.2 ps (``afe_tx_symbol``)     +17.5 ps (``afe_rx_sample``)
+========== ================================ ================================
+
+Every boundary path has positive slack, but the budget check finds 12
+places where one level used more than its share:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 26 46
+
+   * - where
+     - miss
+     - cause
+   * - ``afe_rx_sample``, every copy, func SS
+     - arrival 32.0 to 74.8 ps over, ``u_group0`` the worst
+     - the top takes 72.0 to 114.8 ps from its pin to the partition pin
+       against its 40 ps share, because the route stage puts hold buffers
+       behind the port buffers
+   * - ``afe_tx_symbol``, every copy, shift SS
+     - required time 24.2 to 26.0 ps short
+     - the top's ports kept 4,000 ps outside, as the partition's pins do,
+       which left the top's route from the partition pin to its port no
+       share
+   * - ``scan_out``, every copy, shift SS
+     - required time 91.4 to 220.2 ps short
+     - the same
+
+The shift constraints now keep 3,700 ps at the top's ports that a partition
+drives, which leaves the top's route 300 ps. No flat run has timed that change
+yet. The partition absorbs the AFE input miss, because its own side of those
+paths keeps 311 ps of its share unused at SS (run 117). Still,
+``make flat-timing`` fails on these misses, and so ``make signoff`` fails
+too. The job is done only when every copy and the top close flat against the
+one revised set.
+
+Estimates and limits of the results
+===================================
+
+Some figures in these notes are estimates, and some checks are narrower than
+their names suggest:
+
+- The kit's ``fakeregfile_128x64`` (two in each partition) and
+  ``fakeram_256x64`` (the two capture memories) have typical timing views
+  only. Their arcs carry 10% derates, and every slack on a path through them
+  is an estimate.
+- The memories' power is the figure that sign-off is told (3.0 and 2.5 mW),
+  so the block's power, its current per rail and its drop are estimates.
+- Power comes from a simulation without cell delays, so glitch power is left
+  out.
+- The memories have no layout in the kit. They stay empty cells in the GDS,
+  LVS takes them as their LEF pins, and DRC does not see inside them. The
+  chip team must supply their layouts.
+- ASAP7 has one set of RC rules, which serves the slow and the fast corner.
+- The kit has no LVS deck, so sign-off traces the GDS's metal and vias to the
+  cells' pins and extracts no device. Its DRC ran on 266 of the die's 1,326
+  windows (run 115), and it does not judge the markers of the rules that
+  stock blocks break too.
+- The top's sign-off times the partitions by their Liberty views, not flat.
+  Flat timing across both levels is the project's own script.
+- The clock and flat timing figures of run 117 rest on the flow's extraction,
+  not on sign-off's.
+
+Open items
+==========
+
+- **Top sign-off of the final layout.** The last whole sign-off of the top
+  is run 115 (``SIGNOFF OPEN``, open on the drop item, which has passed since
+  the split was revised). A run on run 117's layout passed every item it
+  reached, but stopped before DRC, mutants, the levels check and the goals
+  and wrote no report. ``signoff run --release`` has not been run at either
+  level.
+- **Flat budget misses.** The 12 misses of run 117 above stand until a flat
+  run times a new layout. In run 117, keeping the sample ports out of the
+  top's hold repair left flat hold at -4.5 ps, so that change was undone
+  there.
+- **Checks on run 117's layout.** The summed drop, the scan flush and the
+  four-state reset check on the final netlists have not run on this layout.
+  Their figures are to be measured by the release run.
+- **Top clock at TT and the routed fabric clock.** Neither has been measured
+  on the final layout.
+- **Process monitor connections.** The block reserves the keep-out but gives
+  the monitor no route out on M1 to M7, and only supply straps pass above
+  it. How its signals and supply reach it must be agreed with the test team.
+- **Memory layouts.** The GDS holds empty cells for all ten memories.
+- **Clock trunk.** The H-tree's trunk and bars have no rule of double width
+  and spacing yet.
+
+Rebuilding the views
+====================
+
+The block builds from a clean checkout with the installed tools.
+
+``make signoff`` builds the partition to GDS and writes its views, signs it
+off, builds the top against those views and signs it off, and then runs the
+project's own checks. These are the floorplan and scan checks of both
+levels, the scan flush of all 20 chains, the four-state reset checks, flat
+timing with its fault case, and the summed drop. ``SIGNOFF_RECORD=--record``
+adds the figures to the run table. The whole run takes about two hours on
+the project's machine. The block is signed off only when this run gives
+``SIGNOFF PASS`` at both levels and every check passes.
+
+``make handoff`` collects the views for chip integration in
+``build/handoff/``. It builds no layout. Every view is written from the
+layout and the parasitics that the level's own sign-off run judged, and the
+flat timing is run again on those.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - folder or file
+     - contents
+   * - ``canceller/``, ``lane_group/``
+     - for each level, the GDS, the LEF abstract, Liberty views at SS, TT
+       and FF, the final netlist, SPEF at maximum RC (SS) and minimum RC
+       (FF), and the SDC of each mode (``func``, ``shift``)
+   * - ``budgets/``
+     - the partition's first and revised budget sets (constraints and
+       sign-off configuration), a table of both, the flat timing behind the
+       revision (run 110) and the flat timing of the final sign-off runs
+   * - ``README``
+     - the pins of each abstract by edge and layer, and the parasitic
+       corners of each level
+   * - ``MANIFEST``
+     - every file with its checksum
+
+The manifest is written only when both levels' sign-off reports say
+``SIGNOFF PASS`` and every file that they judged is unchanged, so the
+hand-off cannot be completed until the top is signed off.
+
+Single views can be rebuilt on their own:
+
+=============================== ==============================================
+target                          builds or checks
+=============================== ==============================================
+``make final``                  partition DEF, netlist and GDS
+``make lane_group-views``       partition LEF, Liberty at SS, TT and FF, and
+                                its insertion delay at SS and FF
+``make canceller-final``        top DEF, netlist and merged GDS
+``make canceller-bumps``        renews the committed bump map
+``make check-top-floorplan``    the top's floorplan and scan check
+``make flat-timing``            flat timing of both levels
+``make summed-drop``            partition and top drop at each copy
+``make scan-flush``             the scan flush of all 20 chains
+=============================== ==============================================
