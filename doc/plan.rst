@@ -121,9 +121,10 @@ For the sample with index ``N`` on victim wire ``w``, the replica is
 where ``C`` and ``F`` are the tap coefficients, ``D`` is the echo bulk delay
 and ``E_f`` the delay of floating window ``f``, all in UI. A product
 ``c * x`` is ``c``, ``3c``, ``-c`` or ``-3c``. ``DENSE_TAPS`` is a parameter of
-``lane_group`` (accepted 3 to 6). Its default is 3, the value whose first
-full-size synthesis came nearest the estimate of 29,000 cells (see
-"Floorplan"). At 3 the partition has 104 taps, 26 a wire.
+``lane_group`` (accepted 3 to 6). Its default is 3, the lowest accepted value. The
+first estimate of 29,000 cells a partition was low: the partition
+synthesizes to 56,101 cells at 3 and 68,486 at 4 (see "Size and power by
+unit"). At 3 the partition has 104 taps, 26 a wire.
 
 The residual is ``r_w[N] = sat8(sample_w[N] - R_w[N])``, saturated to the
 signed range -128 to 127. Samples are 6-bit two's complement.
@@ -677,6 +678,336 @@ top's ports that a partition drives now keep 3,700 ps in shift mode, as the
 partitions' shift inputs got 4,300 ps behind the top's 4,000, and the
 partition set is unchanged. Runs 117 and 118 fixed the rest at the top.
 
+Size and power by unit
+======================
+
+The partition synthesizes to 56,101 cells at ``DENSE_TAPS`` = 3, which are
+56,099 standard cells and the two window memories. 8,811 of them are flops.
+The LMS taps and the replica trees hold 85% of the cells and 73% of the
+flops, and both grow with the number of taps. One step of ``DENSE_TAPS`` adds
+six taps to every wire and about 12,400 cells and 1,310 flops to the
+partition. At the workload a partition draws 52.6 mW and the whole block
+228.4 mW. A third of the partition's power is the window memories, whose
+figure rests on the kit's placeholder model and the 3 mW we add for each, so
+it is an estimate. The replica trees draw another 27%.
+
+``DENSE_TAPS`` is set in one place, the parameter of ``lane_group``
+(``rtl/lane_group/lane_group.sv``, value 3). The units below it
+(``lms_tap_bank``, ``wire_replica``, ``symbol_history``, ``coef_readback``)
+declare a default of 4, but ``lane_group`` always passes its own value, and
+the top instantiates the partitions without overriding it. The design
+descriptions in ``designs/`` do not set it. The reference model has its own
+constant, also 3.
+
+Partition cells by unit
+-----------------------
+
+Columns marked (3) and (4) are at ``DENSE_TAPS`` = 3 and 4. The first two
+pairs are the project's synthesis, flattened as the flow builds it, and the
+figures at 4 come from the same script and RTL with the top parameter set to
+4. The last two columns are a second synthesis that keeps every module, given
+as a cross-check of the attribution.
+
+==================================== ====== ===== ====== ====== ====== ======
+unit                                 cells  flops cells  flops  kept   kept
+                                     (3)    (3)   (4)    (4)    (3)    (4)
+==================================== ====== ===== ====== ====== ====== ======
+LMS taps                             29,641 4,576 37,083 5,632  31,052 38,100
+replica trees                        18,070 1,856 23,033 2,080  19,269 23,349
+sample registers                     385    192   384    192    391    385
+symbol history                       2,962  1,128 2,996  1,158  2,983  3,020
+floating windows and row pointer     1,546  532   1,547  532    1,476  1,488
+slicer and decoder                   1,196  168   1,225  168    1,180  1,212
+capture path                         659    224   711    224    614    620
+coefficient readback                 1,354  26    1,219  26     1,259  1,461
+configuration and leak timer         265    107   265    107    267    267
+reset synchronizer and clock gates   16     2     16     2      16     16
+window memories                      2      0     2      0      16     16
+tied scan outputs                    5      0     5      0      5      5
+total                                56,101 8,811 68,486 10,121 58,528 69,939
+==================================== ====== ===== ====== ====== ====== ======
+
+The totals are those of the synthesis reports (56,101 cells, 8,811 flops and
+8,944.5 um2 at 3, 68,486 cells, 10,121 flops and 10,604.0 um2 at 4), and the
+netlist at 3 is the one that run 018 signed off, byte for byte. Its 56,101
+cells are the 56,099 of the sign-off's ``synth_cells`` and the two memories.
+The 70,167 cells at four taps quoted for the first syntheses has no run
+record behind it, and runs 001 and 002 gave 71,443 and 70,249 on the RTL of
+that time. The frozen RTL gives 68,486 at 4, which is 1,681 (2.4%) less.
+
+The synthesis that keeps every module counts 4.3% more cells at 3 and 2.1%
+more at 4, mainly inverters (2,784 and 2,453 more, against 491 and 642 fewer
+buffers), and most of them in the taps. The kit's flops give only QN, and a
+kept module drives its outputs at their own polarity, so an inverter sits on
+each ``coef_pair`` bit at the border of the tap bank, where the flat netlist
+can fold the inversion into the logic that reads it. Every unit of more than 2,000 cells agrees with the flat count within 7%.
+The smaller units move by up to 20% (the readback at 4), which we have not
+traced further. In the kept run the window memory wrappers also hold 14
+inverters.
+
+What sets the counts
+--------------------
+
+With ``D`` = ``DENSE_TAPS`` a wire has ``T = 6 D + 8`` taps, so 26 at 3 and
+32 at 4, and the partition has four times as many.
+
+==================================== ===== ===== ==========================================================
+unit                                 flops flops what sets them
+                                     (3)   (4)
+==================================== ===== ===== ==========================================================
+LMS taps                             4,576 5,632 44 flops a tap (18-bit accumulator, 8-bit coefficient, 18-bit
+                                                 pair of c and 3c) over 104 or 128 taps
+replica trees                        1,856 2,080 116 or 130 flops in each of 16 trees (4 wires x 4 UI)
+sample registers                     192   192   96-bit port register and its copy for the trees
+symbol history                       1,128 1,158 port register, history, delayed rows, sign rows and tap
+                                                 selects (see below)
+floating windows and row pointer     532   532   262 a window and the 8-bit write pointer
+slicer and decoder                   168   168   12 subchannel signs, 16 x 8 held residuals, 12 ``rx_data``
+                                                 bits, 16 error signs
+capture path                         224   224   12 wire selects, 5 x 24 sample stages, 32 residual bits, 60
+                                                 capture bits
+coefficient readback                 26    26    8-bit index and 18-bit value
+configuration and leak timer         107   107   70 configuration port bits (step and leak held decoded, 16
+                                                 and 15 bits), 22-bit leak counter and 15 leak flags
+reset synchronizer and clock gates   2     2     two synchronizer stages, and six clock gates (four for the
+                                                 wires, two for the windows)
+==================================== ===== ===== ==========================================================
+
+Taps. A tap costs about 285 cells at 3 and 290 at 4, of which 44 are flops.
+The rest is the one-cycle update: a 16-way pick of the three accumulator bits
+at the step size, the sum of four sign products and the leak, two 20-bit run
+chains for the carry and the borrow above the step bit, and saturation. The
+10-bit adder for 3c and the coefficient registers make up the remainder. The
+taps grow by 7,442 cells and 1,056 flops from 3 to 4.
+
+Trees. Each tree adds ``T + 1`` operands (a 10-bit product for every tap and
+the 6-bit sample), 27 at 3 and 33 at 4. Four compressor levels in the first
+cycle leave 6 or 7 operands of 73 or 86 bits, which are registered with the
+5 or 6 carry bits that enter later. The second stage ends in a 15-bit sum and
+carry pair, 15 bits being set by the largest sum (``T`` x 384 + 32), and the
+third cycle registers the 8-bit residual. That gives 73 + 5 + 30 + 8 = 116
+flops a tree at 3 and 86 + 6 + 30 + 8 = 130 at 4. The cells are mostly the
+product selects (10 bits a tap) and full adders, about 1,130 a tree at 3 and
+1,440 at 4, so the trees grow by 4,963 cells from 3 to 4.
+
+Symbol history. The 48-bit port register and 16 rows of 48-bit history hold
+816 bits, less 12 that are never read (the oldest row's first UI). Two
+delayed rows of 48 bits and six sign rows of 24 bits follow, less the bits
+that no tap position reaches. The tap selects are 6 aggressors x (``D`` + 3)
+positions x 3 bits, 108 at 3 and 126 at 4, and they account for most of the
+growth. The gates are the reset gates of these registers and the bulk-delay
+multiplexers, which pick two of the 16 rows and shift them by 0 to 3 UI.
+
+Readback. The value is an 18-bit multiplexer over the 4 x ``T`` accumulators.
+Its count varies by about 250 cells between the runs (1,219 to 1,461), which
+we have not traced.
+
+The windows, slicer, capture path, configuration and sample registers do not
+depend on ``DENSE_TAPS``, and their counts stay within a few percent between
+the two runs.
+
+Reset. Every register takes a synchronous reset, because the kit's scan flops
+have no reset pin. In the netlist at 3, 6,127 gates read the reset, and 6,313
+of the 8,811 flops take their D input from one of them, mostly a two-input
+AND or NOR (5,661). About one cell in nine of the partition is therefore a
+reset gate. The largest groups are in the taps (2,661 flops, 2,600 of them
+coefficient registers), the trees' pipeline registers (1,724) and the symbol
+history (1,044).
+
+Top cells by unit
+-----------------
+
+The top's own synthesis (partitions as black boxes with their timing view)
+gives 7,616 cells, of which 7,610 are standard cells, with 2,306 flops. A
+synthesis that keeps every module gives the same totals.
+
+============================== ===== ===== ===== ===========================================================
+unit                           cells flops kept  what sets the flops
+============================== ===== ===== ===== ===========================================================
+AHB target and register file   1,126 271   1,114 198-bit register file (4 groups x 45 bits, 18 control bits),
+                                                 32-bit read data, 12-bit address, read indexes, state
+configuration crossing         606   206   605   198-bit link copy, request and acknowledge with their
+                                                 synchronizers
+readback crossing              433   128   440   4 x 18-bit coefficient arrival, 32-bit read data, index and
+                                                 handshake
+link-ready                     21    9     21    alive count, flags and two synchronizers
+codeword encoder               852   179   757   48-bit word, 128-bit symbol register (16 wires x 4 UI x 2)
+training PRBS                  1,531 502   1,627 4 generators of 23 bits, 4 checkers with a 23-bit history, a
+                                                 64-bit error window and counts
+group deskew                   2,075 671   2,079 27 x 12-bit history of group 0, 4 x 3 x 12-bit delay lines,
+                                                 3 x 7 x 4-bit streak counters, 48-bit group word, 49 output
+                                                 bits
+capture buffer                 953   336   952   4 x 60-bit arrival registers, 60-bit write data, pointers
+reset synchronizers            7     4     7     two stages in each domain
+capture memories               2     0     4     two ``fakeram_256x64``
+partitions                     4     0     4     black boxes
+tie cells                      6     0     6
+total                          7,616 2,306 7,616
+============================== ===== ===== ===== ===========================================================
+
+Power by level
+--------------
+
+The figures are at the workload (``test=workload``, seed 1), in the ``func``
+mode at the typical corner with extracted parasitics, as the sign-off
+measures them. The partition's figure is that of run 018. The top's own
+figure comes from the power item of a sign-off run on run 117's layout.
+That run stopped after the item had finished (every one of 39,149 pins
+annotated), but before it wrote its report, so we summed its table by
+instance and added the 2.5 mW stated for each capture memory.
+
+============================================ ========= ========== ==========
+level                                        instances each (mW)  total (mW)
+============================================ ========= ========== ==========
+partition ``lane_group``                     4         52.58      210.32
+top ``canceller``, own cells and memories    1         18.09      18.09
+block                                                             228.41
+============================================ ========= ========== ==========
+
+The recorded top sign-offs (runs 113 and 115) gave 227.3 and 227.1 mW with
+52.17 mW a partition, so 18.6 and 18.5 mW for the top's own logic. The first
+estimate of 110 to 120 mW, later 109 mW for the drop analysis, took 25 mW a
+partition including its memories. The measured partition draws 2.1 times
+that. Across the block the ten memories account for 82.0 mW (36%), the 64
+replica trees for 57.1 mW and the 416 taps for 35.8 mW.
+
+Partition power by unit
+-----------------------
+
+These are the cells of the signed-off layout (63,280 with the memories, after
+the scan swap, clock tree, repair buffers and tie cells). The clock tree and
+the scan enable tree are rows of their own, and the repair and hold buffers
+count with the unit that they serve.
+
+==================================== ====== ======== ========= ======= ====== =====
+unit                                 cells  internal switching leakage total  share
+                                            (mW)     (mW)      (mW)    (mW)
+==================================== ====== ======== ========= ======= ====== =====
+LMS taps                             31,598 6.993    1.861     0.085   8.939  17.0%
+replica trees                        20,178 7.257    7.011     0.020   14.287 27.2%
+sample registers                     733    0.518    0.134     0.000   0.652  1.2%
+symbol history                       3,458  2.355    0.745     0.001   3.101  5.9%
+floating windows and row pointer     1,743  1.094    0.339     0.001   1.434  2.7%
+slicer and decoder                   1,324  0.515    0.436     0.001   0.952  1.8%
+capture path                         831    0.502    0.266     0.001   0.769  1.5%
+coefficient readback                 1,504  0.041    0.014     0.004   0.059  0.1%
+configuration and leak timer         418    0.139    0.003     0.000   0.143  0.3%
+reset synchronizer and clock gates   21     0.009    0.004     0.000   0.013  0.0%
+window memories (see below)          194    11.423   0.075     0.258   17.756 33.8%
+clock tree                           238    1.073    3.232     0.001   4.306  8.2%
+scan enable and chains               1,036  0.068    0.038     0.002   0.108  0.2%
+tied scan outputs                    4      0.008    0.052     0.000   0.060  0.1%
+total                                63,280 31.994   14.213    0.372   52.579
+==================================== ====== ======== ========= ======= ====== =====
+
+The window memories' row holds the two macros and the 192 tie cells that the
+layout puts on their constant data, mask and enable pins. Its total includes the 3 mW
+that we state for each memory (6.000 mW) on top of the kit's model, whose
+clock pins alone draw 5.71 mW a memory (1.345 pJ on each edge of both
+clocks). The flops draw 15.18 mW of the partition (6.17 mW in the taps,
+4.03 mW in the trees, 2.41 mW in the symbol history). In the trees switching
+power is about as large as internal power, since their carry-save sums follow
+the samples in every cycle.
+
+Top power by unit
+-----------------
+
+The top's layout has 10,595 cells, with the four partitions and the two
+capture memories. The partitions draw nothing in this table (their views
+carry no power), and they count in the level table above.
+
+============================== ====== ======== ========= ======= ======
+unit                           cells  internal switching leakage total
+                                      (mW)     (mW)      (mW)    (mW)
+============================== ====== ======== ========= ======= ======
+AHB target and register file   1,283  0.261    0.003     0.000   0.264
+configuration crossing         872    0.260    0.003     0.000   0.263
+readback crossing              586    0.172    0.031     0.001   0.204
+link-ready                     25     0.010    0.000     0.000   0.010
+codeword encoder               1,120  0.457    0.434     0.000   0.891
+training PRBS                  1,615  0.717    0.092     0.001   0.810
+group deskew                   2,243  1.444    0.541     0.000   1.985
+capture buffer                 1,459  0.269    0.468     0.000   0.738
+reset synchronizers            21     0.005    0.000     0.000   0.005
+capture memories               10     5.711    0.000     0.258   10.969
+partitions                     4      0.000    0.000     0.000   0.000
+clock tree                     126    0.410    0.813     0.002   1.225
+scan enable and chains         375    0.066    0.049     0.000   0.115
+port buffers and feedthroughs  856    0.313    0.297     0.004   0.614
+total                          10,595 10.094   2.730     0.269   18.093
+============================== ====== ======== ========= ======= ======
+
+The capture memories' total includes the 2.5 mW stated for each (5.000 mW).
+The port row holds the buffers that carry the AFE samples and symbols between
+the south pins and the partitions.
+
+How the counts were made
+------------------------
+
+``scripts/unit_counts.py`` reads a netlist with the kit's Liberty, flattens it
+and groups every cell into the units of the tables. A cell whose instance path
+names a unit goes to that unit. Registers, clock gates and memories keep
+their RTL names through synthesis and layout, and in the synthesis that keeps
+every module all cells do. The other cells (the gates of a flat netlist and
+the layout's buffers) go to the unit whose register, clock-gate or memory
+inputs they reach most, through other such cells, with each fanout pin
+weighted alike. A cell that reaches only clock pins joins the clock tree row,
+and one that reaches only scan pins the scan row. A cell that reaches only
+ports or memory pins goes to the unit that drives it, so a memory's address
+and data logic stays with the unit that drives it. With a power
+table by instance the script sums each unit's power, and ``--macro-mw`` adds
+the figure stated for each macro.
+
+A cell is shared when no unit takes 90% of its fanout. Of 56,101 cells at 3,
+1,648 are shared. 1,476 of them feed both the tap update and the readback
+multiplexer, nearly all inverters on accumulator outputs, and they count with
+the taps.
+
+The script fails when a unit of its table has no cell or no flop in the
+netlist, when a register or memory lies outside every unit, when a cell has
+no Liberty, when a stated macro is not in the netlist, and when the power
+table and the netlist disagree. Each of these
+exits with 1. On the partition's netlist with the slicer's cells removed it
+stops with ``unit "slicer and decoder" has no cell``, and with ``u_slicer``
+renamed with ``u_slice.residual_held[0]$_SDFF_PP0_ (DFFHQNx1_ASAP7_75t_R) is
+in no unit``. The top's netlist read as ``lane_group`` gives ``the netlist has
+no module lane_group``, and the top's power table against the partition's
+layout gives ``_08038_ draws power but is not in the netlist``.
+
+The sums agree with the tools' own figures. Every synthesized netlist sums to
+its synthesis report (cells, flops and area). The partition's layout sums to
+the sign-off's figures of run 018: 52.579 mW in all, 31.994 mW internal,
+14.213 mW switching, 0.372 mW leakage, 15.176 mW sequential and 17.756 mW in
+the macros. Its cell area, 10,231.4 um2, is the report's 9,681.0 um2 and the
+memories' Liberty area. The top's cells sum to 13.093 mW, which with the
+5 mW stated for its memories gives 18.093 mW.
+
+The synthesized netlists at ``DENSE_TAPS`` = 3 are those that ``make synth``
+and ``make canceller-synth`` built for run 018 and the top's sign-off. The
+counts and power were made from the project's root with::
+
+    # cells and flops by unit
+    python3 scripts/unit_counts.py build/lane_group/synth/lane_group.v \
+        --top lane_group --liberty LIBERTY...
+    python3 scripts/unit_counts.py build/canceller/synth/canceller.v \
+        --top canceller --liberty LIBERTY... build/lane_group/views/lane_group_tt.lib
+
+    # power by unit from the sign-off's table by instance
+    python3 scripts/unit_counts.py build/signoff/lane_group/layout/final.v \
+        --top lane_group --liberty LIBERTY... \
+        --power build/signoff/lane_group/power/instances.tsv \
+        --macro-mw fakeregfile_128x64=3.0
+    python3 scripts/unit_counts.py build/signoff/canceller/layout/final.v \
+        --top canceller --liberty LIBERTY... build/lane_group/views/lane_group_tt.lib \
+        --power build/signoff/canceller/power/instances.tsv \
+        --macro-mw fakeram_256x64=2.5
+
+``LIBERTY...`` stands for the kit's typical Liberty files that the sign-off's
+power item reads (INVBUF, SIMPLE, AO, OA and SEQ in RVT, LVT and SLVT) and the
+two memory models. The runs at ``DENSE_TAPS`` = 4 and with every module kept
+used the same synthesis script, with the top parameter set and the hierarchy
+kept for counting, and they are not part of the flow.
+
 Floorplan
 =========
 
@@ -1087,10 +1418,12 @@ partition in run 017, 2.10% at ``u_group3``'s supply terminal in run 115), and
 the split was revised once to 2.2% at the top (15.4 mV of 0.7 V) and 0.8%
 inside a partition (5.6 mV). The sum stays 3%, and the summed-drop check
 holds it at each copy and rail. At placement, the flow's
-own analysis, fed at the bump pins, gives the figures below. It takes 25 mW
-for each partition (its share of the planned 110 to 120 mW, with its two
-128x64 memories at 3 mW each), 2.5 mW for each capture memory and the top's
-cells at an activity of 0.2, 109 mW in all. The kit gives M8 and M9 no
+own analysis, fed at the bump pins, gave the figures below when it took
+25 mW for each partition (its share of the first plan's 110 to 120 mW, with
+its two 128x64 memories at 3 mW each), 2.5 mW for each capture memory and
+the top's cells at an activity of 0.2, 109 mW in all. The partitions draw
+52.6 mW each (run 018), and the flow now takes 52 mW for each. In run 118
+it gives 6.89 mV (1.09% of 0.63 V) on VDD and 6.64 mV on VSS at placement. The kit gives M8 and M9 no
 resistance, so they take M7's 0.01 kohm/um here. These are estimates until
 sign-off measures the drop at the workload's power.
 
