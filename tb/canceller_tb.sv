@@ -2103,14 +2103,64 @@ module canceller_tb;
     end
   endtask
 
+  // After a link reset the window rows read as the symbol 00 until they are written again. The adapter sends one codeword
+  // in every UI, which is 00 on three wires, so there the written rows equal the unwritten ones. Window 0 at delay 21
+  // reads only rows written since the reset, and window 1 at delay 510 reads unwritten rows for the first 125 cycles, so
+  // all eight window taps of those wires take the same updates until they are frozen. For the 160 cycles before the
+  // reset the complement goes out, which is -1 on the same wires and fills every row of the memories. An unwritten row
+  // that is read as an old one therefore shows as window taps that differ.
+  task automatic check_unwritten_rows(input logic [2:0] codeword, input int other_wire);
+    int released;
+    int first_window;
+    int value;
+    int moved;
+
+    for (int g = 0; g < 4; g++) begin
+      write_register(cfg1_address(g), cfg1_value(21, 510));
+    end
+    u_tx.constant_word = {16{~codeword}};
+    u_tx.constant_words = 1;
+    link_cycles(160);
+    u_tx.constant_word = {16{codeword}};
+    link_cycles(2);
+    assert_resets(1, 0, 16, 0);
+    released = cycle;
+    wait_link_ready();
+    if (cycle - released < 200) begin
+      link_cycles(200 - (cycle - released));
+    end
+    freeze_all(4'hF);
+    u_tx.constant_words = 0;
+    $display("NOTE codeword %03b: taps frozen %0d cycles after the link reset", codeword, cycle - released);
+
+    moved = 0;
+    for (int g = 0; g < 4; g++) begin
+      for (int w = 0; w < 4; w++) begin
+        if (w == other_wire) begin
+          continue;
+        end
+        read_coefficient(g, w, 6 * DENSE_TAPS, first_window);
+        moved += (first_window != 0);
+        for (int k = 1; k < 8; k++) begin
+          read_coefficient(g, w, 6 * DENSE_TAPS + k, value);
+          if (value != first_window) begin
+            fail($sformatf("codeword %03b, group %0d wire %0d: window tap %0d is %0d and tap 0 is %0d, though every row holds 00",
+                           codeword, g, w, k, value, first_window));
+          end
+        end
+      end
+    end
+    if (moved == 0) begin
+      fail($sformatf("codeword %03b: no window tap was updated after the link reset", codeword));
+    end
+  endtask
+
   task automatic test_taps();
     int neighbours [4];
     int earlier [4][4][2];
     int tied [2][DENSE_TAPS];
     int value;
     int moved;
-    int released;
-    int first_window;
 
     // The first reflection lands on window tap 2 at 4 LSB, so that the exact residual meets a tap off the window's start
     // whose triple and single value differ in their middle bits.
@@ -2233,45 +2283,11 @@ module canceller_tb;
       end
     end
 
-    // After a link reset the window rows read as the symbol 00 until they are written again. From just before the reset
-    // the adapter sends codeword 111 in every UI, which is 00 on wires 1 to 3, so there the written rows equal the unwritten
-    // ones and all eight window taps of such a wire take the same updates for good. At these delays the first written row
-    // is read about 125 cycles after the reset, and the taps run past that before they are frozen, so an unwritten row that
-    // is read as a written one shows as taps that differ.
+    // unwritten window rows after a link reset, with wire 1 and then wire 0 carrying the codeword's -3
     u_rx.checking = 0;
-    for (int g = 0; g < 4; g++) begin
-      write_register(cfg1_address(g), cfg1_value(510, 511));
-    end
-    link_cycles(20);
-    u_tx.constant_word = {4{12'hFFF}};
-    u_tx.constant_words = 1;
-    link_cycles(2);
-    assert_resets(1, 0, 16, 0);
-    released = cycle;
-    wait_link_ready();
-    if (cycle - released < 200) begin
-      link_cycles(200 - (cycle - released));
-    end
-    freeze_all(4'hF);
-    u_tx.constant_words = 0;
-    $display("NOTE taps frozen %0d cycles after the link reset", cycle - released);
-    moved = 0;
-    for (int g = 0; g < 4; g++) begin
-      for (int w = 1; w < 4; w++) begin
-        read_coefficient(g, w, 6 * DENSE_TAPS, first_window);
-        moved += (first_window != 0);
-        for (int k = 1; k < 8; k++) begin
-          read_coefficient(g, w, 6 * DENSE_TAPS + k, value);
-          if (value != first_window) begin
-            fail($sformatf("group %0d wire %0d: window tap %0d is %0d and tap 0 is %0d, though every row holds the symbol 00", g,
-                           w, k, value, first_window));
-          end
-        end
-      end
-    end
-    if (moved == 0) begin
-      fail("no window tap was updated after the link reset");
-    end
+    check_unwritten_rows(3'b111, 0);
+    freeze_all(0);
+    check_unwritten_rows(3'b001, 1);
     check_all_registers();
   endtask
 
