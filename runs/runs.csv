@@ -37,3 +37,6 @@ run,level,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflow,DRC
 018,lane_group,sign-off,+37.0,0.0,+12.2,0,0,9681,12.8%,018-own-extraction.rst,"reset bound from the port, flow timed on its own extraction read back; whole run with --record: SIGNOFF PASS, 28 checks"
 117,canceller,flow and flat (flow extraction),+75.5 (flow),0.0,+5.8 (flow),0,0,1783,2.5%,117-clock-balance.rst,"LVT top tree, clock balance by threshold swaps, noise cures off, M7 at 10.368 um; flat +45.3/+5.7 ps, 12 budget misses"
 118,canceller,flow and flat (flow extraction),+74.7 (flow),0.0,+5.7 (flow),0,0,1768,7.3%,118-afe-ports-copy-lead.rst,"SLVT AFE sample buffers under their pins without hold buffers, top shift outputs at 3,700 ps, per-copy lead balance; flat +45.3/+5.56 ps, 0 budget misses"
+119,lane_group,sign-off,+37.0,0.0,+12.2,0,0,9681,12.8%,119-whole-signoff.rst,"make signoff from a fresh checkout with --record: SIGNOFF PASS, 28 checks"
+119,canceller,sign-off,+95.8,0.0,+3.5,0,0,1658,7.4%,119-whole-signoff.rst,"SIGNOFF PASS, 29 checks; top drop 1.36%"
+119,both,flat timing and checks,+49.6,0.0,+2.73,,,,,119-whole-signoff.rst,"sign-off parasitics; 0 budget misses; summed drop 14.68 mV; scan flush, reset on final netlists and hand-off pass"

@@ -3,19 +3,19 @@ canceller,bench_lms_loop_cycles,8
 canceller,bench_rx_bits_per_clock,48
 canceller,bench_rx_latency_cycles,8
 canceller,bench_tx_bits_per_clock,48
-canceller,cell_area_um2,1715.44
+canceller,cell_area_um2,1657.64
 canceller,core_area_um2,129776
 canceller,die_area_um2,129776
-canceller,excepted_endpoints,1292
-canceller,exceptions,18
-canceller,hold_slack_ns,0.011482
-canceller,max_delays_ns,12.191
+canceller,excepted_endpoints,1296
+canceller,exceptions,19
+canceller,hold_slack_ns,0.00353
+canceller,max_delays_ns,12.541
 canceller,period_ns,0.941
-canceller,power_mw,227.134
-canceller,setup_slack_ns,0.11547
-canceller,synth_cells,7616
+canceller,power_mw,228.723
+canceller,setup_slack_ns,0.095837
+canceller,synth_cells,7610
 canceller,timed_endpoints,11544
-canceller,wire_length_um,204635
+canceller,wire_length_um,203984
 lane_group,bench_lms_loop_cycles,8
 lane_group,bench_rx_bits_per_clock,48
 lane_group,bench_rx_latency_cycles,8
