@@ -15,10 +15,12 @@ is ASAP7.
 Function, registers and port behaviour are in the interface specification,
 and the derivations behind the floorplan, the clocking and the budgets are in
 the plan. Every figure here names the run that made it, as kept in the run
-table. The partition is signed off (run 018). The top is not yet: its last
-whole sign-off (run 115) ended OPEN on the drop item, which has passed since
-the drop split was revised, and its final layout (run 117) has no finished
-sign-off run (see "Open items").
+table. Both levels are signed off. In run 119, ``make signoff`` at commit
+f8526c8 rebuilt both levels from a fresh checkout and gave
+``SIGNOFF PASS lane_group`` (28 checks) and ``SIGNOFF PASS canceller``
+(29 checks), and every check of the project's own passed. Its layout, the
+same as that of run 118's last trial, is the final one. The release runs
+(``signoff run --release``) are recorded in ``runs/``.
 
 Outline and placement
 =====================
@@ -30,14 +32,14 @@ south edge against the AFE and the groups in the AFE's order from west to
 east. Any other orientation moves the AFE pins off their slices.
 
 =================== ==========================================
-item                value (run 117)
+item                value (run 119)
 =================== ==========================================
 die                 509.706 x 254.610 um (129,776 um2)
 partition copies    113.130 x 169.830 um each, all R0
 channels            11.286 um between copies, 11.664 um to the
                     west and east edges, 11.340 um to the south
 north band          73.440 um tall
-top standard cells  10,589, of which 3.3% SLVT
+top standard cells  10,761, of which 7.4% SLVT
 signal layers       M1 to M7, the clock on M4 to M7
 supply layers       M1, M2, M5 and M6 over the cells, M7 to M9
                     over the whole die
@@ -62,7 +64,7 @@ plan for chip signals over the block.
 Pins
 ====
 
-The pins below are read from the final DEF of run 117. Each signal pin is a
+The pins below are read from the final DEF of run 119. Each signal pin is a
 rectangle at the die edge, 0.024 x 0.300 um on M5 at the south edge,
 0.024 x 0.084 um on M5 at the north edge and 0.084 x 0.024 um on M4 at the
 west edge. The east edge has no pin. Positions give the pin centres along
@@ -172,10 +174,17 @@ their edge, x for the south and north edges and y for the west edge.
      - see "Bump map and feed points"
 
 That is 741 signal pins. The AFE pins of each group lie below the partition
-pins that they feed, on the same layer, so that the top's wire is one
-vertical segment across the south channel. Where that place fell on an M5
-supply strap, the pin moved sideways by whole M5 tracks (52 of the 512 AFE
-pins when the pin step learned this, in run 105).
+pins that they feed, on the same layer, so that the top's route crosses the
+south channel straight up. Where that place fell on an M5 supply strap, the
+pin moved sideways by whole M5 tracks (52 of the 512 AFE pins when the pin
+step learned this, in run 105).
+
+Each sample pin drives an SLVT port buffer (BUFx4_ASAP7_75t_SL) placed in
+the south channel straight above it, and that buffer drives the partition
+pin. Neither of its nets carries a hold buffer (run 118 on). The hold repair
+ahead of the clock balance used to put one or two there, which used up the
+top's 40 ps share at SS and which the balanced top did not need. In the final
+DEF of run 119 all 384 sample buffers stand within 0.4 um of their pin's x.
 
 ===== ============================ =========================== ======================
 group samples                      symbols                     AFE pins, x (um)
@@ -193,7 +202,7 @@ orders them.
 The top's floorplan check (``make check-top-floorplan``) holds the die, the
 partition and memory places, the keep-out, the pin edges, layers and spans
 above, the routing layers, the scan chains and the SLVT share. It passes on
-the final DEF of run 117.
+the final DEF of run 119.
 
 Process-monitor keep-out
 ========================
@@ -208,7 +217,7 @@ itself belongs from 120.437, 183.170 to 140.437, 203.170 um.
 In that area the block has a placement blockage, routing obstructions on M1
 to M7 and no rows, so no cell, tap or fill lands in it. Only the top's M8 and
 M9 supply straps cross it (1.6 um wide, one every 8 um per rail). The final
-DEF of run 117 holds no wire or via of any signal or supply net on M1 to M7
+DEF of run 119 holds no wire or via of any signal or supply net on M1 to M7
 inside it. The area's x range covers the last 6.4 um of ``u_group0``'s north
 edge and the first 6.4 um of ``u_group1``'s, where the partitions keep no
 pin. The block's own wires go around it:
@@ -301,19 +310,18 @@ it flows in equal measure through ``VDD`` and ``VSS``.
 ================ ========== ===================== ==========
 part             power (mW) current per rail (mA)  run
 ================ ========== ===================== ==========
-one partition    52.58      75.1                  018
-whole block      227.13     324.5                 115
-top alone        18.45      26.4                  115
+one partition    52.58      75.1                  119
+whole block      228.72     326.7                 119
+top alone        18.41      26.3                  119
 ================ ========== ===================== ==========
 
-Run 115 counted each partition with run 017's 52.17 mW, so the top alone is
-the whole block less four times that. Averaged over the bumps, the whole
-block's current is 5.4 mA a VDD bump and 5.9 mA a VSS bump. The current of
-single bumps has not been measured. The memories' power is the figure that
-sign-off is told (3 mW for each ``fakeregfile_128x64``, 2.5 mW for each
-``fakeram_256x64``), so all of these are estimates. A sign-off run on run
-117's layout read 228 mW for the whole block, with each partition at run
-018's 52.58 mW.
+The top's sign-off counts each partition with the 52.58 mW of the
+partition's own sign-off run, so the top alone is the whole block less four
+times that. Averaged over the bumps, the whole block's current is 5.4 mA a
+VDD bump and 5.9 mA a VSS bump. The current of single bumps has not been
+measured. The memories' power is the figure that sign-off is told (3 mW for
+each ``fakeregfile_128x64``, 2.5 mW for each ``fakeram_256x64``), so all of
+these are estimates.
 
 Static IR drop
 --------------
@@ -336,11 +344,11 @@ top's from the bump feed points to each partition's supply terminal.
    * - partition, VDD
      - 0.8%, 5.6 mV
      - 0.738%, 5.17 mV, at a window memory
-     - 018
+     - 119
    * - partition, VSS
      - 0.8%, 5.6 mV
      - 0.730%, 5.11 mV
-     - 018
+     - 119
    * - top, VDD, M7 every 10.8 um
      - 2.2%, 15.4 mV
      - 2.10%, 14.7 mV at ``u_group3``
@@ -348,34 +356,29 @@ top's from the bump feed points to each partition's supply terminal.
    * - top, VDD, M7 every 10.368 um
      - 2.2%, 15.4 mV
      - 1.36%, 9.51 mV at ``u_group3``
-     - 117, sign-off run not finished
+     - 119
    * - top, VSS, M7 every 10.368 um
      - 2.2%, 15.4 mV
      - 1.35%, 9.46 mV at ``u_group2``
-     - 117, sign-off run not finished
+     - 119
    * - partition and top summed, VDD
      - 3%, 21 mV
-     - 19.8 mV at ``u_group3``
-     - 116, on run 115's top
+     - 14.68 mV at ``u_group3``
+     - 119
 
-The figures of run 117 come from the drop item of a sign-off run on run
-117's layout. That item passed, but the run stopped before its last checks
-and wrote no report, so it is not yet in the run table. The drop at each
-copy's terminal in that run was as follows.
+The summed-drop check (``make summed-drop``) adds the partition's worst drop
+to the top's drop at each copy's terminal. In run 119 every sum stays at
+least 6.3 mV inside 21 mV:
 
-========== =========== ===========
-copy       VDD (mV)    VSS (mV)
-========== =========== ===========
-u_group0   8.98        8.90
-u_group1   8.78        8.70
-u_group2   8.47        9.46
-u_group3   9.51        8.54
-========== =========== ===========
-
-The summed-drop check (``make summed-drop``) has not run on run 117's
-layout, so its figure is to be measured by the release run. Adding the
-measured parts gives 5.17 + 9.51 = 14.7 mV for VDD at ``u_group3``, well
-inside 21 mV.
+========== ============ ============ ============ ============
+copy       top, VDD     top, VSS     summed, VDD  summed, VSS
+           (mV)         (mV)         (mV)         (mV)
+========== ============ ============ ============ ============
+u_group0   8.98         8.90         14.15        14.00
+u_group1   8.78         8.70         13.94        13.81
+u_group2   8.47         9.46         13.64        14.57
+u_group3   9.51         8.54         14.68        13.65
+========== ============ ============ ============ ============
 
 Most of the top's drop comes from the way the analysis lumps a partition's
 current. It joins the copy's M6 straps at one terminal on its centre line,
@@ -383,7 +386,7 @@ so the whole copy's current runs along a short stretch of M6 to that point.
 With M7 every 10.8 um the copies sat differently against the M7 straps, and
 ``u_group3`` read 14.7 mV against 8.8 mV at ``u_group0`` (run 115). We
 re-pitched M7 so that every copy sees the same straps, and the figures of
-run 117 above show the copies now within 1.1 mV of each other.
+run 119 above show the copies now within 1.1 mV of each other.
 
 Clocks
 ======
@@ -425,61 +428,70 @@ its timing views count that delay into every arc. So that the registers of
 both levels are clocked together, the top's tree clocks each partition pin
 earlier than its own registers by the partition's mean clock arrival. We
 take that arrival from the partition's views step, which measures it at SS
-and FF (227.5 and 135.8 ps for run 018's partition, on the flow's own
-extraction). After routing, a clock
+and FF (227.5 and 135.8 ps in run 119, on the flow's own extraction).
+After routing, a clock
 balance stage measures the lead on the extracted top at both corners and
-swaps the threshold flavour of the buffers in the top's branch until both
-corners come as close as they can.
+swaps the threshold flavour of the buffers in the top's branch and in the
+four branches to the partition pins, taking the combination with the
+smallest lead error over the four copies at both corners.
 
 ===================================== ============ ============
-lead of the partition pins (run 117)  SS           FF
+lead of the partition pins (run 119)  SS           FF
 ===================================== ============ ============
 aim, the partition's insertion        227.5 ps     135.8 ps
-as routed, before the balance         206.4 ps     124.9 ps
-after the balance                     231.3 ps     132.9 ps
-left over                             +3.8 ps      -2.9 ps
+as routed, before the balance         207.1 ps     121.9 ps
+after the balance, per copy           230.0 to     130.9 to
+                                      231.8 ps     132.1 ps
+left over, per copy                   +2.5 to      -3.7 to
+                                      +4.3 ps      -4.9 ps
 ===================================== ============ ============
 
-Timed flat, the same layout gives the arrivals below. They count from the
-``link_clk`` pin and are the mean of the early and late arrival, and a spread
-is the range over the registers of that level. The figures rest on the
-flow's own extraction of both levels (run 117's flat timing), which for the
-partition agrees with sign-off's to about 1 ps (run 018).
+The balance works on the flow's own extraction, and the lead above rests on
+it. Run 118's last layout gave the same report. Timed flat on sign-off's
+extraction of both levels, the layout gives the arrivals below. They count
+from the ``link_clk`` pin and are the mean of the early and late arrival,
+and a spread is the range over the registers of that level.
 
 =============================================== ================ ================
-link_clk arrival, ps (run 117, flat)            SS               FF
+link_clk arrival, ps (run 119, flat)            SS               FF
 =============================================== ================ ================
-partition clock pins                            248.7 to 250.9   154.4 to 157.4
-spread of the four pins                         2.2              3.0
-partition insertion, pin to registers, mean     231.8 to 232.1   137.9 to 138.1
-partition registers, mean, per copy             480.7 to 483.0   292.4 to 295.5
-spread within a copy                            17.2             13.8
-top registers, mean                             481.4            289.0
-spread over the top's registers                 35.2             35.6
-all registers, mean                             481.7            293.5
+partition clock pins                            223.7 to 230.1   148.6 to 152.1
+spread of the four pins                         6.4              3.5
+partition insertion, pin to registers, mean     231.6 to 231.8   138.9 to 139.4
+partition registers, mean, per copy             455.5 to 461.8   288.0 to 291.0
+spread within a copy                            16.5             14.3
+top registers, mean                             457.2            281.6
+spread over the top's registers                 22.7             25.2
+all registers, mean                             458.2            288.8
 =============================================== ================ ================
 
-So at SS the top's registers and the partitions' lie within 1.6 ps of each
-other on average, and at FF the partitions' run 3.4 to 6.5 ps later. The TT
-corner was not timed at the top. For the partition alone, sign-off measured
-a mean arrival of 236.4 ps (SS), 175.3 ps (TT) and 140.5 ps (FF), a skew of
-16.6 ps and a largest clock slew of 42.8 ps at TT (run 018).
+So at SS each copy's registers lie -1.7 to +4.6 ps from the top's on
+average, and at FF each copy's run 6.4 to 9.4 ps later. With sign-off's
+extraction the pins of ``u_group2`` and ``u_group3`` come 4.8 to 6.4 ps
+after the west pair at SS, which the flow's extraction did not show. At FF
+the partition's insertion in place is also 3.1 to 3.6 ps longer than its
+views give, and the balance left the lead up to 4.9 ps short. Flat timing
+does not run the TT corner. There, the top's sign-off puts the top's
+registers at a mean of 345.2 ps, with a largest clock slew of 29.6 ps
+(run 119). For the partition alone, sign-off measured a mean arrival of
+236.4 ps (SS), 175.3 ps (TT) and 140.5 ps (FF), a skew of 16.6 ps and a
+largest clock slew of 42.8 ps at TT (run 119).
 
 Note that the port budgets below count from the mean clock arrival at the
 top's registers, not from the clock pin. For them to hold as signed off, the chip's
 own interface registers must be clocked level with the block's registers.
 A chip that clocks the AFE and the adapter from the same link clock therefore
 delivers ``link_clk`` to the block's pin earlier than to those registers by
-that arrival (481.4 ps at SS and 289.0 ps at FF in run 117), just as the top
+that arrival (457.2 ps at SS and 281.6 ps at FF in run 119), just as the top
 leads its partitions.
 
 Fabric clock tree
 -----------------
 
 ``fabric_clk`` has no partition sink. It gets a plain tree in the north-west,
-built by the tree builder. At the clock tree stage of run 117, with placement
-parasitics, its latency at SS was 107.8 to 127.5 ps (skew 19.8 ps). This is
-an estimate, and the routed figure is to be measured by the release run.
+built by the tree builder. On the routed top, sign-off puts its clock pins
+at 109.1 to 111.5 ps at SS (mean 110.4 ps), with means of 82.1 ps at TT and
+66.3 ps at FF (run 119).
 
 Resets
 ======
@@ -550,7 +562,7 @@ chain     runs through             clock        flops      output
 
 Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``, and chains ``4g`` to
 ``4g+3`` are those of partition ``g``. The lengths and output polarities are
-those traced on the final netlists of run 117's top and run 018's partition.
+those traced on the final netlists of both levels in run 119.
 The scan flop has only an inverted output, so the data inverts at every step
 and a chain's output is true or inverted as its path gives. The longest
 chain sets the load time. One load of all chains in parallel takes 2,203
@@ -585,9 +597,7 @@ shifts.
 
 The scan flush (``make scan-flush``) shifts a pattern through all 20 chains
 of the assembled final netlists and compares at least 512 bits of each. It
-passed on all 20 chains in run 116 (run 115's top with run 017's partition).
-On run 117's layout it has not run yet, and it is to be measured by the
-release run.
+passed on all 20 chains in run 119.
 
 Port budgets of the top
 =======================
@@ -610,8 +620,8 @@ In shift mode both clocks run at 10 ns and ``scan_en`` is held at 1. Every
 input keeps 4,000 ps outside. Outputs keep 4,000 ps outside, except those
 that a partition drives (``afe_tx_symbol`` and ``scan_out[15:0]``), which
 keep 3,700 ps. The partition's own outputs already keep 4,000 ps behind its
-pins, so the top's route needs a share of its own. Run 117 was laid out and
-timed while these ports still kept 4,000 ps.
+pins, so the top's route needs a share of its own. The layout has been built
+and timed with 3,700 ps from run 118 on.
 
 ========================== ===================================================
 assumption                 value
@@ -629,10 +639,9 @@ behind each pin. The constraints are ``constraints/canceller_func.sdc`` and
 the same budgets, drivers and loads, and fails a constraint that loosens
 them.
 
-At the top's last whole sign-off (run 115) every budget was met, with setup
-+115.5 ps at SS and hold +11.5 ps at FF over both modes. On run 117's layout
-the flow's own timing after the clock balance read setup +75.5 ps and hold
-+5.8 ps.
+At the top's sign-off (run 119) every budget was met, with setup +95.8 ps
+at SS and hold +3.5 ps at FF over both modes. On the same layout the flow's
+own timing after the clock balance read setup +81.2 ps and hold +5.7 ps.
 
 Partition budgets and flat timing
 =================================
@@ -714,53 +723,39 @@ run   layouts                  setup, SS      hold, FF      budget check
 116   top 115, partition 017   +4.28 ps       +11.49 ps     first form of the check, which
                                                             did not track slack
 117   top 117, partition 018   +45.30 ps      +5.70 ps      12 misses
+118   top 118, partition 018   +45.30 ps      +5.56 ps      no miss
+119   top 119, partition 119   +49.61 ps      +2.73 ps      no miss, on sign-off's
+                                                            parasitics
 ===== ======================== ============== ============= ==============================
 
-Run 117 is the latest, and it rests on the flow's own extraction of both
-levels. Paths inside each copy keep the partition's own slack there
-(+45.30 ps at SS and +12.22 ps at FF). The worst boundary slack of each copy
-in functional mode:
+Runs 117 and 118 time the flow's own extraction of both levels. Run 119 times
+the netlists and parasitics that the two sign-off runs judged, and the
+hand-off carries its report. Paths inside each copy keep the partition's own
+slack there (+49.61 ps at SS and +12.17 ps at FF). The worst boundary slack
+of each copy in functional mode (run 119):
 
 ========== ================================ ================================
 copy       setup, SS (interface)            hold, FF (interface)
 ========== ================================ ================================
-u_group0   +78.2 ps (``afe_tx_symbol``)     +29.4 ps (``afe_rx_sample``)
-u_group1   +76.6 ps (``afe_tx_symbol``)     +18.6 ps (``afe_rx_sample``)
-u_group2   +75.9 ps (``afe_tx_symbol``)     +16.1 ps (``afe_rx_sample``)
-u_group3   +78.2 ps (``afe_tx_symbol``)     +17.5 ps (``afe_rx_sample``)
+u_group0   +93.6 ps (``afe_tx_symbol``)     +5.8 ps (``afe_rx_sample``)
+u_group1   +93.7 ps (``afe_tx_symbol``)     +5.9 ps (``afe_rx_sample``)
+u_group2   +87.0 ps (``afe_tx_symbol``)     +2.7 ps (``afe_rx_sample``)
+u_group3   +88.6 ps (``afe_tx_symbol``)     +4.2 ps (``afe_rx_sample``)
 ========== ================================ ================================
 
-Every boundary path has positive slack, but the budget check finds 12
-places where one level used more than its share:
+No level uses more than its share of the revised set, at any copy and in
+either mode, so every copy and the top close flat against the one revised
+set. The least margin is at ``u_group2``. Its AFE samples reach the
+partition pin 5.4 ps after the partition's mean register clock at FF, and
+its AFE outputs leave 1.6 ps of the top's share unused at SS.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 28 26 46
-
-   * - where
-     - miss
-     - cause
-   * - ``afe_rx_sample``, every copy, func SS
-     - arrival 32.0 to 74.8 ps over, ``u_group0`` the worst
-     - the top takes 72.0 to 114.8 ps from its pin to the partition pin
-       against its 40 ps share, because the route stage puts hold buffers
-       behind the port buffers
-   * - ``afe_tx_symbol``, every copy, shift SS
-     - required time 24.2 to 26.0 ps short
-     - the top's ports kept 4,000 ps outside, as the partition's pins do,
-       which left the top's route from the partition pin to its port no
-       share
-   * - ``scan_out``, every copy, shift SS
-     - required time 91.4 to 220.2 ps short
-     - the same
-
-The shift constraints now keep 3,700 ps at the top's ports that a partition
-drives, which leaves the top's route 300 ps. No flat run has timed that change
-yet. The partition absorbs the AFE input miss, because its own side of those
-paths keeps 311 ps of its share unused at SS (run 117). Still,
-``make flat-timing`` fails on these misses, and so ``make signoff`` fails
-too. The job is done only when every copy and the top close flat against the
-one revised set.
+Run 117 had 12 misses. The AFE sample inputs of every copy arrived 32.0 to
+74.8 ps late at SS, because the hold repair had put buffers behind the port
+buffers. In shift mode the AFE and scan outputs missed by 24.2 to 220.2 ps,
+because the top's ports kept the same 4,000 ps as the partition's pins and
+left the top's route no share. Run 118 removed them with the sample port
+buffers described under "Pins" and the 3,700 ps of "Port budgets of the
+top".
 
 Estimates and limits of the results
 ===================================
@@ -782,31 +777,17 @@ their names suggest:
 - ASAP7 has one set of RC rules, which serves the slow and the fast corner.
 - The kit has no LVS deck, so sign-off traces the GDS's metal and vias to the
   cells' pins and extracts no device. Its DRC ran on 266 of the die's 1,326
-  windows (run 115), and it does not judge the markers of the rules that
+  windows (run 119), and it does not judge the markers of the rules that
   stock blocks break too.
 - The top's sign-off times the partitions by their Liberty views, not flat.
   Flat timing across both levels is the project's own script.
-- The clock and flat timing figures of run 117 rest on the flow's extraction,
-  not on sign-off's.
+- The clock balance, and so the lead figures in "Clocks", rest on the flow's
+  extraction. Flat timing of run 119 uses sign-off's, which puts the east
+  pair of partition pins up to 6.4 ps after the west pair at SS.
 
 Open items
 ==========
 
-- **Top sign-off of the final layout.** The last whole sign-off of the top
-  is run 115 (``SIGNOFF OPEN``, open on the drop item, which has passed since
-  the split was revised). A run on run 117's layout passed every item it
-  reached, but stopped before DRC, mutants, the levels check and the goals
-  and wrote no report. ``signoff run --release`` has not been run at either
-  level.
-- **Flat budget misses.** The 12 misses of run 117 above stand until a flat
-  run times a new layout. In run 117, keeping the sample ports out of the
-  top's hold repair left flat hold at -4.5 ps, so that change was undone
-  there.
-- **Checks on run 117's layout.** The summed drop, the scan flush and the
-  four-state reset check on the final netlists have not run on this layout.
-  Their figures are to be measured by the release run.
-- **Top clock at TT and the routed fabric clock.** Neither has been measured
-  on the final layout.
 - **Process monitor connections.** The block reserves the keep-out but gives
   the monitor no route out on M1 to M7, and only supply straps pass above
   it. How its signals and supply reach it must be agreed with the test team.
@@ -824,9 +805,11 @@ off, builds the top against those views and signs it off, and then runs the
 project's own checks. These are the floorplan and scan checks of both
 levels, the scan flush of all 20 chains, the four-state reset checks, flat
 timing with its fault case, and the summed drop. ``SIGNOFF_RECORD=--record``
-adds the figures to the run table. The whole run takes about two hours on
-the project's machine. The block is signed off only when this run gives
-``SIGNOFF PASS`` at both levels and every check passes.
+adds the figures to the run table. The block is signed off only when this
+run gives ``SIGNOFF PASS`` at both levels and every check passes. Run 119
+did so in 2 hours 29 minutes, with other jobs sharing the machine, and its
+four-state reset check on the final netlists passed both from X and with the
+windows off.
 
 ``make handoff`` collects the views for chip integration in
 ``build/handoff/``. It builds no layout. Every view is written from the
@@ -854,8 +837,8 @@ flat timing is run again on those.
      - every file with its checksum
 
 The manifest is written only when both levels' sign-off reports say
-``SIGNOFF PASS`` and every file that they judged is unchanged, so the
-hand-off cannot be completed until the top is signed off.
+``SIGNOFF PASS`` and every file that they judged is unchanged. Run 119
+wrote it.
 
 Single views can be rebuilt on their own:
 

@@ -61,6 +61,10 @@ memory's clock pin with the capture clock derated 5% early, where sign-off
 counts from a register 65 ps later on the same tree (+122.2 ps). Hold agrees
 within 2.2 ps (+5.7 against +3.5 ps).
 
+The hand-off manifest names the commit with a working tree that is not
+clean: the one changed file is ``runs/signoff.csv``, which the record of
+this same run had rewritten.
+
 Excerpts: ``runs/excerpts/lane_group_119.txt``,
 ``runs/excerpts/canceller_119.txt``, ``runs/excerpts/flat_timing_119.txt``
 and ``runs/excerpts/signoff_all_119.txt``.
