@@ -10,8 +10,14 @@ entered here in our own words with the fix that the specification now
 carries. A third set (C1 to C11) are faults of the implementation and of our
 own checks that the closure runs showed, each with the run that showed it.
 
-The last column names the test or run that covers the finding. Its state is
-given in the README's table of results and in ``runs/``.
+The last column names the test or run that covers the finding. Every bench
+run and cross-check case named there passed in the whole sign-off of run 119
+(``make signoff``, with the cross-check cases as the partition's second
+bench), and the bench runs passed again in the release runs of run 120. The
+floorplan checks, the four-state reset check, flat timing and the summed drop
+passed in run 119. The model study of S1 (``tests/cases/leak.txt``)
+is a committed output of the reference model that no run repeats; its
+cross-check case ``leak_saturate`` ran in run 119.
 
 ========= ===================================== ======== ===================================== =====================================
 id        failing case                          severity fix                                   covered by
@@ -99,8 +105,8 @@ C9        The routes left the west partition    medium   Clock balance also swap
 C10       M7's 10.8 um pitch did not divide     medium   M7 at 10.368 um                        Summed drop in run 119
           the partition pitch, so odd copies
           got one strap fewer (u_group3 2.10%)
-C11       The partition's own bench caught 80%  medium   Bench runs that observe the leak       Mutants in run 018 (own bench
-          of its mutants, below the release              timer, window bits and taps directly   96.7%)
+C11       The partition's own bench caught 80%  medium   Bench runs that observe the leak       Mutants in the release run 120
+          of its mutants, below the release              timer, window bits, unwritten rows     (own bench 100%)
           bar
 ========= ===================================== ======== ===================================== =====================================
 

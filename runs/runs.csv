@@ -40,3 +40,4 @@ run,level,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflow,DRC
 119,lane_group,sign-off,+37.0,0.0,+12.2,0,0,9681,12.8%,119-whole-signoff.rst,"make signoff from a fresh checkout with --record: SIGNOFF PASS, 28 checks"
 119,canceller,sign-off,+95.8,0.0,+3.5,0,0,1658,7.4%,119-whole-signoff.rst,"SIGNOFF PASS, 29 checks; top drop 1.36%"
 119,both,flat timing and checks,+49.6,0.0,+2.73,,,,,119-whole-signoff.rst,"sign-off parasitics; 0 budget misses; summed drop 14.68 mV; scan flush, reset on final netlists and hand-off pass"
+120,both,release sign-off,+37.0 / +95.8,0.0,+12.2 / +3.5,0,0,,,120-release.rst,"signoff run --release on run 119 layouts: SIGNOFF PASS lane_group (29) and canceller (30); own bench mutants 100% and 93.3%"
