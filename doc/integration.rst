@@ -757,6 +757,105 @@ left the top's route no share. Run 118 removed them with the sample port
 buffers described under "Pins" and the 3,700 ps of "Port budgets of the
 top".
 
+Hand-off constraints
+====================
+
+The hand-off carries each level's SDC of both modes in a form that reads on
+its own, with the handed netlist, SPEF and views and the kit's cells. The
+project's constraints take each budget's reference register from the sign-off
+tool's helper, which measures the loaded layout. ``make handoff`` calls that
+helper once per level and mode, on the netlist and parasitics that the
+level's sign-off run judged, with SS, TT and FF loaded together, and writes
+the register it returns into every port delay as
+``-reference_pin [get_pins NAME]``. The helper takes the register clock pin
+whose arrival stays nearest the mean arrival of its clock over the level's
+registers at all three corners, so one file serves every corner. A comment
+above each group of delays says so and names the run by its report's
+checksum, and the head of the budgets lists the layout's and parasitics'
+checksums with the mean and the register's own arrival at each corner. The
+handed files source nothing and set the clocks propagated. The reset inputs
+keep their delay without a reference register, as in the project's
+constraints, because their bounds count from the port.
+
+========== ========== =================================================== =================== =======================
+level      clock      reference register clock pin                        mean, SS/TT/FF (ps) register, SS/TT/FF (ps)
+========== ========== =================================================== =================== =======================
+canceller  link_clk   ``u_capture_buffer.post_remaining[2]$_SDFFE_PP0P_`` 457.2/345.2/281.6   456.6/345.4/282.1
+canceller  fabric_clk ``u_ahb_target.config_file[58]$_SDFFE_PP0P_``       110.4/82.1/66.3     110.4/82.1/66.2
+lane_group link_clk   ``u_symbol_history.history[4][4]$_SDFF_PP0_``       236.3/175.3/140.6   236.3/175.3/140.5
+========== ========== =================================================== =================== =======================
+
+The pins are ``CLK`` of these registers, found on the sign-off runs of
+run 119. Both modes give the same registers.
+
+The link reset's inner share
+----------------------------
+
+One constraint of the top ends inside the block. Of the link reset's 941 ps
+bound, the top's reset tree takes 350 ps from ``link_rst_n`` to the
+partition pins ``u_group*/link_rst_n``, and the partitions' own share begins
+there. The handed ``canceller_func.sdc`` keeps this line. The top's timing
+models leave it out, as they leave out every exception that ends on an inner
+pin. In ``canceller_ss.lib``, ``canceller_tt.lib`` and ``canceller_ff.lib``
+the pin ``link_rst_n`` has only a setup check against ``link_clk`` and one
+against ``fabric_clk``, with no hold or recovery check, and nothing of the
+350 ps share or of the 941 ps bound as such. The share lies wholly inside
+the block and was met at sign-off, so the chip owes nothing to it. Timed by
+the models, the reset's reach to its synchronizers shows only as those two
+setup checks at the pin, which the chip's timing applies to whatever drives
+``link_rst_n``. To see the share itself, the integrator must time the block
+from its handed netlist and SPEF with the partition's models and the handed
+SDC, as the hand-off check does. There it keeps 143.3 to 192.3 ps at SS.
+
+Check against the flat timing
+-----------------------------
+
+``make handoff-sdc-check`` reads each handed SDC in a session of its own per
+mode and corner (func and shift, SS for setup and FF for hold), with only the
+handed files. The top gets its netlist and SPEF with the partition's handed
+models, and the partition gets its own netlist and SPEF. The check fails on
+any warning or error while the SDC is read, on any port delay of the
+project's constraints that the handed SDC does not set alike, and on a
+boundary that flat timing times and the handed SDC leaves untimed. It then
+prints the boundary slack of every copy and interface beside that of the flat
+report, and writes the table to ``sdc_check/differences.txt`` in the
+hand-off's work folder. ``make handoff-sdc-check-negative`` shows it failing
+on a reference pin that does not exist and on a dropped output delay.
+
+On the layouts of run 119 it passed, and the handed SDCs give the boundary
+slack below, as handed minus flat over the four copies:
+
+============== ================= ================= ==========================
+interface      func, SS (ps)     func, FF (ps)     note
+============== ================= ================= ==========================
+afe_in         +0.68             +0.38
+afe_out        -0.92 to -0.91    -0.82 to -0.81
+tx_symbol,     +0.06 to +0.10    -0.09 to -0.05
+cfg,
+coef_index
+coef_value,    -1.79 to -0.32    -0.15 to +0.28    model against flat
+rx_data,
+capture_data
+scan_in        +0.68 to +0.70    +0.36 to +0.37    -4.46 to +0.70 in shift
+                                                   at SS, 5,468 ps of slack
+scan_out       -1.38 to -1.10    -0.87 to -0.40
+link_rst_n     -443.98 to        no hold check     the path ends at the pin
+               -439.40
+============== ================= ================= ==========================
+
+Shift mode gives the same figures within 0.01 ps except where noted. Most of
+the difference comes from the reference register. The flat timing takes the
+top register nearest the top's mean at each corner alone, and the handed SDC
+one register for all three corners, so a copy's inputs gain about what its
+outputs lose. The rest, up to 1.8 ps on the partitions' north outputs, is the
+partition's timing model against its flat netlist. At ``link_rst_n`` the handed session
+ends the path at the copy's pin, the 350 ps share in functional mode, while
+flat timing follows it through to the synchronizer, so the figures differ by
+the partition's own part of the reset path. In shift mode that gives +214.6
+to +214.9 ps. The partition alone with its handed SDC gives the same worst
+slack as with the project's SDC, except -0.52 ps at SS in functional mode
+(36.53 against 37.05 ps).
+
 Estimates and limits of the results
 ===================================
 
@@ -825,7 +924,8 @@ flat timing is run again on those.
    * - ``canceller/``, ``lane_group/``
      - for each level, the GDS, the LEF abstract, Liberty views at SS, TT
        and FF, the final netlist, SPEF at maximum RC (SS) and minimum RC
-       (FF), and the SDC of each mode (``func``, ``shift``)
+       (FF), and the SDC of each mode (``func``, ``shift``), which reads
+       on its own (see "Hand-off constraints")
    * - ``budgets/``
      - the partition's first and revised budget sets (constraints and
        sign-off configuration), a table of both, the flat timing behind the
@@ -852,6 +952,7 @@ target                          builds or checks
 ``make canceller-bumps``        renews the committed bump map
 ``make check-top-floorplan``    the top's floorplan and scan check
 ``make flat-timing``            flat timing of both levels
+``make handoff-sdc-check``      the handed SDCs against the flat timing
 ``make summed-drop``            partition and top drop at each copy
 ``make scan-flush``             the scan flush of all 20 chains
 =============================== ==============================================

@@ -13,6 +13,12 @@ HANDOFF_BUILD ?= build
 HANDOFF_SIGNOFF_DIR ?= $(HANDOFF_BUILD)/signoff
 HANDOFF_RUN_lane_group ?= $(HANDOFF_SIGNOFF_DIR)/lane_group
 HANDOFF_RUN_canceller ?= $(HANDOFF_SIGNOFF_DIR)/canceller
+# The top level handed off: its merged GDS and, above, its sign-off out folder
+# (HANDOFF_RUN_canceller). A later release points both at another top run of
+# the same design; the manifest still checks the GDS against that run's report.
+HANDOFF_GDS_lane_group ?= $(HANDOFF_BUILD)/lane_group/final/lane_group.gds
+HANDOFF_TOP_GDS ?= $(HANDOFF_BUILD)/canceller/final/canceller.gds
+HANDOFF_GDS_canceller = $(HANDOFF_TOP_GDS)
 HANDOFF_FLAT ?= $(FLAT)
 # Flat sessions side by side, one thread each
 HANDOFF_FLAT_JOBS ?= 2
@@ -23,7 +29,7 @@ HANDOFF_REVISION_COMMIT ?= 9307e41d5f837f20dea98acd06946dd103e902eb
 HANDOFF_FIRST_COMMIT = $(shell git rev-parse $(HANDOFF_REVISION_COMMIT)^)
 HANDOFF_FIRST_FLAT ?= runs/excerpts/flat_timing_108.txt
 
-.PHONY: handoff handoff-negative
+.PHONY: handoff handoff-negative handoff-sdc-check handoff-sdc-check-negative
 
 handoff_lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
 
@@ -64,7 +70,40 @@ $(eval $(call handoff_views,canceller,SS,$(HANDOFF)/canceller/canceller_ss.lib $
 $(eval $(call handoff_views,canceller,TT,$(HANDOFF)/canceller/canceller_tt.lib,$(HANDOFF_LANE_LEF),$(call handoff_lane_lib,TT)))
 $(eval $(call handoff_views,canceller,FF,$(HANDOFF)/canceller/canceller_ff.lib,$(HANDOFF_LANE_LEF),$(call handoff_lane_lib,FF)))
 
-handoff_views_of = $(HANDOFF)/$(1)/$(1).lef $(foreach corner,ss tt ff,$(HANDOFF)/$(1)/$(1)_$(corner).lib)
+# Stand-alone constraints of each mode
+# The helper finds each clock's reference register on the level's sign-off
+# layout and parasitics, with every corner loaded at once, and the hand-off
+# copy names that register instead of sourcing the helper.
+HANDOFF_SDC_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+# $(call handoff_constraints,LEVEL,MODE,BLOCK_LEFS,BLOCK_LIBS)
+define handoff_constraints
+$(eval $(call stamp_rule,$(HANDOFF_WORK)/references_$(1)_$(2).inputs,$(HANDOFF_RUN_$(1))/layout/final.def \
+    $(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_RUN_$(1))/parasitics/$(corner).spef) constraints/$(1)_$(2).sdc \
+    scripts/handoff/references.tcl flow/common/libraries.tcl flow/common/parasitics.tcl $(3) \
+    $(foreach corner,$(HANDOFF_SDC_CORNERS),$(subst CORNER,$(call handoff_lower,$(corner)),$(4)))))
+$(HANDOFF_WORK)/references_$(1)_$(2).tsv $(HANDOFF_WORK)/effective_$(1)_$(2).sdc &: $(HANDOFF_WORK)/references_$(1)_$(2).inputs
+	@mkdir -p $(HANDOFF_WORK)/logs
+	@echo "handoff: $(1) $(2) reference registers"
+	@rm -f $(HANDOFF_WORK)/references_$(1)_$(2).tsv
+	@HANDOFF_DESIGN=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNERS="$(HANDOFF_SDC_CORNERS)" \
+	    HANDOFF_DEF=$(HANDOFF_RUN_$(1))/layout/final.def HANDOFF_SPEF=$(HANDOFF_RUN_$(1))/parasitics/CORNER.spef \
+	    HANDOFF_SDC=constraints/$(1)_$(2).sdc HANDOFF_BLOCK_LEFS="$(3)" HANDOFF_BLOCK_LIBS="$(4)" \
+	    HANDOFF_REFERENCES=$(HANDOFF_WORK)/references_$(1)_$(2).tsv HANDOFF_EFFECTIVE=$(HANDOFF_WORK)/effective_$(1)_$(2).sdc \
+	    $(LAYOUT) scripts/handoff/references.tcl > $(HANDOFF_WORK)/logs/references_$(1)_$(2).log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_WORK)/logs/references_$(1)_$(2).log; exit 1; }
+$(HANDOFF)/$(1)/$(1)_$(2).sdc: $(HANDOFF_WORK)/references_$(1)_$(2).tsv constraints/$(1)_$(2).sdc scripts/handoff/standalone_sdc.py
+	@mkdir -p $$(@D)
+	python3 scripts/handoff/standalone_sdc.py --design $(1) --mode $(2) --sdc constraints/$(1)_$(2).sdc \
+	    --references $(HANDOFF_WORK)/references_$(1)_$(2).tsv --run $(HANDOFF_RUN_$(1)) \
+	    --corners $(HANDOFF_SDC_CORNERS) --out $$@
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_constraints,lane_group,$(mode))))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_constraints,canceller,$(mode),$(HANDOFF_LANE_LEF),$(HANDOFF)/lane_group/lane_group_CORNER.lib)))
+
+handoff_views_of = $(HANDOFF)/$(1)/$(1).lef $(foreach corner,ss tt ff,$(HANDOFF)/$(1)/$(1)_$(corner).lib) \
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc)
 
 # Hand-off files and their sources, a line each: LEVEL KIND TARGET SOURCE...
 # A copy takes its first source. A source @LEVEL/PATH lies in that level's
@@ -72,12 +111,12 @@ handoff_views_of = $(HANDOFF)/$(1)/$(1).lef $(foreach corner,ss tt ff,$(HANDOFF)
 # hand-off itself, and any other path in the checkout or the build.
 # Sign-off times SS with the maximum RC and FF with the minimum RC.
 define handoff_level_sources
-$(1) copy $(1)/$(1).gds $(HANDOFF_BUILD)/$(1)/final/$(1).gds
+$(1) copy $(1)/$(1).gds $(HANDOFF_GDS_$(1))
 $(1) copy $(1)/$(1).v @$(1)/layout/final.v
 $(1) copy $(1)/$(1)_max_rc.spef @$(1)/parasitics/SS.spef
 $(1) copy $(1)/$(1)_min_rc.spef @$(1)/parasitics/FF.spef
-$(1) copy $(1)/$(1)_func.sdc constraints/$(1)_func.sdc
-$(1) copy $(1)/$(1)_shift.sdc constraints/$(1)_shift.sdc
+$(1) made $(1)/$(1)_func.sdc constraints/$(1)_func.sdc @$(1)/layout/final.def $(foreach corner,$(HANDOFF_SDC_CORNERS),@$(1)/parasitics/$(corner).spef) $(2) $(foreach corner,ss tt ff,$(subst CORNER,$(corner),$(3)))
+$(1) made $(1)/$(1)_shift.sdc constraints/$(1)_shift.sdc @$(1)/layout/final.def $(foreach corner,$(HANDOFF_SDC_CORNERS),@$(1)/parasitics/$(corner).spef) $(2) $(foreach corner,ss tt ff,$(subst CORNER,$(corner),$(3)))
 $(1) made $(1)/$(1).lef @$(1)/layout/final.def @$(1)/parasitics/SS.spef constraints/$(1)_func.sdc $(2)
 $(1) made $(1)/$(1)_ss.lib @$(1)/layout/final.def @$(1)/parasitics/SS.spef constraints/$(1)_func.sdc $(subst CORNER,ss,$(3))
 $(1) made $(1)/$(1)_tt.lib @$(1)/layout/final.def @$(1)/parasitics/TT.spef constraints/$(1)_func.sdc $(subst CORNER,tt,$(3))
@@ -214,3 +253,70 @@ handoff-negative: $(call handoff_views_of,lane_group) $(HANDOFF_WORK)/files_lane
 	    grep -F "$$expected" $(HANDOFF_NEGATIVE)/$$fault.log || { echo "handoff negative: $$fault not reported"; cat $(HANDOFF_NEGATIVE)/$$fault.log; exit 1; }; \
 	done
 	@echo "handoff negative: the manifest check caught every fault"
+
+# Stand-alone constraints, read with the handed views only
+# Each level, mode and corner of the flat timing gets a session of its own,
+# with the kit's cells and the hand-off's files, as an integrator has them. The
+# check fails on any message while the SDC is read, on a port delay of the
+# project's constraints that the handed SDC does not give alike, and on a
+# boundary that flat timing times and the handed SDC leaves untimed.
+HANDOFF_CHECK := $(HANDOFF_WORK)/sdc_check
+HANDOFF_CHECK_LEVELS := lane_group canceller
+HANDOFF_CHECK_JOBS ?= 2
+
+# $(call handoff_check_session,LEVEL,MODE,CORNER,SDC,OUT_STEM)
+define handoff_check_session
+	rm -f $(5).check $(5).sdc; \
+	CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_HANDOFF=$(HANDOFF) CHECK_SDC=$(4) \
+	    CHECK_INSTANCES="$(if $(filter canceller,$(1)),$(FLAT_INSTANCES))" \
+	    CHECK_OUT=$(5).check CHECK_EFFECTIVE=$(5).sdc \
+	    $(LAYOUT) scripts/handoff/sdc_check.tcl > $(5).log 2>&1 \
+	    || echo "handoff sdc check: the $(1) $(2) $(3) session failed, see $(5).log"
+endef
+
+HANDOFF_CHECK_INPUTS = $(call handoff_views_of,lane_group) $(call handoff_views_of,canceller) \
+    $(HANDOFF_WORK)/files_lane_group.done $(HANDOFF_WORK)/files_canceller.done $(HANDOFF_WORK)/flat.done
+
+# $(call handoff_check_rule,LEVEL,SESSION)
+define handoff_check_rule
+$(HANDOFF_CHECK)/$(1)_$(2).check: $(HANDOFF_CHECK_INPUTS) scripts/handoff/sdc_check.tcl FORCE
+	@mkdir -p $(HANDOFF_CHECK)
+	@$$(call handoff_check_session,$(1),$(call flat_mode,$(2)),$(call flat_corner,$(2)),$(HANDOFF)/$(1)/$(1)_$(call flat_mode,$(2)).sdc,$(HANDOFF_CHECK)/$(1)_$(2))
+endef
+
+HANDOFF_CHECK_RESULTS := $(foreach level,$(HANDOFF_CHECK_LEVELS),$(foreach session,$(FLAT_SESSIONS),$(HANDOFF_CHECK)/$(level)_$(session).check))
+$(HANDOFF_CHECK_RESULTS): THREADS = 1
+$(foreach level,$(HANDOFF_CHECK_LEVELS),$(foreach session,$(FLAT_SESSIONS),$(eval $(call handoff_check_rule,$(level),$(session)))))
+
+HANDOFF_CHECK_ARGS = --project $(HANDOFF_WORK) --flat $(HANDOFF_FLAT) --instances $(FLAT_INSTANCES)
+handoff-sdc-check:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k -j $(HANDOFF_CHECK_JOBS) $(HANDOFF_CHECK_RESULTS); \
+	python3 scripts/handoff/sdc_check.py --dir $(HANDOFF_CHECK) $(HANDOFF_CHECK_ARGS) --levels $(HANDOFF_CHECK_LEVELS) \
+	    --sessions $(FLAT_SESSIONS) --table $(HANDOFF_CHECK)/differences.txt
+
+# The check must fail on a handed SDC whose reference register does not exist
+# and on one that lost a port delay. The top's functional SDC at SS serves for
+# both, and the unchanged file must pass the same session first.
+HANDOFF_CHECK_NEGATIVE := $(HANDOFF_CHECK)/negative
+handoff-sdc-check-negative: THREADS = 1
+handoff-sdc-check-negative: $(HANDOFF)/canceller/canceller_func.sdc $(HANDOFF_WORK)/effective_canceller_func.sdc $(HANDOFF_WORK)/flat.done
+	@rm -rf $(HANDOFF_CHECK_NEGATIVE) && mkdir -p $(HANDOFF_CHECK_NEGATIVE)/unchanged $(HANDOFF_CHECK_NEGATIVE)/pin $(HANDOFF_CHECK_NEGATIVE)/delay
+	@grep -q -- '-reference_pin \[get_pins {' $< || { echo "handoff sdc negative: no reference pin to break"; exit 1; }
+	@grep -q '^set_output_delay .* -max 330 \[get_ports {afe_tx_symbol\[\*\]}\]$$' $< || { echo "handoff sdc negative: no AFE output delay to drop"; exit 1; }
+	@cp $< $(HANDOFF_CHECK_NEGATIVE)/unchanged/canceller_func.sdc
+	@sed '0,/-reference_pin \[get_pins {/s//-reference_pin [get_pins {missing_/' $< > $(HANDOFF_CHECK_NEGATIVE)/pin/canceller_func.sdc
+	@grep -v '^set_output_delay .* -max 330 \[get_ports {afe_tx_symbol\[\*\]}\]$$' $< > $(HANDOFF_CHECK_NEGATIVE)/delay/canceller_func.sdc
+	@for fault in unchanged pin delay; do \
+	    folder=$(HANDOFF_CHECK_NEGATIVE)/$$fault; \
+	    $(call handoff_check_session,canceller,func,SS,$$folder/canceller_func.sdc,$$folder/canceller_func_SS); \
+	    python3 scripts/handoff/sdc_check.py --dir $$folder $(HANDOFF_CHECK_ARGS) --levels canceller --sessions func_SS \
+	        > $$folder/report.txt 2>&1; \
+	    echo $$? > $$folder/status; \
+	done
+	@[ "$$(cat $(HANDOFF_CHECK_NEGATIVE)/unchanged/status)" = 0 ] \
+	    || { tail -n 5 $(HANDOFF_CHECK_NEGATIVE)/unchanged/report.txt; echo "handoff sdc negative: the unchanged SDC fails already"; exit 1; }
+	@[ "$$(cat $(HANDOFF_CHECK_NEGATIVE)/pin/status)" != 0 ] && grep -F "not found" $(HANDOFF_CHECK_NEGATIVE)/pin/report.txt \
+	    || { echo "handoff sdc negative: the missing reference pin was not caught"; exit 1; }
+	@[ "$$(cat $(HANDOFF_CHECK_NEGATIVE)/delay/status)" != 0 ] && grep -F "not in the handed one" $(HANDOFF_CHECK_NEGATIVE)/delay/report.txt \
+	    || { echo "handoff sdc negative: the dropped output delay was not caught"; exit 1; }
+	@echo "handoff sdc negative: the check caught both faults"

@@ -314,12 +314,14 @@ def summary(flat, alone, instances, ports, clocks):
         out.append(text)
     out.append("")
 
-    out.append("Worst slack inside each partition, flat against the partition alone (ps)")
-    out.append(f"{'session':<12}" + "".join(f" {instance:>9}" for instance in instances) + f" {'alone':>9}")
+    out.append("Worst register-to-register slack inside each partition, flat against the partition alone (ps)")
+    out.append("  alone reg-reg is the partition's own register-to-register worst, so it can exceed the")
+    out.append("  alone column at the head, which also holds the paths from and to its ports.")
+    out.append(f"{'session':<12}" + "".join(f" {instance:>9}" for instance in instances) + f" {'alone reg-reg':>14}")
     for name, session in flat.items():
         alone_internal = alone[name]["internal"][alone[name]["top"]]["slack"]
         out.append(f"{name:<12}" + "".join(f" {session['internal'][instance]['slack']:9.2f}" for instance in instances)
-                   + f" {alone_internal:9.2f}")
+                   + f" {alone_internal:14.2f}")
     out.append("")
 
     setup = min((session["worst"], name) for name, session in flat.items() if session["check"] == "setup")

@@ -68,6 +68,16 @@ class Manifest:
                 self.fault(f"{level}: {local} differs from the {key} that sign-off judged "
                            f"(sha256 {sha256(local)[:16]}, report {expected[:16]})")
 
+    # A file of the build by its path from the project's root, as the reports
+    # name their inputs, or else by its path in the level's sign-off run
+    def named(self, path, level):
+        path = os.path.realpath(path)
+        for folder, prefix in ((self.args.build, "build"), (os.getcwd(), "")):
+            relative = os.path.relpath(path, os.path.realpath(folder))
+            if not relative.startswith(".."):
+                return os.path.join(prefix, relative)
+        return f"{os.path.relpath(path, os.path.realpath(self.runs[level]))} of the {level} sign-off run"
+
     # A source as a path, where it is one
     def resolve(self, source):
         if source.startswith("@"):
@@ -164,7 +174,7 @@ class Manifest:
             f"# commit {commit}, working tree {'clean' if not changed else f'not clean ({len(changed)} paths changed or untracked)'}",
         ]
         for level, (path, report) in self.reports.items():
-            lines.append(f"# sign-off {level}: {os.path.realpath(path)}, sha256 {sha256(path)}")
+            lines.append(f"# sign-off {level}: {self.named(path, level)}, sha256 {sha256(path)}")
             lines.append(f"#   verdict {report.get('verdict')}, release {str(report.get('release')).lower()}, "
                          f"version {report.get('version')}, {len(report.get('inputs', {}))} inputs checked")
             for key in sorted(report.get("inputs", {})):

@@ -104,19 +104,46 @@ def corner_table(stem):
     return ["The timing models stand at these corners:", ""] + lines
 
 
-def exception_note(levels):
+def model_checks(library, port):
+    """The (timing_type, related_pin) pairs of a port in a timing model."""
+    found = []
+    inside = False
+    related = None
+    with open(library) as text:
+        for line in text:
+            if re.match(r'\s*pin\("?([^")]+)"?\)', line):
+                inside = re.match(r'\s*pin\("?([^")]+)"?\)', line).group(1) == port
+            elif inside and "related_pin" in line:
+                related = line.split('"')[1]
+            elif inside and "timing_type" in line:
+                found.append((line.split(":")[1].strip(" ;\n"), related))
+    return found
+
+
+def exception_note(handoff, levels):
     """A timing model holds no exception that ends inside the block."""
     notes = []
+    text = []
     for level, _ in levels:
         with open(f"constraints/{level}_func.sdc") as sdc:
             for line in sdc:
                 if re.match(r"set_(max_delay|min_delay|false_path|multicycle_path)\b.*-(to|through) \[get_pins", line):
                     notes.append(f"    {line.strip()}")
+                    port = re.search(r"-from \[get_ports (\S+)\]", line)
+                    if not port:
+                        continue
+                    for corner in ("ss", "tt", "ff"):
+                        checks = model_checks(os.path.join(handoff, level, f"{level}_{corner}.lib"), port.group(1))
+                        listed = " and ".join(f"{kind} to {clock}" for kind, clock in checks) or "no check"
+                        text.append(f"In {level}_{corner}.lib, {port.group(1)} has {listed}.")
     if not notes:
         return []
     return ["A timing model holds only the block's boundary, so an exception that ends",
             "on an inner pin has no place in it. The models leave out these lines of the",
-            "functional constraints, which sign-off checked on the layout:", "", "::", ""] + notes + [""]
+            "functional constraints, which sign-off checked on the layout:", "", "::", ""] + notes + [""] + text + [
+            "The handed SDC keeps these lines. They are checked where the block is timed from",
+            "its handed netlist and parasitics with the partition's models, and not where it is",
+            "timed by its own model.", ""]
 
 
 def main():
@@ -175,9 +202,16 @@ def main():
         "hand-off models of the same corner.",
         "",
         "CORNERS",
-        "The SDC files are the committed constraints that sign-off judged. Their port",
-        "delays count from the mean clock arrival at the level's own registers, through",
-        "at_mean_arrival from the sign-off tool's sdc.tcl, which they source.",
+        "The SDC files are the committed constraints of each mode that sign-off judged,",
+        "written out so that they read on their own and source nothing. Each port delay",
+        "counts from the clock arrival at one named register of the level",
+        "(-reference_pin), the one whose arrival stays nearest the mean over the level's",
+        "registers at SS, TT and FF together. It was found on the layout and parasitics",
+        "of the level's sign-off run, which a comment in the file names with their",
+        "checksums, along with the mean and the register's own arrival at each corner.",
+        "The clock trees are inside the block, so the files set every clock propagated.",
+        "The reset inputs keep a delay without a reference register, because their",
+        "bounds count from the port.",
         "",
         "Parasitic corners",
         "-----------------",
@@ -189,7 +223,7 @@ def main():
     ]
     at = text.index("CORNERS")
     text[at:at + 1] = corner_table(os.path.join(args.handoff, args.level[0][0], args.level[0][0])) + \
-        exception_note(args.level)
+        exception_note(args.handoff, args.level)
 
     for level, run in args.level:
         corners = {corner: sha256(os.path.join(run, "parasitics", f"{corner}.spef")) for corner in ("SS", "TT", "FF")}
@@ -228,7 +262,9 @@ def main():
         "before the one revision. revised/ is the set that both levels are closed",
         "against, as the partition's sign-off judged it. Each set holds the SDC of",
         "both modes and the sign-off configuration with its port limits, and",
-        "budgets.txt (budgets.csv) compares them port by port.",
+        "budgets.txt (budgets.csv) compares them port by port. These SDC files are the",
+        "project's own, which take their reference registers from the sign-off tool's",
+        "helper, so they record the budgets and do not read on their own.",
         "flat_timing_first.txt is the flat timing of the first assembly, from which the",
         "revision was made, and flat_timing_final.txt the flat timing of the handed-over",
         "layouts, both levels in one session per mode and corner, against the revised set.",
