@@ -103,7 +103,8 @@ Registers
 ====== ================ ====== ========= ======================================================
 addr   name             access kind      fields (reset)
 ====== ================ ====== ========= ======================================================
-0x000  ID               RO     fabric    0x4543_0100
+0x000  ID               RO     fabric    0x4543_0101: [31:16] 0x4543, [15:8] major 1,
+                                         [7:0] minor 1 (release 1.0 read 0x4543_0100)
 0x004  CONTROL          RW     copied    [0] train_en (0), [1] die_role (0), [4] capture_arm (0),
                                          [5] capture_mode (0 count, 1 trigger), [6] capture_trigger
                                          (0), [9:8] capture_group (0), [11:10] capture_wire (0),
@@ -117,6 +118,10 @@ addr   name             access kind      fields (reset)
 0x018  CAPTURE_ADDR     RW     fabric    [9:0] word address (0); entry = addr[9:1], addr[0]
                                          selects the upper half
 0x01C  CAPTURE_DATA     RO     link      one 32-bit half of a capture entry
+0x020  ERROR_COUNT01    RO     link      [15:0] group 0 error count, [31:16] group 1;
+                                         cleared by the read (0)
+0x024  ERROR_COUNT23    RO     link      [15:0] group 2 error count, [31:16] group 3;
+                                         cleared by the read (0)
 0x040  GROUP0_CFG0      RW     copied    [3:0] step (4), [7:4] freeze (0), [13:8] echo_delay (16),
                                          [17:16] nbr_en (see below), [19:18] float_en (0),
                                          [28:24] ref_level (8)
@@ -135,10 +140,18 @@ A read of a copied register returns the register file, not the link copy.
 Link-backed reads
 -----------------
 
-A read of LINK_STATUS, COEF_VALUE or CAPTURE_DATA is performed in the link
-domain. The target holds ``ahb_hreadyout`` low until the result has crossed
-back, then returns it with OKAY. A successful CAPTURE_DATA read increments
-CAPTURE_ADDR (modulo 1024).
+A read of LINK_STATUS, COEF_VALUE, CAPTURE_DATA, ERROR_COUNT01 or
+ERROR_COUNT23 is performed in the link domain. The target holds
+``ahb_hreadyout`` low until the result has crossed back, then returns it with
+OKAY. A successful CAPTURE_DATA read increments CAPTURE_ADDR (modulo 1024).
+
+The error counts (release 1.1) count the link cycles in which a group's
+training checker flags an error while ``train_en`` is set, from the third
+cycle of training, and saturate at 0xFFFF. The plan gives their relation to
+bit errors. A read returns both counts of its pair as they were in the link
+cycle in which the link side sampled them, and clears them in that cycle. An
+error flagged in that cycle makes the count 1. A write to either register
+is ignored with OKAY, as for the other read-only registers.
 
 Copied registers
 ----------------
@@ -173,6 +186,19 @@ capture_arm rising while capturing          the capture restarts at entry 0
 adapter word while training or in reset     not taken (``adapter_tx_ready`` low)
 fabric reset while a copy is pending        the link copy may be torn; the whole set is
                                             copied again after the fabric reset ends
+error count read while link_ready is 0      ERROR, no request is raised, counts unchanged
+link reset during a pending count read      counts cleared by the reset; ERROR, or OKAY
+                                            with the sampled counts if they crossed back
+                                            before link_ready fell
+fabric reset during a pending count read    if ``fabric_rst_n`` falls after the edge that
+                                            raises the request, the selected pair is
+                                            sampled and cleared in the link domain and its
+                                            counts are lost, the other pair is untouched;
+                                            if before, nothing is lost
+fabric reset, no count read pending         counts held; training stops at the copy after
+                                            the reset, because the reset file's
+                                            ``train_en`` is clear
+error count read, error in its sample cycle that count restarts at 1
 =========================================== ===============================================
 
 Port behaviour in reset

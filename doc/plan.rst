@@ -351,6 +351,130 @@ any window of 64 with errors. A die whose far end is silent, or which
 receives only its own echo, never locks, because its own pattern does not
 satisfy the other recurrence.
 
+Error counts
+------------
+
+From release 1.1 each checker also counts errors, so that margining firmware
+can measure an error ratio during training. Group ``g`` has a 16-bit count
+that adds one in every link cycle in which its checker flags an error (the
+same flag that the lock uses: a failed recurrence or 23 zeros in a row) while
+``train_en`` is set and the checker's history is complete. The count
+saturates at 0xFFFF. The counts are not clock-gated, like the checkers.
+
+The history is complete from the third link cycle of training. In the first
+cycle after ``train_en`` rises the 23-bit history is still clear, and in the
+second it holds only one received word, so errors in those two cycles are
+artefacts and are not counted. We take the completeness from the training
+start counter that the sources already have: the checker counts when
+``train_en`` is set, the cycle is not the restart cycle, and the start
+counter is not zero. The start counter can still hold 24 from an earlier
+training in the restart cycle, which is why that cycle is named apart.
+
+A group whose received word is the same in every cycle, which is what an
+idle or stuck receiver gives, counts every cycle of training from the third.
+Such a word fails the recurrence in every cycle, because neither polynomial
+has a factor in common with x^12 + 1, and an all-zero word is flagged by the
+zero run. Words without a pattern, such as noise or our own echo, pass one of
+the recurrences by chance in about one cycle in 4,096, so they count all but
+about one cycle in 4,096. No recurrence checker can tell such a cycle from a
+good one.
+
+A count is a count of cycles, not of bits. A single received bit error at
+stream bit ``n`` fails its own recurrence and those of the two later bits that
+use it (``n+18`` and ``n+23`` for PRBS23, ``n+14`` and ``n+15`` for PRBS15).
+These fall in the cycle of the error and the next two, so an isolated bit
+error adds 2 or 3 to the count, according to its position ``p`` in the word
+(bit 0 is the oldest):
+
+=========================== ========================= =========
+checker expects             ``p``                      adds
+=========================== ========================= =========
+PRBS23 (``die_role`` 0)     0, 6 to 11                 2
+PRBS23 (``die_role`` 0)     1 to 5                     3
+PRBS15 (``die_role`` 1)     0 to 8, 10, 11             2
+PRBS15 (``die_role`` 1)     9                          3
+=========================== ========================= =========
+
+There is one exception in each PRBS23 period: the single one between a run of
+22 zeros and a run of 17 zeros. Lost, it makes a run of 40 zeros, which the
+zero-run flag marks in a further cycle, so it adds 3 at every ``p`` but 0.
+
+On average an isolated bit error adds 29/12 (PRBS23) or 25/12 (PRBS15).
+Errors closer together than the polynomial's length share cycles, so at
+error ratios above about 10^-3 the count undercounts bits. The count also
+holds the acquisition: the far end's group ``g`` sends all-zero words for its
+first ``8g`` cycles, and channel delay and the skew between the two dies'
+``train_en`` add more. Firmware therefore reads both registers once all four
+groups are locked, which clears them, and counts the training cycles from
+that read. It estimates the bit error ratio of a group as
+``count / (2.42 x 12 x cycles)`` for PRBS23 and
+``count / (2.08 x 12 x cycles)`` for PRBS15.
+
+The counts are read in pairs through two link-backed registers,
+ERROR_COUNT01 and ERROR_COUNT23 (interface specification, "Registers"). The
+link side samples both counts of the pair and clears them in the link cycle
+in which it takes the read request, the same cycle in which it would sample
+LINK_STATUS. An error in that cycle is not lost: the count restarts at one
+instead of zero, so each flagged cycle is returned by exactly one read unless
+the count saturated first. A saturated count stays at 0xFFFF until it is
+read. The read kind and the pair select cross with the request, from two
+fabric registers that are loaded when a read starts and that the fabric reset
+does not clear, so a request that reaches the link side always names the
+pair that was asked for.
+
+A count read never meets a configuration copy, because a link-backed read
+starts only when no copy is pending, and the restart cycle of a training
+start comes several link cycles before the sampling cycle of any read
+that follows the copy.
+
+=================================================== =====================================================
+event                                               counts
+=================================================== =====================================================
+``train_en`` falls                                  held while training is off
+``train_en`` rises again                            held; counting resumes in the third cycle
+``die_role`` changes while ``train_en`` is set      counting goes on; the sources do not restart, so
+                                                    the count takes the mismatch. Firmware changes
+                                                    ``die_role`` only with ``train_en`` clear
+read of a pair, error in the sampling cycle         read returns the count before that cycle; the
+                                                    count restarts at 1
+read of a pair at 0xFFFF                            returns 0xFFFF; the count restarts at 0 or 1
+link reset alone, in mid-count                      cleared with the link domain. A read in the first
+                                                    cycle after the reset ends gets ERROR, because
+                                                    link-ready is still low, and clears nothing.
+                                                    Counting restarts in the third cycle after the
+                                                    copy that follows link-ready rising, if
+                                                    CONTROL.train_en is set, and the first read
+                                                    after link-ready rises waits for that copy
+fabric reset alone, no count read pending           held. Link-ready is cleared by the fabric reset,
+                                                    so a read in the first cycle after the reset ends
+                                                    gets ERROR and clears nothing. The copy that
+                                                    follows link-ready rising sends the reset file,
+                                                    whose ``train_en`` is clear, so counting stops
+                                                    there and the counts hold until read. A read
+                                                    that starts once STATUS.link_ready is 1 waits for
+                                                    that copy, then returns them
+fabric reset during a pending count read            the pair that the read selected is lost, see below
+count read while link-ready is 0                    ERROR, no request raised, nothing cleared
+link reset during a pending count read              cleared by the reset; the read ends with ERROR,
+                                                    or with OKAY and the sampled counts if they had
+                                                    crossed back before link-ready fell
+=================================================== =====================================================
+
+A count read is pending from the fabric edge that raises the read request
+(the edge that ends the cycle in which the target starts the read, at the
+earliest the second wait cycle of the data phase) to the edge that ends the
+data phase (``ahb_hreadyout`` high). The fabric side clears the request at
+the first fabric edge after ``fabric_rst_n`` falls. A fabric reset that falls
+before the edge that raises the request loses nothing, because no request
+leaves the fabric domain. One that falls after that edge leaves the request
+high for at least one fabric cycle (1.25 ns). The link period (0.941 ns) is
+shorter, so at least one link edge samples the request at least 0.15 ns
+from either of its edges, and the link side takes it. It samples and clears
+the selected pair, and the result is never returned, because the target is
+in reset. The counts of that pair up to the sampling cycle are lost, and the
+other pair is untouched. This argument needs the link clock to be faster
+than the fabric clock, as the requirements set them.
+
 Group deskew
 ------------
 
@@ -482,10 +606,15 @@ written values and ends at the last one.
 Readback crossing
 -----------------
 
-Coefficient, capture and link status reads are link-backed. The fabric side
-holds an index and a request, the link side performs the read, holds the
-result and raises the acknowledge, and the AHB target inserts wait states
-until the result has crossed.
+Coefficient, capture, link status and error count reads are link-backed.
+The fabric side holds an index and a request, the link side performs the
+read, holds the result and raises the acknowledge, and the AHB target
+inserts wait states until the result has crossed. The read kind has two
+bits: status, coefficient, capture and, from release 1.1, error count. A
+count read also carries the pair select (address bit 2), which the target's
+address register holds stable from the request to the acknowledge like the
+other indices. The link side clears the pair it samples with a one-cycle
+strobe in the sampling cycle.
 
 Clock gating
 ------------
@@ -1479,3 +1608,82 @@ share that remains comes from the way the analysis lumps a partition's
 current. Spread evenly along a strap, the same current would drop about
 0.4 mV midway between two V6 arrays. The partition's own analysis feeds its
 M6 straps as ideal sources, so the strap is counted at the top only.
+
+Release 1.1: the error-count ECO
+================================
+
+Release 1.1 adds the error counts (see "Error counts") to the signed-off top
+as an ECO. The partitions do not change: the top places release 1.0's
+``lane_group`` views and GDS as they are. The released RTL, bench and layout
+scripts stay as they were, so that ``make signoff`` still rebuilds release
+1.0's databases from them. The change lives in two patches under
+``eco/eco1``, one for the RTL and one for the bench, which make applies to a
+copy of the sources.
+
+Logic patch
+-----------
+
+The patched RTL is synthesized with release 1.0's settings and views. No
+tool computes a functional patch, so we compare the two synthesized netlists
+endpoint by endpoint: every register input, memory and partition pin and
+output port is a function of the register outputs, memory and partition
+outputs and input ports that feed it, and registers keep their names. A
+proof of each endpoint's function in both netlists (the script runs Yosys's
+equivalence commands on the combinational logic, after a random simulation
+that must agree with it) gives the endpoints that changed. The fan-in cones
+of those endpoints and of the new registers are then copied from the new
+netlist into the routed database, and the cells that no longer drive
+anything are removed.
+
+=========================================== =================================
+endpoint                                    why it changed
+=========================================== =================================
+``u_readback_crossing.read_data[31:0]``,    the count pair is a new source of
+``read_error``                              the result
+``u_readback_crossing.request_kind[1:0]``   no reset, and the count kind
+``u_ahb_target.state[2:0]``, ``ahb_hresp``, 0x020 and 0x024 are valid,
+``hreadyout_q``                             link-backed addresses
+``u_ahb_target.ahb_hrdata[0]``              the ID's minor revision
+64 counts, ``request_pair``                 new registers
+=========================================== =================================
+
+Budget of the ECO
+-----------------
+
+The patch copies 925 cells of logic and 65 registers, and the top's repair
+of the new logic adds a few buffers, so we allow 1,100 added cells. The old
+cones that the new ones replace held 221 cells, for which we allow 250
+removed. No start cell may move or change size. The router reroutes every
+net on a new or removed pin and some of their neighbours, and we allow
+2,500 rerouted nets. These figures are the goals of the ECO's sign-off
+configuration, and the frozen check measures them.
+
+Layout steps
+------------
+
+The ECO stage starts from the released top's routed and filled database
+(``8_fill.odb``) and does the following, in one session of the router:
+
+1. Fillers out, and global routing opened for incremental changes.
+2. The patch: new cells and nets, the new registers as scan flops of the
+   same size and flavour, and the changed register inputs rewired. Cells
+   that then drive nothing are removed, back from the rewired pins.
+3. Each new cell starts at the mean place of the existing cells on its nets,
+   and the legalizer places the new cells with every start cell locked.
+4. Each new register takes the clock leaf of the nearest register of its
+   clock, at most four a leaf, with no clock gate, as the specification
+   gates none. The 64 counts join chains 16 and 17 (32 each, so both hold
+   1,037 flops) and ``request_pair`` joins chain 18 (140, as chain 19), each
+   group as one run behind the chain flop nearest to it.
+5. The new logic alone is repaired: every start cell and net is held, then
+   design-rule, setup and hold repair run, and the legalizer places the
+   buffers that they add.
+6. The wires of every net on a new or rewired pin are removed, the global
+   route is completed incrementally, and the detailed router routes them.
+7. Fillers back, and the final DEF, netlist and GDS, as for release 1.0.
+
+The partitions are untouched: the ECO'd top's GDS takes the same partition
+GDS, and the hand-offs of both releases list the same checksums for every
+partition file. Top cells are held by the frozen check of the ECO's
+sign-off run, which compares the final layout with the released one: pins,
+pin order, outline and the place of every start cell but the removed ones.
