@@ -185,6 +185,7 @@ include flow/summed_drop.mk
 include tests/scan/scan.mk
 include tests/reset/reset.mk
 include flow/handoff.mk
+include flow/eco1/eco1.mk
 
 # Continuous integration: every CI step, with a closing count
 .PHONY: ci signoff

@@ -209,7 +209,11 @@ $(HANDOFF)/README: $(call handoff_views_of,lane_group) $(call handoff_views_of,c
 # Manifest
 # Written only when both sign-off reports pass and every file that they
 # judged, and every source of a hand-off file, is unchanged
-HANDOFF_MANIFEST_ARGS = --handoff $(HANDOFF) --build $(HANDOFF_BUILD) --signoff $(HANDOFF_SIGNOFF_DIR) --made $(HANDOFF_FLAT)
+# A top signed off under another configuration name (canceller_eco1 for
+# release 1.1) names it in HANDOFF_REPORT_NAME_canceller
+HANDOFF_REPORT_NAME_canceller ?= canceller
+HANDOFF_MANIFEST_ARGS = --handoff $(HANDOFF) --build $(HANDOFF_BUILD) --signoff $(HANDOFF_SIGNOFF_DIR) --made $(HANDOFF_FLAT) \
+    --report-name canceller $(HANDOFF_REPORT_NAME_canceller)
 $(HANDOFF)/MANIFEST: $(call handoff_views_of,lane_group) $(call handoff_views_of,canceller) $(HANDOFF)/README \
         $(HANDOFF_WORK)/files_lane_group.done $(HANDOFF_WORK)/files_canceller.done $(HANDOFF_WORK)/budgets.done \
         scripts/handoff/manifest.py FORCE

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Whole sign-off of both levels, run from the repository root by `make signoff`
+# Whole sign-off of both levels and of the ECO'd top, run from the
+# repository root by `make signoff`
 #
 # The partition is built to GDS first, since the top reads its views and its
 # sign-off report. A sign-off or project check that fails does
@@ -71,11 +72,32 @@ if [ "$top_built" -eq 1 ]; then
   step flat_timing make flat-timing
   step flat_timing_negative make flat-timing-negative
   step summed_drop make summed-drop
-  step handoff make handoff
+  step handoff_1.0 make handoff-1.0
+fi
+
+# Release 1.1: the error-count ECO on the released top, its own checks and
+# its hand-off
+eco_built=0
+if [ "$top_built" -eq 1 ] && step build_eco1 make eco1; then
+  eco_built=1
+  step signoff_canceller_eco1 signoff run signoff/canceller_eco1.toml -j "$jobs" $record --out build/signoff/canceller_eco1
+  step frozen_list_eco1 make eco1-frozen-check
+  step bench_saturation_eco1 make eco1-bench-saturation
+  step floorplan_eco1 make check-top-floorplan TOP_FLOORPLAN_DEF=build/canceller_eco1/final/canceller.def \
+    TOP_CHECK=build/canceller_eco1/check_top
+  step scan_flush_eco1 make scan-flush SCAN_TOP_NETLIST=build/canceller_eco1/final/canceller.v \
+    SCAN_TOP_STITCH_LOG=build/canceller_eco1/logs/scan_stitch.log SCAN_BUILD=build/canceller_eco1/scan
+  step reset_four_state_eco1 make reset-xcheck reset-xcheck-final RESET_DESIGN=designs/canceller_eco1.json \
+    RESET_BUILD=build/canceller_eco1/reset RESET_FINAL_TOP_NETLIST=build/signoff/canceller_eco1/layout/final.v
+  step flat_timing_eco1 make flat-timing FLAT=build/flat_timing_eco1 FLAT_TOP_RUN=build/signoff/canceller_eco1
+  step summed_drop_eco1 make summed-drop SUMMED_DROP_TOP_RUN=build/signoff/canceller_eco1 \
+    SUMMED_DROP_DEF=build/canceller_eco1/final/canceller.def SUMMED_DROP_TOP_LIMITS=signoff/canceller_eco1.limits.toml
+  step handoff_1.1 make handoff-1.1
+  step handoff_partition_same make handoff-partition-same
 fi
 
 if [ "$failed" -gt 0 ]; then
   echo "signoff: failed steps: ${failures[*]}"
 fi
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$top_built" -eq 1 ]
+[ "$failed" -eq 0 ] && [ "$top_built" -eq 1 ] && [ "$eco_built" -eq 1 ]

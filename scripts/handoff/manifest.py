@@ -27,6 +27,7 @@ class Manifest:
     def __init__(self, args):
         self.args = args
         self.runs = dict(args.level)
+        self.names = dict(args.report_name)
         self.faults = []
         self.judged = {}
         self.reports = {}
@@ -57,8 +58,9 @@ class Manifest:
         self.reports[level] = (path, report)
         if report.get("verdict") != "PASS":
             self.fault(f"{level}: sign-off verdict is {report.get('verdict')}, not PASS ({path})")
-        if report.get("name") != level:
-            self.fault(f"{level}: the report at {path} is of {report.get('name')}")
+        expected_name = self.names.get(level, level)
+        if report.get("name") != expected_name:
+            self.fault(f"{level}: the report at {path} is of {report.get('name')}, not {expected_name}")
         for key, expected in sorted(report.get("inputs", {}).items()):
             local = self.local_path(key)
             self.judged[os.path.realpath(local)] = (level, key)
@@ -232,6 +234,8 @@ def main():
     parser.add_argument("--build", required=True)
     parser.add_argument("--signoff", required=True)
     parser.add_argument("--level", nargs=2, action="append", metavar=("NAME", "RUN"), required=True)
+    parser.add_argument("--report-name", nargs=2, action="append", default=[], metavar=("LEVEL", "NAME"),
+                        help="name of a level's sign-off configuration, where it is not the level's")
     parser.add_argument("--sources", required=True)
     parser.add_argument("--made", action="append", default=[], metavar="FOLDER",
                         help="a folder of files that the hand-off itself writes")
