@@ -8,7 +8,10 @@ failing case, and the plan was changed to remove it. A second set of cases
 (S1 to S5) was found later by reading the plan and the requirements; each is
 entered here in our own words with the fix that the specification now
 carries. A third set (C1 to C11) are faults of the implementation and of our
-own checks that the closure runs showed, each with the run that showed it.
+own checks that the closure runs showed, each with the run that showed it. A fourth set (E1 to E9) came from an independent
+review of the specification of release 1.1's error counts, worked through
+before its RTL patch was written. Their bench checks are in
+the ECO's bench patch and ran in the ECO's sign-off run (run 121).
 
 The last column names the test or run that covers the finding. Every bench
 run and cross-check case named there passed in the whole sign-off of run 119
@@ -108,6 +111,35 @@ C10       M7's 10.8 um pitch did not divide     medium   M7 at 10.368 um        
 C11       The partition's own bench caught 80%  medium   Bench runs that observe the leak       Mutants in the release run 120
           of its mutants, below the release              timer, window bits, unwritten rows     (own bench 100%)
           bar
+E1        A fabric reset during a pending   high     Kind and pair select held in fabric    Bench ``test=ahb`` of the ECO'd
+          count read reset the read kind and             registers that the fabric reset does   bench (fabric reset swept over
+          the address, which the link side               not clear, loaded when a read starts   cycles 0 to 12 of a count read;
+          can sample after the reset: a count                                                   a copy of the RTL with the kind
+          read could clear pair 01 or act as                                                    and pair reset is caught)
+          a coefficient read
+E2        The plan had the first read after a   medium   The reset clears link-ready, so that   Bench ``test=ahb`` (count read in
+          fabric reset wait for the copy; it             read gets ERROR and clears nothing     the first cycle after each reset)
+          gets ERROR
+E3        "Held and still counting" after a     medium   Counting stops at the copy after the   Bench ``test=ahb``
+          fabric reset: the copy after it                reset, and the counts hold until read
+          sends ``train_en`` clear
+E4        After a link reset the plan said      low      Counting restarts in the third cycle   Bench ``test=ahb`` (link reset with
+          "the errors counted since" with no             after the copy that follows            training on and off)
+          start                                          link-ready rising
+E5        "No pattern counts every cycle" holds low      Stated for a repeated word; noise      Bench ``test=ahb`` (repeated words
+          only for a repeated word: noise                passes about one cycle in 4,096        0x5A3, 0x000 and 0xFFF); the
+          passes a recurrence by chance                                                         random case rests on the review's
+                                                                                                model script only
+E6        One PRBS23 bit error (the one       low      Exception stated: adds 3 at every      Bench ``test=ahb`` (positions 0
+          between runs of 22 and 17 zeros)               position but 0                         and 7)
+          also trips the zero run
+E7        The counts hold the acquisition, so   medium   Firmware clears both pairs after all   Not checked: the bench's far end
+          a ratio from them overstates errors            groups lock and counts from there      sends a continuing sequence
+E8        "Pending until the target returns     low      Pending until the edge that ends the   Bench ``test=ahb`` (sweep past the
+          the result" left one fabric cycle              data phase                             end of the read)
+          open
+E9        A ``die_role`` change while training  low      Stated: counting goes on; firmware     Bench ``test=ahb`` (role change while
+          was not covered                                changes the role with training off     training, within 4 cycles)
 ========= ===================================== ======== ===================================== =====================================
 
 Also noted in the first review and kept in the plan: the one-cycle 18-bit

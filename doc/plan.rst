@@ -359,7 +359,7 @@ can measure an error ratio during training. Group ``g`` has a 16-bit count
 that adds one in every link cycle in which its checker flags an error (the
 same flag that the lock uses: a failed recurrence or 23 zeros in a row) while
 ``train_en`` is set and the checker's history is complete. The count
-saturates at 0xFFFF. The counts are not clock-gated, like the checkers.
+saturates at 0xFFFF. Neither the counts nor the checkers are clock-gated.
 
 The history is complete from the third link cycle of training. In the first
 cycle after ``train_en`` rises the 23-bit history is still clear, and in the
@@ -611,9 +611,9 @@ The fabric side holds an index and a request, the link side performs the
 read, holds the result and raises the acknowledge, and the AHB target
 inserts wait states until the result has crossed. The read kind has two
 bits: status, coefficient, capture and, from release 1.1, error count. A
-count read also carries the pair select (address bit 2), which the target's
-address register holds stable from the request to the acknowledge like the
-other indices. The link side clears the pair it samples with a one-cycle
+count read also carries the pair select (address bit 2). The kind and the
+pair select are loaded into two fabric registers when the read starts, and
+the fabric reset does not clear them (see "Error counts"). The link side clears the pair it samples with a one-cycle
 strobe in the sampling cycle.
 
 Clock gating

@@ -42,6 +42,11 @@ lane_group_job=$!
 functional canceller &
 canceller_job=$!
 
+# the ECO'd top of release 1.1 on its patched copy of the sources
+step sources_eco1 make eco1-sources
+functional canceller_eco1 &
+canceller_eco1_job=$!
+
 # bit-true cross-check of the partition against the reference model
 step xcheck make -f tests/xcheck/xcheck.mk xcheck
 
@@ -65,11 +70,15 @@ step floorplan_canceller_negative make check-top-floorplan-negative
 # four-state reset of the whole design from all X, and its fault cases
 step reset_four_state make reset-xcheck
 step reset_four_state_negative make reset-xcheck-negative
+step reset_four_state_eco1 make reset-xcheck RESET_DESIGN=designs/canceller_eco1.json RESET_BUILD=build/canceller_eco1/reset
+step bench_saturation_eco1 make eco1-bench-saturation
 
 step signoff_lane_group wait "$lane_group_job"
 tail -n 20 "$out/functional_lane_group.log"
 step signoff_canceller wait "$canceller_job"
 tail -n 20 "$out/functional_canceller.log"
+step signoff_canceller_eco1 wait "$canceller_eco1_job"
+tail -n 20 "$out/functional_canceller_eco1.log"
 
 if [ "$failed" -gt 0 ]; then
   echo "ci: failed steps: ${failures[*]}"
