@@ -22,6 +22,34 @@ f8526c8 rebuilt both levels from a fresh checkout and gave
 same as that of run 118's last trial, is the final one. The release runs
 (``signoff run --release``) are recorded in ``runs/``.
 
+Release 1.1
+===========
+
+Release 1.1 adds a 16-bit error count to each group's training checker, read
+through two new link-backed registers, ERROR_COUNT01 (0x020) and
+ERROR_COUNT23 (0x024), and ID reads 0x4543_0101. The interface
+specification gives the registers and the plan the counts' behaviour. The
+top was changed by an ECO on release 1.0's routed database, and the
+partitions were not touched. For the chip this means:
+
+- **Ports, outline, pins and keep-out are unchanged.** The sign-off run of
+  the ECO'd top checks that pins, pin order, outline and the place of every
+  kept cell are those of release 1.0. The top's LEF therefore has the same
+  pins and obstructions.
+- **Partition views are unchanged.** ``lane_group``'s GDS, LEF, Liberty,
+  netlist and SPEF are byte for byte those of release 1.0, and the two
+  releases' manifests list the same checksums for them
+  (``make handoff-partition-same``).
+- **New top views.** The top's GDS, netlist, SPEF and Liberty are new, and
+  its SDCs name the reference registers of the ECO'd layout. Every port
+  budget is the same as in release 1.0.
+- **Firmware.** Margining firmware reads both count registers once all four
+  groups are locked, which clears them, and then reads them at the end of
+  each measurement (plan, "Error counts").
+
+The figures below are release 1.0's unless a line names release 1.1. The
+ECO's own figures are in the run record of the ECO and in the README.
+
 Outline and placement
 =====================
 

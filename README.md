@@ -10,11 +10,24 @@ partition, `lane_group`, placed four times along the south edge, and the top
 level `canceller` with the AHB-Lite target, the encoder, the training PRBS,
 the deskew and a capture buffer.
 
-![routed top level](doc/images/canceller_routed.png)
+![routed top level, release 1.1](doc/images/canceller_eco1_routed.png)
 
-The routed top (run 119): four `lane_group` partitions along the south edge,
-the process-monitor keep-out north of the channel between `u_group0` and
-`u_group1`, and the top's logic and capture memories in the north band.
+The routed top of release 1.1 (run 121), the released top with the ECO of
+the error counts, which looks as release 1.0's did (run 119, in
+`doc/images/canceller_routed.png`): four `lane_group` partitions along the
+south edge, the process-monitor keep-out north of the channel between
+`u_group0` and `u_group1`, and the top's logic and capture memories in the
+north band.
+
+**Release 1.1** adds per-group error counts of the training checkers,
+ERROR_COUNT01 and ERROR_COUNT23, and ID 0x4543_0101, as an ECO on release
+1.0's routed top (plan, "Release 1.1: the error-count ECO"). Its RTL and
+bench are patches under `eco/eco1`, and the released RTL, bench and scripts
+are unchanged. The ECO'd top is `signoff/canceller_eco1.toml`. The
+partitions are release 1.0's. Ports, pins and outline are unchanged, and for
+integration there are new top views and two new registers
+(`doc/integration.rst`, Release 1.1). The results of the ECO are in the
+second table below, and what was not done is under Status.
 
 Both levels are signed off: `make signoff` passed from a fresh checkout with
 an empty `build/` (run 119, commit f8526c8), with `SIGNOFF PASS lane_group`
@@ -61,9 +74,52 @@ Figures that rest on the memories' typical-only timing views are estimates.
 | sign-off verdict | SIGNOFF PASS | PASS at both levels | run 119, f8526c8 |
 | release | `signoff run --release` passes at both levels | SIGNOFF PASS at both levels (29 and 30 checks), nothing open | run 120, 336ff88 |
 
+### Release 1.1 (ECO of the error counts)
+
+Every figure is from run 121 (`runs/121-eco1.rst`), at commit 7b1ef99,
+unless it names another run. The partition's figures are release 1.0's.
+
+| target | limit or plan | result |
+|---|---|---|
+| changed logic | the endpoints that synthesis of the patched RTL changes, proved | 41 changed endpoints, 65 new registers, 925 cells of cones |
+| ECO targets (plan, Budget of the ECO) | at most 1,100 added, 250 removed, 0 resized or moved, 2,500 nets rerouted | 1,039 added, 221 removed, 0 resized, 0 moved, 2,181 rerouted |
+| frozen: pins, pin order, outline, placement | unchanged but the listed removed cells | pass |
+| equivalence with the patched RTL's netlist, and with the RTL | pass | pass |
+| top setup at SS, hold at FF, sign-off | 0 or better | +36.8 ps, +5.2 ps (release 1.0: +95.8, +3.5) |
+| flat setup at SS, hold at FF, both modes | 0 or better, no budget miss | +36.33 ps, +4.35 ps, no budget miss |
+| static IR drop, top | at most 2.2% | not measured yet: the whole run was stopped before its ir check (Status) |
+| summed IR drop | at most 3% (21 mV) | not measured yet, as the top drop |
+| power at the workload | estimate | not measured yet |
+| mutants, top, own bench | 85% of 30, 70% of 20 | 93.3% and 90% with the bench's 15 runs before the count runs were folded into the AHB run (`--only mutants`); not yet measured on the committed bench |
+| bench runs, gate-level runs | all pass, at most 12 runs | 12 of 12, gate-level 24 of 24; saturation run apart (`make eco1-bench-saturation`): passed, 18.5 s, before the folding |
+| scan flush, 20 chains; chains 16 and 17 | all pass; differ by at most one | 20 of 20; 1,037 and 1,037 |
+| four-state reset, patched RTL and ECO'd final netlist | no X | pass |
+| sign-off verdict | SIGNOFF PASS | open: every check that the first whole run finished passed; the run was killed for memory and runs again |
+| release | `signoff run --release` passes | not run in this pass |
+
 ## Status
 
-This pass closed both levels against the revised budget set.
+**Release 1.1, this pass.** The specification of the counts came first and
+went through an independent review (design review E1 to E9), whose
+fabric-reset finding changed the RTL: the read kind and pair select are held
+in registers that the fabric reset does not clear. The ECO stage patches the
+released top in about 4 minutes, and every sign-off check that has run on
+it passed. Not done yet:
+
+- The whole sign-off run of the ECO'd top was killed by the out-of-memory
+  killer while CI ran beside it (`runs/121-eco1.rst`), and runs again. Its
+  verdict, mutants, DRC and drop are not in this table until it ends.
+- `signoff run --release` of the ECO'd top, the hand-off of release 1.1
+  (`make handoff-1.1`, which needs a passing report) and the comparison of
+  the partition's files with release 1.0's manifest were not run.
+- CI in a fresh clone has no valid result for this pass. Two CI runs were
+  started in the same clone by mistake and ran over each other's build,
+  and both were stopped to give the sign-off the memory.
+- The whole `make signoff` with the ECO steps was not run.
+
+**Release 1.0.**
+
+The pass before release 1.0 closed both levels against the revised budget set.
 
 - **Top, runs 118 and 119.** The AFE sample ports take an SLVT port buffer
   placed straight above each port, with no hold buffer on either of its
@@ -150,6 +206,11 @@ Other targets:
 | `make flat-timing` | flat timing of both levels from their sign-off runs |
 | `make summed-drop` | partition drop plus top drop at each copy, against 3% |
 | `make handoff` | the views for chip integration from the signed-off runs, with a manifest |
+| `make handoff-1.0`, `make handoff-1.1` | the hand-off of release 1.0 from its own databases, and of release 1.1 with the ECO'd top |
+| `make handoff-partition-same` | the partition's GDS, LEF, Liberty, netlist and SPEF compared between the two releases' manifests |
+| `make handoff-sdc-check` | the handed SDCs read with the handed views only, boundary slack against flat timing |
+| `make eco1` | release 1.1's ECO: patched sources, their synthesis, the logic patch and the ECO stage on the released top, to GDS |
+| `make eco1-bench-saturation` | the ECO bench's saturation run, which the sign-off's twelve runs leave out |
 | `make -f tb/bench.mk bench` | the top-level testbench in Verilator |
 | `make -f tests/xcheck/xcheck.mk xcheck` | partition against the reference model |
 
@@ -169,6 +230,7 @@ with NumPy and KLayout do the rest.
 |---|---|
 | `doc/` | the plan (specification, floorplan, clocking, budgets, size and power), the interface specification, the design review and the integration notes |
 | `rtl/` | SystemVerilog, one module per file: `lane_group/`, `top/`, `common/` wrappers |
+| `eco/` | release 1.1's RTL and bench patches, applied by make to a copy of `rtl/` and `tb/` |
 | `sim/` | the project's simulation models of the two memories and the clock-gate cell |
 | `model/` | the bit-true reference model and the case generator |
 | `tb/` | the top-level testbench `canceller_tb` |
