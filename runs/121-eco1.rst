@@ -121,6 +121,13 @@ constrained, exceptions, sdc and macros. Mutants, DRC, ir, levels, goals
 and record had not finished. CI was stopped, and the whole run was started
 again alone (``-j 14``).
 
-The second run had not ended when this record was written, so release 1.1
-has no verdict yet. ``signoff run --release``, the summed drop, the
-hand-off of release 1.1 and CI were not run on this layout.
+The second run passed in 42 minutes (``runs/excerpts/canceller_eco1_121.txt``)::
+
+   SIGNOFF PASS canceller_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+It gave mutants 93.3% and control 95% on the committed bench (12 runs),
+lines 97.1% and branches 96.6%, power 228.98 mW at the workload (release
+1.0: 228.72), the top's drop 1.36% and the goals of the ECO met (cells added
+1,039, removed 221, resized 0, moved 0, nets rerouted 2,207). The summed
+drop on its drop files is 14.68 mV at worst (VDD, ``u_group3``), against
+21 mV. ``signoff run --release`` and CI were not run on this layout.

@@ -16,6 +16,23 @@ canceller,setup_slack_ns,0.095837
 canceller,synth_cells,7610
 canceller,timed_endpoints,11544
 canceller,wire_length_um,203984
+canceller_eco1,bench_lms_loop_cycles,8
+canceller_eco1,bench_rx_bits_per_clock,48
+canceller_eco1,bench_rx_latency_cycles,8
+canceller_eco1,bench_tx_bits_per_clock,48
+canceller_eco1,cell_area_um2,1746.68
+canceller_eco1,core_area_um2,129776
+canceller_eco1,die_area_um2,129776
+canceller_eco1,excepted_endpoints,1552
+canceller_eco1,exceptions,19
+canceller_eco1,hold_slack_ns,0.005156
+canceller_eco1,max_delays_ns,12.541
+canceller_eco1,period_ns,0.941
+canceller_eco1,power_mw,228.981
+canceller_eco1,setup_slack_ns,0.036844
+canceller_eco1,synth_cells,8032
+canceller_eco1,timed_endpoints,11804
+canceller_eco1,wire_length_um,217976
 lane_group,bench_lms_loop_cycles,8
 lane_group,bench_rx_bits_per_clock,48
 lane_group,bench_rx_latency_cycles,8

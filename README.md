@@ -87,14 +87,14 @@ unless it names another run. The partition's figures are release 1.0's.
 | equivalence with the patched RTL's netlist, and with the RTL | pass | pass |
 | top setup at SS, hold at FF, sign-off | 0 or better | +36.8 ps, +5.2 ps (release 1.0: +95.8, +3.5) |
 | flat setup at SS, hold at FF, both modes | 0 or better, no budget miss | +36.33 ps, +4.35 ps, no budget miss |
-| static IR drop, top | at most 2.2% | not measured yet: the whole run was stopped before its ir check (Status) |
-| summed IR drop | at most 3% (21 mV) | not measured yet, as the top drop |
-| power at the workload | estimate | not measured yet |
-| mutants, top, own bench | 85% of 30, 70% of 20 | 93.3% and 90% with the bench's 15 runs before the count runs were folded into the AHB run (`--only mutants`); not yet measured on the committed bench |
+| static IR drop, top | at most 2.2% | 1.36% |
+| summed IR drop | at most 3% (21 mV) | 14.68 mV worst (VDD, `u_group3`) |
+| power at the workload | estimate | 228.98 mW (memory models; release 1.0: 228.72) |
+| mutants, top, own bench | 85% of 30, 70% of 20 | 93.3% and 95% |
 | bench runs, gate-level runs | all pass, at most 12 runs | 12 of 12, gate-level 24 of 24; saturation run apart (`make eco1-bench-saturation`): passed, 18.5 s, before the folding |
 | scan flush, 20 chains; chains 16 and 17 | all pass; differ by at most one | 20 of 20; 1,037 and 1,037 |
 | four-state reset, patched RTL and ECO'd final netlist | no X | pass |
-| sign-off verdict | SIGNOFF PASS | open: every check that the first whole run finished passed; the run was killed for memory and runs again |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS canceller_eco1, 30 checks (second whole run; the first was killed for memory) |
 | release | `signoff run --release` passes | not run in this pass |
 
 ## Status
@@ -103,12 +103,11 @@ unless it names another run. The partition's figures are release 1.0's.
 went through an independent review (design review E1 to E9), whose
 fabric-reset finding changed the RTL: the read kind and pair select are held
 in registers that the fabric reset does not clear. The ECO stage patches the
-released top in about 4 minutes, and every sign-off check that has run on
-it passed. Not done yet:
+released top in about 4 minutes. Not done yet:
 
-- The whole sign-off run of the ECO'd top was killed by the out-of-memory
-  killer while CI ran beside it (`runs/121-eco1.rst`), and runs again. Its
-  verdict, mutants, DRC and drop are not in this table until it ends.
+- The ECO'd top is signed off: `SIGNOFF PASS canceller_eco1` (30 checks),
+  on the second whole run. The first was killed by the out-of-memory killer
+  while CI ran beside it (`runs/121-eco1.rst`).
 - `signoff run --release` of the ECO'd top, the hand-off of release 1.1
   (`make handoff-1.1`, which needs a passing report) and the comparison of
   the partition's files with release 1.0's manifest were not run.
