@@ -131,3 +131,15 @@ lines 97.1% and branches 96.6%, power 228.98 mW at the workload (release
 1,039, removed 221, resized 0, moved 0, nets rerouted 2,207). The summed
 drop on its drop files is 14.68 mV at worst (VDD, ``u_group3``), against
 21 mV. ``signoff run --release`` and CI were not run on this layout.
+
+Hand-off of release 1.1
+-----------------------
+
+``make handoff-1.1`` wrote the hand-off with the ECO'd top and a manifest
+(both sign-off reports PASS, flat timing met). ``make handoff-partition-same``
+against release 1.0's manifest (run 119's hand-off) failed on 2 of 8
+partition files: GDS, LEF, the three Liberty views and the netlist are the
+same, and the two SPEF copies differ only in their ``*DATE`` line, because
+the partition's sign-off was run again today and extracted anew (checked
+with ``cmp`` after dropping that line). The comparison does not yet allow
+for the date line.

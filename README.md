@@ -108,9 +108,12 @@ released top in about 4 minutes. Not done yet:
 - The ECO'd top is signed off: `SIGNOFF PASS canceller_eco1` (30 checks),
   on the second whole run. The first was killed by the out-of-memory killer
   while CI ran beside it (`runs/121-eco1.rst`).
-- `signoff run --release` of the ECO'd top, the hand-off of release 1.1
-  (`make handoff-1.1`, which needs a passing report) and the comparison of
-  the partition's files with release 1.0's manifest were not run.
+- `signoff run --release` of the ECO'd top was not run, so release 1.1 is
+  not tagged.
+- `make handoff-1.1` wrote its manifest. Against release 1.0's manifest the
+  partition's GDS, LEF, Liberty and netlist are the same, and its SPEF
+  differs only in the date line of a new extraction, which the comparison
+  does not yet allow for, so `make handoff-partition-same` fails.
 - CI in a fresh clone has no valid result for this pass. Two CI runs were
   started in the same clone by mistake and ran over each other's build,
   and both were stopped to give the sign-off the memory.
