@@ -212,6 +212,10 @@ $(HANDOFF)/README: $(call handoff_views_of,lane_group) $(call handoff_views_of,c
 # A top signed off under another configuration name (canceller_eco1 for
 # release 1.1) names it in HANDOFF_REPORT_NAME_canceller
 HANDOFF_REPORT_NAME_canceller ?= canceller
+# HANDOFF_SAME_AS ("--same-as MANIFEST PREFIX NAME") makes the manifest
+# compare the files under PREFIX with those of another hand-off and name the
+# result, and refuses it where one differs
+HANDOFF_SAME_AS ?=
 HANDOFF_MANIFEST_ARGS = --handoff $(HANDOFF) --build $(HANDOFF_BUILD) --signoff $(HANDOFF_SIGNOFF_DIR) --made $(HANDOFF_FLAT) \
     --report-name canceller $(HANDOFF_REPORT_NAME_canceller)
 $(HANDOFF)/MANIFEST: $(call handoff_views_of,lane_group) $(call handoff_views_of,canceller) $(HANDOFF)/README \
@@ -221,7 +225,7 @@ $(HANDOFF)/MANIFEST: $(call handoff_views_of,lane_group) $(call handoff_views_of
 	@cat $(HANDOFF_WORK)/sources_lane_group.txt $(HANDOFF_WORK)/sources_canceller.txt \
 	    $(HANDOFF_WORK)/sources_budgets.txt > $(HANDOFF_WORK)/sources.txt
 	python3 scripts/handoff/manifest.py $(HANDOFF_MANIFEST_ARGS) --sources $(HANDOFF_WORK)/sources.txt \
-	    --level lane_group $(HANDOFF_RUN_lane_group) --level canceller $(HANDOFF_RUN_canceller) --out $@
+	    --level lane_group $(HANDOFF_RUN_lane_group) --level canceller $(HANDOFF_RUN_canceller) $(HANDOFF_SAME_AS) --out $@
 
 handoff: $(HANDOFF)/MANIFEST
 	@ls -l $(HANDOFF) $(HANDOFF)/lane_group $(HANDOFF)/canceller $(HANDOFF)/budgets

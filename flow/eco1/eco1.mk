@@ -110,9 +110,13 @@ eco1-frozen-check: $(ECO1)/2_eco_route.odb
 # Hand-offs of both releases
 # Release 1.0 from its own databases and sign-off runs, release 1.1 with the
 # ECO'd top in place of the released one. The partition is release 1.0's in
-# both, so its files must be byte for byte the same in the two manifests.
-# HANDOFF_REFERENCE_MANIFEST names release 1.0's manifest, by default the one
-# that handoff-1.0 writes.
+# both, so its files must be byte for byte the same in the two hand-offs;
+# release 1.1's manifest names each of them as the same, and is not written
+# where one differs. A SPEF file may differ in its *DATE line alone, which a
+# re-run of the partition's sign-off on the same layout changes. The
+# constraints are not compared: release 1.1's read without the sign-off
+# command's helpers. HANDOFF_REFERENCE_MANIFEST names release 1.0's manifest,
+# by default the one that handoff-1.0 writes.
 HANDOFF_REFERENCE_MANIFEST ?= build/handoff_1.0/MANIFEST
 .PHONY: handoff-1.0 handoff-1.1 handoff-partition-same
 handoff-1.0:
@@ -121,7 +125,8 @@ handoff-1.0:
 handoff-1.1:
 	$(MAKE) --no-print-directory handoff HANDOFF=build/handoff_1.1 HANDOFF_WORK=build/handoff_work_1.1 \
 	    HANDOFF_RUN_canceller=build/signoff/canceller_eco1 HANDOFF_REPORT_NAME_canceller=canceller_eco1 \
-	    HANDOFF_TOP_GDS=$(ECO1)/final/canceller.gds FLAT=build/flat_timing_eco1
+	    HANDOFF_TOP_GDS=$(ECO1)/final/canceller.gds FLAT=build/flat_timing_eco1 \
+	    HANDOFF_SAME_AS="--same-as $(HANDOFF_REFERENCE_MANIFEST) lane_group/ 'release 1.0'"
 
 handoff-partition-same:
 	@for manifest in $(HANDOFF_REFERENCE_MANIFEST) build/handoff_1.1/MANIFEST; do \
@@ -129,6 +134,12 @@ handoff-partition-same:
 	done
 	@python3 scripts/handoff/same_files.py $(HANDOFF_REFERENCE_MANIFEST) build/handoff_1.1/MANIFEST \
 	    --prefix lane_group/ --kinds .gds .lef .lib .v .spef
+
+# The comparison's own cases on small made-up hand-offs: a SPEF changed in its
+# date alone passes, a changed parasitic, a changed GDS and a missing file fail
+.PHONY: handoff-same-cases
+handoff-same-cases:
+	python3 tests/handoff/same_files_cases.py build/handoff_same_cases
 
 # Saturation of the error counts takes 65,535 flagged cycles, about 18 s of
 # simulation, which the sign-off's bench of twelve runs within 40 s cannot

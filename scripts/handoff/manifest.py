@@ -9,6 +9,12 @@ import os
 import subprocess
 import sys
 
+import same_files
+
+# The kinds of file that must stay byte for byte the same as the reference
+# hand-off's; the constraints are left out, as release 1.1 gives them a new form
+SAME_KINDS = (".gds", ".lef", ".lib", ".v", ".spef")
+
 
 def sha256(path):
     digest = hashlib.sha256()
@@ -131,6 +137,33 @@ class Manifest:
             self.fault(f"{target}: its source {source} differs from the commit")
         return f"committed: {source}"
 
+    # The files of one level against the same files of a reference hand-off
+    def same_as(self, entries):
+        if not self.args.same_as:
+            return []
+        reference_manifest, prefix, name = self.args.same_as
+        ours = {target: digest for target, digest, _, _ in entries
+                if target.startswith(prefix) and target.endswith(SAME_KINDS)}
+        try:
+            reference = same_files.read_sums(reference_manifest, prefix, SAME_KINDS)
+        except (OSError, ValueError) as error:
+            self.fault(f"same as {name}: {error}")
+            return []
+        if not ours:
+            self.fault(f"same as {name}: this hand-off has no file under {prefix}")
+            return []
+        results = same_files.compare(reference, os.path.dirname(reference_manifest) or ".", ours, self.args.handoff)
+        lines = [f"# {prefix} against {name} ({len(results)} files of the kinds {' '.join(SAME_KINDS)}, "
+                 f"reference manifest sha256 {sha256(reference_manifest)}):"]
+        for target, state in results:
+            if state == "same":
+                lines.append(f"#   {target}: byte for byte the same")
+            elif state == "date":
+                lines.append(f"#   {target}: the same but for its *DATE line")
+            else:
+                self.fault(f"{target}: not the same as in {name}: {state}")
+        return lines
+
     def partition_abstract(self):
         """The partition abstract must be the one that the top was laid out
         and signed off on, apart from the supply pins."""
@@ -186,6 +219,7 @@ class Manifest:
         if os.path.isfile(flat) and len(self.runs) == 2:
             results = [line.strip() for line in open(flat) if line.startswith("result:")]
             lines.append(f"# flat timing of both levels: {results[-1] if results else 'no result line'}")
+        lines.extend(self.same_as(entries))
         lines.append("#")
         lines.append("# Files (sha256sum -c MANIFEST, from the hand-off folder) and their sources")
         for target, digest, size, origins in entries:
@@ -239,6 +273,8 @@ def main():
     parser.add_argument("--sources", required=True)
     parser.add_argument("--made", action="append", default=[], metavar="FOLDER",
                         help="a folder of files that the hand-off itself writes")
+    parser.add_argument("--same-as", nargs=3, metavar=("MANIFEST", "PREFIX", "NAME"),
+                        help="files under PREFIX must be those of the hand-off whose manifest is MANIFEST, named NAME")
     parser.add_argument("--out")
     sys.exit(Manifest(parser.parse_args()).run())
 

@@ -72,6 +72,7 @@ step reset_four_state make reset-xcheck
 step reset_four_state_negative make reset-xcheck-negative
 step reset_four_state_eco1 make reset-xcheck RESET_DESIGN=designs/canceller_eco1.json RESET_BUILD=build/canceller_eco1/reset
 step bench_saturation_eco1 make eco1-bench-saturation
+step handoff_same_cases make handoff-same-cases
 
 step signoff_lane_group wait "$lane_group_job"
 tail -n 20 "$out/functional_lane_group.log"
