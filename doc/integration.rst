@@ -36,10 +36,15 @@ partitions were not touched. For the chip this means:
   the ECO'd top checks that pins, pin order, outline and the place of every
   kept cell are those of release 1.0. The top's LEF therefore has the same
   pins and obstructions.
-- **Partition views are unchanged.** ``lane_group``'s GDS, LEF, Liberty,
-  netlist and SPEF are byte for byte those of release 1.0, and the two
-  releases' manifests list the same checksums for them
-  (``make handoff-partition-same``).
+- **Partition views are unchanged.** ``lane_group``'s GDS, LEF, Liberty
+  and netlist are byte for byte those of release 1.0, and so is its SPEF
+  but for the ``*DATE`` header line, which changes when the partition's
+  sign-off extracts the same layout again. Release 1.1's manifest names each
+  of these files as the same as in release 1.0's hand-off, and is not
+  written where one differs; ``make handoff-partition-same`` compares two
+  manifests in the same way. The partition's SDCs are new in form only:
+  they read without the sign-off command's helpers (see "Hand-off
+  constraints").
 - **New top views.** The top's GDS, netlist, SPEF and Liberty are new, and
   its SDCs name the reference registers of the ECO'd layout. Every port
   budget is the same as in release 1.0.

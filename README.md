@@ -26,8 +26,10 @@ bench are patches under `eco/eco1`, and the released RTL, bench and scripts
 are unchanged. The ECO'd top is `signoff/canceller_eco1.toml`. The
 partitions are release 1.0's. Ports, pins and outline are unchanged, and for
 integration there are new top views and two new registers
-(`doc/integration.rst`, Release 1.1). The results of the ECO are in the
-second table below, and what was not done is under Status.
+(`doc/integration.rst`, Release 1.1). The ECO'd top passed its sign-off
+(run 121, 30 checks) and `signoff run --release` (run 122,
+`SIGNOFF PASS canceller_eco1`, 31 checks, nothing open). The results of the
+ECO are in the second table below, and what is still open is under Status.
 
 Both levels are signed off: `make signoff` passed from a fresh checkout with
 an empty `build/` (run 119, commit f8526c8), with `SIGNOFF PASS lane_group`
@@ -82,7 +84,7 @@ unless it names another run. The partition's figures are release 1.0's.
 | target | limit or plan | result |
 |---|---|---|
 | changed logic | the endpoints that synthesis of the patched RTL changes, proved | 41 changed endpoints, 65 new registers, 925 cells of cones |
-| ECO targets (plan, Budget of the ECO) | at most 1,100 added, 250 removed, 0 resized or moved, 2,500 nets rerouted | 1,039 added, 221 removed, 0 resized, 0 moved, 2,181 rerouted |
+| ECO targets (plan, Budget of the ECO) | at most 1,100 added, 250 removed, 0 resized or moved, 2,500 nets rerouted | 1,039 added, 221 removed, 0 resized, 0 moved, 2,207 rerouted |
 | frozen: pins, pin order, outline, placement | unchanged but the listed removed cells | pass |
 | equivalence with the patched RTL's netlist, and with the RTL | pass | pass |
 | top setup at SS, hold at FF, sign-off | 0 or better | +36.8 ps, +5.2 ps (release 1.0: +95.8, +3.5) |
@@ -90,12 +92,13 @@ unless it names another run. The partition's figures are release 1.0's.
 | static IR drop, top | at most 2.2% | 1.36% |
 | summed IR drop | at most 3% (21 mV) | 14.68 mV worst (VDD, `u_group3`) |
 | power at the workload | estimate | 228.98 mW (memory models; release 1.0: 228.72) |
-| mutants, top, own bench | 85% of 30, 70% of 20 | 93.3% and 95% |
+| mutants, top, own bench | 85% of 30, 70% of 20 | 93.3% and 95%; every drawn mutant of the ECO's logic caught, three survivors in release 1.0's logic (`runs/122-release-eco1.rst`) |
 | bench runs, gate-level runs | all pass, at most 12 runs | 12 of 12, gate-level 24 of 24; saturation run apart (`make eco1-bench-saturation`): passed, 18.5 s, before the folding |
 | scan flush, 20 chains; chains 16 and 17 | all pass; differ by at most one | 20 of 20; 1,037 and 1,037 |
 | four-state reset, patched RTL and ECO'd final netlist | no X | pass |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS canceller_eco1, 30 checks (second whole run; the first was killed for memory) |
-| release | `signoff run --release` passes | not run in this pass |
+| release | `signoff run --release` passes | SIGNOFF PASS canceller_eco1, 31 checks, nothing open, record 19 of 19 (run 122, 9bba946) |
+| partition files against release 1.0's hand-off | GDS and views byte for byte the same | GDS, LEF, three Liberty views and netlist the same; SPEF the same but for its `*DATE` line (hand-off of release 1.1, commit 034c18c) |
 
 ## Status
 
@@ -108,15 +111,18 @@ released top in about 4 minutes. Not done yet:
 - The ECO'd top is signed off: `SIGNOFF PASS canceller_eco1` (30 checks),
   on the second whole run. The first was killed by the out-of-memory killer
   while CI ran beside it (`runs/121-eco1.rst`).
-- `signoff run --release` of the ECO'd top was not run, so release 1.1 is
-  not tagged.
-- `make handoff-1.1` wrote its manifest. Against release 1.0's manifest the
-  partition's GDS, LEF, Liberty and netlist are the same, and its SPEF
-  differs only in the date line of a new extraction, which the comparison
-  does not yet allow for, so `make handoff-partition-same` fails.
-- CI in a fresh clone has no valid result for this pass. Two CI runs were
-  started in the same clone by mistake and ran over each other's build,
-  and both were stopped to give the sign-off the memory.
+- `signoff run --release` of the ECO'd top passed (run 122): 31 checks,
+  nothing open, and the record check equal to run 121's rows.
+- `make handoff-1.1` compares the partition's files with release 1.0's
+  hand-off when it writes the manifest, and names each as the same. Against
+  the signed-off release 1.0 hand-off of run 119, GDS, LEF, Liberty and
+  netlist are byte for byte the same, and the SPEF differs only in its
+  `*DATE` line, because the partition's sign-off was run again on the same
+  layout. The comparison allows for that line alone, and its cases run in
+  CI (`make handoff-same-cases`).
+- CI passed in a fresh clone with an empty HOME at 9bba946, the landing of
+  the last pass (5,381 s). It covers the ECO's functional items, its reset
+  check and the saturation run.
 - The whole `make signoff` with the ECO steps was not run.
 
 **Release 1.0.**
@@ -210,6 +216,7 @@ Other targets:
 | `make handoff` | the views for chip integration from the signed-off runs, with a manifest |
 | `make handoff-1.0`, `make handoff-1.1` | the hand-off of release 1.0 from its own databases, and of release 1.1 with the ECO'd top |
 | `make handoff-partition-same` | the partition's GDS, LEF, Liberty, netlist and SPEF compared between the two releases' manifests |
+| `make handoff-same-cases` | that comparison on small made-up hand-offs: a SPEF changed in its date alone passes, a changed parasitic, GDS or missing file fails |
 | `make handoff-sdc-check` | the handed SDCs read with the handed views only, boundary slack against flat timing |
 | `make eco1` | release 1.1's ECO: patched sources, their synthesis, the logic patch and the ECO stage on the released top, to GDS |
 | `make eco1-bench-saturation` | the ECO bench's saturation run, which the sign-off's twelve runs leave out |
