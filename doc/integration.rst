@@ -52,6 +52,10 @@ partitions were not touched. For the chip this means:
   groups are locked, which clears them, and then reads them at the end of
   each measurement (plan, "Error counts").
 
+Release 1.1 is commit 034c18c. The ECO'd top passed ``signoff run
+--release`` (run 122), and the whole ``make signoff`` of both releases
+passed from a fresh clone (run 123).
+
 The figures below are release 1.0's unless a line names release 1.1. The
 ECO's own figures are in the run record of the ECO and in the README.
 
@@ -942,6 +946,13 @@ run gives ``SIGNOFF PASS`` at both levels and every check passes. Run 119
 did so in 2 hours 29 minutes, with other jobs sharing the machine, and its
 four-state reset check on the final netlists passed both from X and with the
 windows off.
+
+The same command then goes on to release 1.1. It applies the ECO to the
+released top (``make eco1``) and signs off the ECO'd top. It runs that top's
+own checks, and writes release 1.0's hand-off in ``build/handoff_1.0/`` and
+release 1.1's in ``build/handoff_1.1/``. Run 123 passed all 25 steps from a
+fresh clone at commit 034c18c in 3 hours 50 minutes. Its layouts have the
+same DEF checksums as the released ones.
 
 ``make handoff`` collects the views for chip integration in
 ``build/handoff/``. It builds no layout. Every view is written from the

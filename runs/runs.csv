@@ -43,3 +43,4 @@ run,level,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflow,DRC
 120,both,release sign-off,+37.0 / +95.8,0.0,+12.2 / +3.5,0,0,,,120-release.rst,"signoff run --release on run 119 layouts: SIGNOFF PASS lane_group (29) and canceller (30); own bench mutants 100% and 93.3%"
 121,canceller_eco1,sign-off,+36.8,0.0,+5.2,0,0,,,121-eco1.rst,"ECO of the error counts on the released top: SIGNOFF PASS, 30 checks; 1039 cells added, 221 removed, 0 moved; flat +36.33/+4.35 ps, 0 budget misses; summed drop 14.68 mV"
 122,canceller_eco1,release sign-off,+36.8,0.0,+5.2,0,0,,,122-release-eco1.rst,"signoff run --release on run 121 layout: SIGNOFF PASS canceller_eco1 (31), record 19 of 19; own bench mutants 93.3% and 95%"
+123,both,whole sign-off (make signoff),+37.0 / +95.8 / +36.8,0.0,+12.2 / +3.5 / +5.2,0,0,,,123-whole-signoff-eco1.rst,"fresh clone at 034c18c: 25 of 25 steps; SIGNOFF PASS lane_group (29), canceller (30), canceller_eco1 (31); DEFs equal to runs 119 and 121; flat +36.33/+4.35 ps, 0 budget misses"

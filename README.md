@@ -28,8 +28,14 @@ partitions are release 1.0's. Ports, pins and outline are unchanged, and for
 integration there are new top views and two new registers
 (`doc/integration.rst`, Release 1.1). The ECO'd top passed its sign-off
 (run 121, 30 checks) and `signoff run --release` (run 122,
-`SIGNOFF PASS canceller_eco1`, 31 checks, nothing open). The results of the
-ECO are in the second table below, and what is still open is under Status.
+`SIGNOFF PASS canceller_eco1`, 31 checks, nothing open). `make signoff`
+then passed all 25 steps from a fresh clone with an empty `build/`
+(run 123, commit 034c18c). It rebuilt and signed off release 1.0, applied
+the ECO, signed off the ECO'd top and wrote both releases' hand-offs. The
+rebuilt layouts have the same DEF checksums as the released ones (runs 119
+and 121). This is **release 1.1, commit 034c18c** (tag `v1.1` in the working
+checkout). Its sign-off inputs are the same as those of 9bba946, which the
+release run judged. The results of the ECO are in the second table below.
 
 Both levels are signed off: `make signoff` passed from a fresh checkout with
 an empty `build/` (run 119, commit f8526c8), with `SIGNOFF PASS lane_group`
@@ -93,37 +99,49 @@ unless it names another run. The partition's figures are release 1.0's.
 | summed IR drop | at most 3% (21 mV) | 14.68 mV worst (VDD, `u_group3`) |
 | power at the workload | estimate | 228.98 mW (memory models; release 1.0: 228.72) |
 | mutants, top, own bench | 85% of 30, 70% of 20 | 93.3% and 95%; every drawn mutant of the ECO's logic caught, three survivors in release 1.0's logic (`runs/122-release-eco1.rst`) |
-| bench runs, gate-level runs | all pass, at most 12 runs | 12 of 12, gate-level 24 of 24; saturation run apart (`make eco1-bench-saturation`): passed, 18.5 s, before the folding |
+| bench runs, gate-level runs | all pass, at most 12 runs | 12 of 12, gate-level 24 of 24; saturation run apart (`make eco1-bench-saturation`): passed, 10.5 s of simulation (run 123, 034c18c) |
 | scan flush, 20 chains; chains 16 and 17 | all pass; differ by at most one | 20 of 20; 1,037 and 1,037 |
 | four-state reset, patched RTL and ECO'd final netlist | no X | pass |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS canceller_eco1, 30 checks (second whole run; the first was killed for memory) |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS canceller_eco1, 30 checks (second whole run; the first was killed for memory); 31 checks with the record check in run 123, 034c18c |
+| whole `make signoff` from a fresh clone | every step passes | 25 of 25 in 3 h 50 min: release 1.0 rebuilt and signed off, the ECO, its checks, both hand-offs (run 123, 034c18c) |
 | release | `signoff run --release` passes | SIGNOFF PASS canceller_eco1, 31 checks, nothing open, record 19 of 19 (run 122, 9bba946) |
-| partition files against release 1.0's hand-off | GDS and views byte for byte the same | GDS, LEF, three Liberty views and netlist the same; SPEF the same but for its `*DATE` line (hand-off of release 1.1, commit 034c18c) |
+| partition files against release 1.0's hand-off | GDS and views byte for byte the same | against run 119's hand-off: GDS, LEF, three Liberty views and netlist the same, SPEF the same but for its `*DATE` line (run 121's build, 034c18c); against release 1.0's hand-off of the same build: all 8 the same (run 123, 034c18c) |
 
 ## Status
 
-**Release 1.1, this pass.** The specification of the counts came first and
-went through an independent review (design review E1 to E9), whose
-fabric-reset finding changed the RTL: the read kind and pair select are held
-in registers that the fabric reset does not clear. The ECO stage patches the
-released top in about 4 minutes. Not done yet:
+**Release 1.1.** The specification of the counts came first and went
+through an independent review (design review E1 to E9), whose fabric-reset
+finding changed the RTL: the read kind and pair select are held in
+registers that the fabric reset does not clear. The ECO stage patches the
+released top in about 4 minutes.
 
-- The ECO'd top is signed off: `SIGNOFF PASS canceller_eco1` (30 checks),
-  on the second whole run. The first was killed by the out-of-memory killer
-  while CI ran beside it (`runs/121-eco1.rst`).
-- `signoff run --release` of the ECO'd top passed (run 122): 31 checks,
-  nothing open, and the record check equal to run 121's rows.
-- `make handoff-1.1` compares the partition's files with release 1.0's
-  hand-off when it writes the manifest, and names each as the same. Against
-  the signed-off release 1.0 hand-off of run 119, GDS, LEF, Liberty and
-  netlist are byte for byte the same, and the SPEF differs only in its
-  `*DATE` line, because the partition's sign-off was run again on the same
-  layout. The comparison allows for that line alone, and its cases run in
-  CI (`make handoff-same-cases`).
-- CI passed in a fresh clone with an empty HOME at 9bba946, the landing of
-  the last pass (5,381 s). It covers the ECO's functional items, its reset
-  check and the saturation run.
-- The whole `make signoff` with the ECO steps was not run.
+- **Sign-off, run 121.** `SIGNOFF PASS canceller_eco1` (30 checks), on the
+  second whole run. The first was killed by the out-of-memory killer while
+  CI ran beside it (`runs/121-eco1.rst`).
+- **Release run, run 122.** `signoff run --release` of the ECO'd top
+  passed: 31 checks, nothing open, and the record check equal to run 121's
+  rows. The three surviving mutants are release 1.0's logic, and are argued
+  as before; every drawn mutant of the ECO's logic was caught.
+- **Whole sign-off, run 123.** `make signoff` passed all 25 steps from a
+  fresh clone. The partition's and the top's DEF, the patched netlist and
+  the ECO'd DEF have the same checksums as runs 119 and 121. The GDS files
+  differ only in the dates of their records, and the SPEF files only in
+  their `*DATE` lines.
+- **Hand-off.** `make handoff-1.1` compares the partition's files with
+  release 1.0's hand-off when it writes the manifest, and names each as the
+  same. The comparison allows a SPEF's `*DATE` line alone, and its cases
+  run in CI (`make handoff-same-cases`). Against run 119's hand-off,
+  release 1.1's partition GDS, LEF, Liberty and netlist are byte for byte
+  the same. Its SPEF is the same but for that line, because the partition's
+  sign-off was run again on the same layout in run 121.
+- **CI.** CI passed in a fresh clone with an empty HOME at 9bba946, the
+  landing of the last pass (5,381 s). It covers the ECO's functional items,
+  its reset check and the saturation run. The saturation run's bench build
+  alone took 72 minutes in run 123.
+- **Open.** Review finding E7 (the acquisition is counted) is not checked
+  by the bench. The top's three mutant survivors have arguments and no new
+  tests. The saturation run sits outside the sign-off's bench of twelve
+  runs.
 
 **Release 1.0.**
 
