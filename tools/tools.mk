@@ -61,3 +61,51 @@ endef
 # Short target names used in CI
 eqcheck-lane_group: equivalence-lane_group
 .PHONY: eqcheck-lane_group
+
+# Equivalence of two RTL versions at their outputs, from a reset on
+# $(call prove_equal_after_reset,TOP,RTL_FILES,CANDIDATE_TOP,CANDIDATE_FILES,WORK,CLOCK,RESET)
+# The checker takes word-level cells in the golden only, so the candidate is
+# synthesized and its netlist is first proven equal to its own RTL. The
+# second check's verdict is left in WORK/verdict for the caller: equal,
+# different, or undecided for any other ending.
+define prove_equal_after_reset
+	rm -rf $(5) && mkdir -p $(5)/in/golden $(5)/in/candidate $(5)/in/net
+	$(GATESYN) ref --top $(1) --findings $(5)/in/golden/findings.txt -o $(5)/in/golden/golden.v $(2) > $(5)/golden_ref.log 2>&1
+	$(GATESYN) ref --top $(3) --findings $(5)/in/candidate/findings.txt -o $(5)/in/candidate/candidate.v $(4) > $(5)/candidate_ref.log 2>&1
+	$(GATESYN) --top $(3) $(foreach lib,$(EQCHECK_LIBERTY),--lib $(lib)) --threads $(THREADS) --same-polarity \
+	    --stages $(5)/in/stages -o $(5)/in/net/net.v $(4) > $(5)/synth.log 2>&1
+	{ echo "input_paths:"; \
+	  echo "  - ['in/candidate/candidate.v', 'in/candidate/candidate.v.boxes']"; \
+	  echo "  - ['in/net/net.v', 'in/candidate/candidate.v.boxes']"; \
+	  echo "verilog_design1_top: '$(3)'"; \
+	  echo "verilog_design2_top: '$(3)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQCHECK_LIBERTY),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['$(6)']"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "report_json: 'synthesis.json'"; \
+	  echo "log_file: 'synthesis.log'"; \
+	  echo "budget_wall_s: $(EQCHECK_BUDGET_S)"; \
+	  echo "threads: $(THREADS)"; } > $(5)/synthesis.yaml
+	{ echo "input_paths:"; \
+	  echo "  - ['in/golden/golden.v', 'in/golden/golden.v.boxes']"; \
+	  echo "  - ['in/net/net.v', 'in/golden/golden.v.boxes']"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(3)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQCHECK_LIBERTY),'$(lib)'))]"; \
+	  echo "mode: reset"; \
+	  echo "reset: {$(7): 1}"; \
+	  echo "reset_cycles: 1"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['$(6)']"; \
+	  echo "report_json: 'reset.json'"; \
+	  echo "log_file: 'reset.log'"; \
+	  echo "budget_wall_s: $(EQCHECK_BUDGET_S)"; \
+	  echo "threads: $(THREADS)"; } > $(5)/reset.yaml
+	cd $$(realpath $(5)) && { $(EQCHECK) --config synthesis.yaml > synthesis.out 2>&1; status=$$?; grep 'Verdict' synthesis.out; exit $$status; }
+	cd $$(realpath $(5)) && { $(EQCHECK) --config reset.yaml > reset.out 2>&1; status=$$?; grep 'Verdict' reset.out; \
+	    case $$status in 0) echo equal ;; 1) echo different ;; *) echo undecided ;; esac > verdict; }
+endef
