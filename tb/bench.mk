@@ -17,8 +17,12 @@ BENCH_MODELS := sim/cells/ICGx1_ASAP7_75t_R.sv $(call design_list,[m['model'] fo
 BENCH_FILES := $(call design_list,d['bench']['files'])
 BENCH_TOP := $(call design_list,[d['bench']['top']])
 
-BENCH_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-  --x-initial unique --x-assign unique -O2 -j $(BENCH_JOBS) --threads 1
+# The ECO bench's main process compiles to one function of over a million
+# lines. At the default -Os the compiler spent 70 minutes on its file in run
+# 123. As in the sign-off's own build, a generated file of over 8 MB is
+# compiled without optimisation, and the rest at -O1.
+BENCH_FLAGS := --cc --exe --main --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+  --x-initial unique --x-assign unique -O2 --threads 1 --output-groups 4 --output-split-cfuncs 1000
 
 .PHONY: bench bench-build bench-run
 
@@ -31,6 +35,9 @@ $(BENCH_DIR)/obj/bench: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) $(BENCH_DESI
 	verilator $(BENCH_FLAGS) --Mdir $(BENCH_DIR)/obj --top-module $(BENCH_TOP) -o bench \
 	  $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || (grep -m 20 '%Error' $(BENCH_DIR)/build.log; exit 1)
+	python3 tb/long_classes.py $(BENCH_DIR)/obj/V$(BENCH_TOP)_classes.mk
+	$(MAKE) -s -C $(BENCH_DIR)/obj -f V$(BENCH_TOP).mk -j $(BENCH_JOBS) OPT_FAST=-O1 OPT_GLOBAL=-O1 bench \
+	  >> $(BENCH_DIR)/build.log 2>&1 || (grep -m 20 'error' $(BENCH_DIR)/build.log; exit 1)
 
 # Each run writes build/bench/run.NAME.log and passes when its verdict line is BENCH PASS.
 bench-run: $(BENCH_DIR)/obj/bench
