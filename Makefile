@@ -186,6 +186,7 @@ include tests/scan/scan.mk
 include tests/reset/reset.mk
 include flow/handoff.mk
 include flow/eco1/eco1.mk
+include tests/mutants/leak15.mk
 include tests/mutants/leak_counter.mk
 
 # Continuous integration: every CI step, with a closing count

@@ -49,6 +49,11 @@ finish() {
 # against those views. Only one sign-off runs at a time.
 lane_built=0
 top_built=0
+
+# The first leak at setting 15 needs only the sources and several minutes of
+# simulation, so it runs beside the builds
+make bench-leak15 > "$out/bench_leak15.run.log" 2>&1 &
+leak15_job=$!
 if step build_lane_group make final && step views_lane_group make lane_group-views LANE_VIEW_STAGE=final; then
   lane_built=1
   make canceller-final LANE_VIEW_STAGE=final > "$out/build_canceller.run.log" 2>&1 &
@@ -75,6 +80,11 @@ if [ "$top_built" -eq 1 ]; then
   step handoff_1.0 make handoff-1.0
 fi
 
+# The first leak at setting 15, and the proofs for the top's surviving mutants
+step bench_leak15 finish "$leak15_job" "$out/bench_leak15.run.log"
+step proof_leak_counter make proof-leak-counter proof-leak-counter-negative
+step equivalence_leak_counter make equivalence-leak-counter equivalence-leak-counter-negative
+
 # Release 1.1: the error-count ECO on the released top, its own checks and
 # its hand-off
 eco_built=0
@@ -83,6 +93,7 @@ if [ "$top_built" -eq 1 ] && step build_eco1 make eco1; then
   step signoff_canceller_eco1 signoff run signoff/canceller_eco1.toml -j "$jobs" $record --out build/signoff/canceller_eco1
   step frozen_list_eco1 make eco1-frozen-check
   step bench_saturation_eco1 make eco1-bench-saturation
+  step bench_leak15_eco1 make eco1-bench-leak15
   step floorplan_eco1 make check-top-floorplan TOP_FLOORPLAN_DEF=build/canceller_eco1/final/canceller.def \
     TOP_CHECK=build/canceller_eco1/check_top
   step scan_flush_eco1 make scan-flush SCAN_TOP_NETLIST=build/canceller_eco1/final/canceller.v \

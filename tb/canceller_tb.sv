@@ -2292,6 +2292,137 @@ module canceller_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // first leak at setting 15, outside the sign-off's twelve runs
+
+  // The leak counter restarts at the partition's reset release, and setting 15 acts once every 2^22 cycles, so the first
+  // leak comes about 4.2 million cycles after the link reset. Every wire sees -32 against a reference level of 0 and the
+  // balanced words of the LMS check, so no sign sum moves a dense tap and only the leak may. The window taps stay off.
+  localparam int LEAK15_PERIOD = 1 << 22;
+
+  int leak_start [4][4][6 * DENSE_TAPS];
+  int leak_now [4][4][6 * DENSE_TAPS];
+
+  function automatic bit dense_tap_used(input int group, input int tap);
+    int neighbours;
+    neighbours = int'(cfg0_reset(group) >> 16) & 3;
+    return tap < 4 * DENSE_TAPS || ((neighbours >> ((tap / DENSE_TAPS) - 4)) & 1) == 1;
+  endfunction
+
+  task automatic read_dense_taps();
+    for (int g = 0; g < 4; g++) begin
+      for (int w = 0; w < 4; w++) begin
+        for (int k = 0; k < 6 * DENSE_TAPS; k++) begin
+          if (dense_tap_used(g, k)) begin
+            read_coefficient(g, w, k, leak_now[g][w][k]);
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic test_leak15();
+    int released;
+    int first_leak;
+    int value;
+    int moved;
+    int nonzero;
+    int expected;
+
+    watchdog_us = 4300.0;
+    set_channel(13, 0, 0);
+    u_channel.override_samples = '0;
+    for (int g = 0; g < 4; g++) begin
+      for (int i = 0; i < 16; i++) begin
+        u_channel.override_samples[96 * g + 6 * i +: 6] = 6'b100000;
+      end
+    end
+    u_channel.override_on = 1;
+    u_tx.constant_words = 1;
+    u_tx.constant_word = lms_word(0);
+    fork
+      begin
+        @(posedge link_rst_n);
+        released = cycle;
+      end
+    join_none
+    start_up();
+    first_leak = released + LEAK15_PERIOD;
+
+    // every UI of a group carries one codeword, so each dense tap moves by 4 a cycle until the words are balanced
+    for (int g = 0; g < 4; g++) begin
+      write_register(cfg0_address(g), cfg0_value(0, 0, 13, cfg0_reset(g) >> 16, 0, 0));
+      write_register(cfg2_address(g), 0);
+    end
+    wait_copy_done();
+    link_cycles(150);
+    u_tx.constant_word = lms_word(1);
+    link_cycles(40);
+    for (int g = 0; g < 4; g++) begin
+      write_register(cfg2_address(g), 15);
+    end
+    wait_copy_done();
+    read_dense_taps();
+    leak_start = leak_now;
+    nonzero = 0;
+    for (int g = 0; g < 4; g++) begin
+      for (int w = 0; w < 4; w++) begin
+        for (int k = 0; k < 6 * DENSE_TAPS; k++) begin
+          nonzero += (dense_tap_used(g, k) && leak_start[g][w][k] != 0);
+        end
+      end
+    end
+    $display("NOTE leak15: %0d dense taps in use are not zero; the first leak is due in cycle %0d", nonzero, first_leak);
+    if (nonzero < 200) begin
+      fail($sformatf("only %0d dense taps moved off zero in the first phase", nonzero));
+    end
+
+    // no tap moves until the leak is due
+    link_cycles(first_leak - 30000 - cycle);
+    read_dense_taps();
+    if (cycle > first_leak - 300) begin
+      fail($sformatf("the taps were read until cycle %0d, too close to the leak", cycle));
+    end
+    moved = 0;
+    for (int g = 0; g < 4; g++) begin
+      for (int w = 0; w < 4; w++) begin
+        for (int k = 0; k < 6 * DENSE_TAPS; k++) begin
+          if (dense_tap_used(g, k) && leak_now[g][w][k] != leak_start[g][w][k]) begin
+            moved++;
+            fail($sformatf("group %0d wire %0d tap %0d moved from %0d to %0d before the first leak", g, w, k,
+                           leak_start[g][w][k], leak_now[g][w][k]));
+          end
+        end
+      end
+    end
+    link_cycles(first_leak - 200 - cycle);
+    read_coefficient(1, 0, 0, value);
+    if (value != leak_start[1][0][0]) begin
+      fail($sformatf("group 1 wire 0 tap 0 moved from %0d to %0d within 200 cycles of the leak", leak_start[1][0][0], value));
+    end
+
+    // one step of 1 toward zero for every tap that is not zero, and in every group
+    link_cycles(first_leak + 200 - cycle);
+    read_dense_taps();
+    moved = 0;
+    for (int g = 0; g < 4; g++) begin
+      for (int w = 0; w < 4; w++) begin
+        for (int k = 0; k < 6 * DENSE_TAPS; k++) begin
+          if (!dense_tap_used(g, k)) begin
+            continue;
+          end
+          expected = leak_start[g][w][k] - ((leak_start[g][w][k] > 0) ? 1 : (leak_start[g][w][k] < 0) ? -1 : 0);
+          moved += (leak_now[g][w][k] != leak_start[g][w][k]);
+          if (leak_now[g][w][k] != expected) begin
+            fail($sformatf("group %0d wire %0d tap %0d holds %0d after the first leak at setting 15, expected %0d", g, w, k,
+                           leak_now[g][w][k], expected));
+          end
+        end
+      end
+    end
+    $display("NOTE leak15: %0d taps took one leak step by cycle %0d", moved, cycle);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
 
   initial begin
     #0.001;
@@ -2311,6 +2442,7 @@ module canceller_tb;
       "latency": test_latency();
       "randstart": test_randstart();
       "taps": test_taps();
+      "leak15": test_leak15();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();

@@ -42,6 +42,13 @@ lane_group_job=$!
 functional canceller &
 canceller_job=$!
 
+# the first leak at setting 15 takes several minutes of simulation, so its
+# runs, and the same run on the faulty copy, go on in the background
+make bench-leak15 > "$out/bench_leak15.log" 2>&1 &
+leak15_job=$!
+make bench-leak15-fault > "$out/bench_leak15_fault.log" 2>&1 &
+leak15_fault_job=$!
+
 # the ECO'd top of release 1.1 on its patched copy of the sources
 step sources_eco1 make eco1-sources
 functional canceller_eco1 &
@@ -72,7 +79,22 @@ step reset_four_state make reset-xcheck
 step reset_four_state_negative make reset-xcheck-negative
 step reset_four_state_eco1 make reset-xcheck RESET_DESIGN=designs/canceller_eco1.json RESET_BUILD=build/canceller_eco1/reset
 step bench_saturation_eco1 make eco1-bench-saturation
+make eco1-bench-leak15 > "$out/bench_leak15_eco1.log" 2>&1 &
+leak15_eco1_job=$!
 step handoff_same_cases make handoff-same-cases
+
+# proofs for the top's surviving mutants, and their negative cases
+step proof_leak_counter make proof-leak-counter
+step proof_leak_counter_negative make proof-leak-counter-negative
+step equivalence_leak_counter make equivalence-leak-counter
+step equivalence_leak_counter_negative make equivalence-leak-counter-negative
+
+step bench_leak15 wait "$leak15_job"
+tail -n 4 "$out/bench_leak15.log"
+step bench_leak15_fault wait "$leak15_fault_job"
+tail -n 2 "$out/bench_leak15_fault.log"
+step bench_leak15_eco1 wait "$leak15_eco1_job"
+tail -n 4 "$out/bench_leak15_eco1.log"
 
 step signoff_lane_group wait "$lane_group_job"
 tail -n 20 "$out/functional_lane_group.log"
