@@ -61,7 +61,7 @@ index cd3fd69..1992921 100644
    // residual of one UI less the far die's level
    function automatic int residual_error(input logic [63:0] entry, input logic [127:0] far_sent, input int group, input int wire_number,
 diff --git a/tb/canceller_tb.sv b/tb/canceller_tb.sv
-index c28b440..d178d16 100644
+index cd145be..2336a6e 100644
 --- a/tb/canceller_tb.sv
 +++ b/tb/canceller_tb.sv
 @@ -1419,7 +1419,7 @@ module canceller_tb;
@@ -627,9 +627,9 @@ index c28b440..d178d16 100644
 +  endtask
 +
    // ---------------------------------------------------------------------------------------------
+   // first leak at setting 15, outside the sign-off's twelve runs
  
-   initial begin
-@@ -2307,10 +2856,19 @@ module canceller_tb;
+@@ -2438,11 +2987,20 @@ module canceller_tb;
        "resets": test_resets();
        "linkstop": test_linkstop();
        "silent": test_silent();
@@ -644,6 +644,7 @@ index c28b440..d178d16 100644
        "latency": test_latency();
        "randstart": test_randstart();
        "taps": test_taps();
+       "leak15": test_leak15();
 +      "counts": test_counts();
 +      "countresets": test_countresets();
 +      "countsat": test_countsat();
