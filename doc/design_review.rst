@@ -11,7 +11,8 @@ carries. A third set (C1 to C11) are faults of the implementation and of our
 own checks that the closure runs showed, each with the run that showed it. A fourth set (E1 to E9) came from an independent
 review of the specification of release 1.1's error counts, worked through
 before its RTL patch was written. Their bench checks are in
-the ECO's bench patch and ran in the ECO's sign-off run (run 121).
+the ECO's bench patch and ran in the ECO's sign-off run (run 121), except
+E7's, which was added later and first ran in run 126.
 
 The last column names the test or run that covers the finding. Every bench
 run and cross-check case named there passed in the whole sign-off of run 119
@@ -111,7 +112,7 @@ C10       M7's 10.8 um pitch did not divide     medium   M7 at 10.368 um        
 C11       The partition's own bench caught 80%  medium   Bench runs that observe the leak       Mutants in the release run 120
           of its mutants, below the release              timer, window bits, unwritten rows     (own bench 100%)
           bar
-E1        A fabric reset during a pending   high     Kind and pair select held in fabric    Bench ``test=ahb`` of the ECO'd
+E1        A fabric reset during a pending       high     Kind and pair select held in fabric    Bench ``test=ahb`` of the ECO'd
           count read reset the read kind and             registers that the fabric reset does   bench (fabric reset swept over
           the address, which the link side               not clear, loaded when a read starts   cycles 0 to 12 of a count read;
           can sample after the reset: a count                                                   a copy of the RTL with the kind
@@ -130,11 +131,20 @@ E5        "No pattern counts every cycle" holds low      Stated for a repeated w
           only for a repeated word: noise                passes about one cycle in 4,096        0x5A3, 0x000 and 0xFFF); the
           passes a recurrence by chance                                                         random case rests on the review's
                                                                                                 model script only
-E6        One PRBS23 bit error (the one       low      Exception stated: adds 3 at every      Bench ``test=ahb`` (positions 0
+E6        One PRBS23 bit error (the one         low      Exception stated: adds 3 at every      Bench ``test=ahb`` (positions 0
           between runs of 22 and 17 zeros)               position but 0                         and 7)
           also trips the zero run
-E7        The counts hold the acquisition, so   medium   Firmware clears both pairs after all   Not checked: the bench's far end
-          a ratio from them overstates errors            groups lock and counts from there      sends a continuing sequence
+E7        The counts hold the acquisition, so   medium   Firmware clears both pairs after all   Bench ``test=ahb`` of the ECO'd
+          a ratio from them overstates errors            groups lock and counts from there      bench (run 126). Each far group
+                                                                                                sends all-zero words for its first
+                                                                                                8g cycles, its start 5 cycles after
+                                                                                                our training (PRBS23) or ahead of
+                                                                                                it (PRBS15). The first read after
+                                                                                                lock returns each group's
+                                                                                                acquisition count exactly, the next
+                                                                                                read returns zero, and a read after
+                                                                                                injected bit errors returns the
+                                                                                                table's adds exactly
 E8        "Pending until the target returns     low      Pending until the edge that ends the   Bench ``test=ahb`` (sweep past the
           the result" left one fabric cycle              data phase                             end of the read)
           open

@@ -61,7 +61,7 @@ index cd3fd69..1992921 100644
    // residual of one UI less the far die's level
    function automatic int residual_error(input logic [63:0] entry, input logic [127:0] far_sent, input int group, input int wire_number,
 diff --git a/tb/canceller_tb.sv b/tb/canceller_tb.sv
-index cd145be..2336a6e 100644
+index cd145be..528414a 100644
 --- a/tb/canceller_tb.sv
 +++ b/tb/canceller_tb.sv
 @@ -1419,7 +1419,7 @@ module canceller_tb;
@@ -73,7 +73,7 @@ index cd145be..2336a6e 100644
                                     12'h800, 12'hFFC, 12'h002, 12'h005, 12'h041};
      logic [11:0] writable [$];
      logic [31:0] data;
-@@ -2291,6 +2291,555 @@ module canceller_tb;
+@@ -2291,6 +2291,689 @@ module canceller_tb;
      check_all_registers();
    endtask
  
@@ -91,6 +91,12 @@ index cd145be..2336a6e 100644
 +  int training_run = 0;
 +  int counting_cycles = 0;
 +
++  // Our training start is the first cycle with training on, the cycle in which the checkers restart. While armed, the far
++  // die starts far_lag cycles after it.
++  int training_start = 0;
++  int far_lag = 0;
++  bit far_start_armed = 0;
++
 +  always @(posedge link_clk) begin
 +    if (!link_rst_n) begin
 +      ready_seen = 0;
@@ -101,6 +107,13 @@ index cd145be..2336a6e 100644
 +      training_run = 0;
 +    end else if (ready_seen) begin
 +      training_run++;
++      if (training_run == 1) begin
++        training_start = cycle;
++        if (far_start_armed) begin
++          u_channel.prbs_start = cycle + far_lag;
++          far_start_armed = 0;
++        end
++      end
 +      if (training_run >= 3) begin
 +        counting_cycles++;
 +        for (int g = 0; g < 4; g++) begin
@@ -626,10 +639,131 @@ index cd145be..2336a6e 100644
 +    end
 +  endtask
 +
++  // ---------------------------------------------------------------------------------------------
++  // acquisition
++
++  // Group g's checker sees the far word of far cycle f in cycle f + skew[g] + 7, six cycles from the sample port register to
++  // rx_data and one more to the checker. From our training start R it sees all-zero words, which the zero run flags, up to
++  // the far sequence's second word. That word fails the recurrence, because the checker's history holds zeros where the far
++  // generator started from ones, and the words after it are clean. The second word arrives in cycle
++  // prbs_start + 8g + 1 + skew[g] + 7 and counting starts in R + 2, so the count is prbs_start - R + 8g + skew[g] + 7,
++  // or 0 when that word arrives before R + 2.
++  function automatic int acquisition_count(input int group);
++    int second_word;
++    second_word = u_channel.prbs_start + 8 * group + 1 + u_channel.skew[group] + 7;
++    return (second_word >= training_start + 2) ? second_word - training_start - 1 : 0;
++  endfunction
++
++  task automatic expect_pairs(input string what, input int expected [4]);
++    logic [31:0] data;
++    bit error;
++    for (int pair = 0; pair < 2; pair++) begin
++      u_ahb.read(count_address(pair), data, error);
++      $display("NOTE %s: ERROR_COUNT%s 0x%08h", what, pair ? "23" : "01", data);
++      if (error) begin
++        fail($sformatf("%s: read of 0x%03h ended with ERROR", what, count_address(pair)));
++      end
++      for (int k = 0; k < 2; k++) begin
++        if (int'(data[16 * k +: 16]) != expected[2 * pair + k]) begin
++          fail($sformatf("%s: group %0d count %0d, expected %0d", what, 2 * pair + k, data[16 * k +: 16],
++                         expected[2 * pair + k]));
++        end
++      end
++    end
++  endtask
++
++  // Group g gets 3 + g isolated bit errors, 14 cycles apart, so each adds what the plan's table gives for its position.
++  task automatic errors_after_lock(output int added [4]);
++    int target;
++    int adds [4];
++    added = '{0, 0, 0, 0};
++    for (int k = 0; k < 6; k++) begin
++      target = cycle + 10;
++      for (int g = 0; g < 4; g++) begin
++        u_channel.flip_mask[g] = 12'(1 << ((5 * k + 3 * g) % 12));
++        u_channel.flip_at[g] = (k < 3 + g) ? target : -1;
++        adds[g] = (k < 3 + g) ? isolated_error_adds(expected_order, (5 * k + 3 * g) % 12) : 0;
++        added[g] += adds[g];
++      end
++      link_cycles(14);
++      for (int g = 0; g < 4; g++) begin
++        if (stream_flags(g, target - 4, target + 4) != adds[g]) begin
++          fail($sformatf("reference: group %0d flags %0d cycles around far cycle %0d, the table gives %0d", g,
++                         stream_flags(g, target - 4, target + 4), target, adds[g]));
++        end
++      end
++    end
++    link_cycles(30);
++  endtask
++
++  // Firmware reads both pairs once all four groups are locked. That read returns the acquisition and clears it, and a
++  // later read returns only the errors after it.
++  task automatic acquire(input string what, input int expected [4]);
++    int added [4];
++    wait_locked(600);
++    expect_pairs($sformatf("%s, first read after lock", what), expected);
++    expect_pairs($sformatf("%s, read again", what), '{0, 0, 0, 0});
++    errors_after_lock(added);
++    expect_pairs($sformatf("%s, bit errors after the first read", what), added);
++  endtask
++
++  task automatic test_acquisition();
++    int expected [4];
++
++    set_channel(13, 0, 0);
++    u_channel.echo_taps = '{0, 0, 0, 0};
++    u_channel.reflection_amplitude = '{0, 0};
++    u_channel.skew = '{1, 0, 3, 2};
++    u_channel.hold = '{0, 0, 0, 0};
++    start_up();
++    program_groups(2, 0, 0, 40, 80, 6);
++    u_rx.valid_allowed = 1;
++
++    // PRBS23 with the far die 5 cycles behind us and skews 1 0 3 2: 5 + 8g + skew + 7 flagged cycles
++    u_channel.far_order = 23;
++    expected_order = 23;
++    u_channel.start_far_acquisition(32'h3FFF_FFFF);
++    far_lag = 5;
++    far_start_armed = 1;
++    write_control(1);
++    acquire("PRBS23 acquisition, far die 5 cycles late", '{13, 20, 31, 38});
++    if (u_channel.prbs_start != training_start + 5) begin
++      fail($sformatf("far die started in cycle %0d, our training in %0d", u_channel.prbs_start, training_start));
++    end
++
++    // PRBS15 with the far die starting 12 cycles before the write, so that group 0's sequence arrives before counting
++    // starts. The far words are all zero for 40 cycles before its start.
++    write_control(0, 1);
++    wait_copy_done();
++    u_channel.far_order = 15;
++    expected_order = 15;
++    u_channel.skew = '{2, 3, 0, 1};
++    u_channel.start_far_acquisition(32'h3FFF_FFFF);
++    link_cycles(40);
++    u_channel.start_far_acquisition(cycle + 4);
++    link_cycles(16);
++    write_control(1, 1);
++    wait_copy_done();
++    link_cycles(4);
++    if (training_start < u_channel.prbs_start + 12) begin
++      fail($sformatf("our training started in cycle %0d, before the write", training_start));
++    end
++    for (int g = 0; g < 4; g++) begin
++      expected[g] = acquisition_count(g);
++    end
++    if (expected[0] != 0) begin
++      fail("reference: group 0's sequence does not arrive before counting starts");
++    end
++    $display("NOTE PRBS15 acquisition: far die %0d cycles ahead, skews 2 3 0 1, counts %0d %0d %0d %0d expected",
++             training_start - u_channel.prbs_start, expected[0], expected[1], expected[2], expected[3]);
++    acquire("PRBS15 acquisition, far die ahead", expected);
++    write_control(0, 1);
++  endtask
++
    // ---------------------------------------------------------------------------------------------
    // first leak at setting 15, outside the sign-off's twelve runs
  
-@@ -2438,11 +2987,20 @@ module canceller_tb;
+@@ -2438,11 +3121,22 @@ module canceller_tb;
        "resets": test_resets();
        "linkstop": test_linkstop();
        "silent": test_silent();
@@ -640,6 +774,7 @@ index cd145be..2336a6e 100644
 +        test_ahb();
 +        test_counts();
 +        test_countresets();
++        test_acquisition();
 +      end
        "latency": test_latency();
        "randstart": test_randstart();
@@ -648,14 +783,15 @@ index cd145be..2336a6e 100644
 +      "counts": test_counts();
 +      "countresets": test_countresets();
 +      "countsat": test_countsat();
++      "acquisition": test_acquisition();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      finish_test();
 diff --git a/tb/channel_model.sv b/tb/channel_model.sv
-index adca098..8156847 100644
+index adca098..de2b692 100644
 --- a/tb/channel_model.sv
 +++ b/tb/channel_model.sv
-@@ -33,10 +33,20 @@ module channel_model
+@@ -33,10 +33,24 @@ module channel_model
    // bit 0 of group g's far word is inverted in each of its next flip_cycles[g] cycles
    int flip_cycles [4] = '{0, 0, 0, 0};
  
@@ -673,10 +809,14 @@ index adca098..8156847 100644
    logic [11:0] prbs_sequence [HISTORY];
    int prbs_start = 0;
 +  int prbs_made = 0;
++
++  // With acquisition set, group g sends all-zero words until 8g cycles after prbs_start, as the far die's generators do
++  // from its training start, and all groups send all-zero words before it. Otherwise the sequence is already running.
++  bit acquisition = 0;
  
    // our own levels by UI index
    localparam int LEVEL_DEPTH = 1024;
-@@ -61,12 +71,10 @@ module channel_model
+@@ -61,15 +75,19 @@ module channel_model
    end
  
    // The far die starts its group 0 PRBS here; group g sends it 8g cycles later.
@@ -689,13 +829,28 @@ index adca098..8156847 100644
 -      prbs_sequence[i] = prbs_word(far_order, far_history);
 -    end
 +    prbs_made = 0;
++    acquisition = 0;
      far_mode = FAR_PRBS;
    endtask
  
-@@ -84,10 +92,17 @@ module channel_model
++  task automatic start_far_acquisition(input int start_cycle);
++    start_far_training(start_cycle);
++    acquisition = 1;
++  endtask
++
+   function automatic int level_at(input int ui, input int wire_number);
+     if (ui < 0) begin
+       return 0;
+@@ -82,12 +100,21 @@ module channel_model
+     int index;
+     word = '0;
      for (int g = 0; g < 4; g++) begin
-       index = far_cycle - prbs_start - 8 * g + 32;
-       if (far_mode == FAR_PRBS) begin
+-      index = far_cycle - prbs_start - 8 * g + 32;
+-      if (far_mode == FAR_PRBS) begin
++      index = far_cycle - prbs_start - 8 * g + (acquisition ? 0 : 32);
++      if (far_mode == FAR_PRBS && index < 0 && acquisition) begin
++        word[12 * g +: 12] = '0;
++      end else if (far_mode == FAR_PRBS) begin
 +        while (prbs_made <= index) begin
 +          prbs_sequence[prbs_made % HISTORY] = prbs_word(far_order, far_history);
 +          prbs_made++;
@@ -710,7 +865,7 @@ index adca098..8156847 100644
      end
      return word;
    endfunction
-@@ -129,6 +144,9 @@ module channel_model
+@@ -129,6 +156,9 @@ module channel_model
          far_word[12 * g] = ~far_word[12 * g];
          flip_cycles[g]--;
        end
