@@ -1326,6 +1326,36 @@ module canceller_tb;
 
   // A flipped bit 0 of a group word breaks the recurrence in its own cycle and, as b[n-18] and b[n-23], in the next one
   // (bits 6 and 11). Flips in two adjacent cycles therefore give three error cycles, and two flips ten cycles apart four.
+  // A training start restarts every source from all ones, and group g holds the sequence's first word until 8g cycles
+  // after group 0 starts to advance. Restarted sources that simply resumed would still keep group g 8g cycles behind
+  // group 0, which the transmit scoreboard checks, so the held first words are looked for here.
+  task automatic check_training_restart(input int order);
+    logic [22:0] ones;
+    logic [11:0] first;
+    logic [11:0] word;
+    int run [4];
+    int longest [4];
+
+    ones = '1;
+    first = prbs_word(order, ones);
+    run = '{0, 0, 0, 0};
+    longest = '{0, 0, 0, 0};
+    repeat (300) begin
+      @(posedge link_clk);
+      #(link_period_ns * 0.25);
+      for (int g = 0; g < 4; g++) begin
+        run[g] = (decode_group(afe_tx_symbol[32 * g +: 32], word) && word == first) ? run[g] + 1 : 0;
+        longest[g] = (run[g] > longest[g]) ? run[g] : longest[g];
+      end
+    end
+    for (int g = 1; g < 4; g++) begin
+      if (longest[g] < 8 * g) begin
+        fail($sformatf("training restart: group %0d sent the first PRBS%0d word 0x%03h for at most %0d cycles in a row, expected %0d",
+                       g, order, first, longest[g], 8 * g));
+      end
+    end
+  endtask
+
   task automatic check_unlock();
     logic [3:0] stayed;
     logic [31:0] status;
@@ -1377,6 +1407,9 @@ module canceller_tb;
     end
     link_cycles(100);
     u_channel.flip_cycles[3] = 0;
+    fork
+      check_training_restart(15);
+    join_none
     start_training();
     wait_locked(1000);
   endtask
