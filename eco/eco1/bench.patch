@@ -61,10 +61,10 @@ index cd3fd69..1992921 100644
    // residual of one UI less the far die's level
    function automatic int residual_error(input logic [63:0] entry, input logic [127:0] far_sent, input int group, input int wire_number,
 diff --git a/tb/canceller_tb.sv b/tb/canceller_tb.sv
-index cd145be..528414a 100644
+index 3eca330..53fd276 100644
 --- a/tb/canceller_tb.sv
 +++ b/tb/canceller_tb.sv
-@@ -1419,7 +1419,7 @@ module canceller_tb;
+@@ -1452,7 +1452,7 @@ module canceller_tb;
    endtask
  
    task automatic test_ahb();
@@ -73,7 +73,7 @@ index cd145be..528414a 100644
                                     12'h800, 12'hFFC, 12'h002, 12'h005, 12'h041};
      logic [11:0] writable [$];
      logic [31:0] data;
-@@ -2291,6 +2291,689 @@ module canceller_tb;
+@@ -2324,6 +2324,689 @@ module canceller_tb;
      check_all_registers();
    endtask
  
@@ -763,7 +763,7 @@ index cd145be..528414a 100644
    // ---------------------------------------------------------------------------------------------
    // first leak at setting 15, outside the sign-off's twelve runs
  
-@@ -2438,11 +3121,22 @@ module canceller_tb;
+@@ -2471,11 +3154,22 @@ module canceller_tb;
        "resets": test_resets();
        "linkstop": test_linkstop();
        "silent": test_silent();
