@@ -61,10 +61,23 @@ index cd3fd69..1992921 100644
    // residual of one UI less the far die's level
    function automatic int residual_error(input logic [63:0] entry, input logic [127:0] far_sent, input int group, input int wire_number,
 diff --git a/tb/canceller_tb.sv b/tb/canceller_tb.sv
-index 3eca330..53fd276 100644
+index 3eca330..641d503 100644
 --- a/tb/canceller_tb.sv
 +++ b/tb/canceller_tb.sv
-@@ -1452,7 +1452,7 @@ module canceller_tb;
+@@ -393,8 +393,10 @@ module canceller_tb;
+   // resets
+ 
+   task automatic assert_resets(input bit link, input bit fabric, input int link_edges, input int fabric_edges,
+-                               input bit stop_link_clock = 0);
+-    #(real'(random_range(50, 400)) / 1000.0);
++                               input bit stop_link_clock = 0, input bit at_once = 0);
++    if (!at_once) begin
++      #(real'(random_range(50, 400)) / 1000.0);
++    end
+     if (link) begin
+       link_rst_n = 0;
+       u_rx.valid_allowed = 0;
+@@ -1452,7 +1454,7 @@ module canceller_tb;
    endtask
  
    task automatic test_ahb();
@@ -73,7 +86,7 @@ index 3eca330..53fd276 100644
                                     12'h800, 12'hFFC, 12'h002, 12'h005, 12'h041};
      logic [11:0] writable [$];
      logic [31:0] data;
-@@ -2324,6 +2324,689 @@ module canceller_tb;
+@@ -2324,6 +2326,690 @@ module canceller_tb;
      check_all_registers();
    endtask
  
@@ -521,7 +534,8 @@ index 3eca330..53fd276 100644
 +
 +    // A fabric reset in each fabric cycle of a count read. The target takes the address at the edge after the master shows
 +    // it, decodes in the next cycle and raises the request at the edge after that. A reset that falls before that edge
-+    // loses nothing; one after it loses the selected pair, unless the read had already ended.
++    // loses nothing; one after it loses the selected pair, unless the read had already ended. The reset is asserted at
++    // once, without the usual random lead, because that lead can carry it past the next edge and so into another case.
 +    hold_words(1, 12'h3C6, 0, 0, 0, 0, 0, 0);
 +    for (int k = 0; k < 13; k++) begin
 +      four_counts(1, 3, 6);
@@ -537,7 +551,7 @@ index 3eca330..53fd276 100644
 +          fabric_cycles(k);
 +          #(fabric_period_ns * real'(random_range(20, 80)) / 100.0);
 +          lost = $realtime > started + 3.0 * fabric_period_ns;
-+          assert_resets(0, 1, 0, 16);
++          assert_resets(0, 1, 0, 16, 0, 1);
 +        end
 +      join
 +      if (k > 0 && (address_taken < started + 0.99 * fabric_period_ns || address_taken > started + 1.01 * fabric_period_ns)) begin
@@ -763,7 +777,7 @@ index 3eca330..53fd276 100644
    // ---------------------------------------------------------------------------------------------
    // first leak at setting 15, outside the sign-off's twelve runs
  
-@@ -2471,11 +3154,22 @@ module canceller_tb;
+@@ -2471,11 +3157,22 @@ module canceller_tb;
        "resets": test_resets();
        "linkstop": test_linkstop();
        "silent": test_silent();
