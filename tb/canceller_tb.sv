@@ -2330,56 +2330,74 @@ module canceller_tb;
   // The leak counter restarts at the partition's reset release, and setting 15 acts once every 2^22 cycles, so the first
   // leak comes about 4.2 million cycles after the link reset. Every wire sees -32 against a reference level of 0 and the
   // balanced words of the LMS check, so no sign sum moves a dense tap and only the leak may. The window taps stay off.
+  // The taps are walked by one flat index of more than 64 steps, so that the loops stay loops in the built bench.
   localparam int LEAK15_PERIOD = 1 << 22;
+  localparam int LEAK15_TAPS = 4 * 4 * 6 * DENSE_TAPS;
 
-  int leak_start [4][4][6 * DENSE_TAPS];
-  int leak_now [4][4][6 * DENSE_TAPS];
+  int leak_start [LEAK15_TAPS];
+  int leak_now [LEAK15_TAPS];
+  int link_released = 0;
 
-  function automatic bit dense_tap_used(input int group, input int tap);
+  always @(posedge link_rst_n) begin
+    link_released = cycle;
+  end
+
+  function automatic bit dense_tap_used(input int index);
+    int group;
+    int tap;
     int neighbours;
+    group = index / (4 * 6 * DENSE_TAPS);
+    tap = index % (6 * DENSE_TAPS);
     neighbours = int'(cfg0_reset(group) >> 16) & 3;
     return tap < 4 * DENSE_TAPS || ((neighbours >> ((tap / DENSE_TAPS) - 4)) & 1) == 1;
   endfunction
 
+  function automatic string dense_tap_name(input int index);
+    return $sformatf("group %0d wire %0d tap %0d", index / (4 * 6 * DENSE_TAPS), (index / (6 * DENSE_TAPS)) % 4,
+                     index % (6 * DENSE_TAPS));
+  endfunction
+
   task automatic read_dense_taps();
-    for (int g = 0; g < 4; g++) begin
-      for (int w = 0; w < 4; w++) begin
-        for (int k = 0; k < 6 * DENSE_TAPS; k++) begin
-          if (dense_tap_used(g, k)) begin
-            read_coefficient(g, w, k, leak_now[g][w][k]);
-          end
-        end
+    for (int i = 0; i < LEAK15_TAPS; i++) begin
+      if (dense_tap_used(i)) begin
+        read_coefficient(i / (4 * 6 * DENSE_TAPS), (i / (6 * DENSE_TAPS)) % 4, i % (6 * DENSE_TAPS), leak_now[i]);
+      end
+    end
+  endtask
+
+  // taps that differ from leak_start less the given number of leak steps toward zero
+  task automatic compare_dense_taps(input string when, input int steps, output int moved);
+    int expected;
+    moved = 0;
+    for (int i = 0; i < LEAK15_TAPS; i++) begin
+      if (!dense_tap_used(i)) begin
+        continue;
+      end
+      expected = leak_start[i] - steps * ((leak_start[i] > 0) ? 1 : (leak_start[i] < 0) ? -1 : 0);
+      moved += (leak_now[i] != leak_start[i]);
+      if (leak_now[i] != expected) begin
+        fail($sformatf("%s holds %0d %s, expected %0d", dense_tap_name(i), leak_now[i], when, expected));
       end
     end
   endtask
 
   task automatic test_leak15();
-    int released;
     int first_leak;
     int value;
     int moved;
     int nonzero;
-    int expected;
 
     watchdog_us = 4300.0;
     set_channel(13, 0, 0);
     u_channel.override_samples = '0;
-    for (int g = 0; g < 4; g++) begin
-      for (int i = 0; i < 16; i++) begin
-        u_channel.override_samples[96 * g + 6 * i +: 6] = 6'b100000;
-      end
+    for (int i = 0; i < 64; i++) begin
+      u_channel.override_samples[6 * i +: 6] = 6'b100000;
     end
     u_channel.override_on = 1;
     u_tx.constant_words = 1;
     u_tx.constant_word = lms_word(0);
-    fork
-      begin
-        @(posedge link_rst_n);
-        released = cycle;
-      end
-    join_none
     start_up();
-    first_leak = released + LEAK15_PERIOD;
+    first_leak = link_released + LEAK15_PERIOD;
 
     // every UI of a group carries one codeword, so each dense tap moves by 4 a cycle until the words are balanced
     for (int g = 0; g < 4; g++) begin
@@ -2397,12 +2415,8 @@ module canceller_tb;
     read_dense_taps();
     leak_start = leak_now;
     nonzero = 0;
-    for (int g = 0; g < 4; g++) begin
-      for (int w = 0; w < 4; w++) begin
-        for (int k = 0; k < 6 * DENSE_TAPS; k++) begin
-          nonzero += (dense_tap_used(g, k) && leak_start[g][w][k] != 0);
-        end
-      end
+    for (int i = 0; i < LEAK15_TAPS; i++) begin
+      nonzero += (dense_tap_used(i) && leak_start[i] != 0);
     end
     $display("NOTE leak15: %0d dense taps in use are not zero; the first leak is due in cycle %0d", nonzero, first_leak);
     if (nonzero < 200) begin
@@ -2415,43 +2429,18 @@ module canceller_tb;
     if (cycle > first_leak - 300) begin
       fail($sformatf("the taps were read until cycle %0d, too close to the leak", cycle));
     end
-    moved = 0;
-    for (int g = 0; g < 4; g++) begin
-      for (int w = 0; w < 4; w++) begin
-        for (int k = 0; k < 6 * DENSE_TAPS; k++) begin
-          if (dense_tap_used(g, k) && leak_now[g][w][k] != leak_start[g][w][k]) begin
-            moved++;
-            fail($sformatf("group %0d wire %0d tap %0d moved from %0d to %0d before the first leak", g, w, k,
-                           leak_start[g][w][k], leak_now[g][w][k]));
-          end
-        end
-      end
-    end
+    compare_dense_taps("before the first leak", 0, moved);
     link_cycles(first_leak - 200 - cycle);
     read_coefficient(1, 0, 0, value);
-    if (value != leak_start[1][0][0]) begin
-      fail($sformatf("group 1 wire 0 tap 0 moved from %0d to %0d within 200 cycles of the leak", leak_start[1][0][0], value));
+    if (value != leak_start[4 * 6 * DENSE_TAPS]) begin
+      fail($sformatf("group 1 wire 0 tap 0 moved from %0d to %0d within 200 cycles of the leak", leak_start[4 * 6 * DENSE_TAPS],
+                     value));
     end
 
     // one step of 1 toward zero for every tap that is not zero, and in every group
     link_cycles(first_leak + 200 - cycle);
     read_dense_taps();
-    moved = 0;
-    for (int g = 0; g < 4; g++) begin
-      for (int w = 0; w < 4; w++) begin
-        for (int k = 0; k < 6 * DENSE_TAPS; k++) begin
-          if (!dense_tap_used(g, k)) begin
-            continue;
-          end
-          expected = leak_start[g][w][k] - ((leak_start[g][w][k] > 0) ? 1 : (leak_start[g][w][k] < 0) ? -1 : 0);
-          moved += (leak_now[g][w][k] != leak_start[g][w][k]);
-          if (leak_now[g][w][k] != expected) begin
-            fail($sformatf("group %0d wire %0d tap %0d holds %0d after the first leak at setting 15, expected %0d", g, w, k,
-                           leak_now[g][w][k], expected));
-          end
-        end
-      end
-    end
+    compare_dense_taps("after the first leak at setting 15", 1, moved);
     $display("NOTE leak15: %0d taps took one leak step by cycle %0d", moved, cycle);
   endtask
 

@@ -61,7 +61,7 @@ index cd3fd69..1992921 100644
    // residual of one UI less the far die's level
    function automatic int residual_error(input logic [63:0] entry, input logic [127:0] far_sent, input int group, input int wire_number,
 diff --git a/tb/canceller_tb.sv b/tb/canceller_tb.sv
-index 3eca330..641d503 100644
+index 26f2b86..1abca06 100644
 --- a/tb/canceller_tb.sv
 +++ b/tb/canceller_tb.sv
 @@ -393,8 +393,10 @@ module canceller_tb;
@@ -777,7 +777,7 @@ index 3eca330..641d503 100644
    // ---------------------------------------------------------------------------------------------
    // first leak at setting 15, outside the sign-off's twelve runs
  
-@@ -2471,11 +3157,22 @@ module canceller_tb;
+@@ -2460,11 +3146,22 @@ module canceller_tb;
        "resets": test_resets();
        "linkstop": test_linkstop();
        "silent": test_silent();
