@@ -188,6 +188,7 @@ include flow/handoff.mk
 include flow/eco1/eco1.mk
 include tests/mutants/leak15.mk
 include tests/mutants/leak_counter.mk
+include tests/mutants/capture_wire.mk
 
 # Continuous integration: every CI step, with a closing count
 .PHONY: ci signoff

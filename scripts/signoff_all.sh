@@ -84,6 +84,7 @@ fi
 step bench_leak15 finish "$leak15_job" "$out/bench_leak15.run.log"
 step proof_leak_counter make proof-leak-counter proof-leak-counter-negative
 step equivalence_leak_counter make equivalence-leak-counter equivalence-leak-counter-negative
+step proof_capture_wire make proof-capture-wire proof-capture-wire-negative proof-capture-wire-clocks capture-wire-bus
 
 # Release 1.1: the error-count ECO on the released top, its own checks and
 # its hand-off

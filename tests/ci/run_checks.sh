@@ -88,6 +88,10 @@ step proof_leak_counter make proof-leak-counter
 step proof_leak_counter_negative make proof-leak-counter-negative
 step equivalence_leak_counter make equivalence-leak-counter
 step equivalence_leak_counter_negative make equivalence-leak-counter-negative
+step proof_capture_wire make proof-capture-wire
+step proof_capture_wire_negative make proof-capture-wire-negative
+step proof_capture_wire_clocks make proof-capture-wire-clocks
+step capture_wire_bus make capture-wire-bus
 
 step bench_leak15 wait "$leak15_job"
 tail -n 4 "$out/bench_leak15.log"
