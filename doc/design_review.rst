@@ -12,7 +12,7 @@ own checks that the closure runs showed, each with the run that showed it. A fou
 review of the specification of release 1.1's error counts, worked through
 before its RTL patch was written. Their bench checks are in
 the ECO's bench patch and ran in the ECO's sign-off run (run 121), except
-E7's, which was added later and first ran in run 126.
+E7's, which was added later and ran in run 129.
 
 The last column names the test or run that covers the finding. Every bench
 run and cross-check case named there passed in the whole sign-off of run 119
@@ -135,7 +135,7 @@ E6        One PRBS23 bit error (the one         low      Exception stated: adds 
           between runs of 22 and 17 zeros)               position but 0                         and 7)
           also trips the zero run
 E7        The counts hold the acquisition, so   medium   Firmware clears both pairs after all   Bench ``test=ahb`` of the ECO'd
-          a ratio from them overstates errors            groups lock and counts from there      bench (run 126). Each far group
+          a ratio from them overstates errors            groups lock and counts from there      bench (run 129). Each far group
                                                                                                 sends all-zero words for its first
                                                                                                 8g cycles, its start 5 cycles after
                                                                                                 our training (PRBS23) or ahead of

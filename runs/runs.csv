@@ -44,3 +44,10 @@ run,level,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflow,DRC
 121,canceller_eco1,sign-off,+36.8,0.0,+5.2,0,0,,,121-eco1.rst,"ECO of the error counts on the released top: SIGNOFF PASS, 30 checks; 1039 cells added, 221 removed, 0 moved; flat +36.33/+4.35 ps, 0 budget misses; summed drop 14.68 mV"
 122,canceller_eco1,release sign-off,+36.8,0.0,+5.2,0,0,,,122-release-eco1.rst,"signoff run --release on run 121 layout: SIGNOFF PASS canceller_eco1 (31), record 19 of 19; own bench mutants 93.3% and 95%"
 123,both,whole sign-off (make signoff),+37.0 / +95.8 / +36.8,0.0,+12.2 / +3.5 / +5.2,0,0,,,123-whole-signoff-eco1.rst,"fresh clone at 034c18c: 25 of 25 steps; SIGNOFF PASS lane_group (29), canceller (30), canceller_eco1 (31); DEFs equal to runs 119 and 121; flat +36.33/+4.35 ps, 0 budget misses"
+124,canceller,bench items (make targets),,,,,,,,124-bench-items.rst,"test=leak15 passes on both benches and fails on mutant 25's fault; mutant 96 proved by induction and by the equivalence checker; bench build as the sign-off's (ECO bench 6 min 38 s, was 72 min); E7 case; ahb seed 4 bench fault fixed, seed 1 open"
+125,canceller,functional items (--only),,,,,,,,125-bench-signoff.rst,"bench with test=leak15: 90.0% / 85%, new survivor 22 (found through random start values before)"
+126,canceller,functional items (--only),,,,,,,,125-bench-signoff.rst,"silent run checks the training restart: 22 caught, 93.3% / 85%; bench build 8 min 20 s"
+127,canceller_eco1,functional items (--only),,,,,,,,125-bench-signoff.rst,"stopped: the bench's top was kept out of the simulator's root, ECO bench build over 14 min"
+128,canceller,functional items (--only),,,,,,,,125-bench-signoff.rst,"bench as held (e82624e): 12 of 12, gate-level 24 of 24, 96.99% / 96.48%, mutants 93.3% / 85%"
+129,canceller_eco1,functional items (--only),,,,,,,,125-bench-signoff.rst,"bench as held (e82624e), E7 case in ahb: 12 of 12, gate-level 24 of 24, 97.05% / 96.61%, mutants 93.3% / 95%"
+130,canceller,bench items (make targets),,,,,,,,124-bench-items.rst,"at e82624e and 1573ffe: test=leak15 passes (818 s), faulty copy fails on group 2 alone; capture-wire proof passes, fails without either rule; ECO bench build 6 min 17 s against the sign-off's 6 min 52 s, started together"

@@ -74,7 +74,7 @@ Figures that rest on the memories' typical-only timing views are estimates.
 | summed IR drop, partition and top | at most 3% (21 mV) | 14.68 mV worst (VDD, `u_group3`) | run 119, f8526c8 |
 | routing, DRC, LVS, both levels | clean | 0 router markers, DRC and LVS pass | run 119, f8526c8 |
 | mutants, partition | 85% of 30, 70% of 20, own bench | 100% and 100% (bench of 916de2c); 96.7% and 95% in run 119 | run 120, 916de2c |
-| mutants, top | 85% of 30, 70% of 20, own bench | 93.3% and 85% (survivors argued in `runs/120-release.rst`) | runs 119 and 120 |
+| mutants, top | 85% of 30, 70% of 20, own bench | 93.3% and 85%, counting the bench's twelve runs only; survivors 16 (bounded proof), 25 (run `test=leak15`), 95 (induction proof), 108 and 110 (argued in `runs/120-release.rst`) | run 128, e82624e |
 | coverage | 90% of lines and branches | partition 100% and 100%, top 97.0% and 96.5% | run 119, f8526c8 |
 | gate-level runs | all pass | partition 24 of 24, top 24 of 24 | run 119, f8526c8 |
 | scan flush, 20 chains | all pass | 20 of 20 | run 119, f8526c8 |
@@ -98,8 +98,8 @@ unless it names another run. The partition's figures are release 1.0's.
 | static IR drop, top | at most 2.2% | 1.36% |
 | summed IR drop | at most 3% (21 mV) | 14.68 mV worst (VDD, `u_group3`) |
 | power at the workload | estimate | 228.98 mW (memory models; release 1.0: 228.72) |
-| mutants, top, own bench | 85% of 30, 70% of 20 | 93.3% and 95%; every drawn mutant of the ECO's logic caught, three survivors in release 1.0's logic (`runs/122-release-eco1.rst`) |
-| bench runs, gate-level runs | all pass, at most 12 runs | 12 of 12, gate-level 24 of 24; saturation run apart (`make eco1-bench-saturation`): passed, 10.5 s of simulation (run 123, 034c18c) |
+| mutants, top, own bench | 85% of 30, 70% of 20 | 93.3% and 95%, counting the bench's twelve runs only; survivors 17 (bounded proof), 25 (run `test=leak15`) and 96 (induction proof), all in release 1.0's logic (run 129, e82624e; `runs/124-bench-items.rst`) |
+| bench runs, gate-level runs | all pass, at most 12 runs | 12 of 12, gate-level 24 of 24 (run 129, e82624e); apart from the twelve: saturation run passed (10.5 s of simulation, run 123), `test=leak15` passed (run 130) |
 | scan flush, 20 chains; chains 16 and 17 | all pass; differ by at most one | 20 of 20; 1,037 and 1,037 |
 | four-state reset, patched RTL and ECO'd final netlist | no X | pass |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS canceller_eco1, 30 checks (second whole run; the first was killed for memory); 31 checks with the record check in run 123, 034c18c |
@@ -108,6 +108,53 @@ unless it names another run. The partition's figures are release 1.0's.
 | partition files against release 1.0's hand-off | GDS and views byte for byte the same | against run 119's hand-off: GDS, LEF, three Liberty views and netlist the same, SPEF the same but for its `*DATE` line (run 121's build, 034c18c); against release 1.0's hand-off of the same build: all 8 the same (run 123, 034c18c) |
 
 ## Status
+
+**Bench after release 1.1.** The testbench (`tb/` and the ECO's bench
+patch) is held as it stands at e82624e, its last change, until the next speed grade is
+released. This pass closed the bench items that releases 1.0 and 1.1 left
+open (`runs/124-bench-items.rst`). The design, layouts, constraints and
+sign-off configurations did not change.
+
+- **Mutant survivors.** The sign-off's mutant figures count the bench's
+  twelve runs only. Each survivor of the two draws now has a test or a
+  proof, which runs in `make signoff` and CI with a case that must fail:
+  - release 1.1's 25 and release 1.0's 25 (no leak at setting 15): run
+    `test=leak15`, which reaches the first leak, 4,194,304 cycles after the
+    link reset, on both releases' benches and fails on a copy with the
+    fault (run 124 at e97154e, run 130 at e82624e);
+  - release 1.1's 96 and release 1.0's 95 (bit 17 of the leak counter):
+    proved by induction to leave the leak flag unchanged from a reset, and
+    proved again by the equivalence checker (`make proof-leak-counter`,
+    `make equivalence-leak-counter`, run 124 at e743f42);
+  - release 1.1's 17 and release 1.0's 16 (reset value of
+    `u_group1.capture_wire`): a bounded proof, 36 link edges deep, that no
+    capture-buffer write or output differs when link resets keep the
+    16-cycle and 4-fabric-cycle minimum and the capture controls come from
+    the configuration copy. Without either rule it finds a difference
+    (`make proof-capture-wire`, run 130 at 1573ffe);
+  - release 1.0's 108 and 110 stay argued in `runs/120-release.rst`, with
+    no test or proof.
+- **Mutant 22 of release 1.0's draw** survived run 125: it had been caught
+  only through random register start values, which the new run's variables
+  changed. The silent run now checks the training sources' restart from all
+  ones (run 126 caught it).
+- **Review finding E7.** The ECO bench's `ahb` run checks each group's
+  acquisition count exactly, the clearing read and the counts of errors
+  injected after lock (run 129, e82624e).
+- **Saturation run's build.** It took 72 minutes in run 123, all but 10.5 s
+  in the compiler on one 119 MB file at the default -Os. The bench now
+  builds as the sign-off's own build does, long files unoptimised and the
+  rest at -O1. Started together beside CI, the ECO bench built in 6 min 17 s
+  and the sign-off's own build of it in 6 min 52 s (run 130).
+- **CI.** 5,640 s before this pass (the last landing, at 047f625). A run
+  in a fresh clone with an empty HOME at 1573ffe (run 131) was under way
+  when this was written.
+- **Open.** The ECO bench's `ahb` run fails at seed 1, which the sign-off
+  does not run: a training restart on a clean channel gives two real bit
+  errors that the count reference does not allow for, and a reference that
+  allows for them would reach inside the design, which the sign-off's bench
+  rules forbid. The bounded proof of 17 has no unbounded counterpart (PDR
+  did not finish in 60 minutes).
 
 **Release 1.1.** The specification of the counts came first and went
 through an independent review (design review E1 to E9), whose fabric-reset
@@ -138,10 +185,8 @@ released top in about 4 minutes.
   landing of the last pass (5,381 s). It covers the ECO's functional items,
   its reset check and the saturation run. The saturation run's bench build
   alone took 72 minutes in run 123.
-- **Open.** Review finding E7 (the acquisition is counted) is not checked
-  by the bench. The top's three mutant survivors have arguments and no new
-  tests. The saturation run sits outside the sign-off's bench of twelve
-  runs.
+- **Open at release.** Review finding E7, the three mutant survivors and
+  the saturation run's build time were closed after the release (above).
 
 **Release 1.0.**
 
@@ -199,9 +244,14 @@ It runs the sign-off command's functional items (`lock`, `design`, `bench`,
 partition against the reference model, the partition flow through global
 placement with its equivalence proof and floorplan checks, the early
 sign-off of both levels, the top's placement with its floorplan and scan
-checks, and the four-state reset check, each with its fault cases. Its last
+checks, and the four-state reset check, each with its fault cases. For the
+ECO'd top it adds the same functional items, the reset check, the
+saturation run and the hand-off comparison's cases. The bench's long runs
+and the mutant proofs follow: `test=leak15` on both benches and on the
+faulty copy, the leak counter's proof and equivalence check, and the
+capture-wire proofs and bus check, each with its negative case. Its last
 line counts the steps that passed and failed. A clean run in a fresh clone
-with an empty HOME passed all 16 steps in 18 minutes at commit 336ff88.
+with an empty HOME passed in 5,640 s at 047f625, before this pass.
 
 The whole sign-off, from a clean checkout:
 
@@ -213,7 +263,9 @@ floorplan and scan targets of both levels, the scan flush through all 20
 chains of the assembled netlist, the four-state reset check on the RTL and
 on both final netlists, the flat timing of both levels with boundary slack
 per copy and interface (which fails on any budget miss, with its fault
-case), and the summed IR drop. It ends with `make handoff`. `SIGNOFF_RECORD=--record` writes the figures to `runs/signoff.csv`. It
+case), and the summed IR drop. It ends with `make handoff`. Since this
+pass it also runs `test=leak15` on both benches and the proofs for the
+top's mutant survivors; the whole `make signoff` has not been run since. `SIGNOFF_RECORD=--record` writes the figures to `runs/signoff.csv`. It
 took 2 hours 29 minutes in run 119 (partition flow 7 minutes, its sign-off
 49, the top's sign-off 79, the checks and the hand-off 8), on a machine
 shared with other runs.
@@ -238,6 +290,10 @@ Other targets:
 | `make handoff-sdc-check` | the handed SDCs read with the handed views only, boundary slack against flat timing |
 | `make eco1` | release 1.1's ECO: patched sources, their synthesis, the logic patch and the ECO stage on the released top, to GDS |
 | `make eco1-bench-saturation` | the ECO bench's saturation run, which the sign-off's twelve runs leave out |
+| `make bench-leak15`, `make eco1-bench-leak15` | run `test=leak15` (the first leak at setting 15) on release 1.0's and the ECO's bench |
+| `make bench-leak15-fault` | the same run on a copy with mutant 25's fault, which must fail on group 2 alone |
+| `make proof-leak-counter`, `make equivalence-leak-counter` | the leak counter's bit 17 mutant proved to leave the leak flag unchanged; `-negative` targets on bit 0 |
+| `make proof-capture-wire`, `-negative`, `-clocks`, `make capture-wire-bus` | the bounded proof for the capture-wire reset value, its cases without each rule, the timed clocks, and the bus bench |
 | `make -f tb/bench.mk bench` | the top-level testbench in Verilator |
 | `make -f tests/xcheck/xcheck.mk xcheck` | partition against the reference model |
 
@@ -248,7 +304,8 @@ Build products go to `build/`, which a developer links to a cache folder.
 The project needs the machine's `signoff` command, which is its sign-off:
 only `SIGNOFF PASS` is signed off. Synthesis, place and route, simulation and
 equivalence run on the tools named in `tools/README.rst`, which holds every
-command and option that is particular to them. OpenROAD, Verilator, Python 3
+command and option that is particular to them. sby with Yices proves the
+mutant cases. OpenROAD, Verilator, Python 3
 with NumPy and KLayout do the rest.
 
 ## Repository
