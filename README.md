@@ -141,8 +141,9 @@ sign-off configurations did not change.
 - **Review finding E7.** The ECO bench's `ahb` run checks each group's
   acquisition count exactly, the clearing read and the counts of errors
   injected after lock (run 129, e82624e).
-- **Saturation run's build.** It took 72 minutes in run 123, all but 10.5 s
-  in the compiler on one 119 MB file at the default -Os. The bench now
+- **Saturation run's build.** The step took 4,346 s in run 123, 4,214 s of
+  it in the compiler on one 119 MB file at the default -Os, and 10.5 s in
+  simulation. The bench now
   builds as the sign-off's own build does, long files unoptimised and the
   rest at -O1. Started together beside CI, the ECO bench built in 6 min 17 s
   and the sign-off's own build of it in 6 min 52 s (run 130).
