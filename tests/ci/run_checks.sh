@@ -43,10 +43,11 @@ functional canceller &
 canceller_job=$!
 
 # the first leak at setting 15 takes several minutes of simulation, so its
-# runs, and the same run on the faulty copy, go on in the background
-make bench-leak15 > "$out/bench_leak15.log" 2>&1 &
+# runs, and the same run on the faulty copy, go on in the background; their
+# logs are named apart from the steps' own, which the waits write
+make bench-leak15 > "$out/bench_leak15.run.log" 2>&1 &
 leak15_job=$!
-make bench-leak15-fault > "$out/bench_leak15_fault.log" 2>&1 &
+make bench-leak15-fault > "$out/bench_leak15_fault.run.log" 2>&1 &
 leak15_fault_job=$!
 
 # the ECO'd top of release 1.1 on its patched copy of the sources
@@ -79,7 +80,7 @@ step reset_four_state make reset-xcheck
 step reset_four_state_negative make reset-xcheck-negative
 step reset_four_state_eco1 make reset-xcheck RESET_DESIGN=designs/canceller_eco1.json RESET_BUILD=build/canceller_eco1/reset
 step bench_saturation_eco1 make eco1-bench-saturation
-make eco1-bench-leak15 > "$out/bench_leak15_eco1.log" 2>&1 &
+make eco1-bench-leak15 > "$out/bench_leak15_eco1.run.log" 2>&1 &
 leak15_eco1_job=$!
 step handoff_same_cases make handoff-same-cases
 
@@ -94,11 +95,11 @@ step proof_capture_wire_clocks make proof-capture-wire-clocks
 step capture_wire_bus make capture-wire-bus
 
 step bench_leak15 wait "$leak15_job"
-tail -n 4 "$out/bench_leak15.log"
+tail -n 4 "$out/bench_leak15.run.log"
 step bench_leak15_fault wait "$leak15_fault_job"
-tail -n 2 "$out/bench_leak15_fault.log"
+tail -n 2 "$out/bench_leak15_fault.run.log"
 step bench_leak15_eco1 wait "$leak15_eco1_job"
-tail -n 4 "$out/bench_leak15_eco1.log"
+tail -n 4 "$out/bench_leak15_eco1.run.log"
 
 step signoff_lane_group wait "$lane_group_job"
 tail -n 20 "$out/functional_lane_group.log"
