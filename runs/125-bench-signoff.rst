@@ -68,3 +68,32 @@ Excerpts: ``runs/excerpts/canceller_128_bench.txt`` and
 A partial run is not a sign-off. The releases' own sign-off runs (119 and
 120, 121 to 123) are not repeated here, and nothing they judged changed
 except the bench.
+
+CI, runs 131 and 132
+--------------------
+
+``CI=true bash .ci/run`` ran in a fresh clone with an empty HOME at 1573ffe
+(run 131). All 32 steps passed in 2,076 s, against 5,640 s for the last
+landing's CI at 047f625; the saturation step took 424 s, bench build
+included. The step lines are in ``runs/excerpts/ci_131.txt``::
+
+   ci: bench_saturation_eco1 passed in 424 s
+   ci: proof_capture_wire_clocks passed in 383 s
+   32 passed, 0 failed
+
+The three background runs of ``test=leak15`` (both benches and the faulty
+copy) ended with the exit status that their steps require, but each step's
+own log, of the same name, was written over their output, so the run left
+no log of them. 90749dc names the logs apart.
+
+At 90749dc (run 132) CI passed all 32 steps in 2,019 s, again in a fresh
+clone with an empty HOME. The saturation step took 454 s. The logs of the
+long runs (``runs/excerpts/ci_132.txt``)::
+
+   passed   1069.7 s  +test=leak15 +seed=13
+   failed   1023.7 s  +test=leak15 +seed=13
+   leak15: the run fails on the fault, 40 messages on group 2 alone
+   passed    762.1 s  +test=leak15 +seed=13
+   32 passed, 0 failed
+
+The machine also ran nothing else of weight during run 132.

@@ -51,3 +51,5 @@ run,level,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflow,DRC
 128,canceller,functional items (--only),,,,,,,,125-bench-signoff.rst,"bench as held (e82624e): 12 of 12, gate-level 24 of 24, 96.99% / 96.48%, mutants 93.3% / 85%"
 129,canceller_eco1,functional items (--only),,,,,,,,125-bench-signoff.rst,"bench as held (e82624e), E7 case in ahb: 12 of 12, gate-level 24 of 24, 97.05% / 96.61%, mutants 93.3% / 95%"
 130,canceller,bench items (make targets),,,,,,,,124-bench-items.rst,"at e82624e and 1573ffe: test=leak15 passes (818 s), faulty copy fails on group 2 alone; capture-wire proof passes, fails without either rule; ECO bench build 6 min 17 s against the sign-off's 6 min 52 s, started together"
+131,both,CI (fresh clone),,,,,,,,125-bench-signoff.rst,"1573ffe, empty HOME: 32 of 32 steps in 2076 s (was 5640 s); leak15 logs written over by the waiting steps, corrected in 90749dc"
+132,both,CI (fresh clone),,,,,,,,125-bench-signoff.rst,"90749dc, empty HOME: 32 of 32 steps in 2019 s; leak15 passes on both benches and fails on the faulty copy"

@@ -147,9 +147,13 @@ sign-off configurations did not change.
   builds as the sign-off's own build does, long files unoptimised and the
   rest at -O1. Started together beside CI, the ECO bench built in 6 min 17 s
   and the sign-off's own build of it in 6 min 52 s (run 130).
-- **CI.** 5,640 s before this pass (the last landing, at 047f625). A run
-  in a fresh clone with an empty HOME at 1573ffe (run 131) was under way
-  when this was written.
+- **CI.** 5,640 s before this pass (the last landing, at 047f625). In a
+  fresh clone with an empty HOME, CI passed all 32 steps in 2,076 s at
+  1573ffe (run 131), with the saturation step at 424 s. Its three long
+  runs of `test=leak15` passed, but their logs were written over by the
+  steps that wait for them, which 90749dc corrects. At 90749dc CI passed
+  all 32 steps in 2,019 s (run 132), with `test=leak15` passing on both
+  benches (1,070 s and 762 s of simulation) and failing on the faulty copy.
 - **Open.** The ECO bench's `ahb` run fails at seed 1, which the sign-off
   does not run: a training restart on a clean channel gives two real bit
   errors that the count reference does not allow for, and a reference that
@@ -252,7 +256,7 @@ and the mutant proofs follow: `test=leak15` on both benches and on the
 faulty copy, the leak counter's proof and equivalence check, and the
 capture-wire proofs and bus check, each with its negative case. Its last
 line counts the steps that passed and failed. A clean run in a fresh clone
-with an empty HOME passed in 5,640 s at 047f625, before this pass.
+with an empty HOME passed all 32 steps in 2,019 s at 90749dc (run 132).
 
 The whole sign-off, from a clean checkout:
 
