@@ -8,7 +8,7 @@ design, layouts, constraints and sign-off configurations did not change. The
 testbench (``tb/`` and the ECO's bench patch) will be held as it stands after
 this pass, so every bench fault found on the way was fixed or is listed below.
 The runs were make targets on the working checkout at the commits named, with
-helpers' scratch builds beside them. The sign-off's view of the changed bench
+other builds beside them. The sign-off's view of the changed bench
 is in runs 125 to 129.
 
 Bench build
