@@ -1,7 +1,11 @@
 # canceller, functional mode (times in ps, loads in fF)
 
+# The speed grade's period and budgets
+source constraints/budgets.tcl
+set link_period [grade_budget link_period]
+
 # Link clock
-create_clock -name link_clk -period 941 [get_ports link_clk]
+create_clock -name link_clk -period $link_period [get_ports link_clk]
 
 # Fabric clock
 create_clock -name fabric_clk -period 1250 [get_ports fabric_clk]
@@ -110,11 +114,11 @@ if {[info exists scan_enable_delay]} {
 # register's clock arrival and shorten the bound by the whole insertion delay.
 set_input_delay -clock link_clk 0 [get_ports link_rst_n]
 set_input_delay -clock fabric_clk 0 [get_ports fabric_rst_n]
-set_max_delay -ignore_clock_latency -from [get_ports link_rst_n] 941
+set_max_delay -ignore_clock_latency -from [get_ports link_rst_n] $link_period
 set_false_path -hold -from [get_ports link_rst_n]
-# Of that bound the top's reset tree takes 350 ps to the partition pins, where
-# the partitions' own share begins.
-set_max_delay -ignore_clock_latency -from [get_ports link_rst_n] -to [get_pins u_group*/link_rst_n] 350
+# Of that bound the top's reset tree takes a share to the partition pins (350
+# ps at 4g25), where the partitions' own share begins.
+set_max_delay -ignore_clock_latency -from [get_ports link_rst_n] -to [get_pins u_group*/link_rst_n] [grade_budget reset_share]
 set_max_delay -ignore_clock_latency -from [get_ports fabric_rst_n] 1250
 set_false_path -hold -from [get_ports fabric_rst_n]
 
@@ -123,7 +127,7 @@ set_false_path -hold -from [get_ports fabric_rst_n]
 # stage or data held stable under a synchronized request and acknowledge, so
 # its delay is bounded to one link period, which keeps a held word ahead of
 # its synchronized qualifier, and it has no hold check.
-set_max_delay -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks link_clk] 941
+set_max_delay -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks link_clk] $link_period
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks link_clk]
-set_max_delay -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks fabric_clk] 941
+set_max_delay -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks fabric_clk] $link_period
 set_false_path -hold -from [get_clocks link_clk] -to [get_clocks fabric_clk]

@@ -1,5 +1,8 @@
 # lane_group, scan shift mode (times in ps, loads in fF)
 
+# The speed grade's period and budgets
+source constraints/budgets.tcl
+
 # Link clock at the shift rate
 create_clock -name link_clk -period 10000 [get_ports link_clk]
 set_clock_uncertainty -setup 30 [get_clocks link_clk]
@@ -53,7 +56,8 @@ set_output_delay {*}$outside -min 0 $data_outputs
 # Asserted asynchronously and released through the partition's own
 # synchronizer, so only its reach to the synchronizer stages is bounded and it
 # has no hold check. The delay is counted from the top's port, without a
-# reference register, as in the functional mode.
-set_input_delay -clock link_clk 350 [get_ports link_rst_n]
-set_max_delay -ignore_clock_latency -from [get_ports link_rst_n] 941
+# reference register, as in the functional mode, and the bound is the
+# functional period, as there.
+set_input_delay -clock link_clk [grade_budget reset_share] [get_ports link_rst_n]
+set_max_delay -ignore_clock_latency -from [get_ports link_rst_n] [grade_budget link_period]
 set_false_path -hold -from [get_ports link_rst_n]

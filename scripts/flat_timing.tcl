@@ -116,7 +116,8 @@ proc registers_of {level clock} {
 # registers. The partitions' registers are in this design too, so the
 # constraints take the top register nearest the top's own mean, found here
 # on the clocks alone before they are read.
-set top_clocks [expr {[llength $instances] ? {link_clk 941 fabric_clk 1250} : {}}]
+source constraints/budgets.tcl
+set top_clocks [expr {[llength $instances] ? [list link_clk [grade_budget link_period] fabric_clk 1250] : {}}]
 foreach {clock period} $top_clocks {
     create_clock -name $clock -period $period [get_ports $clock]
     set_propagated_clock [get_clocks $clock]
