@@ -18,11 +18,25 @@ space := $(empty) $(empty)
 
 include tools/tools.mk
 
+# Speed grade
+# Without GRADE, make builds releases 1.0 and 1.1 (4.25 GBd) as before. With
+# GRADE=4g5 it builds release 1.2's levels (4.5 GBd, plan "Speed grade 4.5
+# GBd") into build/lane_group_4g5 and build/canceller_4g5. The constraints
+# and the flow's settings read the grade from SPEED_GRADE, and the flow's
+# scripts their folder from BUILD_DIR.
+GRADE ?=
+ifeq ($(GRADE),)
 LANE := build/lane_group
+else
+export SPEED_GRADE := $(GRADE)
+LANE := build/lane_group_$(GRADE)
+export BUILD_DIR := $(LANE)
+endif
 LANE_RTL := rtl/common/reset_synchronizer.sv rtl/common/synchronizer.sv rtl/common/clock_gate.sv \
     rtl/common/sram_1r1w_128x64.sv $(sort $(wildcard rtl/lane_group/*.sv))
 LANE_SDC := constraints/lane_group_func.sdc
-LANE_SETTINGS := flow/lane_group/config.tcl flow/common/libraries.tcl
+LANE_SETTINGS := flow/lane_group/config.tcl flow/common/libraries.tcl constraints/budgets.tcl \
+    $(if $(GRADE),flow/lane_group/grade_$(GRADE).tcl)
 
 .PHONY: all synth floorplan place report ci-flow check-floorplan check-floorplan-negative \
     clock_tree global_route antenna detail_route fill final picture views lane_group-views equivalence-lane_group clean-lane_group FORCE
@@ -54,7 +68,7 @@ $(2): $(LANE)/$(1).inputs
 endef
 
 # Partition synthesis
-$(eval $(call stamp_rule,$(LANE)/synth.inputs,tools/synth.tcl $(LANE_RTL) $(LANE_SDC)))
+$(eval $(call stamp_rule,$(LANE)/synth.inputs,tools/synth.tcl $(LANE_RTL) $(LANE_SDC) constraints/budgets.tcl))
 $(LANE)/synth/lane_group.v: $(LANE)/synth.inputs
 	@mkdir -p $(LANE)/logs $(@D)
 	@printf '%s\n' $(LANE_RTL) > $(LANE)/synth/files.txt

@@ -4,10 +4,18 @@
 # and fast timing views. Point LANE_GROUP_LEF, LANE_GROUP_LIB and
 # LANE_GROUP_FAST_LIB elsewhere to lay out the top against other views.
 
-CANCELLER := build/canceller
-CANCELLER_RTL := rtl/common/reset_synchronizer.sv rtl/common/synchronizer.sv rtl/common/clock_gate.sv \
+CANCELLER_SOURCES := rtl/common/reset_synchronizer.sv rtl/common/synchronizer.sv rtl/common/clock_gate.sv \
     rtl/common/sram_256x64.sv rtl/top/canceller_pkg.sv \
     $(filter-out rtl/top/canceller_pkg.sv,$(sort $(wildcard rtl/top/*.sv)))
+# A speed grade's top is release 1.1's: the released RTL with the error-count
+# patch, in the copy that the ECO's own step patches (eco1.mk)
+ifeq ($(GRADE),)
+CANCELLER := build/canceller
+CANCELLER_RTL := $(CANCELLER_SOURCES)
+else
+CANCELLER := build/canceller_$(GRADE)
+CANCELLER_RTL := $(addprefix build/canceller_eco1/src/,$(CANCELLER_SOURCES))
+endif
 CANCELLER_SDC := constraints/canceller_func.sdc
 CANCELLER_THREADS ?= 3
 LANE_GROUP_LEF ?= $(LANE)/views/lane_group.lef
@@ -37,8 +45,9 @@ PARTITION_INSERTION_FF_FILE := $(LANE)/views/insertion_ff_ps.txt
 LANE_GROUP_GDS ?= $(LANE)/final/lane_group.gds
 
 # Power drawn by each partition in the top's own drop estimate: the
-# partition's sign-off figure at the workload, rounded up
-PARTITION_POWER_MW ?= 52
+# partition's sign-off figure at the workload, rounded up; the plan's
+# estimate of 56 mW at the 4.5 GBd grade
+PARTITION_POWER_MW ?= $(if $(GRADE),56,52)
 
 CANCELLER_ENV = THREADS=$(CANCELLER_THREADS) CANCELLER_BUILD=$(CANCELLER) \
     CANCELLER_NETLIST=$(CANCELLER)/synth/canceller.v CANCELLER_SDC=$(CANCELLER_SDC) \
@@ -53,7 +62,8 @@ CANCELLER_ENV = THREADS=$(CANCELLER_THREADS) CANCELLER_BUILD=$(CANCELLER) \
 # and writes its own.
 # $(call canceller_stage,STAGE,OUTPUT,INPUTS)
 define canceller_stage
-$(eval $(call stamp_rule,$(CANCELLER)/$(1).inputs,flow/canceller/$(1).tcl flow/common/libraries.tcl tools/layout/top_repair.tcl $(3)))
+$(eval $(call stamp_rule,$(CANCELLER)/$(1).inputs,flow/canceller/$(1).tcl flow/common/libraries.tcl tools/layout/top_repair.tcl \
+    constraints/budgets.tcl $(if $(GRADE),flow/canceller/grade_$(GRADE).tcl) $(3)))
 $(2): $(CANCELLER)/$(1).inputs
 	@mkdir -p $(CANCELLER)/logs
 	@echo "canceller: $(1)"
@@ -65,7 +75,7 @@ $(2): $(CANCELLER)/$(1).inputs
 endef
 
 # Top synthesis, the partition as a black box with its timing view
-$(eval $(call stamp_rule,$(CANCELLER)/synth.inputs,tools/synth.tcl $(CANCELLER_RTL) $(CANCELLER_SDC) $(LANE_GROUP_LIB)))
+$(eval $(call stamp_rule,$(CANCELLER)/synth.inputs,tools/synth.tcl $(CANCELLER_RTL) $(CANCELLER_SDC) constraints/budgets.tcl $(LANE_GROUP_LIB)))
 $(CANCELLER)/synth/canceller.v: $(CANCELLER)/synth.inputs
 	@mkdir -p $(CANCELLER)/logs $(@D)
 	@printf '%s\n' $(CANCELLER_RTL) > $(CANCELLER)/synth/files.txt

@@ -2,6 +2,7 @@
 
 set build $::env(CANCELLER_BUILD)
 source flow/common/libraries.tcl
+source_grade_settings canceller
 read_kit_lef [list $::env(LANE_GROUP_LEF)]
 read_kit_liberty SS [list $::env(LANE_GROUP_LIB)]
 
@@ -26,6 +27,14 @@ set partition_height [expr {[$master getHeight] / double($dbu)}]
 set channel_goal 11.7
 set x_grid 0.432
 set pitch [expr {floor(($partition_width + $channel_goal) / $x_grid) * $x_grid}]
+if {[info exists fixed_pitch]} {
+    lassign $fixed_partition_size fixed_width fixed_height
+    if {abs($partition_width - $fixed_width) > 1e-6 || abs($partition_height - $fixed_height) > 1e-6} {
+        error [format "partition %.3f x %.3f um, the grade keeps the released %.3f x %.3f um" \
+            $partition_width $partition_height $fixed_width $fixed_height]
+    }
+    set pitch $fixed_pitch
+}
 set west_channel [expr {floor($channel_goal / $x_grid) * $x_grid}]
 set south_channel [expr {floor($channel_goal / 0.54) * 0.54}]
 set die_width [expr {2 * $west_channel + 3 * $pitch + $partition_width}]

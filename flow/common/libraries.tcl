@@ -60,3 +60,12 @@ proc source_tool_settings {name} {
     if {![file exists $file]} { error "tool settings $file are missing" }
     uplevel #0 [list source $file]
 }
+
+# A speed grade other than the released 4g25 (SPEED_GRADE) takes the settings
+# that it changes from flow/LEVEL/grade_GRADE.tcl, in the caller's scope
+proc source_grade_settings {level} {
+    if {![info exists ::env(SPEED_GRADE)] || $::env(SPEED_GRADE) in {"" 4g25}} return
+    set file flow/$level/grade_$::env(SPEED_GRADE).tcl
+    if {![file exists $file]} { error "no flow settings for speed grade $::env(SPEED_GRADE) in $file" }
+    uplevel 1 [list source $file]
+}

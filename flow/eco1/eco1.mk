@@ -10,7 +10,7 @@ ECO1_SRC := $(ECO1)/src
 ECO1_THREADS ?= 8
 ECO1_START ?= $(CANCELLER)/8_fill.odb
 ECO1_BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/canceller.json'))['bench']['files']))")
-ECO1_RTL := $(addprefix $(ECO1_SRC)/,$(CANCELLER_RTL))
+ECO1_RTL := $(addprefix $(ECO1_SRC)/,$(CANCELLER_SOURCES))
 
 .PHONY: eco1-sources eco1-synth eco1-patch eco1-route eco1-final eco1
 

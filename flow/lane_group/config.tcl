@@ -88,3 +88,12 @@ set routing_adjustment 0.25
 set route_time_limit 3600
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Speed grade
+# A grade other than the released 4g25 (SPEED_GRADE) takes the settings that
+# it changes, by stage, from grade_GRADE.tcl, over those above.
+if {[info exists ::env(SPEED_GRADE)] && $::env(SPEED_GRADE) ni {"" 4g25}} {
+    set grade_settings flow/lane_group/grade_$::env(SPEED_GRADE).tcl
+    if {![file exists $grade_settings]} { error "no flow settings for speed grade $::env(SPEED_GRADE)" }
+    source $grade_settings
+}

@@ -71,6 +71,14 @@ for {set pass 0} {$pass < 10} {incr pass} {
     set core_rows $rows
 }
 
+# A grade whose core is fixed takes it as given; the utilization at that core
+# is then a measured figure
+if {[info exists fixed_core_sites]} {
+    set core_sites $fixed_core_sites
+    set core_rows $fixed_core_rows
+    set tap_count [expr {$core_rows * (2 + int(floor($core_sites * $site_width / (2.0 * $tap_distance))))}]
+    set needed [expr {$cell_area + $scan_growth + $macro_area + $tap_count * $tap_area}]
+}
 set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
 file mkdir $build_dir/reports
@@ -80,7 +88,11 @@ puts $outline_report [format "scan swap growth      %6d  %9.1f um2" $scan_flops 
 puts $outline_report [format "memories                     %9.1f um2" $macro_area]
 puts $outline_report [format "taps, estimate        %6d  %9.1f um2" $tap_count [expr {$tap_count * $tap_area}]]
 puts $outline_report [format "total                        %9.1f um2" $needed]
-puts $outline_report [format "core at %.0f%%                 %9.1f um2" $target_utilization [expr {$needed / ($target_utilization / 100.0)}]]
+if {[info exists fixed_core_sites]} {
+    puts $outline_report [format "core fixed, utilization   %6.1f%%" [expr {100.0 * $needed / ($core_sites * $site_width * $core_rows * $row_height)}]]
+} else {
+    puts $outline_report [format "core at %.0f%%                 %9.1f um2" $target_utilization [expr {$needed / ($target_utilization / 100.0)}]]
+}
 puts $outline_report [format "core %d sites x %d rows, %.3f x %.3f um, %.1f um2" \
     $core_sites $core_rows $core_width $core_height [expr {$core_width * $core_height}]]
 puts $outline_report [format "die %.3f x %.3f um, 1:%.3f" [expr {$core_width + 2 * $margin}] \
