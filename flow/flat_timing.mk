@@ -12,6 +12,9 @@ FLAT_TOP_PARASITICS ?= $(FLAT_TOP_RUN)/parasitics
 FLAT_PARTITION_NETLIST ?= $(FLAT_PARTITION_RUN)/layout/final.v
 FLAT_PARTITION_PARASITICS ?= $(FLAT_PARTITION_RUN)/parasitics
 FLAT_INSTANCES ?= u_group0 u_group1 u_group2 u_group3
+# The partition's sign-off configuration, whose port budgets the copies are
+# held to
+FLAT_BUDGETS ?= signoff/lane_group.toml
 
 # MODE is replaced by func or shift
 FLAT_TOP_SDC ?= constraints/canceller_MODE.sdc
@@ -65,7 +68,7 @@ flat-timing:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k -j $(FLAT_JOBS) flat-sessions; sessions=$$?; \
 	python3 scripts/flat_report.py --dir $(FLAT) --sessions $(FLAT_SESSIONS) --instances $(FLAT_INSTANCES) \
-	    --budgets signoff/lane_group.toml --summary $(FLAT)/flat_timing.txt || exit 1; \
+	    --budgets $(FLAT_BUDGETS) --summary $(FLAT)/flat_timing.txt || exit 1; \
 	echo "flat timing took $$(( $$(date +%s) - start )) s"; \
 	[ $$sessions -eq 0 ] || { echo "flat timing: a session failed"; exit 1; }; \
 	grep -q '^result: met' $(FLAT)/flat_timing.txt || \
@@ -77,8 +80,8 @@ flat-timing:
 FLAT_NEGATIVE := $(FLAT)/negative
 flat-timing-negative:
 	@mkdir -p $(FLAT_NEGATIVE)
-	@grep -q 'input_ns = \[0.0, 0.370\]' signoff/lane_group.toml || { echo "flat negative: no AFE input budget of 370 ps to cut"; exit 1; }
-	@sed 's/input_ns = \[0.0, 0.370\]/input_ns = [0.0, 0.200]/' signoff/lane_group.toml > $(FLAT_NEGATIVE)/lane_group.toml
+	@grep -q 'input_ns = \[0.0, 0.370\]' $(FLAT_BUDGETS) || { echo "flat negative: no AFE input budget of 370 ps to cut"; exit 1; }
+	@sed 's/input_ns = \[0.0, 0.370\]/input_ns = [0.0, 0.200]/' $(FLAT_BUDGETS) > $(FLAT_NEGATIVE)/lane_group.toml
 	@python3 scripts/flat_report.py --dir $(FLAT) --sessions $(FLAT_SESSIONS) --instances $(FLAT_INSTANCES) \
 	    --budgets $(FLAT_NEGATIVE)/lane_group.toml --summary $(FLAT_NEGATIVE)/flat_timing.txt > $(FLAT_NEGATIVE)/report.log 2>&1 \
 	    || { echo "flat negative: the report did not run"; tail -n 5 $(FLAT_NEGATIVE)/report.log; exit 1; }

@@ -1,0 +1,84 @@
+# Release 1.2, the 4.5 GBd speed grade: the project's own checks on the
+# grade's layouts and sign-off runs
+#
+# The layouts come from make GRADE=4g5 (build/lane_group_4g5 and
+# build/canceller_4g5), and the sign-off runs go to build/signoff/NAME_4g5.
+# Each target runs the released check on the grade's files.
+
+GRADE_NAME := 4g5
+GRADE_LANE := build/lane_group_$(GRADE_NAME)
+GRADE_TOP := build/canceller_$(GRADE_NAME)
+GRADE_RUN_LANE := build/signoff/lane_group_$(GRADE_NAME)
+GRADE_RUN_TOP := build/signoff/canceller_$(GRADE_NAME)
+GRADE_PERIOD_NS := 0.888
+GRADE_FLAT := build/flat_timing_$(GRADE_NAME)
+GRADE_MAKE = $(MAKE) --no-print-directory GRADE=$(GRADE_NAME)
+
+.PHONY: grade-floorplan grade-floorplan-negative grade-top-floorplan grade-scan-flush grade-reset-xcheck \
+    grade-flat-timing grade-flat-timing-negative grade-summed-drop grade-bench-leak15 grade-bench-saturation \
+    grade-clock-flavours grade-clock-flavours-negative
+
+# Floorplan and scan targets of both levels
+grade-floorplan:
+	$(GRADE_MAKE) check-floorplan
+grade-floorplan-negative:
+	$(GRADE_MAKE) check-floorplan-negative
+grade-top-floorplan:
+	$(GRADE_MAKE) check-top-floorplan TOP_FLOORPLAN_DEF=$(GRADE_TOP)/final/canceller.def
+
+# Scan flush of all 20 chains on the final netlists
+grade-scan-flush:
+	$(GRADE_MAKE) scan-flush SCAN_BUILD=$(GRADE_TOP)/scan \
+	    SCAN_TOP_NETLIST=$(GRADE_TOP)/final/canceller.v SCAN_LANE_NETLIST=$(GRADE_LANE)/final/lane_group.v \
+	    SCAN_TOP_STITCH_LOG=$(GRADE_TOP)/logs/scan_stitch.log SCAN_LANE_STITCH_LOG=$(GRADE_LANE)/logs/scan_stitch.log
+
+# Four-state reset on the RTL and on both sign-off runs' final netlists
+grade-reset-xcheck: $(ECO1)/src/applied
+	$(GRADE_MAKE) reset-xcheck reset-xcheck-final RESET_DESIGN=designs/canceller_$(GRADE_NAME).json \
+	    RESET_BUILD=$(GRADE_TOP)/reset RESET_FINAL_TOP_NETLIST=$(GRADE_RUN_TOP)/layout/final.v \
+	    RESET_FINAL_LANE_NETLIST=$(GRADE_RUN_LANE)/layout/final.v
+
+# Flat timing of both levels against the grade's partition budgets
+GRADE_FLAT_VARS = FLAT=$(GRADE_FLAT) FLAT_TOP_RUN=$(GRADE_RUN_TOP) FLAT_PARTITION_RUN=$(GRADE_RUN_LANE) \
+    FLAT_BUDGETS=signoff/lane_group_$(GRADE_NAME).toml
+grade-flat-timing:
+	$(GRADE_MAKE) flat-timing $(GRADE_FLAT_VARS)
+grade-flat-timing-negative:
+	$(GRADE_MAKE) flat-timing-negative $(GRADE_FLAT_VARS)
+
+# Summed static drop of both levels, within the grade's split
+grade-summed-drop:
+	$(GRADE_MAKE) summed-drop SUMMED_DROP_PARTITION_RUN=$(GRADE_RUN_LANE) SUMMED_DROP_TOP_RUN=$(GRADE_RUN_TOP) \
+	    SUMMED_DROP_LEF=$(GRADE_LANE)/views/lane_group.lef SUMMED_DROP_DEF=$(GRADE_TOP)/final/canceller.def \
+	    SUMMED_DROP_PARTITION_LIMITS=signoff/lane_group_$(GRADE_NAME).limits.toml \
+	    SUMMED_DROP_TOP_LIMITS=signoff/canceller_$(GRADE_NAME).limits.toml
+
+# The two long runs of release 1.1's bench, at the grade's period
+GRADE_BENCH = $(MAKE) --no-print-directory -f tb/bench.mk bench BENCH_DESIGN=designs/canceller_$(GRADE_NAME).json \
+    BENCH_DIR=$(GRADE_TOP)/bench LINK_PERIOD_NS=$(GRADE_PERIOD_NS)
+grade-bench-leak15: $(ECO1)/src/applied
+	$(GRADE_BENCH) RUNS='$(LEAK15_RUN)'
+grade-bench-saturation: $(ECO1)/src/applied
+	$(GRADE_BENCH) RUNS='+test=countsat +seed=15'
+
+# Clock-tree flavours (review G2): in each clock and role the grade uses only
+# the flavours of release 1.1's layouts; release 1.0's partition is release 1.1's
+GRADE_FLAVOURS := build/clock_flavours_$(GRADE_NAME)
+grade-clock-flavours:
+	@mkdir -p $(GRADE_FLAVOURS)
+	python3 scripts/clock_flavours.py --reference lane_group lane_group=$(LANE)/final/lane_group.def \
+	    lane_group_$(GRADE_NAME)=$(GRADE_LANE)/final/lane_group.def | tee $(GRADE_FLAVOURS)/lane_group.txt
+	python3 scripts/clock_flavours.py --reference canceller_eco1 canceller_eco1=$(ECO1)/final/canceller.def \
+	    canceller_$(GRADE_NAME)=$(GRADE_TOP)/final/canceller.def | tee $(GRADE_FLAVOURS)/canceller.txt
+
+# The count must fail on a copy of the grade's partition with one register
+# tree buffer swapped from LVT to SLVT
+grade-clock-flavours-negative:
+	@mkdir -p $(GRADE_FLAVOURS)/negative
+	@sed '0,/^\( *- clkbuf_leaf_[0-9]*_[^ ]* BUFx[0-9a-z]*_ASAP7_75t_\)L /s//\1SL /' $(GRADE_LANE)/final/lane_group.def \
+	    > $(GRADE_FLAVOURS)/negative/lane_group.def
+	@! cmp -s $(GRADE_LANE)/final/lane_group.def $(GRADE_FLAVOURS)/negative/lane_group.def || { echo "no buffer swapped"; exit 1; }
+	@if python3 scripts/clock_flavours.py --reference lane_group lane_group=$(LANE)/final/lane_group.def \
+	        swapped=$(GRADE_FLAVOURS)/negative/lane_group.def > $(GRADE_FLAVOURS)/negative/report.txt; then \
+	    echo "clock flavours: the swapped buffer was not caught"; exit 1; fi
+	@grep '^FAIL swapped: link_clk .* uses SLVT' $(GRADE_FLAVOURS)/negative/report.txt
