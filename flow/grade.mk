@@ -82,3 +82,18 @@ grade-clock-flavours-negative:
 	        swapped=$(GRADE_FLAVOURS)/negative/lane_group.def > $(GRADE_FLAVOURS)/negative/report.txt; then \
 	    echo "clock flavours: the swapped buffer was not caught"; exit 1; fi
 	@grep '^FAIL swapped: link_clk .* uses SLVT' $(GRADE_FLAVOURS)/negative/report.txt
+
+# Placed timing of both levels by path group and interface (review G3)
+.PHONY: grade-interface-timing
+grade-interface-timing:
+	@mkdir -p $(GRADE_LANE)/reports $(GRADE_TOP)/reports
+	INTERFACE_LEVEL=lane_group INTERFACE_DB=$(GRADE_LANE)/placed.odb INTERFACE_SDC=constraints/lane_group_func.sdc \
+	    INTERFACE_OUT=$(GRADE_LANE)/reports/interfaces_placed.rpt SPEED_GRADE=$(GRADE_NAME) \
+	    $(LAYOUT) scripts/interface_timing.tcl > $(GRADE_LANE)/logs/interfaces_placed.log 2>&1 \
+	    || { tail -n 20 $(GRADE_LANE)/logs/interfaces_placed.log; exit 1; }
+	INTERFACE_LEVEL=canceller INTERFACE_DB=$(GRADE_TOP)/5_detail_place.odb INTERFACE_SDC=constraints/canceller_func.sdc \
+	    INTERFACE_BLOCK_LEF=$(GRADE_LANE)/views/lane_group.lef INTERFACE_BLOCK_LIB=$(GRADE_LANE)/views/lane_group_ss.lib \
+	    INTERFACE_OUT=$(GRADE_TOP)/reports/interfaces_placed.rpt SPEED_GRADE=$(GRADE_NAME) \
+	    $(LAYOUT) scripts/interface_timing.tcl > $(GRADE_TOP)/logs/interfaces_placed.log 2>&1 \
+	    || { tail -n 20 $(GRADE_TOP)/logs/interfaces_placed.log; exit 1; }
+	@cat $(GRADE_LANE)/reports/interfaces_placed.rpt $(GRADE_TOP)/reports/interfaces_placed.rpt

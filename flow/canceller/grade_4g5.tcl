@@ -11,3 +11,10 @@
 # released outline.
 set fixed_pitch 124.416
 set fixed_partition_size {113.130 169.830}
+
+# Pins
+# The grade is a drop-in for chip integration, so every pin keeps release
+# 1.1's layer, place and size, read from the released top (release 1.0's,
+# whose pins the ECO kept). Sign-off's frozen check compares them with
+# release 1.1's routed top.
+set frozen_pins_def build/canceller/final/canceller.def

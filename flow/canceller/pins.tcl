@@ -1,6 +1,8 @@
 # Top pins by edge: AFE south under its partition, adapter north, AHB and scan west
 
 set build $::env(CANCELLER_BUILD)
+source flow/common/libraries.tcl
+source_grade_settings canceller
 read_db $build/2_pdn.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -25,6 +27,49 @@ foreach net_name {VDD VSS} {
     }
 }
 puts "[llength $north_straps] straps reach the north edge, [llength $south_straps] the south edge"
+
+# A grade that keeps the released pins takes every pin's layer and shape from
+# the released top's layout, and places nothing itself
+if {[info exists frozen_pins_def]} {
+    # Signal pins of the released DEF: one port each, in orientation N
+    set channel [open $frozen_pins_def]
+    set released {}
+    set in_pins 0
+    while {[gets $channel line] >= 0} {
+        if {!$in_pins} {
+            if {[regexp {^PINS } $line]} { set in_pins 1 }
+            continue
+        }
+        if {[regexp {^END PINS} $line]} break
+        if {[regexp {^\s*- (\S+) } $line -> name]} { set current $name; continue }
+        if {[regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x1 y1 x2 y2]} {
+            set shape($current) [list $layer $x1 $y1 $x2 $y2]
+        }
+        if {[regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)} $line -> status px py orientation]} {
+            if {[info exists shape($current)] && ![dict exists $released $current]} {
+                if {$orientation ne "N"} { error "pin $current of $frozen_pins_def is in $orientation" }
+                dict set released $current [list {*}$shape($current) $px $py]
+            }
+        }
+    }
+    close $channel
+    if {!$in_pins} { error "$frozen_pins_def has no PINS section" }
+    set copied 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set name [$bterm getName]
+        if {![dict exists $released $name]} { error "pin $name is not in $frozen_pins_def" }
+        lassign [dict get $released $name] layer x1 y1 x2 y2 px py
+        set x [expr {($px + ($x1 + $x2) / 2.0) / $dbu}]
+        set y [expr {($py + ($y1 + $y2) / 2.0) / $dbu}]
+        place_pin -pin_name $name -layer $layer -location [list $x $y] \
+            -pin_size [list [expr {($x2 - $x1) / double($dbu)}] [expr {($y2 - $y1) / double($dbu)}]]
+        incr copied
+    }
+    puts "$copied pins placed as in $frozen_pins_def"
+    write_db $build/3_pins.odb
+    exit
+}
 
 # South edge, AFE
 # Each sample and symbol port sits below the partition pin that it feeds, on
