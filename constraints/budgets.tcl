@@ -25,7 +25,7 @@
 namespace eval ::budgets {
     variable grades {
         4g25 {link_period 941 reset_share 350 afe_input 370 afe_output 360 north_input 565 north_output 545}
-        4g5  {link_period 888 reset_share 330 afe_input 370 afe_output 360 north_input 532 north_output 513}
+        4g5  {link_period 888 reset_share 330 afe_input 380 afe_output 380 north_input 552 north_output 513}
     }
 }
 

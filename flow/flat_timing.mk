@@ -75,13 +75,15 @@ flat-timing:
 	    { echo "flat timing: negative slack, see $(FLAT)/flat_timing.txt"; grep '^result' $(FLAT)/flat_timing.txt; exit 1; }
 
 # The budget comparison must fail on a bad input: the same sessions against a
-# copy of the partition's budgets with the AFE input budget cut from 370 to
-# 200 ps, below every measured arrival, must report a miss at every copy.
+# copy of the partition's budgets with the AFE input budget cut to 200 ps,
+# below every measured arrival, must report a miss at every copy.
 FLAT_NEGATIVE := $(FLAT)/negative
+# the AFE input budget of the set, in ns as the configuration writes it
+FLAT_AFE_INPUT ?= 0.370
 flat-timing-negative:
 	@mkdir -p $(FLAT_NEGATIVE)
-	@grep -q 'input_ns = \[0.0, 0.370\]' $(FLAT_BUDGETS) || { echo "flat negative: no AFE input budget of 370 ps to cut"; exit 1; }
-	@sed 's/input_ns = \[0.0, 0.370\]/input_ns = [0.0, 0.200]/' $(FLAT_BUDGETS) > $(FLAT_NEGATIVE)/lane_group.toml
+	@grep -q 'input_ns = \[0.0, $(FLAT_AFE_INPUT)\]' $(FLAT_BUDGETS) || { echo "flat negative: no AFE input budget of $(FLAT_AFE_INPUT) ns to cut"; exit 1; }
+	@sed 's/input_ns = \[0.0, $(FLAT_AFE_INPUT)\]/input_ns = [0.0, 0.200]/' $(FLAT_BUDGETS) > $(FLAT_NEGATIVE)/lane_group.toml
 	@python3 scripts/flat_report.py --dir $(FLAT) --sessions $(FLAT_SESSIONS) --instances $(FLAT_INSTANCES) \
 	    --budgets $(FLAT_NEGATIVE)/lane_group.toml --summary $(FLAT_NEGATIVE)/flat_timing.txt > $(FLAT_NEGATIVE)/report.log 2>&1 \
 	    || { echo "flat negative: the report did not run"; tail -n 5 $(FLAT_NEGATIVE)/report.log; exit 1; }

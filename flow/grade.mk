@@ -40,7 +40,7 @@ grade-reset-xcheck: $(ECO1)/src/applied
 
 # Flat timing of both levels against the grade's partition budgets
 GRADE_FLAT_VARS = FLAT=$(GRADE_FLAT) FLAT_TOP_RUN=$(GRADE_RUN_TOP) FLAT_PARTITION_RUN=$(GRADE_RUN_LANE) \
-    FLAT_BUDGETS=signoff/lane_group_$(GRADE_NAME).toml
+    FLAT_BUDGETS=signoff/lane_group_$(GRADE_NAME).toml FLAT_AFE_INPUT=0.380
 grade-flat-timing:
 	$(GRADE_MAKE) flat-timing $(GRADE_FLAT_VARS)
 grade-flat-timing-negative:

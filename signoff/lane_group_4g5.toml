@@ -48,8 +48,8 @@ text = ["function automatic int reduced_count", "for (int layer = 0; layer < lay
 reason = "reduced_count and operand_width are called only in localparam declarations, so they are evaluated at elaboration and never while the design runs"
 
 # partition budgets of the grade, derived from release 1.1's flat boundary
-# table under the speed grade's budgets in the plan: the shares inside the
-# block scale with the period, the AFE's outside delay stays in picoseconds
+# table under the speed grade's budgets in the plan, and revised there once
+# from the flat timing of the grade's first assembly
 [[timing.port]]
 name = "link_*"
 input_ns = [0.0, 0.330]
@@ -58,15 +58,15 @@ driver = "BUFx4_ASAP7_75t_R"
 [[timing.port]]
 name = "afe_*"
 modes = ["func"]
-input_ns = [0.0, 0.370]
-output_ns = [0.0, 0.360]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.532]
+input_ns = [0.0, 0.552]
 output_ns = [0.0, 0.513]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 6
