@@ -1687,3 +1687,166 @@ GDS, and the hand-offs of both releases list the same checksums for every
 partition file. Top cells are held by the frozen check of the ECO's
 sign-off run, which compares the final layout with the released one: pins,
 pin order, outline and the place of every start cell but the removed ones.
+
+Release 1.2: the 4.5 GBd speed grade
+====================================
+
+Release 1.2 is release 1.1's function at a faster link clock: 4.5 GBd, so
+``link_clk`` runs at 1.125 GHz (0.888 ns, rounded down from 0.8889 ns) and
+each module carries 54 Gb/s each way. The fabric clock (1.25 ns) and scan
+shift (10 ns) do not change, and neither does any cycle count at a port.
+Both levels are rebuilt from their RTL: the partition from the released
+``rtl/``, the top from ``rtl/`` with the error-count patch in the copy that
+the ECO's own step makes (``build/canceller_eco1/src``), so its ID is
+0x4543_0101.
+
+=========== =========== ================================ ==============================
+level       module      sign-off configuration           database
+=========== =========== ================================ ==============================
+partition   lane_group  ``signoff/lane_group_4g5.toml``  ``build/lane_group_4g5``
+top         canceller   ``signoff/canceller_4g5.toml``   ``build/canceller_4g5``
+=========== =========== ================================ ==============================
+
+``make GRADE=4g5 TARGET`` builds the grade's levels with the released
+targets. Without ``GRADE`` make builds releases 1.0 and 1.1 as before, and
+``make signoff`` rebuilds all three releases.
+
+One set of constraints, two grades
+----------------------------------
+
+The released constraint files serve both grades. Every figure that follows
+the grade, the link period and the port budgets that scale with it, comes
+from one table, ``constraints/budgets.tcl``, by level and grade. The grade is
+named by ``SPEED_GRADE``, which make exports for ``GRADE=4g5`` and the
+grade's sign-off configurations set in each mode; without it the table
+gives the released grade, ``4g25``. Read command by command, the released
+constraints give releases 1.0 and 1.1 the same commands as before the table
+was introduced, and the rebuilt layouts of both releases have the same DEF
+checksums as run 123.
+
+The flow's settings of the grade stand in ``flow/lane_group/grade_4g5.tcl``
+and ``flow/canceller/grade_4g5.tcl``, sourced only for that grade.
+
+Fixed outlines
+--------------
+
+The released floorplans derive the partition's core from the synthesized
+cell area at 52% utilization, and the top's partition pitch from the
+partition's width. A grade netlist a few cells larger would grow the core by
+a site column, the pitch by 0.432 um and the top past its die-area goal, and
+move every top pin and bump (review G1). The grade therefore takes both as
+inputs: the partition's core is 2,055 sites by 621 rows, and the top's pitch
+is 124.416 um. The floorplan step reports the utilization at that core
+instead of deriving the core, and the floorplan check holds the core to the
+released size beside its utilization band of 52% +/- 3%. The top's floorplan
+stops if the partition's outline is not 113.130 x 169.830 um, and the top's
+own check holds the die, the partition places, pins, keep-out and layers as
+for release 1.1. The top's sign-off holds its pins, pin order and outline to
+release 1.1's routed top (``[frozen]``).
+
+Budgets of the grade
+--------------------
+
+The first set of the grade comes from release 1.1's flat boundary table
+(run 121's flat timing, ``runs/excerpts/flat_timing_121.txt``). A share
+that lies inside the block scales with the part of the period that the
+setup uncertainty leaves, 858 ps against 911 ps; a delay of an outside part
+stays in picoseconds. The AFE's 330 ps and the adapter's 470 ps are the
+outside parts' own, so the block's part of those paths falls by the whole
+53 ps, from 581 to 528 ps (AFE) and from 441 to 388 ps (adapter), after the
+30 ps uncertainty (review G3). The top's port buffers on the AFE nets are
+single cells whose delay does not scale either, so the partition's AFE
+budgets keep the top's 40 ps (in) and 30 ps (out).
+
+====================== ======== ======== ============================================
+partition pin budget   4g25     4g5      derivation
+====================== ======== ======== ============================================
+link period            941      888      the grade
+``afe_rx_sample`` in   370      370      330 outside and 40 for the top's buffer
+``afe_tx_symbol`` out  360      360      330 outside and 30 for the top's buffer
+north inputs           565      532      the top's share, 565 x 858 / 911
+north outputs          545      513      the top's share, 545 x 858 / 911
+``link_rst_n`` in      350      330      the top's reset tree, 350 x 888 / 941
+reset bound            941      888      one period
+shift mode             as released       10 ns does not change
+====================== ======== ======== ============================================
+
+The partition's own shares then fall by 20 ps on north inputs (346 to 326
+ps), by 21 ps on north outputs (366 to 345 ps), by 33 ps on the link reset
+(591 to 558 ps) and by 53 ps on the AFE paths. Against release 1.1's flat
+margins at SS, the set leaves each level this much, the worst copy of each
+interface (ps):
+
+=================== ==================== ==================== ===========
+interface           driving level        receiving level      release 1.1
+=================== ==================== ==================== ===========
+AFE samples in      top 6                partition 264        6 / 317
+AFE symbols out     partition 93         top 4                146 / 4
+``tx_symbol`` in    top 100              partition 78         133 / 98
+``cfg_*`` in        top 94               partition 20         127 / 40
+``coef_index`` in   top 110              partition 70         143 / 90
+``coef_value`` out  partition 84         top 144              105 / 176
+``rx_data`` out     partition 119        top 208              140 / 240
+``capture_data``    partition 50         top 143              71 / 175
+``scan_in`` in      top 36               partition 101        69 / 121
+``scan_out`` out    partition 133        top 29               154 / 61
+``link_rst_n`` in   top 131              partition 398        151 / 431
+=================== ==================== ==================== ===========
+
+These are estimates from release 1.1's paths. Every share keeps at least
+20 ps but the AFE's, whose 4 to 14 ps are the top's single port buffer
+against a fixed 40 or 30 ps and do not change with the grade. The grade's
+first assembly measures them, and the set is revised once from its flat
+timing.
+
+Revision from the first assembly
+--------------------------------
+
+The grade's first assembly (run 133) signed off the partition against the
+first set and placed and routed the top against its views. Flat timing of
+both levels, each copy with the partition's extracted parasitics, met with
+no budget miss: setup +48.80 ps at SS and hold +9.32 ps at FF. The shares
+came out as below (func mode at SS, the worst copy of each interface, in ps;
+the flat report is ``runs/excerpts/flat_timing_4g5_first.txt``):
+
+=================== ================ ================ =================
+interface           driving level    receiving level  estimate (first
+                                                      set, above)
+=================== ================ ================ =================
+AFE samples in      top 12           partition 276    6 / 264
+AFE symbols out     partition 138    top 1            93 / 4
+``tx_symbol`` in    top 100          partition 87     100 / 78
+``cfg_*`` in        top 52           partition 48     94 / 20
+``coef_index`` in   top 80           partition 125    110 / 70
+``coef_value`` out  partition 70     top 162          84 / 144
+``rx_data`` out     partition 77     top 195          119 / 208
+``capture_data``    partition 62     top 153          50 / 143
+``scan_in`` in      top 7            partition 107    36 / 101
+``scan_out`` out    partition 95     top 39           133 / 29
+``link_rst_n`` in   top 135          partition 358    131 / 398
+=================== ================ ================ =================
+
+The partition met its side everywhere with at least 48 ps. Two shares of
+the top did not keep 20 ps: ``scan_in`` of ``u_group3`` (7 ps), whose
+route from the west edge to the far copy takes most of the top's share, and
+the AFE symbols (1 ps at ``u_group3``), where one port buffer and its wire
+take 29 of the top's 30 ps. The revision moves time from the partition to
+the top on both, and leaves the rest:
+
+===================== ======== ======== ==========================================
+partition pin budget  first    revised  reason
+===================== ======== ======== ==========================================
+north inputs          532      552      ``scan_in`` at the top 7 ps; the
+                                        partition's worst north input (``cfg_*``)
+                                        keeps 28 ps
+``afe_rx_sample`` in  370      380      the top's buffer share 40 to 50 ps (12 ps
+                                        left); the partition keeps 266 ps
+``afe_tx_symbol`` out 360      380      the top's buffer share 30 to 50 ps (1 ps
+                                        left); the partition keeps 118 ps
+north outputs         513      513      both sides keep 39 ps or more
+``link_rst_n`` in     330      330      both sides keep 135 ps or more
+===================== ======== ======== ==========================================
+
+Both levels are then rebuilt and closed against the revised set, which is
+the one in ``constraints/budgets.tcl`` and ``signoff/lane_group_4g5.toml``;
+the first set stands in the commits before the revision.

@@ -125,7 +125,7 @@ report_clock_latency >> $reports/clock_tree.rpt
 
 # Repair: setup first, then hold with margin at both corners
 repair_design
-repair_timing -setup
+repair_timing -setup {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -82,6 +82,7 @@ set memory_buffer_offset 3.0
 # Timing repair after the tree: setup at SS, hold at SS and FF
 set repair_corners {SS FF}
 set hold_margin 15
+set setup_repair_options {}
 
 # Routing
 set routing_adjustment 0.25

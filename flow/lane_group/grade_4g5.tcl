@@ -15,3 +15,9 @@ set netlist $build_dir/synth/$design.v
 # floorplan check holds it to the released band.
 set fixed_core_sites 2055
 set fixed_core_rows 621
+
+# Timing repair after the tree
+# Setup is repaired to 25 ps rather than to 0. The plan asks 20 ps of every
+# share at 0.888 ns, and the rebuild against the revised budgets came out of
+# the flow at +18.6 ps with 9% SLVT, on a tap update through RVT cells.
+set setup_repair_options {-setup_margin 25}
