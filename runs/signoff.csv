@@ -50,3 +50,20 @@ lane_group,setup_slack_ns,0.037007
 lane_group,synth_cells,56099
 lane_group,timed_endpoints,35694
 lane_group,wire_length_um,468473
+lane_group_4g5,bench_lms_loop_cycles,8
+lane_group_4g5,bench_rx_bits_per_clock,48
+lane_group_4g5,bench_rx_latency_cycles,8
+lane_group_4g5,bench_tx_bits_per_clock,48
+lane_group_4g5,cell_area_um2,9714.46
+lane_group_4g5,core_area_um2,18606.3
+lane_group_4g5,die_area_um2,19212.9
+lane_group_4g5,excepted_endpoints,8
+lane_group_4g5,exceptions,6
+lane_group_4g5,hold_slack_ns,0.013974
+lane_group_4g5,max_delays_ns,0.888
+lane_group_4g5,period_ns,0.888
+lane_group_4g5,power_mw,55.1177
+lane_group_4g5,setup_slack_ns,0.065207
+lane_group_4g5,synth_cells,56914
+lane_group_4g5,timed_endpoints,35694
+lane_group_4g5,wire_length_um,465271
