@@ -199,10 +199,12 @@ include flow/summed_drop.mk
 include tests/scan/scan.mk
 include tests/reset/reset.mk
 include flow/handoff.mk
+include flow/handoff_grade.mk
 include flow/eco1/eco1.mk
 include tests/mutants/leak15.mk
 include tests/mutants/leak_counter.mk
 include tests/mutants/capture_wire.mk
+include flow/grade.mk
 
 # Continuous integration: every CI step, with a closing count
 .PHONY: ci signoff

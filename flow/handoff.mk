@@ -23,11 +23,27 @@ HANDOFF_FLAT ?= $(FLAT)
 # Flat sessions side by side, one thread each
 HANDOFF_FLAT_JOBS ?= 2
 
+# Speed grade of the constraints: SPEED_GRADE, or where that is empty the
+# default of constraints/budgets.tcl. Every session and script that reads the
+# project's constraints takes it.
+HANDOFF_GRADE ?= $(SPEED_GRADE)
+handoff_grade_env = SPEED_GRADE=$(HANDOFF_GRADE)
+
 # The partition's budgets were revised once, in this commit, so its parent
 # holds the first set
 HANDOFF_REVISION_COMMIT ?= 9307e41d5f837f20dea98acd06946dd103e902eb
-HANDOFF_FIRST_COMMIT = $(shell git rev-parse $(HANDOFF_REVISION_COMMIT)^)
+HANDOFF_FIRST_COMMIT ?= $(shell git rev-parse $(HANDOFF_REVISION_COMMIT)^)
 HANDOFF_FIRST_FLAT ?= runs/excerpts/flat_timing_108.txt
+
+# Files of both budget sets, as paths in the checkout. The first set comes
+# from HANDOFF_FIRST_COMMIT, the revised set from HANDOFF_REVISED_COMMIT or,
+# where that is empty, from the checkout. The grades' table came after the
+# released revision, so only the released revised set holds it.
+HANDOFF_BUDGET_CONFIG ?= signoff/lane_group.toml
+HANDOFF_BUDGET_SDC := constraints/lane_group_func.sdc constraints/lane_group_shift.sdc
+HANDOFF_FIRST_BUDGET_FILES ?= $(HANDOFF_BUDGET_SDC) $(HANDOFF_BUDGET_CONFIG)
+HANDOFF_REVISED_BUDGET_FILES ?= $(HANDOFF_BUDGET_SDC) $(HANDOFF_BUDGET_CONFIG) constraints/budgets.tcl
+HANDOFF_REVISED_COMMIT ?=
 
 .PHONY: handoff handoff-negative handoff-sdc-check handoff-sdc-check-negative
 
@@ -42,16 +58,18 @@ $(HANDOFF_WORK)/%_view.sdc: constraints/%_func.sdc
 
 # Views of one level at one corner, in a session of their own. Their inputs
 # are stamped by path and content, so that a view follows any change of run.
+# The run's report is among them, so that no view is taken from a run that
+# has not finished.
 # $(call handoff_views,LEVEL,CORNER,OUTPUTS,BLOCK_LEFS,BLOCK_LIBS)
 define handoff_views
-$(eval $(call stamp_rule,$(HANDOFF_WORK)/views_$(1)_$(2).inputs,$(HANDOFF_RUN_$(1))/layout/final.def \
-    $(HANDOFF_RUN_$(1))/parasitics/$(2).spef $(HANDOFF_WORK)/$(1)_view.sdc scripts/handoff/views.tcl \
+$(eval $(call stamp_rule,$(HANDOFF_WORK)/views_$(1)_$(2).inputs,$(HANDOFF_RUN_$(1))/report.json $(HANDOFF_RUN_$(1))/layout/final.def \
+    $(HANDOFF_RUN_$(1))/parasitics/$(2).spef $(HANDOFF_WORK)/$(1)_view.sdc constraints/budgets.tcl scripts/handoff/views.tcl \
     flow/common/libraries.tcl flow/common/parasitics.tcl $(4) $(5)))
 $(3) &: $(HANDOFF_WORK)/views_$(1)_$(2).inputs
 	@mkdir -p $(HANDOFF)/$(1) $(HANDOFF_WORK)/logs
 	@echo "handoff: $(1) views at $(2)"
 	@start=$$$$(date +%s); \
-	HANDOFF_DESIGN=$(1) HANDOFF_CORNER=$(2) HANDOFF_OUT=$(HANDOFF)/$(1) \
+	$(handoff_grade_env) HANDOFF_DESIGN=$(1) HANDOFF_CORNER=$(2) HANDOFF_OUT=$(HANDOFF)/$(1) \
 	    HANDOFF_DEF=$(HANDOFF_RUN_$(1))/layout/final.def HANDOFF_SPEF=$(HANDOFF_RUN_$(1))/parasitics/$(2).spef \
 	    HANDOFF_SDC=$(HANDOFF_WORK)/$(1)_view.sdc HANDOFF_BLOCK_LEFS="$(4)" HANDOFF_BLOCK_LIBS="$(5)" \
 	    $(LAYOUT) scripts/handoff/views.tcl > $(HANDOFF_WORK)/logs/views_$(1)_$(2).log 2>&1 \
@@ -78,25 +96,26 @@ HANDOFF_SDC_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 # $(call handoff_constraints,LEVEL,MODE,BLOCK_LEFS,BLOCK_LIBS)
 define handoff_constraints
-$(eval $(call stamp_rule,$(HANDOFF_WORK)/references_$(1)_$(2).inputs,$(HANDOFF_RUN_$(1))/layout/final.def \
+$(eval $(call stamp_rule,$(HANDOFF_WORK)/references_$(1)_$(2).inputs,$(HANDOFF_RUN_$(1))/report.json $(HANDOFF_RUN_$(1))/layout/final.def \
     $(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_RUN_$(1))/parasitics/$(corner).spef) constraints/$(1)_$(2).sdc \
-    scripts/handoff/references.tcl flow/common/libraries.tcl flow/common/parasitics.tcl $(3) \
+    constraints/budgets.tcl scripts/handoff/references.tcl flow/common/libraries.tcl flow/common/parasitics.tcl $(3) \
     $(foreach corner,$(HANDOFF_SDC_CORNERS),$(subst CORNER,$(call handoff_lower,$(corner)),$(4)))))
 $(HANDOFF_WORK)/references_$(1)_$(2).tsv $(HANDOFF_WORK)/effective_$(1)_$(2).sdc &: $(HANDOFF_WORK)/references_$(1)_$(2).inputs
 	@mkdir -p $(HANDOFF_WORK)/logs
 	@echo "handoff: $(1) $(2) reference registers"
 	@rm -f $(HANDOFF_WORK)/references_$(1)_$(2).tsv
-	@HANDOFF_DESIGN=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNERS="$(HANDOFF_SDC_CORNERS)" \
+	@$(handoff_grade_env) HANDOFF_DESIGN=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNERS="$(HANDOFF_SDC_CORNERS)" \
 	    HANDOFF_DEF=$(HANDOFF_RUN_$(1))/layout/final.def HANDOFF_SPEF=$(HANDOFF_RUN_$(1))/parasitics/CORNER.spef \
 	    HANDOFF_SDC=constraints/$(1)_$(2).sdc HANDOFF_BLOCK_LEFS="$(3)" HANDOFF_BLOCK_LIBS="$(4)" \
 	    HANDOFF_REFERENCES=$(HANDOFF_WORK)/references_$(1)_$(2).tsv HANDOFF_EFFECTIVE=$(HANDOFF_WORK)/effective_$(1)_$(2).sdc \
 	    $(LAYOUT) scripts/handoff/references.tcl > $(HANDOFF_WORK)/logs/references_$(1)_$(2).log 2>&1 \
 	    || { tail -n 20 $(HANDOFF_WORK)/logs/references_$(1)_$(2).log; exit 1; }
-$(HANDOFF)/$(1)/$(1)_$(2).sdc: $(HANDOFF_WORK)/references_$(1)_$(2).tsv constraints/$(1)_$(2).sdc scripts/handoff/standalone_sdc.py
+$(HANDOFF)/$(1)/$(1)_$(2).sdc: $(HANDOFF_WORK)/references_$(1)_$(2).tsv constraints/$(1)_$(2).sdc constraints/budgets.tcl \
+        scripts/handoff/standalone_sdc.py scripts/handoff/grade_budgets.py
 	@mkdir -p $$(@D)
 	python3 scripts/handoff/standalone_sdc.py --design $(1) --mode $(2) --sdc constraints/$(1)_$(2).sdc \
 	    --references $(HANDOFF_WORK)/references_$(1)_$(2).tsv --run $(HANDOFF_RUN_$(1)) \
-	    --corners $(HANDOFF_SDC_CORNERS) --out $$@
+	    --corners $(HANDOFF_SDC_CORNERS) --grade "$(HANDOFF_GRADE)" --out $$@
 endef
 
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_constraints,lane_group,$(mode))))
@@ -115,28 +134,33 @@ $(1) copy $(1)/$(1).gds $(HANDOFF_GDS_$(1))
 $(1) copy $(1)/$(1).v @$(1)/layout/final.v
 $(1) copy $(1)/$(1)_max_rc.spef @$(1)/parasitics/SS.spef
 $(1) copy $(1)/$(1)_min_rc.spef @$(1)/parasitics/FF.spef
-$(1) made $(1)/$(1)_func.sdc constraints/$(1)_func.sdc @$(1)/layout/final.def $(foreach corner,$(HANDOFF_SDC_CORNERS),@$(1)/parasitics/$(corner).spef) $(2) $(foreach corner,ss tt ff,$(subst CORNER,$(corner),$(3)))
-$(1) made $(1)/$(1)_shift.sdc constraints/$(1)_shift.sdc @$(1)/layout/final.def $(foreach corner,$(HANDOFF_SDC_CORNERS),@$(1)/parasitics/$(corner).spef) $(2) $(foreach corner,ss tt ff,$(subst CORNER,$(corner),$(3)))
-$(1) made $(1)/$(1).lef @$(1)/layout/final.def @$(1)/parasitics/SS.spef constraints/$(1)_func.sdc $(2)
-$(1) made $(1)/$(1)_ss.lib @$(1)/layout/final.def @$(1)/parasitics/SS.spef constraints/$(1)_func.sdc $(subst CORNER,ss,$(3))
-$(1) made $(1)/$(1)_tt.lib @$(1)/layout/final.def @$(1)/parasitics/TT.spef constraints/$(1)_func.sdc $(subst CORNER,tt,$(3))
-$(1) made $(1)/$(1)_ff.lib @$(1)/layout/final.def @$(1)/parasitics/FF.spef constraints/$(1)_func.sdc $(subst CORNER,ff,$(3))
+$(1) made $(1)/$(1)_func.sdc constraints/$(1)_func.sdc constraints/budgets.tcl @$(1)/layout/final.def $(foreach corner,$(HANDOFF_SDC_CORNERS),@$(1)/parasitics/$(corner).spef) $(2) $(foreach corner,ss tt ff,$(subst CORNER,$(corner),$(3)))
+$(1) made $(1)/$(1)_shift.sdc constraints/$(1)_shift.sdc constraints/budgets.tcl @$(1)/layout/final.def $(foreach corner,$(HANDOFF_SDC_CORNERS),@$(1)/parasitics/$(corner).spef) $(2) $(foreach corner,ss tt ff,$(subst CORNER,$(corner),$(3)))
+$(1) made $(1)/$(1).lef @$(1)/layout/final.def @$(1)/parasitics/SS.spef constraints/$(1)_func.sdc constraints/budgets.tcl $(2)
+$(1) made $(1)/$(1)_ss.lib @$(1)/layout/final.def @$(1)/parasitics/SS.spef constraints/$(1)_func.sdc constraints/budgets.tcl $(subst CORNER,ss,$(3))
+$(1) made $(1)/$(1)_tt.lib @$(1)/layout/final.def @$(1)/parasitics/TT.spef constraints/$(1)_func.sdc constraints/budgets.tcl $(subst CORNER,tt,$(3))
+$(1) made $(1)/$(1)_ff.lib @$(1)/layout/final.def @$(1)/parasitics/FF.spef constraints/$(1)_func.sdc constraints/budgets.tcl $(subst CORNER,ff,$(3))
 endef
 
 HANDOFF_BLOCK_SOURCES := handoff:lane_group/lane_group.lef
 HANDOFF_BLOCK_LIB_SOURCE := handoff:lane_group/lane_group_CORNER.lib
 
+define handoff_newline
+
+
+endef
+handoff_first_source = git:$(HANDOFF_FIRST_COMMIT):$(1)
+handoff_revised_source = $(if $(HANDOFF_REVISED_COMMIT),git:$(HANDOFF_REVISED_COMMIT):$(1),$(1))
+# $(call handoff_budget_copies,SET,FILES,SOURCE_FUNCTION)
+handoff_budget_copies = $(subst $(handoff_newline)$(space),$(handoff_newline),$(foreach file,$(2),lane_group copy \
+    budgets/$(1)/$(notdir $(file)) $(call $(3),$(file))$(handoff_newline)))
+handoff_budget_set = $(foreach file,$(2),handoff:budgets/$(1)/$(notdir $(file)))
+
 define handoff_budget_sources
-lane_group copy budgets/first/lane_group_func.sdc git:$(HANDOFF_FIRST_COMMIT):constraints/lane_group_func.sdc
-lane_group copy budgets/first/lane_group_shift.sdc git:$(HANDOFF_FIRST_COMMIT):constraints/lane_group_shift.sdc
-lane_group copy budgets/first/lane_group.toml git:$(HANDOFF_FIRST_COMMIT):signoff/lane_group.toml
-lane_group copy budgets/revised/lane_group_func.sdc constraints/lane_group_func.sdc
-lane_group copy budgets/revised/lane_group_shift.sdc constraints/lane_group_shift.sdc
-lane_group copy budgets/revised/lane_group.toml signoff/lane_group.toml
-lane_group made budgets/budgets.txt handoff:budgets/first/lane_group_func.sdc handoff:budgets/revised/lane_group_func.sdc
-lane_group made budgets/budgets.csv handoff:budgets/first/lane_group_func.sdc handoff:budgets/revised/lane_group_func.sdc
+$(call handoff_budget_copies,first,$(HANDOFF_FIRST_BUDGET_FILES),handoff_first_source)$(call handoff_budget_copies,revised,$(HANDOFF_REVISED_BUDGET_FILES),handoff_revised_source)lane_group made budgets/budgets.txt $(call handoff_budget_set,first,$(HANDOFF_FIRST_BUDGET_FILES)) $(call handoff_budget_set,revised,$(HANDOFF_REVISED_BUDGET_FILES))
+lane_group made budgets/budgets.csv $(call handoff_budget_set,first,$(HANDOFF_FIRST_BUDGET_FILES)) $(call handoff_budget_set,revised,$(HANDOFF_REVISED_BUDGET_FILES))
 lane_group copy budgets/flat_timing_first.txt $(HANDOFF_FIRST_FLAT)
-both copy budgets/flat_timing_final.txt $(HANDOFF_FLAT)/flat_timing.txt @lane_group/layout/final.v @lane_group/parasitics/SS.spef @lane_group/parasitics/FF.spef @canceller/layout/final.v @canceller/parasitics/SS.spef @canceller/parasitics/FF.spef constraints/canceller_func.sdc constraints/canceller_shift.sdc constraints/lane_group_func.sdc constraints/lane_group_shift.sdc signoff/lane_group.toml
+both copy budgets/flat_timing_final.txt $(HANDOFF_FLAT)/flat_timing.txt @lane_group/layout/final.v @lane_group/parasitics/SS.spef @lane_group/parasitics/FF.spef @canceller/layout/final.v @canceller/parasitics/SS.spef @canceller/parasitics/FF.spef constraints/canceller_func.sdc constraints/canceller_shift.sdc constraints/lane_group_func.sdc constraints/lane_group_shift.sdc constraints/budgets.tcl $(HANDOFF_BUDGET_CONFIG)
 both made README handoff:lane_group/lane_group.lef handoff:canceller/canceller.lef @lane_group/parasitics/SS.spef @lane_group/parasitics/FF.spef @canceller/parasitics/SS.spef @canceller/parasitics/FF.spef
 endef
 
@@ -176,13 +200,13 @@ HANDOFF_FLAT_RESULTS = $(foreach session,$(FLAT_SESSIONS),$(HANDOFF_FLAT)/$(sess
 $(eval $(call stamp_rule,$(HANDOFF_WORK)/flat.inputs,$(foreach level,lane_group canceller,$(HANDOFF_RUN_$(level))/layout/final.v \
     $(HANDOFF_RUN_$(level))/parasitics/SS.spef $(HANDOFF_RUN_$(level))/parasitics/FF.spef) \
     constraints/canceller_func.sdc constraints/canceller_shift.sdc constraints/lane_group_func.sdc \
-    constraints/lane_group_shift.sdc signoff/lane_group.toml scripts/flat_timing.tcl scripts/flat_report.py))
+    constraints/lane_group_shift.sdc constraints/budgets.tcl $(HANDOFF_BUDGET_CONFIG) scripts/flat_timing.tcl scripts/flat_report.py))
 $(HANDOFF_WORK)/flat.done: $(HANDOFF_WORK)/flat.inputs
 	@mkdir -p $(@D)
 	@rm -f $(HANDOFF_FLAT)/flat_timing.txt
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing FLAT=$(HANDOFF_FLAT) \
 	    FLAT_TOP_RUN=$(HANDOFF_RUN_canceller) FLAT_PARTITION_RUN=$(HANDOFF_RUN_lane_group) \
-	    FLAT_JOBS=$(HANDOFF_FLAT_JOBS) THREADS=1 \
+	    FLAT_BUDGETS=$(HANDOFF_BUDGET_CONFIG) FLAT_JOBS=$(HANDOFF_FLAT_JOBS) THREADS=1 $(handoff_grade_env) \
 	    || echo "handoff: flat timing did not meet, and its report goes into the hand-off as it stands"
 	@for result in $(HANDOFF_FLAT_RESULTS); do \
 	    [ -f $$result ] || { echo "handoff: flat timing session $$result did not finish"; exit 1; }; \
@@ -191,33 +215,41 @@ $(HANDOFF_WORK)/flat.done: $(HANDOFF_WORK)/flat.inputs
 	@touch $@
 
 # Both budget sets, their table and the flat timing before and after the revision
-$(HANDOFF_WORK)/budgets.done: $(HANDOFF_WORK)/files_budgets.done scripts/handoff/budget_table.py
-	python3 scripts/handoff/budget_table.py \
-	    --first $(foreach file,lane_group_func.sdc lane_group_shift.sdc lane_group.toml,$(HANDOFF)/budgets/first/$(file)) \
-	    --revised $(foreach file,lane_group_func.sdc lane_group_shift.sdc lane_group.toml,$(HANDOFF)/budgets/revised/$(file)) \
+# An SDC of a set that takes its figures from the grades' table reads the
+# set's own copy of it.
+HANDOFF_BUDGET_TABLE_FILES = $(notdir $(HANDOFF_BUDGET_SDC) $(HANDOFF_BUDGET_CONFIG))
+$(HANDOFF_WORK)/budgets.done: $(HANDOFF_WORK)/files_budgets.done scripts/handoff/budget_table.py scripts/handoff/grade_budgets.py
+	python3 scripts/handoff/budget_table.py --grade "$(HANDOFF_GRADE)" \
+	    --first $(foreach file,$(HANDOFF_BUDGET_TABLE_FILES),$(HANDOFF)/budgets/first/$(file)) \
+	    --revised $(foreach file,$(HANDOFF_BUDGET_TABLE_FILES),$(HANDOFF)/budgets/revised/$(file)) \
 	    --first-label "commit $(HANDOFF_FIRST_COMMIT), before the revision" \
-	    --revised-label "commit $$(git rev-parse HEAD), as signed off" \
+	    --revised-label "commit $$(git rev-parse $(or $(HANDOFF_REVISED_COMMIT),HEAD)), as signed off" \
 	    --text $(HANDOFF)/budgets/budgets.txt --csv $(HANDOFF)/budgets/budgets.csv
 	@touch $@
 $(HANDOFF_WORK)/files_budgets.done: $(HANDOFF_WORK)/flat.done
 
 $(HANDOFF)/README: $(call handoff_views_of,lane_group) $(call handoff_views_of,canceller) $(HANDOFF_WORK)/files_budgets.done \
-        scripts/handoff/readme.py
-	python3 scripts/handoff/readme.py --handoff $(HANDOFF) --first-commit $(HANDOFF_FIRST_COMMIT) \
+        scripts/handoff/readme.py scripts/handoff/grade_budgets.py
+	python3 scripts/handoff/readme.py --handoff $(HANDOFF) --first-commit $(HANDOFF_FIRST_COMMIT) --grade "$(HANDOFF_GRADE)" \
 	    --level lane_group $(HANDOFF_RUN_lane_group) --level canceller $(HANDOFF_RUN_canceller) --out $@
 
 # Manifest
 # Written only when both sign-off reports pass and every file that they
 # judged, and every source of a hand-off file, is unchanged
-# A top signed off under another configuration name (canceller_eco1 for
-# release 1.1) names it in HANDOFF_REPORT_NAME_canceller
+# A level signed off under another configuration name (canceller_eco1 for
+# release 1.1) names it in HANDOFF_REPORT_NAME_LEVEL
+HANDOFF_REPORT_NAME_lane_group ?= lane_group
 HANDOFF_REPORT_NAME_canceller ?= canceller
+# The partition abstract that the top was laid out on, as the top's sign-off
+# report names it
+HANDOFF_PARTITION_ABSTRACT ?= $(HANDOFF_BUILD)/lane_group/views/lane_group.lef
 # HANDOFF_SAME_AS ("--same-as MANIFEST PREFIX NAME") makes the manifest
 # compare the files under PREFIX with those of another hand-off and name the
 # result, and refuses it where one differs
 HANDOFF_SAME_AS ?=
 HANDOFF_MANIFEST_ARGS = --handoff $(HANDOFF) --build $(HANDOFF_BUILD) --signoff $(HANDOFF_SIGNOFF_DIR) --made $(HANDOFF_FLAT) \
-    --report-name canceller $(HANDOFF_REPORT_NAME_canceller)
+    --report-name lane_group $(HANDOFF_REPORT_NAME_lane_group) --report-name canceller $(HANDOFF_REPORT_NAME_canceller) \
+    --partition-abstract $(HANDOFF_PARTITION_ABSTRACT)
 $(HANDOFF)/MANIFEST: $(call handoff_views_of,lane_group) $(call handoff_views_of,canceller) $(HANDOFF)/README \
         $(HANDOFF_WORK)/files_lane_group.done $(HANDOFF_WORK)/files_canceller.done $(HANDOFF_WORK)/budgets.done \
         scripts/handoff/manifest.py FORCE
@@ -248,9 +280,9 @@ handoff-negative: $(call handoff_views_of,lane_group) $(HANDOFF_WORK)/files_lane
 	        verdict) python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); r["verdict"] = "OPEN"; json.dump(r, open(sys.argv[2], "w"))' \
 	            $(HANDOFF_RUN_lane_group)/report.json $$run/report.json; \
 	            expected="sign-off verdict is OPEN, not PASS" ;; \
-	        checksum) python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); r["inputs"]["build/lane_group/final/lane_group.gds"] = "0" * 64; json.dump(r, open(sys.argv[2], "w"))' \
-	            $(HANDOFF_RUN_lane_group)/report.json $$run/report.json; \
-	            expected="differs from the build/lane_group/final/lane_group.gds that sign-off judged" ;; \
+	        checksum) python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); r["inputs"][sys.argv[3]] = "0" * 64; json.dump(r, open(sys.argv[2], "w"))' \
+	            $(HANDOFF_RUN_lane_group)/report.json $$run/report.json $(HANDOFF_GDS_lane_group); \
+	            expected="differs from the $(HANDOFF_GDS_lane_group) that sign-off judged" ;; \
 	        missing) expected="no sign-off report" ;; \
 	    esac; \
 	    if python3 scripts/handoff/manifest.py $(HANDOFF_MANIFEST_ARGS) --sources $(HANDOFF_WORK)/sources_lane_group.txt \
@@ -299,7 +331,7 @@ $(foreach level,$(HANDOFF_CHECK_LEVELS),$(foreach session,$(FLAT_SESSIONS),$(eva
 HANDOFF_CHECK_ARGS = --project $(HANDOFF_WORK) --flat $(HANDOFF_FLAT) --instances $(FLAT_INSTANCES)
 handoff-sdc-check:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k -j $(HANDOFF_CHECK_JOBS) $(HANDOFF_CHECK_RESULTS); \
-	python3 scripts/handoff/sdc_check.py --dir $(HANDOFF_CHECK) $(HANDOFF_CHECK_ARGS) --levels $(HANDOFF_CHECK_LEVELS) \
+	python3 scripts/handoff/sdc_check.py --dir $(HANDOFF_CHECK) $(HANDOFF_CHECK_ARGS) --grade "$(HANDOFF_GRADE)" --levels $(HANDOFF_CHECK_LEVELS) \
 	    --sessions $(FLAT_SESSIONS) --table $(HANDOFF_CHECK)/differences.txt
 
 # The check must fail on a handed SDC whose reference register does not exist
@@ -317,7 +349,7 @@ handoff-sdc-check-negative: $(HANDOFF)/canceller/canceller_func.sdc $(HANDOFF_WO
 	@for fault in unchanged pin delay; do \
 	    folder=$(HANDOFF_CHECK_NEGATIVE)/$$fault; \
 	    $(call handoff_check_session,canceller,func,SS,$$folder/canceller_func.sdc,$$folder/canceller_func_SS); \
-	    python3 scripts/handoff/sdc_check.py --dir $$folder $(HANDOFF_CHECK_ARGS) --levels canceller --sessions func_SS \
+	    python3 scripts/handoff/sdc_check.py --dir $$folder $(HANDOFF_CHECK_ARGS) --grade "$(HANDOFF_GRADE)" --levels canceller --sessions func_SS \
 	        > $$folder/report.txt 2>&1; \
 	    echo $$? > $$folder/status; \
 	done

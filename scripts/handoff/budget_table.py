@@ -3,8 +3,12 @@
 
 import argparse
 import csv
+import os
 import re
+import sys
 import tomllib
+
+from grade_budgets import SOURCE, BudgetError, Grades, resolve
 
 # A port list as the constraints write it: [get_ports {a[*] b}], [get_ports a] or $name
 PORTS = r"\[get_ports \{[^}]*\}\]|\[get_ports [^]\s]+\]|\$\w+"
@@ -20,53 +24,64 @@ def port_names(text, variables):
     return " ".join(match.group(1).split())
 
 
-def read_sdc(path):
-    """Port delays and bounds of the SDC's unconditional lines, by mode key."""
+def read_sdc(path, grade):
+    """Port delays and bounds of the SDC's unconditional lines, by mode key.
+    An SDC that sources the grades' table takes it from its own set's folder."""
     variables = {}
     period = None
     budgets = {}
     with open(path) as sdc:
-        for line in sdc:
-            # Lines inside a conditional block apply only in the flow
-            if not line.strip() or line.lstrip().startswith("#") or line[0].isspace():
-                continue
-            line = line.strip()
-            match = re.match(r"set (\w+) (\[get_ports .*\])$", line)
-            if match:
-                variables[match.group(1)] = port_names(match.group(2), variables)
-                continue
-            match = re.match(r"create_clock .*-period (\S+)", line)
-            if match and period is None:
-                period = float(match.group(1))
-                continue
-            match = re.match(rf"(set_input_delay|set_output_delay) (.*?) ({PORTS})( -add_delay)?$", line)
-            if match:
-                command, options, target = match.group(1), match.group(2).split(), match.group(3)
-                direction = "in" if command == "set_input_delay" else "out"
-                reference = "clock edge"
-                if "{*}$outside" in options:
-                    reference = "mean arrival"
-                sides = [side for side in ("max", "min") if f"-{side}" in options] or ["max", "min"]
-                value = None
-                skip = False
-                for token in options:
-                    if skip:
-                        skip = False
-                        continue
-                    if token == "-clock":
-                        skip = True
-                        continue
-                    if re.fullmatch(r"-?[0-9.]+", token):
-                        value = float(token)
-                key = (direction, port_names(target, variables))
-                entry = budgets.setdefault(key, {"reference": reference})
-                for side in sides:
-                    entry[side] = value
-                continue
-            match = re.match(rf"set_max_delay .*-from ({PORTS}) (\S+)$", line)
-            if match:
-                key = ("bound", port_names(match.group(1), variables))
-                budgets[key] = {"reference": "port, no latency", "max": float(match.group(2))}
+        lines = sdc.read().splitlines()
+    if any(SOURCE.match(line) for line in lines):
+        grades = Grades(os.path.join(os.path.dirname(path), "budgets.tcl"))
+        lines, _ = resolve(lines, grades.figures(grade), path)
+    for line in lines:
+        if not line.lstrip().startswith("#") and ("grade_budget" in line or "budgets.tcl" in line):
+            raise BudgetError(f"{path}: a figure of the grade is left in '{line.strip()}'")
+
+    for line in lines:
+        # Lines inside a conditional block apply only in the flow
+        if not line.strip() or line.lstrip().startswith("#") or line[0].isspace():
+            continue
+        line = line.strip()
+        match = re.match(r"set (\w+) (\[get_ports .*\])$", line)
+        if match:
+            variables[match.group(1)] = port_names(match.group(2), variables)
+            continue
+        match = re.match(r"create_clock .*-period (\S+)", line)
+        if match and period is None:
+            period = float(match.group(1))
+            continue
+        match = re.match(rf"(set_input_delay|set_output_delay) (.*?) ({PORTS})( -add_delay)?$", line)
+        if match:
+            command, options, target = match.group(1), match.group(2).split(), match.group(3)
+            direction = "in" if command == "set_input_delay" else "out"
+            reference = "clock edge"
+            if "{*}$outside" in options:
+                reference = "mean arrival"
+            sides = [side for side in ("max", "min") if f"-{side}" in options] or ["max", "min"]
+            value = None
+            skip = False
+            for token in options:
+                if skip:
+                    skip = False
+                    continue
+                if token == "-clock":
+                    skip = True
+                    continue
+                if re.fullmatch(r"-?[0-9.]+", token):
+                    value = float(token)
+            if value is None:
+                raise BudgetError(f"{path}: no delay in '{line}'")
+            key = (direction, port_names(target, variables))
+            entry = budgets.setdefault(key, {"reference": reference})
+            for side in sides:
+                entry[side] = value
+            continue
+        match = re.match(rf"set_max_delay .*-from ({PORTS}) (\S+)$", line)
+        if match:
+            key = ("bound", port_names(match.group(1), variables))
+            budgets[key] = {"reference": "port, no latency", "max": float(match.group(2))}
     return period, budgets
 
 
@@ -102,12 +117,16 @@ def main():
     parser.add_argument("--revised-label", required=True)
     parser.add_argument("--text", required=True)
     parser.add_argument("--csv", required=True)
+    parser.add_argument("--grade", default="", help="speed grade; by default SPEED_GRADE, else the table's default")
     args = parser.parse_args()
 
     rows = []
-    for mode, index in (("func", 0), ("shift", 1)):
-        first_period, first = read_sdc(args.first[index])
-        revised_period, revised = read_sdc(args.revised[index])
+    try:
+        sets = [(read_sdc(args.first[index], args.grade), read_sdc(args.revised[index], args.grade)) for index in (0, 1)]
+    except (BudgetError, OSError, ValueError) as error:
+        print(f"budget table: {error}", file=sys.stderr)
+        return 1
+    for mode, ((first_period, first), (revised_period, revised)) in zip(("func", "shift"), sets):
         for key in list(first) + [key for key in revised if key not in first]:
             old, new = first.get(key, {}), revised.get(key, {})
             changed = any(old.get(side) != new.get(side) for side in ("max", "min")) or \
@@ -162,7 +181,8 @@ def main():
 
     with open(args.text, "w") as text:
         text.write("\n".join(lines) + "\n")
+    return 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

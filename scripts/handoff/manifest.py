@@ -34,6 +34,7 @@ class Manifest:
         self.args = args
         self.runs = dict(args.level)
         self.names = dict(args.report_name)
+        self.runs_by_name = {self.names.get(level, level): run for level, run in self.runs.items()}
         self.faults = []
         self.judged = {}
         self.reports = {}
@@ -42,11 +43,12 @@ class Manifest:
         self.faults.append(text)
         print(f"manifest: {text}", file=sys.stderr)
 
-    # An input path of a report, as the report names it from the project's root
+    # An input path of a report, as the report names it from the project's root.
+    # A sign-off out folder is found by report name, then by level.
     def local_path(self, key):
         parts = key.split("/")
         if parts[:2] == ["build", "signoff"] and len(parts) > 3:
-            run = self.runs.get(parts[2], os.path.join(self.args.signoff, parts[2]))
+            run = self.runs_by_name.get(parts[2]) or self.runs.get(parts[2]) or os.path.join(self.args.signoff, parts[2])
             return os.path.join(run, *parts[3:])
         if parts[0] == "build":
             return os.path.join(self.args.build, *parts[1:])
@@ -169,7 +171,7 @@ class Manifest:
         and signed off on, apart from the supply pins."""
         if "canceller" not in self.reports:
             return
-        key = "build/lane_group/views/lane_group.lef"
+        key = self.args.partition_abstract
         if key not in self.reports["canceller"][1].get("inputs", {}):
             self.fault(f"canceller: the sign-off report names no {key}")
             return
@@ -270,6 +272,8 @@ def main():
     parser.add_argument("--level", nargs=2, action="append", metavar=("NAME", "RUN"), required=True)
     parser.add_argument("--report-name", nargs=2, action="append", default=[], metavar=("LEVEL", "NAME"),
                         help="name of a level's sign-off configuration, where it is not the level's")
+    parser.add_argument("--partition-abstract", default="build/lane_group/views/lane_group.lef",
+                        help="the partition abstract that the top's sign-off report names")
     parser.add_argument("--sources", required=True)
     parser.add_argument("--made", action="append", default=[], metavar="FOLDER",
                         help="a folder of files that the hand-off itself writes")

@@ -7,6 +7,9 @@ import collections
 import hashlib
 import os
 import re
+import sys
+
+from grade_budgets import BudgetError, Grades
 
 
 def sha256(path):
@@ -125,7 +128,7 @@ def exception_note(handoff, levels):
     notes = []
     text = []
     for level, _ in levels:
-        with open(f"constraints/{level}_func.sdc") as sdc:
+        with open(os.path.join(handoff, level, f"{level}_func.sdc")) as sdc:
             for line in sdc:
                 if re.match(r"set_(max_delay|min_delay|false_path|multicycle_path)\b.*-(to|through) \[get_pins", line):
                     notes.append(f"    {line.strip()}")
@@ -146,24 +149,55 @@ def exception_note(handoff, levels):
             "timed by its own model.", ""]
 
 
+def link_clock(grade):
+    """Symbol rate and link clock of a grade named as 4g25 (4.25 GBd, four UIs a clock)."""
+    match = re.fullmatch(r"(\d+)g(\d+)", grade)
+    if not match:
+        raise BudgetError(f"speed grade '{grade}' does not name a symbol rate")
+    rate = float(f"{match.group(1)}.{match.group(2)}")
+    return f"{rate:g}", f"{rate / 4:g}"
+
+
+def budget_files(handoff, grade):
+    """The grades' table, where a budget set holds it."""
+    sets = [name for name in ("first", "revised") if os.path.isfile(os.path.join(handoff, "budgets", name, "budgets.tcl"))]
+    if not sets:
+        return []
+    which = "Both sets also hold" if len(sets) == 2 else f"The {sets[0]} set also holds"
+    return [f"{which} budgets.tcl, the table of the link period and the",
+            "budgets of each speed grade, from which the set's SDC files take those of",
+            f"grade {grade}."]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--handoff", required=True)
     parser.add_argument("--level", nargs=2, action="append", metavar=("NAME", "RUN"), required=True)
     parser.add_argument("--first-commit", required=True)
+    parser.add_argument("--grade", default="", help="speed grade; by default SPEED_GRADE, else the table's default")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+
+    try:
+        grades = Grades()
+        grade = grades.grade(args.grade)
+        rate, clock = link_clock(grade)
+    except (BudgetError, OSError) as error:
+        print(f"readme: {error}", file=sys.stderr)
+        return 1
 
     text = [
         "Gladstone-EC canceller: hand-off to chip integration",
         "=" * 52,
         "",
         "The canceller is the receive echo and near-end crosstalk canceller of one",
-        "simultaneous-bidirectional link module, in ASAP7, with a 1.0625 GHz link clock",
-        "and an 800 MHz fabric clock. It is handed over as a hard block. Inside it, the",
-        "lane_group partition is placed four times (u_group0 to u_group3, west to east,",
-        "all R0) along the south edge, so lane_group is handed over too, as the block",
-        "that the top was laid out and signed off on.",
+        "simultaneous-bidirectional link module, in ASAP7, with an 800 MHz fabric clock",
+        f"and a {clock} GHz link clock (speed grade {grade}, {rate} GBd, period "
+        f"{grades.figures(grade)['link_period']} ps).",
+        "It is handed over as a hard block. Inside it, the lane_group partition is",
+        "placed four times (u_group0 to u_group3, west to east, all R0) along the south",
+        "edge, so lane_group is handed over too, as the block that the top was laid out",
+        "and signed off on.",
         "",
         "Every view of a level is written from the layout and the parasitics that its",
         "sign-off run judged (the run's DEF of its final database, its netlist and its",
@@ -203,7 +237,9 @@ def main():
         "",
         "CORNERS",
         "The SDC files are the committed constraints of each mode that sign-off judged,",
-        "written out so that they read on their own and source nothing. Each port delay",
+        "written out so that they read on their own and source nothing. The period and",
+        "the budgets of the speed grade stand in them as numbers, and the line below",
+        "the title names the grade. Each port delay",
         "counts from the clock arrival at one named register of the level",
         "(-reference_pin), the one whose arrival stays nearest the mean over the level's",
         "registers at SS, TT and FF together. It was found on the layout and parasitics",
@@ -265,6 +301,7 @@ def main():
         "budgets.txt (budgets.csv) compares them port by port. These SDC files are the",
         "project's own, which take their reference registers from the sign-off tool's",
         "helper, so they record the budgets and do not read on their own.",
+        *budget_files(args.handoff, grade),
         "flat_timing_first.txt is the flat timing of the first assembly, from which the",
         "revision was made, and flat_timing_final.txt the flat timing of the handed-over",
         "layouts, both levels in one session per mode and corner, against the revised set.",
@@ -286,7 +323,8 @@ def main():
     ]
     with open(args.out, "w") as readme:
         readme.write("\n".join(text) + "\n")
+    return 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

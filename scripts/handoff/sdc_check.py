@@ -9,6 +9,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 from flat_report import EXPECTED_BOUNDARY, ReportError, read_session  # noqa: E402
+from grade_budgets import BudgetError, Grades  # noqa: E402
 
 DELAY = re.compile(r"^set_(input|output)_delay\b")
 MESSAGE = re.compile(r"\[(WARNING|ERROR) [A-Z]+-\d+\]|^Error:")
@@ -93,7 +94,15 @@ def main():
     parser.add_argument("--sessions", nargs="+", required=True, help="MODE_CORNER names, such as func_SS")
     parser.add_argument("--instances", nargs="+", required=True)
     parser.add_argument("--table", type=Path)
+    parser.add_argument("--grade", default="", help="speed grade; by default SPEED_GRADE, else the table's default")
     args = parser.parse_args()
+
+    try:
+        grades = Grades()
+        share = grades.figures(grades.grade(args.grade))["reset_share"]
+    except (BudgetError, KeyError, OSError) as error:
+        print(f"handoff sdc check: the grade's reset share: {error}", file=sys.stderr)
+        return 1
 
     faults = []
     rows = []
@@ -150,7 +159,7 @@ def main():
         "",
         "The top is timed from its handed netlist and parasitics with the partition's handed",
         "models, the partition from its own. Flat figures are those of the flat report's sessions.",
-        "At a copy's link_rst_n pin the handed session ends the top's 350 ps share of the link",
+        f"At a copy's link_rst_n pin the handed session ends the top's {share} ps share of the link",
         "reset, while flat timing runs on through the pin to the partition's synchronizer.",
         "",
         "Boundary slack per copy and interface",
@@ -171,7 +180,7 @@ def main():
         lines.append(text)
 
     if shares:
-        lines += ["", "Top's share of the link reset, 350 ps from the port to each copy's pin (setup slack)"]
+        lines += ["", f"Top's share of the link reset, {share} ps from the port to each copy's pin (setup slack)"]
         for name, instance, slack in shares:
             lines.append(f"{name:<9} {instance:<9} {cell(slack)}")
 

@@ -7,11 +7,14 @@ import os
 import re
 import sys
 
+from grade_budgets import BUDGETS, BudgetError, Grades, resolve
+
 ASSIGNMENT = re.compile(r"^\s*set (\w+) \[(at_mean_arrival|outside_reference) (\w+)\]\s*$")
 HELPER = re.compile(r"^\s*source\s+\S*sdc\.tcl\s*$")
 PROC = re.compile(r"^proc (\w+) ")
 # Words that only the helper or the flow's hooks give
-LEFT_OVER = re.compile(r"\bsource\b|at_mean_arrival|mean_clock_arrival|outside_reference|flat_reference|clock_tree_built")
+LEFT_OVER = re.compile(r"\bsource\b|at_mean_arrival|mean_clock_arrival|outside_reference|flat_reference|clock_tree_built"
+                       r"|grade_budget|budgets\.tcl|::budgets")
 
 
 class RenderError(Exception):
@@ -49,7 +52,8 @@ def read_references(path, design, mode):
     return references
 
 
-def render(lines, references, design, origin, digests):
+def render(lines, references, design, origin, digests, grade, figures):
+    lines, budget_values = resolve(lines, figures, f"grade {grade}")
     variables = {}
     out = []
     skipping = None
@@ -107,10 +111,14 @@ def render(lines, references, design, origin, digests):
     for number, text in enumerate(out, 1):
         if text.lstrip().startswith("#"):
             continue
-        if LEFT_OVER.search(text) or any(f"${variable}" in text for variable in variables):
-            raise RenderError(f"line {number} still needs the helper or the flow: '{text.strip()}'")
+        if LEFT_OVER.search(text) or any(f"${variable}" in text for variable in [*variables, *budget_values]):
+            raise RenderError(f"line {number} still needs the helper, the flow or the budgets: '{text.strip()}'")
     if not variables:
         raise RenderError("the constraints take no reference register from the helper")
+    if "link_period" not in figures:
+        raise RenderError(f"grade {grade} has no link_period")
+    out[0] = out[0].replace(" mode", " mode, hand-off form", 1)
+    out.insert(1, f"# Speed grade {grade}, link period {figures['link_period']} ps")
     return out
 
 
@@ -146,10 +154,14 @@ def main():
     parser.add_argument("--references", required=True, help="the reference session's file")
     parser.add_argument("--run", required=True, help="the sign-off out folder of the level")
     parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--grade", default="", help="speed grade; by default SPEED_GRADE, else the table's default")
+    parser.add_argument("--budgets", default=BUDGETS, help="the grades' table")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     try:
+        grades = Grades(args.budgets)
+        grade = grades.grade(args.grade)
         references = read_references(args.references, args.design, args.mode)
         report = f"{args.run}/report.json"
         origin = f"{args.design} sign-off run (report.json sha256 {sha256(report)[:12]})"
@@ -157,11 +169,10 @@ def main():
         digests += [(f"parasitics/{corner}.spef", sha256(f"{args.run}/parasitics/{corner}.spef")) for corner in args.corners]
         with open(args.sdc) as sdc:
             lines = sdc.readlines()
-        out = render(lines, references, args.design, origin, digests)
-    except (RenderError, OSError, ValueError) as error:
+        out = render(lines, references, args.design, origin, digests, grade, grades.figures(grade))
+    except (RenderError, BudgetError, OSError, ValueError) as error:
         print(f"standalone sdc: {args.sdc}: {error}", file=sys.stderr)
         return 1
-    out[0] = out[0].replace(" mode", " mode, hand-off form", 1)
     with open(args.out + ".new", "w") as handed:
         handed.write("\n".join(out) + "\n")
     os.replace(args.out + ".new", args.out)
