@@ -33,8 +33,8 @@ step() {
 # functional sign-off items and coverage of both levels, in the background
 # while the other steps run
 functional() {
-  local level=$1
-  signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants --out "$out/signoff_$level" \
+  local level=$1 items=${2:-lock,design,bench,coverage,mutants}
+  signoff run "signoff/$level.toml" --only "$items" --out "$out/signoff_$level" \
     > "$out/functional_$level.log" 2>&1
 }
 functional lane_group &
@@ -55,6 +55,13 @@ step sources_eco1 make eco1-sources
 functional canceller_eco1 &
 canceller_eco1_job=$!
 
+# the 4.5 GBd grade: the same RTL and bench as releases 1.0 (partition) and
+# 1.1 (top) at 0.888 ns, so coverage and mutants run once, on the releases
+functional lane_group_4g5 lock,design,bench &
+lane_group_4g5_job=$!
+functional canceller_4g5 lock,design,bench &
+canceller_4g5_job=$!
+
 # bit-true cross-check of the partition against the reference model
 step xcheck make -f tests/xcheck/xcheck.mk xcheck
 
@@ -74,6 +81,17 @@ step early_canceller signoff run signoff/canceller.toml --early build/canceller/
 step place_canceller make canceller-place LANE_VIEW_STAGE=global
 step floorplan_canceller make check-top-floorplan
 step floorplan_canceller_negative make check-top-floorplan-negative
+
+# the grade's partition through global placement, its floorplan targets with
+# the released core, and both grade levels before routing
+step flow_lane_group_4g5 make GRADE=4g5 ci-flow
+step floorplan_lane_group_4g5_negative make grade-floorplan-negative
+step early_lane_group_4g5 signoff run signoff/lane_group_4g5.toml --early build/lane_group_4g5/global.def \
+  --out "$out/early_lane_group_4g5"
+step views_lane_group_4g5 make GRADE=4g5 lane_group-views LANE_VIEW_STAGE=global
+step synth_canceller_4g5 make GRADE=4g5 canceller-synth LANE_VIEW_STAGE=global
+step early_canceller_4g5 signoff run signoff/canceller_4g5.toml --early build/canceller_4g5/synth/canceller.v \
+  --out "$out/early_canceller_4g5"
 
 # four-state reset of the whole design from all X, and its fault cases
 step reset_four_state make reset-xcheck
@@ -107,6 +125,10 @@ step signoff_canceller wait "$canceller_job"
 tail -n 20 "$out/functional_canceller.log"
 step signoff_canceller_eco1 wait "$canceller_eco1_job"
 tail -n 20 "$out/functional_canceller_eco1.log"
+step signoff_lane_group_4g5 wait "$lane_group_4g5_job"
+tail -n 20 "$out/functional_lane_group_4g5.log"
+step signoff_canceller_4g5 wait "$canceller_4g5_job"
+tail -n 20 "$out/functional_canceller_4g5.log"
 
 if [ "$failed" -gt 0 ]; then
   echo "ci: failed steps: ${failures[*]}"
