@@ -16,7 +16,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory GRADE=$(GRADE_NAME)
 
 .PHONY: grade-floorplan grade-floorplan-negative grade-top-floorplan grade-scan-flush grade-reset-xcheck \
     grade-flat-timing grade-flat-timing-negative grade-summed-drop grade-bench-leak15 grade-bench-saturation \
-    grade-clock-flavours grade-clock-flavours-negative
+    grade-clock-flavours grade-clock-flavours-negative grade-pictures
 
 # Floorplan and scan targets of both levels
 grade-floorplan:
@@ -97,3 +97,15 @@ grade-interface-timing:
 	    $(LAYOUT) scripts/interface_timing.tcl > $(GRADE_TOP)/logs/interfaces_placed.log 2>&1 \
 	    || { tail -n 20 $(GRADE_TOP)/logs/interfaces_placed.log; exit 1; }
 	@cat $(GRADE_LANE)/reports/interfaces_placed.rpt $(GRADE_TOP)/reports/interfaces_placed.rpt
+
+# Pictures of both routed grade levels for the documents
+.PHONY: grade-pictures
+grade-pictures:
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(GRADE_LANE)/final/lane_group.def PICTURE_PNG=$(GRADE_LANE)/routed_full.png \
+	    PICTURE_WIDTH=1200 openroad -exit -no_splash -no_init -threads $(THREADS) scripts/layout_picture.tcl \
+	    > $(GRADE_LANE)/logs/picture.log 2>&1
+	convert $(GRADE_LANE)/routed_full.png -resize 400x -colors 64 doc/images/lane_group_$(GRADE_NAME)_routed.png
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(GRADE_TOP)/final/canceller.def PICTURE_PNG=$(GRADE_TOP)/route_full.png \
+	    PICTURE_LEFS=$(GRADE_LANE)/views/lane_group.lef PICTURE_WIDTH=1600 openroad -exit -no_splash -no_init \
+	    -threads $(THREADS) scripts/layout_picture.tcl > $(GRADE_TOP)/logs/picture.log 2>&1
+	convert $(GRADE_TOP)/route_full.png -resize 700x -colors 64 doc/images/canceller_$(GRADE_NAME)_routed.png

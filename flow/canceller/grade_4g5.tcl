@@ -18,3 +18,10 @@ set fixed_partition_size {113.130 169.830}
 # whose pins the ECO kept). Sign-off's frozen check compares them with
 # release 1.1's routed top.
 set frozen_pins_def build/canceller/final/canceller.def
+
+# Scan
+# No top chain ends on a flop without a reset. The grade's stitch by place
+# ended chain 18 on u_readback_crossing.request_pair, which no reset clears
+# (review E1), and the four-state check of the final netlist then saw X on
+# scan_out[18] after reset in functional mode.
+set ::scan_end_on_reset 1

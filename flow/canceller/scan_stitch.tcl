@@ -2,6 +2,7 @@
 
 set build $::env(CANCELLER_BUILD)
 source flow/common/libraries.tcl
+source_grade_settings canceller
 source flow/common/scan.tcl
 set_thread_count $::env(THREADS)
 read_kit_liberty SS [list $::env(LANE_GROUP_LIB)]

@@ -83,6 +83,19 @@ proc stitch_scan_chains {chains scan_in_port scan_out_port exclude {candidates {
         set last [expr {($chain + 1) * $count / $chains - 1}]
         set order [order_strip [lrange $flops $first $last]]
 
+        # A level may ask that no chain end on a flop without a reset, so
+        # that its scan_out is known after reset in functional mode: the last
+        # flop that has one then moves to the end.
+        if {[info exists ::scan_end_on_reset] && $::scan_end_on_reset && ![flop_has_reset [lindex $order end 0]]} {
+            for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
+                if {[flop_has_reset [lindex $order $index 0]]} break
+            }
+            if {$index < 0} { error "stitch_scan_chains: no flop of chain $chain has a reset" }
+            set moved [lindex $order $index]
+            set order [concat [lreplace $order $index $index] [list $moved]]
+            puts "scan: chain [expr {$first_port + $chain}] ends at [[lindex $moved 0] getName], moved from place $index, which has a reset"
+        }
+
         set port [expr {$first_port + $chain}]
         set in_term [$block findBTerm "$scan_in_port\[$port\]"]
         set out_term [$block findBTerm "$scan_out_port\[$port\]"]
@@ -121,6 +134,13 @@ proc stitch_scan_chains {chains scan_in_port scan_out_port exclude {candidates {
         $out_term connect $previous
         puts "scan: chain $port holds [llength $order] flops, ends at [[lindex $order end 0] getName]"
     }
+}
+
+# A flop with a reset, by the name that synthesis gives its register: the
+# cell type after the last $ names a reset value (0 or 1) after the clock
+# and reset polarities, as in $_SDFF_PP0_ or $_DFF_PN0_
+proc flop_has_reset {inst} {
+    regexp {\$_[A-Z]+_[PN]+[01][PN]?_$} [$inst getName]
 }
 
 # Removes a constant net that no longer reaches anything, with its driver
