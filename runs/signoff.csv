@@ -16,6 +16,23 @@ canceller,setup_slack_ns,0.095837
 canceller,synth_cells,7610
 canceller,timed_endpoints,11544
 canceller,wire_length_um,203984
+canceller_4g5,bench_lms_loop_cycles,8
+canceller_4g5,bench_rx_bits_per_clock,48
+canceller_4g5,bench_rx_latency_cycles,8
+canceller_4g5,bench_tx_bits_per_clock,48
+canceller_4g5,cell_area_um2,1675.23
+canceller_4g5,core_area_um2,129776
+canceller_4g5,die_area_um2,129776
+canceller_4g5,excepted_endpoints,1552
+canceller_4g5,exceptions,19
+canceller_4g5,hold_slack_ns,9.9e-05
+canceller_4g5,max_delays_ns,12.468
+canceller_4g5,period_ns,0.888
+canceller_4g5,power_mw,239.482
+canceller_4g5,setup_slack_ns,0.078413
+canceller_4g5,synth_cells,8096
+canceller_4g5,timed_endpoints,11804
+canceller_4g5,wire_length_um,202060
 canceller_eco1,bench_lms_loop_cycles,8
 canceller_eco1,bench_rx_bits_per_clock,48
 canceller_eco1,bench_rx_latency_cycles,8
