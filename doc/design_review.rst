@@ -12,7 +12,9 @@ own checks that the closure runs showed, each with the run that showed it. A fou
 review of the specification of release 1.1's error counts, worked through
 before its RTL patch was written. Their bench checks are in
 the ECO's bench patch and ran in the ECO's sign-off run (run 121), except
-E7's, which was added later and ran in run 129.
+E7's, which was added later and ran in run 129. A fifth set (G1 to G3) came
+from the review of the plan for the 4.5 GBd speed grade (release 1.2),
+before the grade's first build.
 
 The last column names the test or run that covers the finding. Every bench
 run and cross-check case named there passed in the whole sign-off of run 119
@@ -150,6 +152,20 @@ E8        "Pending until the target returns     low      Pending until the edge 
           open
 E9        A ``die_role`` change while training  low      Stated: counting goes on; firmware     Bench ``test=ahb`` (role change while
           was not covered                                changes the role with training off     training, within 4 cycles)
+G1        The flow derives both outlines, so a  high     The grade takes the released core      Floorplan checks of the grade in
+          grade netlist one site column larger           (2,055 sites by 621 rows) and pitch    run 134: core 2,055 x 621 at 51.7%,
+          grows the top past its die-area goal           (124.416 um) as inputs, and copies     and the top's die, partition
+          and moves its pins and bumps                   every top pin from the released top;   places and pins; frozen pins, pin
+                                                         the floorplan check holds the core     order and outline in the top's
+                                                                                                sign-off (runs 133 and 134)
+G2        A threshold swap on a clock tree      medium   Swaps on data cells only; each clock   Flat hold at FF on all 384 sample
+          fails hold at the AFE sample inputs            and role keeps the released flavours;  inputs, +6 ps or more at every copy
+                                                         the copy lead balanced again at SS     (run 134); ``make
+                                                         and FF on the grade's views            grade-clock-flavours`` (run 134)
+G3        The 53 ps loss was split wrongly      low      The plan gives each share from the     Placed timing of both levels by
+          between the levels, and the AFE and            scaled set (528 and 388 ps after the   interface and path group (runs 133
+          adapter shares left out the                    uncertainty), and the set is revised   and 134); flat timing of the first
+          uncertainty                                    once from the first assembly           assembly (run 133)
 ========= ===================================== ======== ===================================== =====================================
 
 Also noted in the first review and kept in the plan: the one-cycle 18-bit

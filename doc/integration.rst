@@ -59,6 +59,48 @@ passed from a fresh clone (run 123).
 The figures below are release 1.0's unless a line names release 1.1. The
 ECO's own figures are in the run record of the ECO and in the README.
 
+Release 1.2: the 4.5 GBd grade
+==============================
+
+Release 1.2 is release 1.1's block at the 4.5 GBd speed grade: ``link_clk``
+at 1.125 GHz (0.888 ns) for 54 Gb/s per module each way. Both levels were
+rebuilt from their RTL for the grade, so every view is new, but the block is
+a drop-in for release 1.1. What differs for the chip:
+
+- **Clock.** ``link_clk`` is 0.888 ns in functional mode. The fabric clock
+  (1.25 ns) and scan shift (10 ns) are unchanged, and so is every cycle
+  count at a port.
+- **Pins, outline, registers.** Unchanged. The die is 509.706 x 254.610 um,
+  every signal pin keeps release 1.1's layer, place and size, and the
+  top's sign-off checks pins, pin order and outline against release 1.1's
+  routed top. The partitions keep their 113.130 x 169.830 um outline and
+  places, the bump map and the M7 to M9 grid are the same, and the
+  registers and ID (0x4543_0101) are release 1.1's.
+- **Port budgets at the top's pins.** The outside parts keep their own
+  delays in picoseconds: AFE 330 ps, adapter 470 ps, AHB-Lite 560 ps, scan
+  250 ps. At 0.888 ns the block's own share of an AFE path is 528 ps and of
+  an adapter path 388 ps after the 30 ps setup uncertainty. The link
+  reset's bound is one period, 888 ps, of which the top's reset tree takes
+  330 ps to the partition pins.
+- **Partition budgets.** The grade has a set of its own, derived from
+  release 1.1's flat boundary table and revised once from the grade's first
+  assembly: north inputs 552 ps, north outputs 513 ps, AFE samples and
+  symbols 380 ps, link reset 330 ps, shift mode as before. Both sets and the
+  flat timing behind the revision are in the hand-off's ``budgets/``.
+- **Timing.** Flat timing of both levels with extracted parasitics met with
+  no budget miss (run 134): setup +64.18 ps at SS, hold +0.79 ps at FF. The
+  hold margin on the AFE sample inputs is thin, +1 to +4 ps by copy at FF,
+  against +4.35 ps in release 1.1; an integrator who adds delay between the
+  AFE and the block's sample pins keeps it, one who removes some loses it.
+- **SLVT share.** 14.9% of the partition's cells, 6.7% of the top's own,
+  14.6% of the block (release 1.1: 12.8% and 7.4%). Clock-tree cells keep
+  release 1.1's flavours in each clock and role.
+- **Power and IR drop.** 55.12 mW a partition at the workload (release
+  1.1: 52.58 mW), estimates that rest on the memory models. The supply's 3%
+  per rail is split 1.0% inside a partition and 2.0% at the top (release
+  1.1: 0.8% and 2.2%): the partition measures 0.766% and the top 1.42%, and
+  the summed drop is at most 15.33 mV against 21 mV.
+
 Outline and placement
 =====================
 

@@ -1850,3 +1850,53 @@ north outputs         513      513      both sides keep 39 ps or more
 Both levels are then rebuilt and closed against the revised set, which is
 the one in ``constraints/budgets.tcl`` and ``signoff/lane_group_4g5.toml``;
 the first set stands in the commits before the revision.
+
+Timing closure of the grade
+---------------------------
+
+The plan's means, in order, were threshold flavour on data cells, sizing
+and density at the adder trees and the slicer, and the top's count path
+placed with its logic. The first assembly needed none beyond the first: at
+0.888 ns the released flow's repair, which may swap any data cell to SLVT,
+closed the partition with +45.3 ps and the top with +57.4 ps at sign-off.
+Rebuilt against the revised set, the partition's flow left +18.6 ps on a tap
+update whose last cells were RVT, so the grade's partition repairs setup to
+a 25 ps margin after the tree and on the global routes. That raised SLVT from
+9.3% to 14.9% of the partition's cells and the flow's setup to +57.2 ps. No
+density or sizing setting and no RTL change was needed. The top, rebuilt
+from its RTL, places the count path with the rest of its logic, and its
+repair settings are the released ones.
+
+Clock-tree cells keep their released flavours (review G2). The grade adds
+no flavour setting to either tree: the tree builders of both levels take LVT
+buffers, and the top's clock balance swaps only the H-tree chain to the
+partition pins, as in release 1.0. ``make grade-clock-flavours`` traces each
+clock's tree from its port and counts its cells by clock and role against
+release 1.1's layouts. Release 1.1's trees are not LVT throughout: the
+clock gates are RVT, the H-tree's root and centre RVT, and the tree behind
+the capture buffer's clock gate at the top SLVT (23 buffers, 15 in the
+grade). That tree is SLVT from the end of the top's tree stage on, in both
+releases; the stage asks for LVT buffers, and we have not traced which of
+its steps changes them. The check holds the grade to the flavours that
+release 1.1 uses in each clock and role, and fails on a copy with one
+buffer swapped.
+
+Closure against the revised set
+-------------------------------
+
+Run 134 rebuilt both levels against the revised set at the thread counts
+that ``make signoff`` uses and signed both off: the partition with +65.2 ps
+setup at SS and +14.0 ps hold at FF, the top with +78.4 ps and +0.1 ps.
+Flat timing of both levels met with no budget miss, at +64.18 ps and
++0.79 ps. Every share of the revised set keeps at least 20 ps at SS on both
+sides but the AFE's, whose top share holds one port buffer: 19 ps or more
+for the samples and 22 ps or more for the symbols.
+
+Hold at FF on the AFE samples is the thin figure, +1 to +4 ps at the worst
+input of each copy, as the review expected (G2). The top's clock balance
+aims each copy's lead over the top's registers at the partition's insertion
+at SS and at FF, and on the final top it left the FF lead 4.6 to 6.4 ps
+short. An earlier top build against the same partition left +6 to +10 ps.
+Where a later pass needs more, the delay goes on the sample path inside the
+partition, which keeps about 260 ps of setup there, not on the top's port
+nets.
