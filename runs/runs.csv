@@ -55,5 +55,7 @@ run,level,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflow,DRC
 132,both,CI (fresh clone),,,,,,,,125-bench-signoff.rst,"90749dc, empty HOME: 32 of 32 steps in 2019 s; leak15 passes on both benches and fails on the faulty copy"
 133,lane_group_4g5,sign-off (first budget set),+45.3,0.0,+11.1,0,0,9742.1,15.1%,133-grade-first-assembly.rst,"first grade build at 0.888 ns, 8 threads: 28 checks pass, record missing (no row yet); top sign-off 27 checks passed before it was stopped (+57.4/+8.5 ps) after the pin fix; flat +48.80/+9.32 ps, 0 budget misses"
 134,lane_group_4g5,sign-off (revised set),+65.2,0.0,+14.0,0,0,9714.5,14.9%,134-grade-revised.rst,"revised budgets, setup repaired to a 25 ps margin, 6 threads: SIGNOFF PASS lane_group_4g5 with --record (27 checks, lock not applicable in that checkout)"
+134,canceller_4g5,sign-off (revised set),+78.4,0.0,+0.1,0,0,1675.2,6.7%,134-grade-revised.rst,"after the scan fix, 3 threads: SIGNOFF PASS canceller_4g5 with --record (30 checks); flat +64.18/+0.79 ps, 0 budget misses; summed drop 15.33 mV"
 135,lane_group_4g5,release sign-off,+65.2,0.0,+14.0,0,0,9714.5,14.9%,135-grade-release.rst,"signoff run --release on run 134's layout at c2e51c3: SIGNOFF PASS lane_group_4g5 (29), record 19 of 19, nothing open"
+135,canceller_4g5,release sign-off,+78.4,0.0,+0.1,0,0,1675.2,6.7%,135-grade-release.rst,"signoff run --release on run 134's layout at c1265d8: SIGNOFF PASS canceller_4g5 (31), record 19 of 19, nothing open; hand-off 1.2 written, its SDC check 0 faults"
 136,both,CI (fresh clone),,,,,,,,135-grade-release.rst,"37b0618, empty HOME: 40 of 40 steps in 2168 s (32 steps in 2019 s at 90749dc); grade: lock/design/bench of both levels, partition flow to global placement with floorplan checks, early sign-off of both levels"

@@ -10,6 +10,19 @@ partition, `lane_group`, placed four times along the south edge, and the top
 level `canceller` with the AHB-Lite target, the encoder, the training PRBS,
 the deskew and a capture buffer.
 
+**Release 1.2** is the 4.5 GBd speed grade of release 1.1: the same function,
+ports, pins and outline with the link clock at 1.125 GHz (0.888 ns, 54 Gb/s
+per module each way), both levels rebuilt from their RTL
+(`signoff/lane_group_4g5.toml`, `signoff/canceller_4g5.toml`; plan,
+"Release 1.2: the 4.5 GBd speed grade"). Its status and results are below,
+next to release 1.1's.
+
+![routed top level, release 1.2](doc/images/canceller_4g5_routed.png)
+
+The routed top of the 4.5 GBd grade (run 134), which keeps release 1.1's
+die, partition places and pins. The routed partition of the grade is
+`doc/images/lane_group_4g5_routed.png`.
+
 ![routed top level, release 1.1](doc/images/canceller_eco1_routed.png)
 
 The routed top of release 1.1 (run 121), the released top with the ECO of
@@ -107,7 +120,75 @@ unless it names another run. The partition's figures are release 1.0's.
 | release | `signoff run --release` passes | SIGNOFF PASS canceller_eco1, 31 checks, nothing open, record 19 of 19 (run 122, 9bba946) |
 | partition files against release 1.0's hand-off | GDS and views byte for byte the same | against run 119's hand-off: GDS, LEF, three Liberty views and netlist the same, SPEF the same but for its `*DATE` line (run 121's build, 034c18c); against release 1.0's hand-off of the same build: all 8 the same (run 123, 034c18c) |
 
+### Release 1.2 (the 4.5 GBd grade)
+
+Release 1.1's function at a 0.888 ns link clock, both levels rebuilt from
+their RTL against the grade's revised budget set. The partition's figures
+are from its sign-off run of run 134 at commit 318024f, the top's from run
+134 at commit 37b0618, unless a cell names another run. Release 1.1's
+figure follows in brackets where the two differ.
+
+| target | limit or plan | result |
+|---|---|---|
+| link clock | 0.888 ns (1.125 GHz) | 0.888 ns at both levels (0.941 ns) |
+| throughput | 48 bits per link clock each way | 48.000 and 48.000, bench `test=workload` (54 Gb/s per module at 0.888 ns) |
+| partition cells | at most 1.5 x 58,000 synthesized | 56,914 standard cells and 2 memories synthesized, 64,178 placed (56,099 and 63,278) |
+| top's own cells | at most 1.5 x 22,000 synthesized | 8,096 standard cells synthesized, 10,801 placed (release 1.0's top: 7,610 synthesized) |
+| partition core | the released 2,055 sites by 621 rows | 2,055 x 621, 51.7% at the floorplan, 55.6% routed; die 113.13 x 169.83 um (same) |
+| top outline, pins | release 1.1's die, pins and pin order | 509.706 x 254.610 um; frozen pins, pin order and outline pass against release 1.1's routed top |
+| partition setup at SS, hold at FF, sign-off | 0 or better | +65.2 ps, +14.0 ps (+37.0, +12.2) |
+| top setup at SS, hold at FF, sign-off | 0 or better | +78.4 ps, +0.1 ps (+36.8, +5.2); the hold is an AFE sample into `u_group2` against the partition's view |
+| flat setup at SS, hold at FF, both modes | 0 or better, no budget miss | +64.18 ps, +0.79 ps, no budget miss (+36.33, +4.35); hold on AFE samples at FF +1 to +4 ps by copy, all 384 inputs |
+| budget sets | first set scaled from release 1.1, revised once from the first assembly | first set: flat +48.80 / +9.32 ps, no miss (run 133); revised north inputs 552 ps, AFE 380 ps (plan, Revision from the first assembly) |
+| SLVT share | at most 32% at each level and for the block | partition 14.9%, top 6.7%, block 14.6% (267,513 cells) |
+| clock-tree flavours | the released flavours in each clock and role | pass at both levels (`make grade-clock-flavours`) |
+| clock slew at TT | at most 60 ps | partition 40.4 ps, top 30.4 ps |
+| static IR drop, partition | at most 1.0% | 0.766% (5.36 mV) (0.74%) |
+| static IR drop, top | at most 2.0% | 1.42% (9.97 mV) (1.36%) |
+| summed IR drop | at most 21 mV | 15.33 mV worst (VDD at `u_group3`; 14.68 mV) |
+| power at the workload | estimate (memory models) | partition 55.12 mW (52.58), block 239.48 mW (228.98) |
+| routing, DRC, LVS, equivalence, both levels | clean | partition clean; top 0 router markers, DRC, LVS and equivalence pass |
+| mutants, own benches | 85% of 30, 70% of 20 | partition 100% and 100%; top 93.3% and 95%, survivors 17, 25 and 96, as in release 1.1, each with its proof or run (`make proof-capture-wire`, `grade-bench-leak15`, `make proof-leak-counter`) |
+| bench and gate-level runs | all pass | partition 12 of 12 and 24 of 24; top 12 of 12 and 24 of 24; `test=leak15` passed (618.8 s) and the saturation run passed (10.0 s) on the grade's top |
+| scan flush, 20 chains; four-state reset | all pass; no X | 20 of 20; reset check passes on the RTL and both sign-off netlists |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS lane_group_4g5 (run 134); SIGNOFF PASS canceller_4g5, 30 checks (run 134) |
+| hand-off | views, SDCs that read alone, both budget sets | `make handoff-1.2`: 33 files, manifest with both verdicts PASS; stand-alone SDCs within 3.53 ps of flat timing, 0 faults (run 135) |
+| release | `signoff run --release` at both levels | SIGNOFF PASS lane_group_4g5, 29 checks, nothing open (run 135, c2e51c3); SIGNOFF PASS canceller_4g5, 31 checks, nothing open, record 19 of 19 (run 135, c1265d8) |
+
 ## Status
+
+**Release 1.2, the 4.5 GBd grade.** Both levels are signed off at 0.888 ns
+against the grade's revised budget set (run 134), and both passed
+`signoff run --release` (run 135: 29 and 31 checks, nothing open). The
+grade's hand-off is written (`make handoff-1.2`). Records: `runs/133-grade-first-assembly.rst`,
+`runs/134-grade-revised.rst`, `runs/135-grade-release.rst`.
+
+- **Constraints.** One set of files serves both grades: the link period and
+  every budget that follows it come from `constraints/budgets.tcl` by level
+  and grade (`SPEED_GRADE`). Releases 1.0 and 1.1 read the same commands as
+  before, and their partition, top and ECO'd DEFs rebuilt to run 123's
+  checksums with this flow.
+- **Floorplans.** The grade takes the released partition core and top pitch
+  as inputs, and copies every top pin from the released top (review G1).
+- **Budgets.** The first set scaled release 1.1's shares inside the block to
+  the period and kept the outside delays. The first assembly met flat
+  timing with no miss (run 133), and the set was revised once so that the
+  top keeps 20 ps on `scan_in` and the AFE ports.
+- **Closure.** Only the partition's setup repair margin changed (25 ps),
+  after its rebuild came out at +18.6 ps in the flow. No RTL change, and
+  clock trees keep their released flavours (review G2).
+- **Thin margin.** Hold at FF on the AFE samples is +0.1 ps at the top's
+  sign-off and +0.79 ps flat (+1 to +4 ps by copy): the clock balance left
+  the copies' lead at FF 4.6 to 6.4 ps short of its aim. The plan's cure,
+  hold delay in the partition's sample path, was not applied in this pass.
+- **Hand-off.** `make handoff-1.2` wrote both levels' views, both budget
+  sets and a manifest of 33 files; the handed SDCs read alone with the
+  handed views, with boundary slack within 3.53 ps of flat timing (run
+  135).
+- **Not yet run.** The whole `make signoff` in its two-chain form, so its
+  time in one piece is not known. Its steps ran one by one in runs 134 and
+  135, and the releases' DEFs were rebuilt piece by piece to run 123's
+  checksums.
 
 **Bench after release 1.1.** The testbench (`tb/` and the ECO's bench
 patch) is held as it stands at e82624e, its last change, until the next speed grade is
@@ -254,15 +335,25 @@ ECO'd top it adds the same functional items, the reset check, the
 saturation run and the hand-off comparison's cases. The bench's long runs
 and the mutant proofs follow: `test=leak15` on both benches and on the
 faulty copy, the leak counter's proof and equivalence check, and the
-capture-wire proofs and bus check, each with its negative case. Its last
-line counts the steps that passed and failed. A clean run in a fresh clone
-with an empty HOME passed all 32 steps in 2,019 s at 90749dc (run 132).
+capture-wire proofs and bus check, each with its negative case. For the
+4.5 GBd grade it runs `lock`, `design` and `bench` of both grade levels, the
+grade partition's flow through global placement with its floorplan check
+and fault cases, and the early sign-off of both grade levels. The grade
+shares its RTL and bench with releases 1.0 (partition) and 1.1 (top), the
+bench at 0.888 ns, so coverage and mutants run once, on the releases. Its
+last line counts the steps that passed and failed. A clean run in a fresh
+clone with an empty HOME passed all 32 steps in 2,019 s at 90749dc (run
+132), and all 40 with the grade in 2,168 s at 37b0618 (run 136).
 
 The whole sign-off, from a clean checkout:
 
     make signoff
 
-It builds the partition to GDS with its views, signs it off, builds the top
+It runs two chains side by side: releases 1.0 and 1.1, and release 1.2,
+the 4.5 GBd grade (`make GRADE=4g5 ...`). Partition sign-offs may overlap,
+top sign-offs run one at a time, and the grade's top waits for the released
+top (its pins) and for the ECO (its frozen start). Each chain builds the
+partition to GDS with its views, signs it off, builds the top
 on those views, signs it off, and then runs the project's own checks:
 floorplan and scan targets of both levels, the scan flush through all 20
 chains of the assembled netlist, the four-state reset check on the RTL and
@@ -273,7 +364,10 @@ pass it also runs `test=leak15` on both benches and the proofs for the
 top's mutant survivors; the whole `make signoff` has not been run since. `SIGNOFF_RECORD=--record` writes the figures to `runs/signoff.csv`. It
 took 2 hours 29 minutes in run 119 (partition flow 7 minutes, its sign-off
 49, the top's sign-off 79, the checks and the hand-off 8), on a machine
-shared with other runs.
+shared with other runs, and 3 hours 50 minutes for both releases in run
+123. The two-chain form with the grade has not been run whole yet; its
+steps were run one by one in runs 134 and 135, where the grade's partition
+sign-off took 44 to 48 minutes and its top's 82.
 
 Other targets:
 
@@ -299,6 +393,13 @@ Other targets:
 | `make bench-leak15-fault` | the same run on a copy with mutant 25's fault, which must fail on group 2 alone |
 | `make proof-leak-counter`, `make equivalence-leak-counter` | the leak counter's bit 17 mutant proved to leave the leak flag unchanged; `-negative` targets on bit 0 |
 | `make proof-capture-wire`, `-negative`, `-clocks`, `make capture-wire-bus` | the bounded proof for the capture-wire reset value, its cases without each rule, the timed clocks, and the bus bench |
+| `make GRADE=4g5 final`, `make GRADE=4g5 canceller-final` | the 4.5 GBd grade's partition and top, into `build/lane_group_4g5` and `build/canceller_4g5` |
+| `make grade-floorplan`, `make grade-top-floorplan` | floorplan targets of the grade, the partition's core held to the released 2,055 x 621 |
+| `make grade-clock-flavours` | clock-tree cells of both grade levels by clock, role and flavour, against release 1.1's |
+| `make grade-interface-timing` | placed timing of both grade levels by interface and path group |
+| `make grade-flat-timing`, `make grade-summed-drop`, `make grade-scan-flush`, `make grade-reset-xcheck` | the released checks on the grade's layouts and sign-off runs |
+| `make grade-bench-leak15`, `make grade-bench-saturation` | the two long bench runs at 0.888 ns on the grade's top |
+| `make handoff-1.2` | the grade's hand-off, with both of its budget sets |
 | `make -f tb/bench.mk bench` | the top-level testbench in Verilator |
 | `make -f tests/xcheck/xcheck.mk xcheck` | partition against the reference model |
 
