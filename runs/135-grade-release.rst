@@ -31,9 +31,10 @@ from run 134's sign-off runs: GDS, LEF, Liberty at SS, TT and FF, netlist,
 SPEF and stand-alone SDCs of both levels, both budget sets of the grade
 (the first from commit e1b5e9b, the revised from the checkout) with their
 table, the flat timing of the first assembly and of run 134, and a manifest
-of 33 files with both sign-off verdicts PASS. The manifest was written from
-a checkout with three uncommitted files (this record, the README and a flat
-timing excerpt), which none of its sources is.
+of 33 files with both sign-off verdicts PASS. It was first written from a
+checkout with three uncommitted files (this record, the README and a flat
+timing excerpt), and written again at 072c2de from a clean checkout, with
+the same 33 files.
 
 ``make handoff-1.2-sdc-check`` read the handed SDCs with the handed views
 only: no fault, every port delay of the project's constraints present, and
