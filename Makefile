@@ -46,10 +46,12 @@ all: place
 
 # Content stamps
 # $(call stamp_rule,STAMP,INPUTS)
+# Each writes through a file of its own, so that makes that run side by side
+# in one tree, as `make signoff` starts them, don't race on a stamp.
 define stamp_rule
 $(1): $(2) FORCE
-	@mkdir -p $$(@D) && sha256sum $(2) > $$@.new && \
-	    if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@mkdir -p $$(@D) && new=$$$$(mktemp $$@.XXXXXX) && sha256sum $(2) > $$$$new && \
+	    if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 # One layout stage: a script under flow/lane_group/ that reads the checkpoint

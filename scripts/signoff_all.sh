@@ -7,20 +7,24 @@
 # their RTL). In each chain the partition is built to GDS first, since the top
 # reads its views and its sign-off report. A sign-off or project check that
 # fails does not stop the later ones; a build that fails stops whatever needs
-# it. Partition sign-offs may overlap, but only one top sign-off runs at a
-# time, for memory. The grade's top takes its pins from the released top and
-# is held to release 1.1's routed top ([frozen]), so its build waits for the
-# released top's and its sign-off for the ECO's.
+# it. Partition sign-offs may overlap each other, but a top's sign-off runs
+# alone among sign-offs, for memory, with more threads. The grade's top takes
+# its pins from the released top and is held to release 1.1's routed top
+# ([frozen]), so its build waits for the released top's and its sign-off for
+# the ECO's layout. The ECO's layout is built as soon as the released top is,
+# beside that top's sign-off, so that the three top sign-offs follow each
+# other without a gap.
 
 set -u
 cd "$(dirname "$0")/.."
 
 jobs=${SIGNOFF_JOBS:-4}
+top_jobs=${SIGNOFF_TOP_JOBS:-8}
 record=${SIGNOFF_RECORD:-}
 out=build/signoff_all
 rm -rf "$out"
 mkdir -p "$out"
-top_lock=$out/top_signoff.lock
+signoff_lock=$out/signoff.lock
 started=$SECONDS
 
 # step NAME COMMAND...: runs a step and appends its result to the chain's
@@ -52,9 +56,13 @@ finish() {
   return $status
 }
 
-# A top's sign-off, one at a time
+# Sign-off runs: a partition's may share the machine with the other
+# partition's, a top's runs alone
+partition_signoff() {
+  flock --shared "$signoff_lock" signoff run "$@" -j "$jobs" $record
+}
 top_signoff() {
-  flock "$top_lock" signoff run "$@"
+  flock --exclusive "$signoff_lock" signoff run "$@" -j "$top_jobs" $record
 }
 
 # Sources that both chains read: the ECO's patched copy of the RTL and bench
@@ -64,7 +72,7 @@ step sources_eco1 make eco1-sources || { echo "signoff: no patched sources"; exi
 # Releases 1.0 and 1.1
 release_chain() {
   results=$out/release.results
-  local lane_built=0 top_built=0 eco_built=0
+  local lane_built=0 top_built=0 eco_built=0 eco_job=
 
   # The first leak at setting 15 needs only the sources and several minutes
   # of simulation, so it runs beside the builds
@@ -74,11 +82,15 @@ release_chain() {
     lane_built=1
     make canceller-final LANE_VIEW_STAGE=final > "$out/build_canceller.run.log" 2>&1 &
     local top_job=$!
-    step signoff_lane_group signoff run signoff/lane_group.toml -j "$jobs" $record --out build/signoff/lane_group
+    step signoff_lane_group partition_signoff signoff/lane_group.toml --out build/signoff/lane_group
     if step build_canceller finish "$top_job" "$out/build_canceller.run.log"; then
       touch "$out/canceller.built"
-      step signoff_canceller top_signoff signoff/canceller.toml -j "$jobs" $record --out build/signoff/canceller
       top_built=1
+      # Release 1.1's layout: the error-count ECO on the released top
+      ( if make eco1; then touch "$out/eco1.built"; else touch "$out/eco1.failed"; exit 1; fi ) \
+        > "$out/build_eco1.run.log" 2>&1 &
+      eco_job=$!
+      step signoff_canceller top_signoff signoff/canceller.toml --out build/signoff/canceller
     fi
   fi
 
@@ -103,12 +115,10 @@ release_chain() {
   step equivalence_leak_counter make equivalence-leak-counter equivalence-leak-counter-negative
   step proof_capture_wire make proof-capture-wire proof-capture-wire-negative proof-capture-wire-clocks capture-wire-bus
 
-  # Release 1.1: the error-count ECO on the released top, its own checks and
-  # its hand-off
-  if [ "$top_built" -eq 1 ] && step build_eco1 make eco1; then
+  # Release 1.1: the ECO'd top's sign-off, its own checks and its hand-off
+  if [ "$top_built" -eq 1 ] && step build_eco1 finish "$eco_job" "$out/build_eco1.run.log"; then
     eco_built=1
-    touch "$out/eco1.built"
-    step signoff_canceller_eco1 top_signoff signoff/canceller_eco1.toml -j "$jobs" $record --out build/signoff/canceller_eco1
+    step signoff_canceller_eco1 top_signoff signoff/canceller_eco1.toml --out build/signoff/canceller_eco1
     step frozen_list_eco1 make eco1-frozen-check
     step bench_saturation_eco1 make eco1-bench-saturation
     step bench_leak15_eco1 make eco1-bench-leak15
@@ -125,7 +135,7 @@ release_chain() {
     step handoff_partition_same make handoff-partition-same
   fi
   [ "$top_built" -eq 1 ] || touch "$out/canceller.failed"
-  [ "$eco_built" -eq 1 ] || touch "$out/eco1.failed"
+  [ "$eco_built" -eq 1 ] || [ -e "$out/eco1.failed" ] || touch "$out/eco1.failed"
   [ "$top_built" -eq 1 ] && [ "$eco_built" -eq 1 ] && echo built >> "$results"
 }
 
@@ -141,7 +151,7 @@ grade_chain() {
       [ -e "$out/canceller.built" ] || { echo "the released top was not built"; exit 1; }
       make GRADE=4g5 canceller-final LANE_VIEW_STAGE=final ) > "$out/build_canceller_4g5.run.log" 2>&1 &
     local top_job=$!
-    step signoff_lane_group_4g5 signoff run signoff/lane_group_4g5.toml -j "$jobs" $record --out build/signoff/lane_group_4g5
+    step signoff_lane_group_4g5 partition_signoff signoff/lane_group_4g5.toml --out build/signoff/lane_group_4g5
     step floorplan_lane_group_4g5 make grade-floorplan
     step floorplan_lane_group_4g5_negative make grade-floorplan-negative
     if step build_canceller_4g5 finish "$top_job" "$out/build_canceller_4g5.run.log"; then
@@ -153,7 +163,7 @@ grade_chain() {
       # The frozen pins and outline are release 1.1's
       while [ ! -e "$out/eco1.built" ] && [ ! -e "$out/eco1.failed" ]; do sleep 30; done
       if [ -e "$out/eco1.built" ]; then
-        step signoff_canceller_4g5 top_signoff signoff/canceller_4g5.toml -j "$jobs" $record \
+        step signoff_canceller_4g5 top_signoff signoff/canceller_4g5.toml \
           --out build/signoff/canceller_4g5 && signed=1
         step clock_flavours_4g5 make grade-clock-flavours grade-clock-flavours-negative
       else

@@ -350,9 +350,11 @@ The whole sign-off, from a clean checkout:
     make signoff
 
 It runs two chains side by side: releases 1.0 and 1.1, and release 1.2,
-the 4.5 GBd grade (`make GRADE=4g5 ...`). Partition sign-offs may overlap,
-top sign-offs run one at a time, and the grade's top waits for the released
-top (its pins) and for the ECO (its frozen start). Each chain builds the
+the 4.5 GBd grade (`make GRADE=4g5 ...`). The two partition sign-offs may
+overlap (4 threads each, `SIGNOFF_JOBS`); a top's sign-off runs alone among
+sign-offs, for memory, at 8 threads (`SIGNOFF_TOP_JOBS`). The grade's top
+waits for the released top (its pins) and for the ECO's layout (its frozen
+start), which is built beside the released top's sign-off. Each chain builds the
 partition to GDS with its views, signs it off, builds the top
 on those views, signs it off, and then runs the project's own checks:
 floorplan and scan targets of both levels, the scan flush through all 20
