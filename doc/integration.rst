@@ -100,6 +100,10 @@ a drop-in for release 1.1. What differs for the chip:
   per rail is split 1.0% inside a partition and 2.0% at the top (release
   1.1: 0.8% and 2.2%): the partition measures 0.766% and the top 1.42%, and
   the summed drop is at most 15.33 mV against 21 mV.
+- **Rebuilt.** ``make signoff`` from a fresh clone (run 137) rebuilt the
+  three releases and wrote their hand-offs again: GDS, LEF, Liberty,
+  netlists and SPEF equal to the signed-off ones but for their dates, and
+  SDC commands unchanged.
 
 Outline and placement
 =====================

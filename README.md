@@ -154,14 +154,18 @@ figure follows in brackets where the two differ.
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS lane_group_4g5 (run 134); SIGNOFF PASS canceller_4g5, 30 checks (run 134) |
 | hand-off | views, SDCs that read alone, both budget sets | `make handoff-1.2`: 33 files, manifest with both verdicts PASS; stand-alone SDCs within 3.53 ps of flat timing, 0 faults (run 135) |
 | release | `signoff run --release` at both levels | SIGNOFF PASS lane_group_4g5, 29 checks, nothing open (run 135, c2e51c3); SIGNOFF PASS canceller_4g5, 31 checks, nothing open, record 19 of 19 (run 135, c1265d8) |
+| whole `make signoff` from a fresh clone, all three releases | every step passes, within 5 hours | 48 of 48 in 3 h 36 min: releases 1.0, 1.1 and 1.2 rebuilt to their signed-off DEFs, five SIGNOFF PASS, flat timing and summed drop of each, three hand-offs equal to the signed-off ones but for dates and comments (run 137, 097c4d6) |
 
 ## Status
 
 **Release 1.2, the 4.5 GBd grade.** Both levels are signed off at 0.888 ns
 against the grade's revised budget set (run 134), and both passed
 `signoff run --release` (run 135: 29 and 31 checks, nothing open). The
-grade's hand-off is written (`make handoff-1.2`). Records: `runs/133-grade-first-assembly.rst`,
-`runs/134-grade-revised.rst`, `runs/135-grade-release.rst`.
+grade's hand-off is written (`make handoff-1.2`). `make signoff` then
+passed all 48 steps from a fresh clone in 3 hours 36 minutes (run 137,
+097c4d6), rebuilding and signing off all three releases. Records:
+`runs/133-grade-first-assembly.rst`, `runs/134-grade-revised.rst`,
+`runs/135-grade-release.rst`, `runs/137-whole-signoff.rst`.
 
 - **Constraints.** One set of files serves both grades: the link period and
   every budget that follows it come from `constraints/budgets.tcl` by level
@@ -185,10 +189,12 @@ grade's hand-off is written (`make handoff-1.2`). Records: `runs/133-grade-first
   sets and a manifest of 33 files; the handed SDCs read alone with the
   handed views, with boundary slack within 3.53 ps of flat timing (run
   135).
-- **Not yet run.** The whole `make signoff` in its two-chain form, so its
-  time in one piece is not known. Its steps ran one by one in runs 134 and
-  135, and the releases' DEFs were rebuilt piece by piece to run 123's
-  checksums.
+- **Whole sign-off.** `make signoff` in its two-chain form passed 48 of 48
+  steps in 12,963 s (run 137, 097c4d6, fresh clone, empty `build/`). It
+  rebuilt the five layouts to the DEF checksums of their signed-off runs,
+  and every sign-off figure, flat timing and summed drop equals its
+  release's. The three hand-offs match the signed-off ones but for dates,
+  comments and checksums of the new sign-off runs.
 
 **Bench after release 1.1.** The testbench (`tb/` and the ECO's bench
 patch) is held as it stands at e82624e, its last change, until the next speed grade is
@@ -363,13 +369,14 @@ on both final netlists, the flat timing of both levels with boundary slack
 per copy and interface (which fails on any budget miss, with its fault
 case), and the summed IR drop. It ends with `make handoff`. Since this
 pass it also runs `test=leak15` on both benches and the proofs for the
-top's mutant survivors; the whole `make signoff` has not been run since. `SIGNOFF_RECORD=--record` writes the figures to `runs/signoff.csv`. It
+top's mutant survivors. `SIGNOFF_RECORD=--record` writes the figures to `runs/signoff.csv`. It
 took 2 hours 29 minutes in run 119 (partition flow 7 minutes, its sign-off
 49, the top's sign-off 79, the checks and the hand-off 8), on a machine
 shared with other runs, and 3 hours 50 minutes for both releases in run
-123. The two-chain form with the grade has not been run whole yet; its
-steps were run one by one in runs 134 and 135, where the grade's partition
-sign-off took 44 to 48 minutes and its top's 82.
+123. The two-chain form with the grade took 3 hours 36 minutes for all 48
+steps in run 137: the two partitions' flows and sign-offs side by side (42
+and 40 minutes), then the three top sign-offs one after another (43, 52 and
+49 minutes), with every check and hand-off beside them.
 
 Other targets:
 
