@@ -135,3 +135,12 @@ Not done in this run
   rows, and the release runs (122 and 135) stand for their layouts.
 - Coverage and mutants ran once a level, as the sign-off runs them. The
   grade shares its RTL and bench with the releases.
+
+CI (run 138)
+------------
+
+``.ci/run`` in a fresh clone at a41fed0 (this record's first commit, with
+097c4d6's script and stamp changes), with an empty HOME and ``CI=true``,
+passed 40 of 40 steps in 2,068 s, with nothing else on the machine. Run 136
+took 2,168 s for the same 40 steps at 37b0618. Step lines:
+``runs/excerpts/ci_138.txt``.

@@ -60,3 +60,4 @@ run,level,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflow,DRC
 135,canceller_4g5,release sign-off,+78.4,0.0,+0.1,0,0,1675.2,6.7%,135-grade-release.rst,"signoff run --release on run 134's layout at c1265d8: SIGNOFF PASS canceller_4g5 (31), record 19 of 19, nothing open; hand-off 1.2 written, its SDC check 0 faults"
 136,both,CI (fresh clone),,,,,,,,135-grade-release.rst,"37b0618, empty HOME: 40 of 40 steps in 2168 s (32 steps in 2019 s at 90749dc); grade: lock/design/bench of both levels, partition flow to global placement with floorplan checks, early sign-off of both levels"
 137,all,whole sign-off (make signoff),+37.0 / +95.8 / +36.8 / +65.2 / +78.4,0.0,+12.2 / +3.5 / +5.2 / +14.0 / +0.1,0,0,,,137-whole-signoff.rst,"fresh clone at 097c4d6: 48 of 48 steps in 12963 s; SIGNOFF PASS lane_group (29), canceller (30), canceller_eco1 (31), lane_group_4g5 (29), canceller_4g5 (31); all five DEFs equal to the signed-off ones; flat +49.61/+2.73, +36.33/+4.35, +64.18/+0.79 ps, 0 budget misses; three hand-offs equal but for dates and comments"
+138,both,CI (fresh clone),,,,,,,,137-whole-signoff.rst,"a41fed0, empty HOME: 40 of 40 steps in 2068 s (2168 s in run 136)"

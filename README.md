@@ -349,7 +349,8 @@ shares its RTL and bench with releases 1.0 (partition) and 1.1 (top), the
 bench at 0.888 ns, so coverage and mutants run once, on the releases. Its
 last line counts the steps that passed and failed. A clean run in a fresh
 clone with an empty HOME passed all 32 steps in 2,019 s at 90749dc (run
-132), and all 40 with the grade in 2,168 s at 37b0618 (run 136).
+132), all 40 with the grade in 2,168 s at 37b0618 (run 136), and all 40
+in 2,068 s at a41fed0 (run 138).
 
 The whole sign-off, from a clean checkout:
 
