@@ -1,37 +1,37 @@
 {
   "top": "canceller",
   "files": [
-    "build/canceller_eco1/src/rtl/common/clock_gate.sv",
-    "build/canceller_eco1/src/rtl/common/reset_synchronizer.sv",
-    "build/canceller_eco1/src/rtl/common/sram_1r1w_128x64.sv",
-    "build/canceller_eco1/src/rtl/common/sram_256x64.sv",
-    "build/canceller_eco1/src/rtl/common/synchronizer.sv",
-    "build/canceller_eco1/src/rtl/lane_group/capture_path.sv",
-    "build/canceller_eco1/src/rtl/lane_group/coef_readback.sv",
-    "build/canceller_eco1/src/rtl/lane_group/csa_layer.sv",
-    "build/canceller_eco1/src/rtl/lane_group/floating_window.sv",
-    "build/canceller_eco1/src/rtl/lane_group/lane_group.sv",
-    "build/canceller_eco1/src/rtl/lane_group/leak_timer.sv",
-    "build/canceller_eco1/src/rtl/lane_group/lms_tap.sv",
-    "build/canceller_eco1/src/rtl/lane_group/lms_tap_bank.sv",
-    "build/canceller_eco1/src/rtl/lane_group/replica_tree.sv",
-    "build/canceller_eco1/src/rtl/lane_group/row_pointer.sv",
-    "build/canceller_eco1/src/rtl/lane_group/slicer.sv",
-    "build/canceller_eco1/src/rtl/lane_group/symbol_history.sv",
-    "build/canceller_eco1/src/rtl/lane_group/wire_replica.sv",
-    "build/canceller_eco1/src/rtl/top/canceller_pkg.sv",
-    "build/canceller_eco1/src/rtl/top/ahb_target.sv",
-    "build/canceller_eco1/src/rtl/top/canceller.sv",
-    "build/canceller_eco1/src/rtl/top/capture_buffer.sv",
-    "build/canceller_eco1/src/rtl/top/codeword_encoder.sv",
-    "build/canceller_eco1/src/rtl/top/config_crossing.sv",
-    "build/canceller_eco1/src/rtl/top/group_deskew.sv",
-    "build/canceller_eco1/src/rtl/top/link_ready.sv",
-    "build/canceller_eco1/src/rtl/top/prbs_checker.sv",
-    "build/canceller_eco1/src/rtl/top/prbs_generator.sv",
-    "build/canceller_eco1/src/rtl/top/prbs_predict.sv",
-    "build/canceller_eco1/src/rtl/top/readback_crossing.sv",
-    "build/canceller_eco1/src/rtl/top/training_prbs.sv"
+    "rtl/common/clock_gate.sv",
+    "rtl/common/reset_synchronizer.sv",
+    "rtl/common/sram_1r1w_128x64.sv",
+    "rtl/common/sram_256x64.sv",
+    "rtl/common/synchronizer.sv",
+    "rtl/lane_group/capture_path.sv",
+    "rtl/lane_group/coef_readback.sv",
+    "rtl/lane_group/csa_layer.sv",
+    "rtl/lane_group/floating_window.sv",
+    "rtl/lane_group/lane_group.sv",
+    "rtl/lane_group/leak_timer.sv",
+    "rtl/lane_group/lms_tap.sv",
+    "rtl/lane_group/lms_tap_bank.sv",
+    "rtl/lane_group/replica_tree.sv",
+    "rtl/lane_group/row_pointer.sv",
+    "rtl/lane_group/slicer.sv",
+    "rtl/lane_group/symbol_history.sv",
+    "rtl/lane_group/wire_replica.sv",
+    "rtl/top/canceller_pkg.sv",
+    "rtl/top/ahb_target.sv",
+    "rtl/top/canceller.sv",
+    "rtl/top/capture_buffer.sv",
+    "rtl/top/codeword_encoder.sv",
+    "rtl/top/config_crossing.sv",
+    "rtl/top/group_deskew.sv",
+    "rtl/top/link_ready.sv",
+    "rtl/top/prbs_checker.sv",
+    "rtl/top/prbs_generator.sv",
+    "rtl/top/prbs_predict.sv",
+    "rtl/top/readback_crossing.sv",
+    "rtl/top/training_prbs.sv"
   ],
   "inc": [],
   "clocks": [
@@ -61,12 +61,12 @@
   "bench": {
     "top": "canceller_tb",
     "files": [
-      "build/canceller_eco1/src/tb/bench_pkg.sv",
-      "build/canceller_eco1/src/tb/channel_model.sv",
-      "build/canceller_eco1/src/tb/tx_scoreboard.sv",
-      "build/canceller_eco1/src/tb/rx_scoreboard.sv",
-      "build/canceller_eco1/src/tb/ahb_master.sv",
-      "build/canceller_eco1/src/tb/canceller_tb.sv"
+      "tb/bench_pkg.sv",
+      "tb/channel_model.sv",
+      "tb/tx_scoreboard.sv",
+      "tb/rx_scoreboard.sv",
+      "tb/ahb_master.sv",
+      "tb/canceller_tb.sv"
     ],
     "inc": [],
     "data": [],

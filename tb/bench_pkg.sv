@@ -10,8 +10,10 @@ package bench_pkg;
   localparam logic [11:0] ADDR_COEF_VALUE   = 12'h014;
   localparam logic [11:0] ADDR_CAPTURE_ADDR = 12'h018;
   localparam logic [11:0] ADDR_CAPTURE_DATA = 12'h01C;
+  localparam logic [11:0] ADDR_ERROR_COUNT01 = 12'h020;
+  localparam logic [11:0] ADDR_ERROR_COUNT23 = 12'h024;
 
-  localparam logic [31:0] ID_VALUE = 32'h4543_0100;
+  localparam logic [31:0] ID_VALUE = 32'h4543_0101;
 
   localparam logic [31:0] CONTROL_MASK = 32'h01FF_0F73;
   localparam logic [31:0] COEF_INDEX_MASK = 32'h0000_03FF;
@@ -221,6 +223,45 @@ package bench_pkg;
       shifted = {shifted[21:0], word[i]};
     end
     return shifted;
+  endfunction
+
+  // The training checker flags a word that breaks the recurrence in any bit, or in which a run of 23 zeros ends.
+  function automatic bit checker_flags(input int order, input logic [22:0] history, input logic [11:0] word);
+    int zeros;
+    zeros = 0;
+    while (zeros < 23 && history[zeros] == 1'b0) begin
+      zeros++;
+    end
+    for (int i = 0; i < 12; i++) begin
+      zeros = word[i] ? 0 : zeros + 1;
+      if (zeros >= 23) begin
+        return 1;
+      end
+    end
+    return !prbs_follows(order, history, word);
+  endfunction
+
+  // the state of a PRBS generator a number of bits earlier, from b[n - order] = b[n] xor b[n - order + tap]
+  function automatic logic [22:0] prbs_back(input int order, input logic [22:0] history, input int bits);
+    logic oldest;
+    for (int i = 0; i < bits; i++) begin
+      if (order == 23) begin
+        oldest = history[0] ^ history[18];
+        history = {oldest, history[22:1]};
+      end else begin
+        oldest = history[0] ^ history[14];
+        history = {8'b0, oldest, history[14:1]};
+      end
+    end
+    return history;
+  endfunction
+
+  // added count of one isolated bit error at position p, bit 0 being the oldest
+  function automatic int isolated_error_adds(input int order, input int position);
+    if (order == 23) begin
+      return (position >= 1 && position <= 5) ? 3 : 2;
+    end
+    return (position == 9) ? 3 : 2;
   endfunction
 
   // capture entries and driven samples

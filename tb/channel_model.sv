@@ -33,10 +33,24 @@ module channel_model
   // bit 0 of group g's far word is inverted in each of its next flip_cycles[g] cycles
   int flip_cycles [4] = '{0, 0, 0, 0};
 
+  // the bits set in flip_mask[g] are inverted in group g's far word of far cycle flip_at[g]
+  logic [11:0] flip_mask [4] = '{default: '0};
+  int flip_at [4] = '{-1, -1, -1, -1};
+
+  // group g sends held_word[g] in every cycle while hold[g] is set
+  bit hold [4] = '{0, 0, 0, 0};
+  logic [11:0] held_word [4] = '{default: '0};
+
   // far die training state, restarted by start_far_training
+  // The sequence is made as the groups reach it, so it runs on past HISTORY words.
   logic [22:0] far_history = '1;
   logic [11:0] prbs_sequence [HISTORY];
   int prbs_start = 0;
+  int prbs_made = 0;
+
+  // With acquisition set, group g sends all-zero words until 8g cycles after prbs_start, as the far die's generators do
+  // from its training start, and all groups send all-zero words before it. Otherwise the sequence is already running.
+  bit acquisition = 0;
 
   // our own levels by UI index
   localparam int LEVEL_DEPTH = 1024;
@@ -61,13 +75,17 @@ module channel_model
   end
 
   // The far die starts its group 0 PRBS here; group g sends it 8g cycles later.
-  task automatic start_far_training(input int start_cycle);
-    far_history = '1;
+  task automatic start_far_training(input int start_cycle, input logic [22:0] start_state = '1);
+    far_history = start_state;
     prbs_start = start_cycle;
-    for (int i = 0; i < HISTORY; i++) begin
-      prbs_sequence[i] = prbs_word(far_order, far_history);
-    end
+    prbs_made = 0;
+    acquisition = 0;
     far_mode = FAR_PRBS;
+  endtask
+
+  task automatic start_far_acquisition(input int start_cycle);
+    start_far_training(start_cycle);
+    acquisition = 1;
   endtask
 
   function automatic int level_at(input int ui, input int wire_number);
@@ -82,11 +100,20 @@ module channel_model
     int index;
     word = '0;
     for (int g = 0; g < 4; g++) begin
-      index = far_cycle - prbs_start - 8 * g + 32;
-      if (far_mode == FAR_PRBS) begin
+      index = far_cycle - prbs_start - 8 * g + (acquisition ? 0 : 32);
+      if (far_mode == FAR_PRBS && index < 0 && acquisition) begin
+        word[12 * g +: 12] = '0;
+      end else if (far_mode == FAR_PRBS) begin
+        while (prbs_made <= index) begin
+          prbs_sequence[prbs_made % HISTORY] = prbs_word(far_order, far_history);
+          prbs_made++;
+        end
         word[12 * g +: 12] = prbs_sequence[((index % HISTORY) + HISTORY) % HISTORY];
       end else if (far_mode == FAR_DATA) begin
         word[12 * g +: 12] = 12'(random32());
+      end
+      if (hold[g]) begin
+        word[12 * g +: 12] = held_word[g];
       end
     end
     return word;
@@ -128,6 +155,9 @@ module channel_model
       if (flip_cycles[g] > 0) begin
         far_word[12 * g] = ~far_word[12 * g];
         flip_cycles[g]--;
+      end
+      if (far_cycle == flip_at[g]) begin
+        far_word[12 * g +: 12] ^= flip_mask[g];
       end
     end
     far_words[far_cycle % HISTORY] = far_word;

@@ -7,15 +7,8 @@
 CANCELLER_SOURCES := rtl/common/reset_synchronizer.sv rtl/common/synchronizer.sv rtl/common/clock_gate.sv \
     rtl/common/sram_256x64.sv rtl/top/canceller_pkg.sv \
     $(filter-out rtl/top/canceller_pkg.sv,$(sort $(wildcard rtl/top/*.sv)))
-# A speed grade's top is release 1.1's: the released RTL with the error-count
-# patch, in the copy that the ECO's own step patches (eco1.mk)
-ifeq ($(GRADE),)
-CANCELLER := build/canceller
+CANCELLER := build/canceller$(if $(GRADE),_$(GRADE))
 CANCELLER_RTL := $(CANCELLER_SOURCES)
-else
-CANCELLER := build/canceller_$(GRADE)
-CANCELLER_RTL := $(addprefix build/canceller_eco1/src/,$(CANCELLER_SOURCES))
-endif
 CANCELLER_SDC := constraints/canceller_func.sdc
 CANCELLER_THREADS ?= 3
 LANE_GROUP_LEF ?= $(LANE)/views/lane_group.lef

@@ -33,13 +33,14 @@ module ahb_target
   output logic [7:0]     coef_index,
   output logic [1:0]     coef_group,
   output logic [9:0]     capture_address,
+  output logic           read_pair,
   input  logic           read_idle,
   input  logic           read_done,
   input  logic [31:0]    read_data,
   input  logic           read_error
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4543_0100;
+  localparam logic [31:0] ID_VALUE = 32'h4543_0101;
 
   // Register indices in the first 32 bytes
   localparam logic [2:0] INDEX_ID           = 3'd0;
@@ -68,6 +69,7 @@ module ahb_target
   // Address decode
   logic       low_block;
   logic       group_block;
+  logic       count_block;
   logic       access_valid;
   logic [2:0] low_index;
   logic [1:0] group_index;
@@ -85,24 +87,31 @@ module ahb_target
   assign group_register    = address[3:2];
   assign low_block         = (address[11:5] == 7'd0);
   assign group_block       = (address[11:6] == 6'd1) & (group_register != 2'd3);
-  assign access_valid      = (low_block | group_block) & (address[1:0] == 2'd0) & (size == 3'b010);
+  assign count_block       = (address[11:3] == 9'd4);
+  assign access_valid      = (low_block | group_block | count_block) & (address[1:0] == 2'd0) & (size == 3'b010);
   assign copied            = group_block | (low_block & (low_index == INDEX_CONTROL));
-  assign link_backed       = low_block & (
+  assign link_backed       = count_block | (low_block & (
                                (low_index == INDEX_LINK_STATUS) |
                                (low_index == INDEX_COEF_VALUE) |
-                               (low_index == INDEX_CAPTURE_DATA));
+                               (low_index == INDEX_CAPTURE_DATA)));
   assign capture_data_read = low_index == INDEX_CAPTURE_DATA;
   assign address_phase     = ahb_hsel & ahb_htrans[1] & ahb_hready;
   assign write_waits       = copied & link_ready & copy_in_flight;
 
   // Read kind of the link-backed register being read
   always_comb begin
-    case (low_index)
-      INDEX_COEF_VALUE:   read_kind = READ_COEF;
-      INDEX_CAPTURE_DATA: read_kind = READ_CAPTURE;
-      default:            read_kind = READ_STATUS;
-    endcase
+    if (count_block) begin
+      read_kind = READ_COUNT;
+    end else begin
+      case (low_index)
+        INDEX_COEF_VALUE:   read_kind = READ_COEF;
+        INDEX_CAPTURE_DATA: read_kind = READ_CAPTURE;
+        default:            read_kind = READ_STATUS;
+      endcase
+    end
   end
+
+  assign read_pair = address[2];
 
   assign read_start = (state == AHB_LINK_START) & link_ready & !copy_pending & read_idle;
   assign copy_write = register_write & copied;

@@ -75,6 +75,7 @@ module canceller
   logic [7:0]     read_coef_index;
   logic [1:0]     read_coef_group;
   logic [9:0]     read_capture_address;
+  logic           read_pair;
   logic           read_idle;
   logic           read_done;
   logic [31:0]    read_data;
@@ -104,6 +105,7 @@ module canceller
     .coef_index        (read_coef_index),
     .coef_group        (read_coef_group),
     .capture_address   (read_capture_address),
+    .read_pair         (read_pair),
     .read_idle         (read_idle),
     .read_done         (read_done),
     .read_data         (read_data),
@@ -139,6 +141,8 @@ module canceller
   logic [8:0]       capture_next_entry;
   logic             trained;
   logic [3:0]       locked;
+  logic [1:0]       count_clear;
+  logic [3:0][15:0] error_count;
   logic [3:0][1:0]  deskew_delay;
 
   assign link_status = {
@@ -161,6 +165,7 @@ module canceller
     .read_coef_index      (read_coef_index),
     .read_coef_group      (read_coef_group),
     .read_capture_address (read_capture_address),
+    .read_pair            (read_pair),
     .read_idle            (read_idle),
     .read_done            (read_done),
     .read_data            (read_data),
@@ -174,7 +179,9 @@ module canceller
     .capture_busy         (capture_busy),
     .capture_read         (capture_read),
     .capture_read_entry   (capture_read_entry),
-    .capture_read_data    (capture_read_data)
+    .capture_read_data    (capture_read_data),
+    .error_count          (error_count),
+    .count_clear          (count_clear)
   );
 
   // Transmit path
@@ -209,7 +216,9 @@ module canceller
     .die_role        (config_link.control.die_role),
     .prbs_word       (prbs_word),
     .group_word      (group_word),
-    .locked          (locked)
+    .locked          (locked),
+    .count_clear     (count_clear),
+    .error_count     (error_count)
   );
 
   // Receive path

@@ -78,5 +78,6 @@ package canceller_pkg;
   localparam logic [1:0] READ_STATUS  = 2'd0;
   localparam logic [1:0] READ_COEF    = 2'd1;
   localparam logic [1:0] READ_CAPTURE = 2'd2;
+  localparam logic [1:0] READ_COUNT   = 2'd3;
 
 endpackage

@@ -3,14 +3,19 @@
 // bits before it. The checker locks after 64 error-free cycles in a row and
 // unlocks once 4 of the last 64 cycles had an error. An all-zero stream
 // satisfies every recurrence, so 23 zeros in a row also count as an error;
-// neither PRBS sends more than 22.
+// neither PRBS sends more than 22. The error count holds the cycles with an
+// error while count_enable is set; only the link reset and a clearing read
+// change it otherwise, so it holds while training is off.
 module prbs_checker (
   input  logic        link_clk,
   input  logic        link_rst_sync_n,
   input  logic        enable,
   input  logic        use_prbs23,
   input  logic [11:0] word,
-  output logic        locked
+  output logic        locked,
+  input  logic        count_enable,
+  input  logic        count_clear,
+  output logic [15:0] error_count
 );
 
   logic [22:0] history;
@@ -60,6 +65,17 @@ module prbs_checker (
       end else if (locked & (window_errors_next >= 7'd4)) begin
         locked <= 1'b0;
       end
+    end
+  end
+
+  // An error in the clearing cycle starts the next count
+  always_ff @(posedge link_clk) begin
+    if (!link_rst_sync_n) begin
+      error_count <= 16'd0;
+    end else if (count_clear) begin
+      error_count <= {15'd0, count_enable & error};
+    end else if (count_enable & error & (error_count != 16'hFFFF)) begin
+      error_count <= error_count + 16'd1;
     end
   end
 

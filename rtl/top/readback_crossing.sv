@@ -1,4 +1,5 @@
-// Link-backed reads of LINK_STATUS, COEF_VALUE and CAPTURE_DATA.
+// Link-backed reads of LINK_STATUS, COEF_VALUE, CAPTURE_DATA and the error
+// counts.
 // The fabric raises a request with the read kind and holds the index
 // registers stable. The link side performs the read, holds the result and
 // raises the acknowledge, and both sides then return to zero. A coefficient
@@ -14,6 +15,7 @@ module readback_crossing
   input  logic [7:0]         read_coef_index,
   input  logic [1:0]         read_coef_group,
   input  logic [9:0]         read_capture_address,
+  input  logic               read_pair,
   output logic               read_idle,
   output logic               read_done,
   output logic [31:0]        read_data,
@@ -28,11 +30,14 @@ module readback_crossing
   input  logic               capture_busy,
   output logic               capture_read,
   output logic [8:0]         capture_read_entry,
-  input  logic [63:0]        capture_read_data
+  input  logic [63:0]        capture_read_data,
+  input  logic [3:0][15:0]   error_count,
+  output logic [1:0]         count_clear
 );
 
   logic       read_request;
   logic [1:0] request_kind;
+  logic       request_pair;
   logic       read_acknowledge;
 
   // Fabric side
@@ -52,16 +57,24 @@ module readback_crossing
   always_ff @(posedge fabric_clk) begin
     if (!fabric_rst_sync_n) begin
       read_request <= 1'b0;
-      request_kind <= READ_STATUS;
     end else begin
       if (!link_ready) begin
         read_request <= 1'b0;
       end else if (read_start) begin
         read_request <= 1'b1;
-        request_kind <= read_kind;
       end else if (acknowledge_synced) begin
         read_request <= 1'b0;
       end
+    end
+  end
+
+  // The kind and the pair select have no reset. A fabric reset that clears a
+  // request after the link side may have seen it must not change what the
+  // link side reads and clears.
+  always_ff @(posedge fabric_clk) begin
+    if (link_ready & read_start) begin
+      request_kind <= read_kind;
+      request_pair <= read_pair;
     end
   end
 
@@ -98,6 +111,8 @@ module readback_crossing
   assign capture_refused = start & (request_kind == READ_CAPTURE) & capture_busy;
   assign capture_read    = start & (request_kind == READ_CAPTURE) & !capture_busy;
   assign capture_read_entry = read_capture_address[9:1];
+  assign count_clear[0]     = start & (request_kind == READ_COUNT) & !request_pair;
+  assign count_clear[1]     = start & (request_kind == READ_COUNT) & request_pair;
 
   // coef_value leaves the partition two cycles after coef_index and is
   // registered here on arrival, so the result is taken four cycles on.
@@ -164,6 +179,9 @@ module readback_crossing
   always_ff @(posedge link_clk) begin
     if (start & (request_kind == READ_STATUS)) begin
       read_data  <= link_status;
+      read_error <= 1'b0;
+    end else if (start & (request_kind == READ_COUNT)) begin
+      read_data  <= request_pair ? {error_count[3], error_count[2]} : {error_count[1], error_count[0]};
       read_error <= 1'b0;
     end else if (capture_refused) begin
       read_data  <= 32'd0;

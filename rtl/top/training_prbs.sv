@@ -9,14 +9,20 @@ module training_prbs (
   input  logic             die_role,
   output logic [47:0]      prbs_word,
   input  logic [3:0][11:0] group_word,
-  output logic [3:0]       locked
+  output logic [3:0]       locked,
+  input  logic [1:0]       count_clear,
+  output logic [3:0][15:0] error_count
 );
 
   logic       train_last;
   logic       restart;
   logic [4:0] start_count;
+  logic       count_enable;
 
   assign restart = train_en & !train_last;
+
+  // The checkers' history is complete from the third cycle of training
+  assign count_enable = train_en & !restart & (start_count != 5'd0);
 
   always_ff @(posedge link_clk) begin
     if (!link_rst_sync_n) begin
@@ -56,7 +62,10 @@ module training_prbs (
       .enable          (train_en),
       .use_prbs23      (!die_role),
       .word            (group_word[group]),
-      .locked          (locked[group])
+      .locked          (locked[group]),
+      .count_enable    (count_enable),
+      .count_clear     (count_clear[group / 2]),
+      .error_count     (error_count[group])
     );
   end
 
