@@ -39,7 +39,8 @@ LANE_SETTINGS := flow/lane_group/config.tcl flow/common/libraries.tcl constraint
     $(if $(GRADE),flow/lane_group/grade_$(GRADE).tcl)
 
 .PHONY: all synth floorplan place report ci-flow check-floorplan check-floorplan-negative \
-    clock_tree global_route antenna detail_route fill final picture views lane_group-views equivalence-lane_group clean-lane_group FORCE
+    clock_tree global_route antenna detail_route fill final picture views lane_group-views equivalence-lane_group clean-lane_group \
+    ci-flow-negative FORCE
 FORCE:
 
 all: place
@@ -157,6 +158,21 @@ ci-flow: $(LANE)/global.odb
 	    || { grep -E '^FAIL|Error' $(LANE)/logs/check_flow_shift.log; exit 1; }
 	@cat $(LANE)/reports/check_flow_func.rpt $(LANE)/reports/check_flow_shift.rpt
 	$(MAKE) --no-print-directory check-floorplan
+
+# The flow check must fail on constraints that leave the register file's hold
+# checks without their derate
+ci-flow-negative: $(LANE)/global.odb
+	@mkdir -p $(LANE)/negative
+	grep -v '^set_timing_derate -early 1.10 -cell_check' constraints/lane_group_func.sdc > $(LANE)/negative/lane_group_func.sdc
+	@! cmp -s constraints/lane_group_func.sdc $(LANE)/negative/lane_group_func.sdc || { echo "no hold derate to remove"; exit 1; }
+	@if CHECK_MODE=func CHECK_SDC=$(LANE)/negative/lane_group_func.sdc CHECK_REPORTS=$(LANE)/negative $(LAYOUT) flow/lane_group/check_flow.tcl \
+	        > $(LANE)/negative/check_flow.log 2>&1; then \
+	    echo "flow check passed constraints without the memory's hold derate"; exit 1; \
+	fi
+	@grep '^FAIL memory derate: hold check' $(LANE)/negative/check_flow.log \
+	    || { echo "flow check failed, but not on the memory's hold derate"; tail -n 5 $(LANE)/negative/check_flow.log; exit 1; }
+	@! grep '^FAIL memory derate: setup check' $(LANE)/negative/check_flow.log
+	@echo "flow check caught the missing hold derate"
 
 check-floorplan: $(LANE)/global.odb
 	@mkdir -p $(LANE)/reports

@@ -28,9 +28,10 @@ set_timing_derate -late 1.05 -net_delay
 
 # Floating-window memories
 # The kit gives the register file a typical view only, so its arcs carry 10%
-# each way and its checks 10% more.
+# each way and its setup and hold checks are 10% longer.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
 
 # Port budgets, counted from the mean clock arrival at the registers

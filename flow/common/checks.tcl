@@ -117,3 +117,41 @@ proc supply_faults {} {
     }
     return $faults
 }
+
+# Memory checks derated both ways
+# A memory with a typical view only carries the constraints' derate on its
+# setup checks (late) and on its hold checks (early). Each check at every
+# timed input of every instance of MASTER is taken as the constraints stand
+# and again with that memory's check derate set to 1, and must grow by FACTOR.
+proc memory_check_derate_faults {master factor} {
+    set faults {}
+    set pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $master"] -filter "direction == input"]
+    foreach {check path_delay early_late} {setup max -late hold min -early} {
+        set derated {}
+        foreach pin $pins {
+            set path_end [lindex [find_timing_paths -path_delay $path_delay -to $pin] 0]
+            if {$path_end ne ""} { dict set derated [get_full_name $pin] [$path_end margin] }
+        }
+        if {![dict size $derated]} {
+            lappend faults "no $check check at any input of $master"
+            continue
+        }
+        set_timing_derate $early_late 1.0 -cell_check [get_lib_cells */$master]
+        set wrong 0
+        foreach pin $pins {
+            set name [get_full_name $pin]
+            if {![dict exists $derated $name]} continue
+            set plain [[lindex [find_timing_paths -path_delay $path_delay -to $pin] 0] margin]
+            set margin [dict get $derated $name]
+            if {$plain != 0.0 && abs($margin - $factor * $plain) <= 1e-13} continue
+            if {[incr wrong] <= 3} {
+                lappend faults [format "%s check at %s is %.2f ps against %.2f ps in its view, not %.2f times" \
+                    $check $name [expr {$margin * 1e12}] [expr {$plain * 1e12}] $factor]
+            }
+        }
+        if {$wrong > 3} { lappend faults "$check checks at [expr {$wrong - 3}] more inputs of $master as wrong" }
+        puts [format "memory derate: %s checks at %d inputs of %s, %d not derated by %.2f" \
+            $check [dict size $derated] $master $wrong $factor]
+    }
+    return $faults
+}
