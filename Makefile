@@ -19,9 +19,9 @@ space := $(empty) $(empty)
 include tools/tools.mk
 
 # Speed grade
-# Without GRADE, make builds releases 1.0 and 1.1 (4.25 GBd) as before. With
-# GRADE=4g5 it builds release 1.2's levels (4.5 GBd, plan "Speed grade 4.5
-# GBd") into build/lane_group_4g5 and build/canceller_4g5. The constraints
+# Without GRADE, make builds both levels at 4.25 GBd into build/lane_group and
+# build/canceller. With GRADE=4g5 it builds them at 4.5 GBd (plan "Speed grade
+# 4.5 GBd") into build/lane_group_4g5 and build/canceller_4g5. The constraints
 # and the flow's settings read the grade from SPEED_GRADE, and the flow's
 # scripts their folder from BUILD_DIR.
 GRADE ?=
@@ -218,8 +218,8 @@ include tests/scan/scan.mk
 include tests/reset/reset.mk
 include flow/handoff.mk
 include flow/handoff_grade.mk
-include flow/eco1/eco1.mk
 include tests/mutants/leak15.mk
+include tb/long_runs.mk
 include tests/mutants/leak_counter.mk
 include tests/mutants/capture_wire.mk
 include flow/grade.mk

@@ -1,5 +1,5 @@
-# Release 1.2, the 4.5 GBd speed grade: the project's own checks on the
-# grade's layouts and sign-off runs
+# The 4.5 GBd speed grade: the project's own checks on the grade's layouts and
+# sign-off runs
 #
 # The layouts come from make GRADE=4g5 (build/lane_group_4g5 and
 # build/canceller_4g5), and the sign-off runs go to build/signoff/NAME_4g5.
@@ -33,7 +33,7 @@ grade-scan-flush:
 	    SCAN_TOP_STITCH_LOG=$(GRADE_TOP)/logs/scan_stitch.log SCAN_LANE_STITCH_LOG=$(GRADE_LANE)/logs/scan_stitch.log
 
 # Four-state reset on the RTL and on both sign-off runs' final netlists
-grade-reset-xcheck: $(ECO1)/src/applied
+grade-reset-xcheck:
 	$(GRADE_MAKE) reset-xcheck reset-xcheck-final RESET_DESIGN=designs/canceller_$(GRADE_NAME).json \
 	    RESET_BUILD=$(GRADE_TOP)/reset RESET_FINAL_TOP_NETLIST=$(GRADE_RUN_TOP)/layout/final.v \
 	    RESET_FINAL_LANE_NETLIST=$(GRADE_RUN_LANE)/layout/final.v
@@ -53,22 +53,22 @@ grade-summed-drop:
 	    SUMMED_DROP_PARTITION_LIMITS=signoff/lane_group_$(GRADE_NAME).limits.toml \
 	    SUMMED_DROP_TOP_LIMITS=signoff/canceller_$(GRADE_NAME).limits.toml
 
-# The two long runs of release 1.1's bench, at the grade's period
+# The bench's long runs at the grade's period
 GRADE_BENCH = $(MAKE) --no-print-directory -f tb/bench.mk bench BENCH_DESIGN=designs/canceller_$(GRADE_NAME).json \
     BENCH_DIR=$(GRADE_TOP)/bench LINK_PERIOD_NS=$(GRADE_PERIOD_NS)
-grade-bench-leak15: $(ECO1)/src/applied
+grade-bench-leak15:
 	$(GRADE_BENCH) RUNS='$(LEAK15_RUN)'
-grade-bench-saturation: $(ECO1)/src/applied
+grade-bench-saturation:
 	$(GRADE_BENCH) RUNS='+test=countsat +seed=15'
 
 # Clock-tree flavours (review G2): in each clock and role the grade uses only
-# the flavours of release 1.1's layouts; release 1.0's partition is release 1.1's
+# the flavours of the 4.25 GBd layouts
 GRADE_FLAVOURS := build/clock_flavours_$(GRADE_NAME)
 grade-clock-flavours:
 	@mkdir -p $(GRADE_FLAVOURS)
 	python3 scripts/clock_flavours.py --reference lane_group lane_group=$(LANE)/final/lane_group.def \
 	    lane_group_$(GRADE_NAME)=$(GRADE_LANE)/final/lane_group.def | tee $(GRADE_FLAVOURS)/lane_group.txt
-	python3 scripts/clock_flavours.py --reference canceller_eco1 canceller_eco1=$(ECO1)/final/canceller.def \
+	python3 scripts/clock_flavours.py --reference canceller canceller=build/canceller/final/canceller.def \
 	    canceller_$(GRADE_NAME)=$(GRADE_TOP)/final/canceller.def | tee $(GRADE_FLAVOURS)/canceller.txt
 
 # The count must fail on a copy of the grade's partition with one register

@@ -236,8 +236,8 @@ $(HANDOFF)/README: $(call handoff_views_of,lane_group) $(call handoff_views_of,c
 # Manifest
 # Written only when both sign-off reports pass and every file that they
 # judged, and every source of a hand-off file, is unchanged
-# A level signed off under another configuration name (canceller_eco1 for
-# release 1.1) names it in HANDOFF_REPORT_NAME_LEVEL
+# A level signed off under another configuration name (a speed grade's)
+# names it in HANDOFF_REPORT_NAME_LEVEL
 HANDOFF_REPORT_NAME_lane_group ?= lane_group
 HANDOFF_REPORT_NAME_canceller ?= canceller
 # The partition abstract that the top was laid out on, as the top's sign-off

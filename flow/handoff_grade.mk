@@ -1,4 +1,4 @@
-# Hand-off of release 1.2, the 4.5 GBd speed grade
+# Hand-off of the 4.5 GBd speed grade
 #
 # The hand-off of flow/handoff.mk on the grade's sign-off runs, layouts and
 # flat timing. GRADE makes every session that reads the constraints take the
@@ -16,7 +16,7 @@ HANDOFF_GRADE_FIRST_FLAT ?= runs/excerpts/flat_timing_$(HANDOFF_GRADE_NAME)_firs
 HANDOFF_GRADE_BUDGET_FILES := constraints/lane_group_func.sdc constraints/lane_group_shift.sdc \
     signoff/lane_group_$(HANDOFF_GRADE_NAME).toml constraints/budgets.tcl
 
-HANDOFF_GRADE_VARS = HANDOFF=build/handoff_1.2 HANDOFF_WORK=build/handoff_work_1.2 GRADE=$(HANDOFF_GRADE_NAME) \
+HANDOFF_GRADE_VARS = HANDOFF=build/handoff_$(HANDOFF_GRADE_NAME) HANDOFF_WORK=build/handoff_work_$(HANDOFF_GRADE_NAME) GRADE=$(HANDOFF_GRADE_NAME) \
     HANDOFF_RUN_lane_group=build/signoff/lane_group_$(HANDOFF_GRADE_NAME) \
     HANDOFF_RUN_canceller=build/signoff/canceller_$(HANDOFF_GRADE_NAME) \
     HANDOFF_REPORT_NAME_lane_group=lane_group_$(HANDOFF_GRADE_NAME) \
@@ -29,11 +29,11 @@ HANDOFF_GRADE_VARS = HANDOFF=build/handoff_1.2 HANDOFF_WORK=build/handoff_work_1
     HANDOFF_FIRST_COMMIT=$(HANDOFF_GRADE_FIRST_COMMIT) HANDOFF_REVISED_COMMIT=$(HANDOFF_GRADE_REVISION_COMMIT) \
     HANDOFF_FIRST_FLAT=$(HANDOFF_GRADE_FIRST_FLAT)
 
-.PHONY: handoff-1.2 handoff-1.2-sdc-check
-handoff-1.2:
+.PHONY: handoff-$(HANDOFF_GRADE_NAME) handoff-$(HANDOFF_GRADE_NAME)-sdc-check
+handoff-$(HANDOFF_GRADE_NAME):
 	$(MAKE) --no-print-directory handoff $(HANDOFF_GRADE_VARS)
 
 # The grade's handed SDCs read with the handed views only, and the check's
 # own faults
-handoff-1.2-sdc-check:
+handoff-$(HANDOFF_GRADE_NAME)-sdc-check:
 	$(MAKE) --no-print-directory handoff-sdc-check handoff-sdc-check-negative $(HANDOFF_GRADE_VARS)

@@ -62,13 +62,11 @@ set height [um $block [$die dy]]
 verdict aspect [expr {abs($height / $width - $target_aspect) <= 0.01}] \
     [format "die %.3f x %.3f um, 1:%.3f" $width $height [expr {$height / $width}]]
 
-# A grade with a fixed core keeps the released one exactly (review G1)
-if {[info exists fixed_core_sites]} {
-    set sites [expr {round([um $block [$core dx]] / 0.054)}]
-    set rows [expr {round([um $block [$core dy]] / 0.27)}]
-    verdict core [expr {$sites == $fixed_core_sites && $rows == $fixed_core_rows}] \
-        [format "core %d sites x %d rows, released %d x %d" $sites $rows $fixed_core_sites $fixed_core_rows]
-}
+# The core stays the derived one exactly (review G1)
+set sites [expr {round([um $block [$core dx]] / 0.054)}]
+set rows [expr {round([um $block [$core dy]] / 0.27)}]
+verdict core [expr {$sites == $fixed_core_sites && $rows == $fixed_core_rows}] \
+    [format "core %d sites x %d rows, derived %d x %d" $sites $rows $fixed_core_sites $fixed_core_rows]
 
 # Macros
 set macros {}

@@ -1,6 +1,5 @@
 # canceller_4g5: the top level at the 4.5 GBd speed grade (link clock
-# 0.888 ns), release 1.1's function rebuilt from its RTL (the released RTL
-# with the error-count patch), with four lane_group_4g5 partitions
+# 0.888 ns), with four lane_group_4g5 partitions
 include = ["signoff/canceller_4g5.limits.toml", "signoff/canceller.bumps.toml"]
 name = "canceller_4g5"
 design = "designs/canceller_4g5.json"
@@ -15,11 +14,12 @@ def = "build/canceller_4g5/final/canceller.def"
 gds = "build/canceller_4g5/final/canceller.gds"
 
 # The grade is a drop-in for chip integration: the die, its pins and their
-# order are release 1.1's. The logic inside is placed and routed anew.
+# order are those of the 4.25 GBd top. The logic inside is placed and routed
+# on its own.
 [frozen]
-start = "build/canceller_eco1/final/canceller.def"
+start = "build/canceller/final/canceller.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "the speed grade is a drop-in for chip integration: pins, pin order and outline are those of release 1.1's routed top"
+reason = "the speed grade is a drop-in for chip integration: pins, pin order and outline are those of the 4.25 GBd routed top"
 
 # The constraints are the released ones; SPEED_GRADE makes them take the
 # grade's period and budgets from constraints/budgets.tcl

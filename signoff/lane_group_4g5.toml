@@ -1,5 +1,5 @@
 # lane_group_4g5: the lane-group partition at the 4.5 GBd speed grade (link
-# clock 0.888 ns), release 1.1's function, hardened once and placed four times
+# clock 0.888 ns), hardened once and placed four times
 include = "signoff/lane_group_4g5.limits.toml"
 name = "lane_group_4g5"
 design = "designs/lane_group_4g5.json"

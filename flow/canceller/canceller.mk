@@ -84,7 +84,7 @@ $(CANCELLER)/synth/canceller.v: $(CANCELLER)/synth.inputs
 # Top layout
 $(eval $(call canceller_stage,floorplan,$(CANCELLER)/1_floorplan.odb,$(CANCELLER)/synth/canceller.v $(CANCELLER_SDC) $(LANE_GROUP_LEF) $(LANE_GROUP_LIB)))
 $(eval $(call canceller_stage,pdn,$(CANCELLER)/2_pdn.odb,$(CANCELLER)/1_floorplan.odb))
-$(eval $(call canceller_stage,pins,$(CANCELLER)/3_pins.odb,$(CANCELLER)/2_pdn.odb $(if $(GRADE),build/canceller/final/canceller.def)))
+$(eval $(call canceller_stage,pins,$(CANCELLER)/3_pins.odb,$(CANCELLER)/2_pdn.odb flow/canceller/frozen_pins.txt))
 $(eval $(call canceller_stage,scan_swap,$(CANCELLER)/3_scan.odb,$(CANCELLER)/3_pins.odb flow/common/scan.tcl))
 $(eval $(call canceller_stage,scan_stitch,$(CANCELLER)/4_stitched.odb,$(CANCELLER)/3_scan.odb flow/common/scan.tcl $(CANCELLER_SDC) $(LANE_GROUP_LIB)))
 $(eval $(call canceller_stage,global_place,$(CANCELLER)/4_global_place.odb,$(CANCELLER)/4_stitched.odb $(CANCELLER_SDC) $(LANE_GROUP_LIB)))

@@ -1,4 +1,4 @@
-# Top pins by edge: AFE south under its partition, adapter north, AHB and scan west
+# Top pins: AFE south under its partition, the rest as frozen
 
 set build $::env(CANCELLER_BUILD)
 source flow/common/libraries.tcl
@@ -7,68 +7,43 @@ read_db $build/2_pdn.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set die_width [expr {[$die xMax] / double($dbu)}]
-set die_height [expr {[$die yMax] / double($dbu)}]
 
-# Supply straps at the north and south edges
-# The M5 straps of the grid run out to both edges, so no M5 pin may stand on
+# Supply straps at the south edge
+# The M5 straps of the grid run out to the edge, so no M5 pin may stand on
 # one or within a spacing of it. Each strap's x range, widened by 0.1 um, is
 # kept from the pins.
-set north_straps {}
 set south_straps {}
 foreach net_name {VDD VSS} {
     foreach wire [[$block findNet $net_name] getSWires] {
         foreach box [$wire getWires] {
             if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
-            set range [list [expr {[$box xMin] / double($dbu) - 0.1}] [expr {[$box xMax] / double($dbu) + 0.1}]]
-            if {[$box yMax] >= [$die yMax] - $dbu} { lappend north_straps $range }
-            if {[$box yMin] <= [$die yMin] + $dbu} { lappend south_straps $range }
+            if {[$box yMin] > [$die yMin] + $dbu} continue
+            lappend south_straps [list [expr {[$box xMin] / double($dbu) - 0.1}] [expr {[$box xMax] / double($dbu) + 0.1}]]
         }
     }
 }
-puts "[llength $north_straps] straps reach the north edge, [llength $south_straps] the south edge"
+puts "[llength $south_straps] straps reach the south edge"
 
-# A grade that keeps the released pins takes every pin's layer and shape from
-# the released top's layout, and places nothing itself
-if {[info exists frozen_pins_def]} {
-    # Signal pins of the released DEF: one port each, in orientation N
-    set channel [open $frozen_pins_def]
-    set released {}
-    set in_pins 0
-    while {[gets $channel line] >= 0} {
-        if {!$in_pins} {
-            if {[regexp {^PINS } $line]} { set in_pins 1 }
-            continue
-        }
-        if {[regexp {^END PINS} $line]} break
-        if {[regexp {^\s*- (\S+) } $line -> name]} { set current $name; continue }
-        if {[regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x1 y1 x2 y2]} {
-            set shape($current) [list $layer $x1 $y1 $x2 $y2]
-        }
-        if {[regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)} $line -> status px py orientation]} {
-            if {[info exists shape($current)] && ![dict exists $released $current]} {
-                if {$orientation ne "N"} { error "pin $current of $frozen_pins_def is in $orientation" }
-                dict set released $current [list {*}$shape($current) $px $py]
-            }
-        }
-    }
-    close $channel
-    if {!$in_pins} { error "$frozen_pins_def has no PINS section" }
-    set copied 0
-    foreach bterm [$block getBTerms] {
-        if {[$bterm getSigType] in {POWER GROUND}} continue
-        set name [$bterm getName]
-        if {![dict exists $released $name]} { error "pin $name is not in $frozen_pins_def" }
-        lassign [dict get $released $name] layer x1 y1 x2 y2 px py
-        set x [expr {($px + ($x1 + $x2) / 2.0) / $dbu}]
-        set y [expr {($py + ($y1 + $y2) / 2.0) / $dbu}]
-        place_pin -pin_name $name -layer $layer -location [list $x $y] \
-            -pin_size [list [expr {($x2 - $x1) / double($dbu)}] [expr {($y2 - $y1) / double($dbu)}]]
-        incr copied
-    }
-    puts "$copied pins placed as in $frozen_pins_def"
-    write_db $build/3_pins.odb
-    exit
+# Frozen pins
+# Chip integration places the top with its pins and bumps as released, so
+# every pin keeps the layer, place and size of the table, which was taken
+# from release 1.1's routed top. The south edge is placed below from the
+# partition pins and must come out as in the table; the north and west edges
+# were placed by the pin placer, whose result follows the netlist, so they
+# are read from the table.
+set frozen_pins_file flow/canceller/frozen_pins.txt
+if {[info exists ::env(FROZEN_PINS_FILE)]} { set frozen_pins_file $::env(FROZEN_PINS_FILE) }
+set frozen {}
+set channel [open $frozen_pins_file]
+while {[gets $channel line] >= 0} {
+    if {[string match #* $line] || $line eq ""} continue
+    lassign $line name layer x1 y1 x2 y2 px py
+    dict set frozen $name [list $layer $x1 $y1 $x2 $y2 $px $py]
+}
+close $channel
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {![dict exists $frozen [$bterm getName]]} { error "pin [$bterm getName] is not in $frozen_pins_file" }
 }
 
 # South edge, AFE
@@ -127,32 +102,37 @@ set middle [expr {round(($middle - 0.012) / 0.048) * 0.048 + 0.012}]
 place_pin -pin_name link_clk -layer M5 -location [list [free_south_x $middle 0.024] 0.15] -pin_size {0.024 0.3}
 place_pin -pin_name link_rst_n -layer M5 -location [list [free_south_x [expr {$middle - 1.92}] 0.024] 0.15] -pin_size {0.024 0.3}
 
-# North edge, adapter
-# Centred over the partition row, above the encoder and the deskew.
-set adapter_pins {}
-foreach bterm [$block getBTerms] {
-    if {[string match adapter_* [$bterm getName]]} { lappend adapter_pins [$bterm getName] }
-}
-set_io_pin_constraint -pin_names $adapter_pins \
-    -region [format "top:%.3f-%.3f" [expr {$die_width / 4}] [expr {3 * $die_width / 4}]]
-
-# West edge, AHB-Lite and scan
-# The north band only, beside the fabric logic and the capture memories: the
-# AHB port and fabric clock and reset in its upper part, the scan chains below.
-set row_top [expr {[$west_box yMax] / double($dbu)}]
-set split [expr {$row_top + ($die_height - $row_top) / 3}]
-set ahb_pins {fabric_clk fabric_rst_n}
-set scan_pins {}
+# North and west edges, from the table
+set copied 0
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
-    if {[string match ahb_* $name]} { lappend ahb_pins $name }
-    if {[string match scan_* $name]} { lappend scan_pins $name }
+    if {[$bterm getSigType] in {POWER GROUND} || [string match afe_* $name] || $name in {link_clk link_rst_n}} continue
+    lassign [dict get $frozen $name] layer x1 y1 x2 y2 px py
+    place_pin -pin_name $name -layer $layer -location [list [expr {$px + ($x1 + $x2) / 2.0}] [expr {$py + ($y1 + $y2) / 2.0}]] \
+        -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+    incr copied
 }
-set_io_pin_constraint -pin_names $ahb_pins -region [format "left:%.3f-%.3f" $split [expr {$die_height - 2}]]
-set_io_pin_constraint -pin_names $scan_pins -region [format "left:%.3f-%.3f" [expr {$row_top + 2}] $split]
+puts "$copied north and west pins placed from $frozen_pins_file"
 
-set excluded {}
-foreach range $north_straps { lappend excluded -exclude [format "top:%.3f-%.3f" {*}$range] }
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 {*}$excluded
+# Every pin as in the table
+set differ 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    lassign [dict get $frozen $name] layer x1 y1 x2 y2 px py
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set placed [list [[$box getTechLayer] getName] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    set wanted [list $layer [expr {$px + $x1}] [expr {$py + $y1}] [expr {$px + $x2}] [expr {$py + $y2}]]
+    set same [expr {[lindex $placed 0] eq $layer}]
+    foreach got [lrange $placed 1 end] want [lrange $wanted 1 end] {
+        if {abs($got - $want) > 0.0005} { set same 0 }
+    }
+    if {!$same} {
+        if {[incr differ] <= 5} { puts "pin $name placed at $placed, frozen at $wanted" }
+    }
+}
+if {$differ} { error "$differ pins differ from $frozen_pins_file" }
+puts "every pin as in $frozen_pins_file"
 
 write_db $build/3_pins.odb

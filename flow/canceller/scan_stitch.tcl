@@ -8,6 +8,12 @@ set_thread_count $::env(THREADS)
 read_kit_liberty SS [list $::env(LANE_GROUP_LIB)]
 read_db $build/3_scan.odb
 set ::scan_enable_free 1
+
+# No chain ends on a flop without a reset. A stitch by place can end one on
+# u_readback_crossing.request_pair, which no reset clears (review E1), and the
+# four-state check of the final netlist then sees X on its scan_out after
+# reset in functional mode.
+set ::scan_end_on_reset 1
 read_sdc $::env(CANCELLER_SDC)
 source $platform_dir/setRC.tcl
 

@@ -9,14 +9,18 @@ set threads 6
 if {[info exists ::env(THREADS)]} { set threads $::env(THREADS) }
 
 # Floorplan
-# The outline is computed at the floorplan from the synthesized netlist: cells,
-# scan swap growth, memories and taps over the target utilization, at 1:1.5
-# (width to height) for the die. The derivation is in the plan's floorplan section.
+# The outline was derived from the first full-size netlist: cells, scan swap
+# growth, memories and taps over the target utilization, at 1:1.5 (width to
+# height) for the die (plan, floorplan section). The top's pitch, pins and
+# bumps follow from it, so the core now stands as derived, 2,055 sites by 621
+# rows, and the floorplan reports the utilization at that core.
 set site asap7sc7p5t
 set core_space {1.08 1.08 1.08 1.08}
 set outline_aspect 1.5
 set target_utilization 52.0
 set utilization_tolerance 3.0
+set fixed_core_sites 2055
+set fixed_core_rows 621
 
 # Macros
 # Both window memories stand flush with the east core edge, stacked from the

@@ -38,10 +38,9 @@ foreach inst [$block getInsts] {
     incr scan_flops
 }
 
-# Core for the target utilization at 1:1.5
-# The die keeps the core margin on every side, so for a core of width w the
-# height is aspect * (w + 2 margin) - 2 margin. Taps depend on the outline,
-# so the size is solved again until the row and site counts settle.
+# Core as derived for the first full-size netlist (config.tcl), so the
+# utilization at it is a measured figure. An end cap stands at each row end
+# and a tap every two tap distances, offset by one distance on alternate rows.
 foreach library [$db getLibs] {
     set site_master [$library findSite $site]
     if {$site_master ne "NULL"} break
@@ -49,36 +48,11 @@ foreach library [$db getLibs] {
 set site_width [ord::dbu_to_microns [$site_master getWidth]]
 set row_height [ord::dbu_to_microns [$site_master getHeight]]
 set margin [lindex $core_space 0]
-set tap [$db findMaster $tap_master]
-set tap_area [master_area $tap]
-set core_rows 0
-set core_sites 0
-set tap_count 0
-for {set pass 0} {$pass < 10} {incr pass} {
-    set needed [expr {$cell_area + $scan_growth + $macro_area + $tap_count * $tap_area}]
-    set core_area [expr {$needed / ($target_utilization / 100.0)}]
-    set a $outline_aspect
-    set b [expr {2.0 * $margin * ($outline_aspect - 1.0)}]
-    set width [expr {(-$b + sqrt($b * $b + 4.0 * $a * $core_area)) / (2.0 * $a)}]
-    set height [expr {$core_area / $width}]
-    set sites [expr {int(round($width / $site_width))}]
-    set rows [expr {int(round($height / $row_height))}]
-    # An end cap at each row end and a tap every two tap distances, offset
-    # by one distance on alternate rows
-    set tap_count [expr {$rows * (2 + int(floor($sites * $site_width / (2.0 * $tap_distance))))}]
-    if {$sites == $core_sites && $rows == $core_rows} break
-    set core_sites $sites
-    set core_rows $rows
-}
-
-# A grade whose core is fixed takes it as given; the utilization at that core
-# is then a measured figure
-if {[info exists fixed_core_sites]} {
-    set core_sites $fixed_core_sites
-    set core_rows $fixed_core_rows
-    set tap_count [expr {$core_rows * (2 + int(floor($core_sites * $site_width / (2.0 * $tap_distance))))}]
-    set needed [expr {$cell_area + $scan_growth + $macro_area + $tap_count * $tap_area}]
-}
+set tap_area [master_area [$db findMaster $tap_master]]
+set core_sites $fixed_core_sites
+set core_rows $fixed_core_rows
+set tap_count [expr {$core_rows * (2 + int(floor($core_sites * $site_width / (2.0 * $tap_distance))))}]
+set needed [expr {$cell_area + $scan_growth + $macro_area + $tap_count * $tap_area}]
 set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
 file mkdir $build_dir/reports
@@ -88,11 +62,8 @@ puts $outline_report [format "scan swap growth      %6d  %9.1f um2" $scan_flops 
 puts $outline_report [format "memories                     %9.1f um2" $macro_area]
 puts $outline_report [format "taps, estimate        %6d  %9.1f um2" $tap_count [expr {$tap_count * $tap_area}]]
 puts $outline_report [format "total                        %9.1f um2" $needed]
-if {[info exists fixed_core_sites]} {
-    puts $outline_report [format "core fixed, utilization   %6.1f%%" [expr {100.0 * $needed / ($core_sites * $site_width * $core_rows * $row_height)}]]
-} else {
-    puts $outline_report [format "core at %.0f%%                 %9.1f um2" $target_utilization [expr {$needed / ($target_utilization / 100.0)}]]
-}
+puts $outline_report [format "core fixed, utilization   %6.1f%%" [expr {100.0 * $needed / ($core_sites * $site_width * $core_rows * $row_height)}]]
+puts $outline_report [format "core at %.0f%% would be       %9.1f um2" $target_utilization [expr {$needed / ($target_utilization / 100.0)}]]
 puts $outline_report [format "core %d sites x %d rows, %.3f x %.3f um, %.1f um2" \
     $core_sites $core_rows $core_width $core_height [expr {$core_width * $core_height}]]
 puts $outline_report [format "die %.3f x %.3f um, 1:%.3f" [expr {$core_width + 2 * $margin}] \

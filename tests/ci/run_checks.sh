@@ -42,31 +42,35 @@ lane_group_job=$!
 functional canceller &
 canceller_job=$!
 
-# the first leak at setting 15 takes several minutes of simulation, so its
-# runs, and the same run on the faulty copy, go on in the background; their
-# logs are named apart from the steps' own, which the waits write
-make bench-leak15 > "$out/bench_leak15.run.log" 2>&1 &
-leak15_job=$!
+# the bench's long runs take several minutes of simulation, so they go on in
+# the background, one after another in one bench folder, and the first leak
+# at setting 15 on the faulty copy beside them; their logs are named apart
+# from the steps' own, which the waits write
+( status=0
+  for target in bench-leak15 bench-saturation bench-repairs; do
+    echo "bench: $target"
+    make "$target" || { echo "bench: $target FAILED"; status=1; }
+  done
+  exit $status ) > "$out/bench_long.run.log" 2>&1 &
+bench_long_job=$!
 make bench-leak15-fault > "$out/bench_leak15_fault.run.log" 2>&1 &
 leak15_fault_job=$!
 
-# the ECO'd top of release 1.1 on its patched copy of the sources
-step sources_eco1 make eco1-sources
-functional canceller_eco1 &
-canceller_eco1_job=$!
-
-# the 4.5 GBd grade: the same RTL and bench as releases 1.0 (partition) and
-# 1.1 (top) at 0.888 ns, so coverage and mutants run once, on the releases
+# the 4.5 GBd grade: the same RTL and bench at 0.888 ns, so coverage and
+# mutants run once, at 4.25 GBd
 functional lane_group_4g5 lock,design,bench &
 lane_group_4g5_job=$!
 functional canceller_4g5 lock,design,bench &
 canceller_4g5_job=$!
 
-# bit-true cross-check of the partition against the reference model
+# bit-true cross-check of the partition against the reference model, and the
+# model's clean-channel rule
 step xcheck make -f tests/xcheck/xcheck.mk xcheck
+step clean_channel_model make -f tests/xcheck/xcheck.mk clean-channel-model
 
 # partition flow through global placement, its equivalence and floorplan targets
 step flow_lane_group make ci-flow
+step flow_lane_group_negative make ci-flow-negative
 step equivalence_lane_group make equivalence-lane_group
 step floorplan_lane_group make check-floorplan
 step floorplan_negative make check-floorplan-negative
@@ -96,11 +100,6 @@ step early_canceller_4g5 signoff run signoff/canceller_4g5.toml --early build/ca
 # four-state reset of the whole design from all X, and its fault cases
 step reset_four_state make reset-xcheck
 step reset_four_state_negative make reset-xcheck-negative
-step reset_four_state_eco1 make reset-xcheck RESET_DESIGN=designs/canceller_eco1.json RESET_BUILD=build/canceller_eco1/reset
-step bench_saturation_eco1 make eco1-bench-saturation
-make eco1-bench-leak15 > "$out/bench_leak15_eco1.run.log" 2>&1 &
-leak15_eco1_job=$!
-step handoff_same_cases make handoff-same-cases
 
 # proofs for the top's surviving mutants, and their negative cases
 step proof_leak_counter make proof-leak-counter
@@ -112,19 +111,15 @@ step proof_capture_wire_negative make proof-capture-wire-negative
 step proof_capture_wire_clocks make proof-capture-wire-clocks
 step capture_wire_bus make capture-wire-bus
 
-step bench_leak15 wait "$leak15_job"
-tail -n 4 "$out/bench_leak15.run.log"
+step bench_long wait "$bench_long_job"
+grep -E '^(bench:|passed|failed|[0-9]+ passed)' "$out/bench_long.run.log"
 step bench_leak15_fault wait "$leak15_fault_job"
 tail -n 2 "$out/bench_leak15_fault.run.log"
-step bench_leak15_eco1 wait "$leak15_eco1_job"
-tail -n 4 "$out/bench_leak15_eco1.run.log"
 
 step signoff_lane_group wait "$lane_group_job"
 tail -n 20 "$out/functional_lane_group.log"
 step signoff_canceller wait "$canceller_job"
 tail -n 20 "$out/functional_canceller.log"
-step signoff_canceller_eco1 wait "$canceller_eco1_job"
-tail -n 20 "$out/functional_canceller_eco1.log"
 step signoff_lane_group_4g5 wait "$lane_group_4g5_job"
 tail -n 20 "$out/functional_lane_group_4g5.log"
 step signoff_canceller_4g5 wait "$canceller_4g5_job"

@@ -1,4 +1,4 @@
-# The first leak at setting 15 (run test=leak15), on both releases' benches
+# The first leak at setting 15 (run test=leak15)
 #
 # The leak comes about 4.2 million cycles after a link reset, several minutes
 # of simulation, so the run stays outside the sign-off's twelve, as the
@@ -7,14 +7,10 @@
 LEAK15_RUN := +test=leak15 +seed=13
 LEAK15_FAULT := build/mutants/leak15
 
-.PHONY: bench-leak15 eco1-bench-leak15 bench-leak15-fault
+.PHONY: bench-leak15 bench-leak15-fault
 
 bench-leak15:
 	$(MAKE) --no-print-directory -f tb/bench.mk bench-run BENCH_DIR=build/bench RUNS='$(LEAK15_RUN)'
-
-eco1-bench-leak15: $(ECO1)/src/applied
-	$(MAKE) --no-print-directory -f tb/bench.mk bench-run BENCH_DESIGN=designs/canceller_eco1.json \
-	    BENCH_DIR=$(ECO1)/bench RUNS='$(LEAK15_RUN)'
 
 # The same run on a copy of the sources with the mutant's fault in group 2
 # must fail, on group 2's taps alone.
