@@ -126,8 +126,17 @@ first estimate of 29,000 cells a partition was low: the partition
 synthesizes to 56,101 cells at 3 and 68,486 at 4 (see "Size and power by
 unit"). At 3 the partition has 104 taps, 26 a wire.
 
-The residual is ``r_w[N] = sat8(sample_w[N] - R_w[N])``, saturated to the
-signed range -128 to 127. Samples are 6-bit two's complement.
+The coefficients, and with them the products and ``R``, are in eighths of a
+sample LSB (see "Sign-sign LMS"). The adder tree adds eight times the sample
+and the negated products, adds half an LSB and drops the three fraction bits,
+so the residual is
+
+.. code-block:: text
+
+   r_w[N] = sat8(floor((8 * sample_w[N] - R_w[N] + 4) / 8))
+
+where ``sat8`` saturates to the signed range -128 to 127. Only the sum is
+rounded, never a coefficient. Samples are 6-bit two's complement.
 
 The echo bulk delay ``D`` (``cfg_echo_delay``, 6 bits) has the legal range 8
 to 63. A programmed value below 8 acts as 8. The AFE round trip that the
@@ -169,8 +178,8 @@ updates fall 6 to 9 cycles after the change. The window's taps are therefore
 not updated for 10 cycles after the change. The dense taps keep learning, and
 the reference model follows the row pipeline exactly.
 
-Rows that have not been written since reset read as the symbol ``00``, like
-the symbol history. The read path runs while a window is disabled, so its
+Rows that have not been written since reset read as the symbol ``00`` on
+every wire. The read path runs while a window is disabled, so its
 products are exact from the first enabled cycle.
 
 Pipeline
@@ -194,7 +203,7 @@ t+8     coefficient register ``c`` updated
 t+9     coefficient pair ``c``, ``3c`` updated
 ======= ===================================================================
 
-Registering the 512 products would cost about 5,600 flops, so the products
+Registering the 512 products would cost about 7,200 flops, so the products
 are formed at the start of the first carry-save stage from registered
 selects and the coefficient pair.
 
@@ -217,11 +226,21 @@ details are fixed.
   cycle ``t`` is held by its port register in cycle ``t + 1``, and all
   configuration below means the port register's value.
 - The first cycle in which the partition's reset synchronizer output is high
-  is the first cycle out of reset. Every register holds its reset value then,
-  and every reset value in the partition is zero. The symbol history therefore
-  starts full of the symbol ``00`` (level +1), and the error sign register
-  holds +1, so the first update adds 4 steps to every own-wire dense tap of a
-  wire that is not frozen.
+  is the first cycle out of reset. Every register holds its reset value then.
+  The symbol port and output registers, the history and its delayed and sign
+  rows reset to the codeword of data ``000`` on the own wires (symbols ``01``,
+  ``10``, ``10``, ``10`` on wires 0 to 3, for levels +3, -1, -1, -1, so the
+  byte 0xA9 in each UI) and to ``00`` on the two neighbour wires, so
+  ``afe_tx_symbol`` carries a codeword in every cycle, in link reset too.
+  Every other reset value in the partition is zero. The error sign register
+  therefore holds +1, so the first update adds 4 steps to the own-wire dense
+  taps of aggressor 0 and takes 4 steps from those of aggressors 1 to 3, on
+  every wire that is not frozen.
+- The trees' stage registers reset to zero, which their offset operands read
+  as a large negative difference. The residual register therefore holds -128
+  on every wire and UI in the third cycle out of reset, and the error sign
+  register holds -1 on every wire and UI in the fifth. The decision from those
+  residuals is ``000``, as from the reset values.
 - The leak counter holds 0 in the first cycle out of reset and counts up by one
   a cycle, wrapping at 2^22. An update from cycle ``t`` to ``t + 1`` is a leak
   update when ``cfg_leak`` is not 0 and the low ``cfg_leak + 7`` bits of the
@@ -257,8 +276,13 @@ Sign-sign LMS
 -------------
 
 Each tap has an 18-bit two's complement accumulator ``acc``. Its coefficient
-is ``acc[17:10]``, a signed 8-bit value in sample LSB. In every cycle in which
-the tap is updated,
+is ``acc[17:7]``, a signed 11-bit value in eighths of a sample LSB. The three
+fraction bits reach the replica because the taps never stand still.
+Sign-sign updates move every accumulator in every cycle, and the common value
+of a victim's four own-wire taps at one delay, which the error cannot see
+(see the leak below), wanders over several LSB. Coefficients cut to whole LSB
+would each cross an LSB step at its own time and put 1 to 3 LSB of error into
+the replica. In every cycle in which the tap is updated,
 
 .. code-block:: text
 
@@ -278,7 +302,7 @@ off. The leak exists because the four levels of an ENRZ codeword sum to zero:
 a value added to a victim's four own-wire taps at one delay leaves the
 replica unchanged, so the error cannot correct it, and the symbol signs keep
 moving that common value as a random walk. Without leak or saturation such a
-tap wraps after about 6.7e7 cycles at a step of 4. The reference model shows
+tap wraps after about 6.5e7 cycles at a step of 4. The reference model shows
 the leak holding a common offset of 2^16 on four taps down to the noise
 floor (``tests/cases/``).
 

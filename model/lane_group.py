@@ -6,7 +6,6 @@ from . import enrz
 
 ACC_MIN = -(1 << 17)
 ACC_MAX = (1 << 17) - 1
-COEF_SHIFT = 10
 LEAK_COUNTER_MODULUS = 1 << 22
 MIN_ECHO_DELAY = 8
 MIN_FLOAT_DELAY = 20
@@ -14,6 +13,10 @@ HOLD_CYCLES = 10
 DENSE_TAPS = 3
 RESIDUAL_MIN = -128
 RESIDUAL_MAX = 127
+
+# Coefficients are acc[17:7], in eighths of a sample LSB
+COEF_SHIFT = 7
+FRACTION_BITS = 3
 
 # Ring sizes in UI, larger than the deepest look-back
 HISTORY_UI = 256
@@ -23,6 +26,9 @@ LEVEL = np.array(enrz.SYMBOL_LEVEL, dtype=np.int64)
 SIGN = np.array(enrz.SYMBOL_SIGN, dtype=np.int64)
 WIRE_SIGNS = np.array(enrz.WIRE_SIGNS, dtype=np.int64)
 SUBCHANNEL_SIGNS = np.array(enrz.SUBCHANNEL_SIGNS, dtype=np.int64)
+
+# Symbol registers reset to the codeword of data 000 on the own wires and 00 on the neighbours
+RESET_SYMBOLS = np.array(list(enrz.encode_symbols(0)) + [0, 0], dtype=np.int64)
 
 CONFIG_PORTS = (
     "cfg_step",
@@ -102,17 +108,19 @@ class LaneGroup:
         self._reset_registers()
         self.since_reset = None
 
-    # Every register resets to zero, so the error sign register holds e = +1
-    # and the symbol copies for the update hold 00. The update from the first
-    # cycle out of reset therefore adds 4 to every own-wire dense tap, because
-    # freeze and step are still at their reset value of 0.
+    # Every register but those of the symbols resets to zero, so the error
+    # sign register holds e = +1, while the symbol copies for the update hold
+    # the codeword of data 000 (levels +3, -1, -1, -1). The update from the
+    # first cycle out of reset therefore adds 4 to the dense taps of aggressor 0
+    # and takes 4 from those of aggressors 1 to 3, because freeze and step are
+    # still at their reset value of 0.
 
     def _reset_registers(self):
         dense_taps = self.dense_taps
         self.sample = np.zeros((4, 4), dtype=np.int64)
-        self.symbol_port = np.zeros((4, 6), dtype=np.int64)
-        self.symbol_out = np.zeros((4, 6), dtype=np.int64)
-        self.history = np.zeros((HISTORY_UI, 6), dtype=np.int64)
+        self.symbol_port = np.tile(RESET_SYMBOLS, (4, 1))
+        self.symbol_out = np.tile(RESET_SYMBOLS, (4, 1))
+        self.history = np.tile(RESET_SYMBOLS, (HISTORY_UI, 1))
         self.cfg = {name: 0 for name in CONFIG_PORTS}
         self.coef_index = 0
 
@@ -131,12 +139,12 @@ class LaneGroup:
         self.capture_data = 0
         self.coef_value = 0
 
-    def _reset_record(self):
+    def _reset_record(self, residual=0):
         return Record(
             sample=np.zeros((4, 4), dtype=np.int64),
-            residual=np.zeros((4, 4), dtype=np.int64),
+            residual=np.full((4, 4), residual, dtype=np.int64),
             bits=np.zeros(4, dtype=np.int64),
-            dense_sign=np.ones((4, 6, self.dense_taps), dtype=np.int64),
+            dense_sign=np.tile(SIGN[RESET_SYMBOLS][None, :, None], (4, 1, self.dense_taps)),
             float_sign=np.ones((2, 4, 4, 4), dtype=np.int64),
         )
 
@@ -182,6 +190,12 @@ class LaneGroup:
         else:
             self._reset_registers()
             self.since_reset = 0 if self.sync_stage2 else None
+            if self.sync_stage2:
+                # The trees' stage registers reset to zero, which their offset
+                # operands read as a large negative difference, so the residual
+                # register holds -128 in the third cycle out of reset. It stands
+                # for the samples of two cycles before the first one.
+                self.records[self.cycle - 1] = self._reset_record(RESIDUAL_MIN)
         self.cycle += 1
 
     # One rising edge out of reset
@@ -209,7 +223,9 @@ class LaneGroup:
                 levels = LEVEL[float_symbols[window]]
                 replica += np.einsum("wk,uwk->uw", self.coef_float[:, window, :], levels)
 
-        residual = np.minimum(np.maximum(self.sample - replica, RESIDUAL_MIN), RESIDUAL_MAX)
+        # The replica is in 1/8 LSB, and the difference is rounded to whole LSB
+        difference = (self.sample << FRACTION_BITS) - replica + (1 << (FRACTION_BITS - 1))
+        residual = np.minimum(np.maximum(difference >> FRACTION_BITS, RESIDUAL_MIN), RESIDUAL_MAX)
         subchannel = residual @ SUBCHANNEL_SIGNS.T
         bits = ((subchannel < 0).astype(np.int64) << np.arange(3)[None, :]).sum(axis=1)
         return Record(

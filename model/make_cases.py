@@ -7,7 +7,7 @@ import numpy as np
 
 from . import enrz
 from .channel import Channel, crosstalk, dense_echo, reflection
-from .lane_group import LaneGroup
+from .lane_group import DENSE_TAPS, LaneGroup
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASE_DIR = os.path.join(REPOSITORY, "tests", "cases")
@@ -33,8 +33,9 @@ STIMULUS_FIELDS = (
     ("coef_index", 2),
 )
 EXPECT_FIELDS = (
-    ("check", 1),
+    ("check", 2),
     ("since_reset", 4),
+    ("far_data", 3),
     ("rx_data", 3),
     ("capture_data", 15),
     ("afe_tx_symbol", 8),
@@ -46,6 +47,7 @@ CHECK_RX = 1
 CHECK_CAPTURE = 2
 CHECK_AFE = 4
 CHECK_COEF = 8
+CHECK_FAR = 16
 
 # First cycle, counted from the first cycle out of reset, at which each
 # output carries values that the specification fixes
@@ -77,6 +79,7 @@ BASE_CONFIG = {
 
 FAR_LEVEL = 4
 NOISE = 0.25
+CLEAN_NOISE = 0.5
 SELF_ECHO = (2.0, 1.0, -0.5, 0.25)
 CROSS_ECHO = (0.5, 0.25)
 NEXT_ADJACENT = (1.0, 0.5)
@@ -102,10 +105,12 @@ class Segment:
     event at time t changes the input at t - 1, so the port register holds
     the new value from t on. A constant span (first, last) holds the own
     wires at one codeword in the symbol output register over those cycles.
+    Every tap stays frozen until time `unfreeze`. From time `judge_from` on,
+    rx_data is also held to the far end's words.
     """
 
     def __init__(self, name, cycles, channel, config=None, events=(), readback="taps",
-                 constant=(), seed=1, report=None):
+                 constant=(), seed=1, report=None, unfreeze=UNFREEZE_CYCLE, judge_from=None):
         self.name = name
         self.cycles = cycles
         self.channel = channel
@@ -115,13 +120,15 @@ class Segment:
         self.constant = list(constant)
         self.seed = seed
         self.report = report
+        self.unfreeze = unfreeze
+        self.judge_from = judge_from
 
     def config_at(self, time):
         config = dict(self.config)
         for event_time, changes in self.events:
             if event_time - 1 <= time:
                 config.update(changes)
-        if time < UNFREEZE_CYCLE - 1:
+        if time < self.unfreeze - 1:
             config["cfg_freeze"] = 0xF
         return config
 
@@ -137,6 +144,8 @@ class Trace:
     def __init__(self):
         self.decision_errors = []
         self.clipped = 0
+        self.judged = 0
+        self.wrong_codewords = 0
 
 
 def run_segment(model, segment, stimulus, expected):
@@ -171,7 +180,17 @@ def run_segment(model, segment, stimulus, expected):
             check |= CHECK_COEF if since >= FIRST_COEF else 0
             check |= CHECK_RX if since >= FIRST_RX else 0
             check |= CHECK_CAPTURE if since >= FIRST_CAPTURE else 0
-        record = dict(outputs, check=check, since_reset=0xFFFF if since is None else since)
+
+        # rx_data of the judged cycles must be the far end's word, whatever the model decided
+        far_data = 0
+        if segment.judge_from is not None and since is not None and since >= segment.judge_from:
+            check |= CHECK_FAR
+            far_data = channel.far_words[offset - 7]
+            trace.judged += 4
+            trace.wrong_codewords += sum(
+                (far_data >> (3 * ui)) & 7 != (outputs["rx_data"] >> (3 * ui)) & 7 for ui in range(4))
+        record = dict(outputs, check=check, since_reset=0xFFFF if since is None else since,
+                      far_data=far_data)
         expected.append(record)
 
         # Decisions against the far-end data of seven cycles before
@@ -193,6 +212,8 @@ def print_figures(model, segment, trace):
     errors = trace.decision_errors[-512:]
     print("  %-28s bit errors in last %d cycles: %d of %d, samples clipped %.4f"
           % (segment.name, len(errors), sum(errors), 12 * len(errors), trace.clipped))
+    if trace.judged:
+        print("    wrong codewords against the far end: %d of %d judged" % (trace.wrong_codewords, trace.judged))
     if segment.report:
         segment.report(model)
 
@@ -360,6 +381,16 @@ def coef_readback():
                     seed=610, report=report_common(1))]
 
 
+def clean_channel():
+    """Far-end data alone under the reset configuration, which leaks at 6 and freezes nothing.
+
+    The samples slice without error, so rx_data must equal the far end's words.
+    """
+    channel = Channel(16, (), FAR_LEVEL, CLEAN_NOISE, seed=880)
+    config = {"cfg_leak": 6}
+    return [Segment("clean channel", 32000, channel, config, unfreeze=0, judge_from=2000, seed=890)]
+
+
 CASES = (
     ("float_sweep", float_sweep),
     ("dense_rt13", lambda: dense_case(13, 700)),
@@ -368,6 +399,7 @@ CASES = (
     ("leak_saturate", leak_saturate),
     ("mid_run_controls", mid_run_controls),
     ("coef_readback", coef_readback),
+    ("clean_channel", clean_channel),
 )
 
 
@@ -377,13 +409,13 @@ def hex_line(values, fields):
     return "_".join("%0*x" % (digits, values[name]) for name, digits in fields)
 
 
-def write_case(name, stimulus, expected):
-    with open(os.path.join(CASE_DIR, name + ".stim.hex"), "w") as handle:
+def write_case(directory, name, stimulus, expected):
+    with open(os.path.join(directory, name + ".stim.hex"), "w") as handle:
         handle.write(HEADER + "\n")
         handle.write("// " + " ".join("%s:%d" % field for field in STIMULUS_FIELDS) + "\n")
         for values in stimulus:
             handle.write(hex_line(values, STIMULUS_FIELDS) + "\n")
-    with open(os.path.join(CASE_DIR, name + ".expect.hex"), "w") as handle:
+    with open(os.path.join(directory, name + ".expect.hex"), "w") as handle:
         handle.write(HEADER + "\n")
         handle.write("// " + " ".join("%s:%d" % field for field in EXPECT_FIELDS) + "\n")
         for values in expected:
@@ -393,25 +425,27 @@ def write_case(name, stimulus, expected):
 def main():
     parser = argparse.ArgumentParser(description="Write the lane_group cross-check cases.")
     parser.add_argument("--only", nargs="*", help="case names to write")
+    parser.add_argument("--dense-taps", type=int, default=DENSE_TAPS, help="DENSE_TAPS of the partition")
+    parser.add_argument("--directory", default=CASE_DIR, help="folder for the cases and their list")
     arguments = parser.parse_args()
 
-    os.makedirs(CASE_DIR, exist_ok=True)
+    os.makedirs(arguments.directory, exist_ok=True)
     lengths = []
     for name, build in CASES:
         if arguments.only and name not in arguments.only:
             continue
         print(name)
-        model = LaneGroup()
+        model = LaneGroup(arguments.dense_taps)
         stimulus = []
         expected = []
         for segment in build():
             trace = run_segment(model, segment, stimulus, expected)
             print_figures(model, segment, trace)
-        write_case(name, stimulus, expected)
+        write_case(arguments.directory, name, stimulus, expected)
         lengths.append((name, len(stimulus)))
 
     if not arguments.only:
-        with open(os.path.join(CASE_DIR, MANIFEST), "w") as handle:
+        with open(os.path.join(arguments.directory, MANIFEST), "w") as handle:
             handle.write(HEADER + "\n")
             for name, length in lengths:
                 handle.write("%s %d\n" % (name, length))

@@ -190,7 +190,7 @@ module lane_group #(
   );
 
   // replica, residual, slicer and taps
-  logic [3:0][TAPS-1:0][17:0] coef_pair;
+  logic [3:0][TAPS-1:0][23:0] coef_pair;
   logic [3:0][TAPS-1:0][17:0] accumulator;
   logic [3:0][3:0][7:0]       residual;
   logic [3:0][3:0][7:0]       residual_held;

@@ -14,7 +14,7 @@ module lms_tap (
   input  logic        leak,
   input  logic [15:0] step_onehot,
   output logic [17:0] accumulator,
-  output logic [17:0] coef_pair
+  output logic [23:0] coef_pair
 );
 
   // sum of the sign products
@@ -108,19 +108,20 @@ module lms_tap (
     end
   end
 
-  // Coefficient c a cycle after the accumulator, and c with 3c a cycle later for the
-  // products, which are formed in the cycle after their samples.
-  logic [7:0] coef;
-  logic [9:0] triple;
+  // Coefficient c, in eighths of a sample LSB, a cycle after the accumulator, and c
+  // with 3c a cycle later for the products, which are formed in the cycle after their
+  // samples.
+  logic [10:0] coef;
+  logic [12:0] triple;
 
-  assign triple = {{2{coef[7]}}, coef} + {coef[7], coef, 1'b0};
+  assign triple = {{2{coef[10]}}, coef} + {coef[10], coef, 1'b0};
 
   always_ff @(posedge clk) begin
     if (reset) begin
       coef      <= '0;
       coef_pair <= '0;
     end else begin
-      coef      <= accumulator[17:10];
+      coef      <= accumulator[17:7];
       coef_pair <= {triple, coef};
     end
   end

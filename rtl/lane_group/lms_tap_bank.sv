@@ -15,7 +15,7 @@ module lms_tap_bank #(
   input  logic [1:0][6:0]       window_sign,
   input  logic                  leak,
   input  logic [15:0]           step_onehot,
-  output logic [TAPS-1:0][17:0] coef_pair,
+  output logic [TAPS-1:0][23:0] coef_pair,
   output logic [TAPS-1:0][17:0] accumulator
 );
 

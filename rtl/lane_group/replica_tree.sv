@@ -1,14 +1,15 @@
 // Replica adder tree of one wire and one UI.
-// The tree adds the sample and the negated product of every tap and saturates the
-// difference to the 8-bit residual. A product is c or 3c, inverted for a positive
-// symbol, with its +1 in the free low bit of a carry vector. Four compressor levels sit
-// in the first cycle, the rest in the second, and the final add in the third.
+// The tree adds the sample and the negated product of every tap in eighths of a sample
+// LSB, rounds the difference to whole LSB and saturates it to the 8-bit residual. A
+// product is c or 3c, inverted for a positive symbol, with its +1 in the free low bit of
+// a carry vector. Four compressor levels sit in the first cycle, the rest in the second,
+// and the final add in the third.
 module replica_tree #(
   parameter int TAPS = 32
 ) (
   input  logic                  clk,
   input  logic                  reset,
-  input  logic [TAPS-1:0][17:0] coef_pair,
+  input  logic [TAPS-1:0][23:0] coef_pair,
   input  logic [TAPS-1:0][2:0]  tap_select,
   input  logic [5:0]            sample,
   output logic [7:0]            residual
@@ -56,8 +57,8 @@ module replica_tree #(
     return bits;
   endfunction
 
-  localparam int PRODUCT_WIDTH = 10;
-  localparam int SAMPLE_WIDTH  = 6;
+  localparam int PRODUCT_WIDTH = 13;
+  localparam int SAMPLE_WIDTH  = 9;
   localparam int FIRST_LAYERS  = 4;
   localparam int OPERANDS      = TAPS + 1;
 
@@ -85,11 +86,12 @@ module replica_tree #(
     middle = first + second + third - widest - ((first < second) ? ((first < third) ? first : third) : ((second < third) ? second : third));
     return (index < groups) ? widest : middle + 1;
   endfunction
-  localparam int WIDTH         = bits_for(TAPS * 384 + 32) + 1;
+  localparam int WIDTH         = bits_for(TAPS * 3072 + 256) + 1;
 
-  // Operands carry an inverted top bit instead of a sign extension, which adds 2^9 to
-  // each product and 2^5 to the sample. This constant takes the sum of those back.
-  localparam logic [WIDTH-1:0] OFFSET = WIDTH'((1 << WIDTH) - TAPS * 512 - 32);
+  // Operands carry an inverted top bit instead of a sign extension, which adds 2^12 to
+  // each product and 2^8 to the sample. This constant takes the sum of those back and
+  // adds half an LSB, so that dropping the three fraction bits rounds the difference.
+  localparam logic [WIDTH-1:0] OFFSET = WIDTH'((1 << WIDTH) - TAPS * 4096 - 256 + 4);
 
   localparam int HELD_COUNT    = reduced_count(OPERANDS, FIRST_LAYERS);
   localparam int FIRST_GROUPS  = groups_used(OPERANDS, FIRST_LAYERS);
@@ -103,21 +105,22 @@ module replica_tree #(
 
   // partial products
   for (genvar tap = 0; tap < TAPS; tap++) begin : g_product
-    logic [9:0] single;
-    logic [9:0] triple;
-    logic [9:0] magnitude;
-    logic [9:0] ones;
+    logic [12:0] single;
+    logic [12:0] triple;
+    logic [12:0] magnitude;
+    logic [12:0] ones;
 
-    assign single    = {{2{coef_pair[tap][7]}}, coef_pair[tap][7:0]};
-    assign triple    = coef_pair[tap][17:8];
-    assign magnitude = ({10{tap_select[tap][1]}} & triple) | ({10{tap_select[tap][0]}} & single);
-    assign ones      = magnitude ^ {10{tap_select[tap][2]}};
+    assign single    = {{2{coef_pair[tap][10]}}, coef_pair[tap][10:0]};
+    assign triple    = coef_pair[tap][23:11];
+    assign magnitude = ({13{tap_select[tap][1]}} & triple) | ({13{tap_select[tap][0]}} & single);
+    assign ones      = magnitude ^ {13{tap_select[tap][2]}};
 
-    assign product_operand[tap]  = {~ones[9], ones[8:0]};
+    assign product_operand[tap]  = {~ones[12], ones[11:0]};
     assign product_negative[tap] = tap_select[tap][2];
   end
 
-  assign sample_operand = {~sample[5], sample[4:0]};
+  // eight times the sample, whose zero fraction bits need no cells in the compressors
+  assign sample_operand = {~sample[5], sample[4:0], 3'b000};
 
   // First carry-save stage. Level k holds the operands after k compressor levels, each
   // group's sum first, then their carries, then the operands left over.
@@ -246,17 +249,17 @@ module replica_tree #(
     end
   end
 
-  // final add and saturation
+  // final add, rounding and saturation
   logic [WIDTH-1:0] difference;
   logic             in_range;
   logic [7:0]       limited;
 
   assign difference = second_sum + second_carry;
-  assign in_range   = (difference[WIDTH-1:7] == '0) || (difference[WIDTH-1:7] == '1);
+  assign in_range   = (difference[WIDTH-1:10] == '0) || (difference[WIDTH-1:10] == '1);
 
   always_comb begin
     if (in_range) begin
-      limited = difference[7:0];
+      limited = difference[10:3];
     end else if (difference[WIDTH-1]) begin
       limited = 8'h80;
     end else begin

@@ -23,14 +23,19 @@ module symbol_history #(
   localparam int SIGN_ROWS = 6;
   localparam int FIRST     = 4 * ROWS - SPAN;
 
+  // The own wires reset to the codeword of data 000, 01 10 10 10 on wires 0 to 3, and
+  // the neighbour wires to 00, so that afe_tx_symbol carries a codeword in every cycle.
+  localparam logic [47:0] RESET_ROW   = {4{12'h0A9}};
+  localparam logic [23:0] RESET_SIGNS = {4{6'b001110}};
+
   // port and output registers, then the history
   logic [47:0] symbol_port;
   logic [47:0] history [16];
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      symbol_port <= '0;
-      history     <= '{default: '0};
+      symbol_port <= RESET_ROW;
+      history     <= '{default: RESET_ROW};
     end else begin
       symbol_port <= tx_symbol;
       history[0]  <= symbol_port;
@@ -75,8 +80,8 @@ module symbol_history #(
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      product_row <= '{default: '0};
-      sign_row    <= '{default: '0};
+      product_row <= '{default: RESET_ROW};
+      sign_row    <= '{default: RESET_SIGNS};
     end else begin
       product_row[0] <= delayed_row;
       for (int index = 1; index < ROWS; index++) begin

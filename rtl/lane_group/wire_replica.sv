@@ -8,7 +8,7 @@ module wire_replica #(
   input  logic                      reset,
   input  logic [5:0][SPAN-1:0][2:0] dense_select,
   input  logic [1:0][6:0][2:0]      window_select,
-  input  logic [TAPS-1:0][17:0]     coef_pair,
+  input  logic [TAPS-1:0][23:0]     coef_pair,
   input  logic [3:0][5:0]           sample,
   output logic [3:0][7:0]           residual
 );

@@ -1,7 +1,9 @@
 // lane_group against the reference model's vectors, cycle by cycle
-module lane_group_xcheck_tb;
+module lane_group_xcheck_tb #(
+  parameter int DENSE_TAPS = 3
+);
 
-  localparam int MaxCycles = 16384;
+  localparam int MaxCycles = 65536;
   localparam int MaxReports = 10;
 
   // One line of a .stim.hex file, each field padded to whole hex digits
@@ -24,11 +26,14 @@ module lane_group_xcheck_tb;
 
   // One line of a .expect.hex file
   typedef struct packed {
+    logic [2:0]  check_spare;
+    logic        check_far;
     logic        check_coef;
     logic        check_afe;
     logic        check_capture;
     logic        check_rx;
     logic [15:0] since_reset;
+    logic [11:0] far_data;
     logic [11:0] rx_data;
     logic [59:0] capture_data;
     logic [31:0] afe_tx_symbol;
@@ -59,7 +64,9 @@ module lane_group_xcheck_tb;
   logic [17:0] coef_value;
   logic [3:0]  scan_out;
 
-  lane_group dut (
+  lane_group #(
+    .DENSE_TAPS (DENSE_TAPS)
+  ) dut (
     .link_clk         (link_clk),
     .link_rst_n       (link_rst_n),
     .afe_rx_sample    (afe_rx_sample),
@@ -114,14 +121,61 @@ module lane_group_xcheck_tb;
     coef_index       = line.coef_index;
   endtask
 
-  function automatic void report(input string name, input int cycle, input expected_t line,
-                                 input string port, input logic [63:0] want,
-                                 input logic [63:0] got, inout int mismatches);
+  // Checks of one line, and their failures in the current case
+  localparam int Checks = 6;
+  localparam int CheckRx = 0;
+  localparam int CheckCapture = 1;
+  localparam int CheckAfe = 2;
+  localparam int CheckCoef = 3;
+  localparam int CheckCodeword = 4;
+  localparam int CheckFar = 5;
+  localparam string CheckNames [Checks] = '{"rx_data", "capture_data", "afe_tx_symbol", "coef_value",
+                                            "codewords", "far end"};
+
+  int check_failures [Checks];
+  int mismatches;
+
+  function automatic void report(input string name, input int cycle, input expected_t line, input int check,
+                                 input string text);
     if (mismatches < MaxReports) begin
-      $display("  %s cycle %0d (%0d after reset): %s expected %h got %h",
-               name, cycle, line.since_reset, port, want, got);
+      $display("  %s cycle %0d (%0d after reset): %s", name, cycle, line.since_reset, text);
     end
     mismatches++;
+    check_failures[check]++;
+  endfunction
+
+  // afe_tx_symbol byte of the ENRZ codeword of data bits d, wire 0 in the low bits
+  function automatic logic [7:0] codeword_symbols(input logic [2:0] data);
+    int subchannel [3];
+    int level [4];
+    logic [7:0] symbols;
+
+    for (int k = 0; k < 3; k++) begin
+      subchannel[k] = data[k] ? -1 : 1;
+    end
+    level[0] = subchannel[0] + subchannel[1] + subchannel[2];
+    level[1] = subchannel[0] - subchannel[1] - subchannel[2];
+    level[2] = -subchannel[0] + subchannel[1] - subchannel[2];
+    level[3] = -subchannel[0] - subchannel[1] + subchannel[2];
+    for (int wire_index = 0; wire_index < 4; wire_index++) begin
+      symbols[2*wire_index +: 2] = {level[wire_index] < 0, level[wire_index] == 3 || level[wire_index] == -3};
+    end
+    return symbols;
+  endfunction
+
+  function automatic bit all_codewords(input logic [31:0] symbols);
+    for (int ui = 0; ui < 4; ui++) begin
+      bit found;
+
+      found = 0;
+      for (int data = 0; data < 8; data++) begin
+        found |= symbols[8*ui +: 8] === codeword_symbols(3'(data));
+      end
+      if (!found) begin
+        return 0;
+      end
+    end
+    return 1;
   endfunction
 
   // Read both files and check that each holds exactly `cycles` lines
@@ -170,11 +224,14 @@ module lane_group_xcheck_tb;
 
   task automatic run_case(input string directory, input string name, input int cycles);
     expected_t line;
-    int mismatches;
+    string counts;
     int compared;
+    int judged;
 
     mismatches = 0;
     compared = 0;
+    judged = 0;
+    check_failures = '{default: 0};
     if (cycles < 1 || cycles > MaxCycles || !load(directory, name, cycles)) begin
       $display("case %s: not run", name);
       failed++;
@@ -191,25 +248,42 @@ module lane_group_xcheck_tb;
       if (line.check_rx) begin
         compared++;
         if (rx_data !== line.rx_data) begin
-          report(name, cycle, line, "rx_data", 64'(line.rx_data), 64'(rx_data), mismatches);
+          report(name, cycle, line, CheckRx, $sformatf("rx_data expected %h got %h", line.rx_data, rx_data));
         end
       end
       if (line.check_capture) begin
         compared++;
         if (capture_data !== line.capture_data) begin
-          report(name, cycle, line, "capture_data", 64'(line.capture_data), 64'(capture_data), mismatches);
+          report(name, cycle, line, CheckCapture, $sformatf("capture_data expected %h got %h",
+                 line.capture_data, capture_data));
         end
       end
       if (line.check_afe) begin
         compared++;
         if (afe_tx_symbol !== line.afe_tx_symbol) begin
-          report(name, cycle, line, "afe_tx_symbol", 64'(line.afe_tx_symbol), 64'(afe_tx_symbol), mismatches);
+          report(name, cycle, line, CheckAfe, $sformatf("afe_tx_symbol expected %h got %h",
+                 line.afe_tx_symbol, afe_tx_symbol));
         end
       end
       if (line.check_coef) begin
         compared++;
         if (coef_value !== line.coef_value[17:0]) begin
-          report(name, cycle, line, "coef_value", 64'(line.coef_value[17:0]), 64'(coef_value), mismatches);
+          report(name, cycle, line, CheckCoef, $sformatf("coef_value expected %h got %h",
+                 line.coef_value[17:0], coef_value));
+        end
+      end
+
+      // The requirements themselves, whatever the model gives: a codeword in every UI,
+      // in reset and out of it, and the far end's word in the cycles that a case judges.
+      if (line.check_afe && !all_codewords(afe_tx_symbol)) begin
+        report(name, cycle, line, CheckCodeword, $sformatf("afe_tx_symbol %h is not a codeword in every UI",
+               afe_tx_symbol));
+      end
+      if (line.check_far) begin
+        judged++;
+        if (rx_data !== line.far_data) begin
+          report(name, cycle, line, CheckFar, $sformatf("rx_data %h differs from the far end's word %h",
+                 rx_data, line.far_data));
         end
       end
 
@@ -217,11 +291,16 @@ module lane_group_xcheck_tb;
     end
 
     if (mismatches == 0 && compared > 0) begin
-      $display("case %s: %0d cycles, %0d port values compared, passed", name, cycles, compared);
+      $display("case %s: %0d cycles, %0d port values compared, %0d far-end words judged, passed", name, cycles,
+               compared, judged);
       passed++;
     end else begin
-      $display("case %s: %0d cycles, %0d port values compared, %0d mismatches", name, cycles, compared,
-               mismatches);
+      counts = $sformatf("%s %0d", CheckNames[0], check_failures[0]);
+      for (int check = 1; check < Checks; check++) begin
+        counts = {counts, $sformatf(", %s %0d", CheckNames[check], check_failures[check])};
+      end
+      $display("case %s: %0d cycles, %0d port values compared, %0d far-end words judged, %0d mismatches (%s)",
+               name, cycles, compared, judged, mismatches, counts);
       failed++;
     end
   endtask
