@@ -177,7 +177,7 @@ ci-flow-negative: $(LANE)/global.odb
 check-floorplan: $(LANE)/global.odb
 	@mkdir -p $(LANE)/reports
 	openroad -exit -no_splash -no_init -threads $(THREADS) scripts/check_floorplan.tcl > $(LANE)/logs/check_floorplan.log 2>&1; \
-	    status=$$?; grep -E '^(PASS|FAIL)|Error' $(LANE)/logs/check_floorplan.log | tee $(LANE)/reports/check_floorplan.rpt; \
+	    status=$$?; grep -E '^(PASS|FAIL|OPEN)|Error' $(LANE)/logs/check_floorplan.log | tee $(LANE)/reports/check_floorplan.rpt; \
 	    exit $$status
 
 # The floorplan check must fail on a design with a pin in the keep-out, a

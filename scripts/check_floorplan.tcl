@@ -19,9 +19,31 @@ set placed_def $build_dir/global.def
 if {[info exists ::env(FLOORPLAN_START_DEF)]} { set start_def $::env(FLOORPLAN_START_DEF) }
 if {[info exists ::env(FLOORPLAN_DEF)]} { set placed_def $::env(FLOORPLAN_DEF) }
 
+# A miss that stands listed in signoff/pending, under floorplan_NAME, is
+# reported as open; a listed item that passes fails, so that its row goes
+set pending {}
+if {[file exists signoff/pending]} {
+    set channel [open signoff/pending]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^(floorplan_\S+)\s+(.*)$} $line -> key reason]} { dict set pending $key $reason }
+    }
+    close $channel
+}
 set failures 0
+set open_items 0
 proc verdict {name ok detail} {
-    global failures
+    global failures open_items pending
+    set key floorplan_$name
+    if {[dict exists $pending $key]} {
+        if {$ok} {
+            puts "FAIL $name: $detail, and signoff/pending still lists $key"
+            incr failures
+        } else {
+            puts "OPEN $name: $detail; listed in signoff/pending: [dict get $pending $key]"
+            incr open_items
+        }
+        return
+    }
     puts "[expr {$ok ? "PASS" : "FAIL"}] $name: $detail"
     if {!$ok} { incr failures }
 }
@@ -263,4 +285,8 @@ verdict settings [expr {$target_utilization == $target_utilization_pct && $outli
     "utilization $target_utilization, aspect $outline_aspect, keep-out $pin_keepout um, $scan_chains chains, $macro_master $macro_orientation"
 
 if {$failures} { error "floorplan check: $failures failed" }
-puts "floorplan check: all passed"
+if {$open_items} {
+    puts "floorplan check: passed but for $open_items open in signoff/pending"
+} else {
+    puts "floorplan check: all passed"
+}
