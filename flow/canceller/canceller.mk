@@ -48,7 +48,7 @@ CANCELLER_ENV = THREADS=$(CANCELLER_THREADS) CANCELLER_BUILD=$(CANCELLER) \
     LANE_GROUP_FAST_LIB=$(LANE_GROUP_FAST_LIB) \
     PARTITION_INSERTION_FILE=$(PARTITION_INSERTION_FILE) PARTITION_INSERTION_FF_FILE=$(PARTITION_INSERTION_FF_FILE) PARTITION_INSERTION_PS=$(PARTITION_INSERTION_PS) PARTITION_POWER_MW=$(PARTITION_POWER_MW)
 
-.PHONY: canceller-synth canceller-floorplan canceller-place canceller-cts canceller-route canceller-balance canceller-fill \
+.PHONY: canceller-synth canceller-floorplan canceller-place canceller-cts canceller-route canceller-balance canceller-hold-repair canceller-fill \
     canceller-final canceller-bumps clean-canceller
 
 # One top layout stage: flow/canceller/STAGE.tcl reads the checkpoint before it
@@ -92,7 +92,8 @@ $(eval $(call canceller_stage,detail_place,$(CANCELLER)/5_detail_place.odb,$(CAN
 $(eval $(call canceller_stage,cts,$(CANCELLER)/6_cts.odb,$(CANCELLER)/5_detail_place.odb $(CANCELLER_SDC) $(LANE_GROUP_TREE_LIB) $(PARTITION_INSERTION_FILE)))
 $(eval $(call canceller_stage,route,$(CANCELLER)/7_route.odb,$(CANCELLER)/6_cts.odb $(CANCELLER_SDC) $(LANE_GROUP_TREE_LIB) $(LANE_GROUP_FAST_LIB)))
 $(eval $(call canceller_stage,clock_balance,$(CANCELLER)/7_balance.odb,$(CANCELLER)/7_route.odb flow/common/parasitics.tcl flow/common/reports.tcl $(CANCELLER_SDC) $(LANE_GROUP_TREE_LIB) $(LANE_GROUP_FAST_LIB) $(PARTITION_INSERTION_FILE) $(PARTITION_INSERTION_FF_FILE)))
-$(eval $(call canceller_stage,fill,$(CANCELLER)/8_fill.odb,$(CANCELLER)/7_balance.odb))
+$(eval $(call canceller_stage,hold_repair,$(CANCELLER)/7_hold.odb,$(CANCELLER)/7_balance.odb flow/common/parasitics.tcl flow/common/reports.tcl $(CANCELLER_SDC) $(LANE_GROUP_TREE_LIB) $(LANE_GROUP_FAST_LIB)))
+$(eval $(call canceller_stage,fill,$(CANCELLER)/8_fill.odb,$(CANCELLER)/7_hold.odb))
 $(eval $(call canceller_stage,final,$(CANCELLER)/final/canceller.def,$(CANCELLER)/8_fill.odb))
 
 # GDS: the final DEF merged with the kit's cell layouts and the partition's
@@ -128,6 +129,7 @@ canceller-place: $(CANCELLER)/5_detail_place.odb
 canceller-cts: $(CANCELLER)/6_cts.odb
 canceller-route: $(CANCELLER)/7_route.odb
 canceller-balance: $(CANCELLER)/7_balance.odb
+canceller-hold-repair: $(CANCELLER)/7_hold.odb
 canceller-fill: $(CANCELLER)/8_fill.odb
 canceller-final: $(CANCELLER)/final/canceller.def $(CANCELLER)/final/canceller.gds
 

@@ -1,7 +1,7 @@
 # Top filler cells in every gap of the rows
 
 set build $::env(CANCELLER_BUILD)
-read_db $build/7_balance.odb
+read_db $build/7_hold.odb
 
 # Fillers only, no decaps: a decap cell put in after routing can break the
 # spacing to the wires above it. Each threshold flavour needs its own, to

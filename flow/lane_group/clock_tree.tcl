@@ -126,7 +126,9 @@ report_clock_latency >> $reports/clock_tree.rpt
 # Repair: setup first, then hold with margin at both corners
 repair_design
 repair_timing -setup {*}$setup_repair_options
+hold_margin_on_samples
 repair_timing -hold -hold_margin $hold_margin
+read_sdc $flow_sdc
 detailed_placement
 check_placement -verbose
 global_connect

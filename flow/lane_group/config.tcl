@@ -88,6 +88,16 @@ set repair_corners {SS FF}
 set hold_margin 15
 set setup_repair_options {}
 
+# The AFE samples' hold at the top rests on each copy's clock lead, which the
+# top balances to a few ps, and the top puts no delay on its sample nets. So
+# the repair here takes them as arriving 15 ps before the constraints' bound,
+# and the delay lands on the sample path inside the partition (plan, Timing
+# budgets). Sign-off and the views keep the constraints as they stand.
+set afe_hold_margin 15
+proc hold_margin_on_samples {} {
+    set_input_delay {*}[at_mean_arrival link_clk] -min [expr {-$::afe_hold_margin}] [get_ports {afe_rx_sample[*]}]
+}
+
 # Routing
 set routing_adjustment 0.25
 set route_time_limit 3600

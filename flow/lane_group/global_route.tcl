@@ -25,7 +25,9 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup {*}$setup_repair_options
+hold_margin_on_samples
 repair_timing -hold -hold_margin $hold_margin
+read_sdc $flow_sdc
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 global_connect
