@@ -4,7 +4,7 @@ Interface specification
 
 This document gives every port and register of both levels, and what happens
 when two requests meet on one register or resource. Function and timing are
-in the plan (``doc/plan.rst``).
+in the plan.
 
 Top ``canceller`` ports
 =======================
@@ -41,6 +41,19 @@ scan_out               out   20     -          chain outputs
 
 Scan chains ``[4g+3:4g]`` are those of partition ``g``, ``[17:16]`` the top's
 link-domain chains and ``[19:18]`` its fabric-domain chains.
+
+Every UI of every group on ``afe_tx_symbol`` carries an ENRZ codeword in
+every link cycle, in link reset too, because the LMS relies on the four
+levels of a codeword summing to zero. A group sends the adapter word while
+training is off and the training PRBS while it is on. In a cycle with
+neither, and from the first ``link_clk`` edge in link reset, it sends the
+codeword of data 000. Its symbols are ``01`` on wire 0 and ``10`` on wires 1
+to 3 (levels +3, -1, -1, -1), which gives 0xA9 in each UI and 0xA9A9_A9A9 for
+a group. Such cycles are the first one after training and those between a
+link reset and the first adapter word. Each partition's own
+``afe_tx_symbol`` does the same. The neighbour inputs that the top ties at
+the end groups (the west input of ``u_group0`` and the east input of
+``u_group3``) carry the symbol ``00``.
 
 Field layouts
 -------------
@@ -95,7 +108,57 @@ AHB-Lite target
 The target is a 32-bit AHB-Lite slave with a 4 KiB space. Only word accesses
 (``ahb_hsize = 3'b010``) to the addresses below are accepted. Any other size,
 and any address not in the table, gets a two-cycle ERROR response and changes
-nothing. IDLE and BUSY transfers get a zero-wait OKAY.
+nothing. Out of fabric reset, IDLE and BUSY transfers get a zero-wait OKAY.
+
+Fabric reset
+------------
+
+While ``fabric_rst_n`` is low, ``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0 and
+no transfer may be started, as AHB-Lite managers drive HTRANS IDLE in reset.
+The fabric reset synchronizer still holds the target at the first two
+``fabric_clk`` edges after ``fabric_rst_n`` rises, and ``ahb_hreadyout`` is 0
+from the release until the second of them. A transfer can be taken at either of these edges on a bus
+with more than one target, where ``ahb_hready`` comes from the default target
+while no data phase of this target is open. Such a transfer is kept and
+decoded in the first cycle out of reset, after the register file has left
+reset, so it gets its usual wait cycle and ends at the fourth edge after the
+release at the earliest. An ID read then returns 0x4543_0101, and a write is
+performed and kept. A link-backed read taken there ends with ERROR, because
+link-ready is low after a fabric reset. Where ``ahb_hready`` is this target's
+own ``ahb_hreadyout``, the first transfer after a fabric reset is taken at the
+third edge at the earliest.
+
+Training
+--------
+
+Firmware trains the link in three steps. It sets CONTROL.train_en, polls
+LINK_STATUS until ``aligned`` reads 1, and then clears ``train_en``.
+``aligned`` is set once the deskew has found every group's lag and set this
+training's delays. A lag is found after it has matched for 15 cycles in a
+row, so ``aligned`` rises 17 link cycles after all four groups are locked at
+the earliest. It is cleared by link reset and in every training cycle in which a group is not
+locked, which includes the first cycle of each training, so while training
+``aligned = 1`` implies ``locked = 0xF``. Once training is off, ``locked``
+reads 0 and ``aligned`` keeps its value until the next training.
+
+When the link copy of ``train_en`` falls, ``trained`` takes the value of all
+four groups locked with ``aligned`` set. ``adapter_rx_valid`` is high while
+``trained`` is set and training is off, from the link cycle after ``trained``
+has taken its new value, so no word is marked valid on the flag of an earlier
+training.
+
+============================================= ========= ==========================
+``train_en`` falls with                       trained   adapter_rx_valid
+============================================= ========= ==========================
+all four groups locked and ``aligned`` set    1         high until training or a
+                                                        link reset
+``aligned`` clear                             0         low
+a group not locked                            0         low
+============================================= ========= ==========================
+
+Firmware that clears ``train_en`` as soon as ``locked`` reads 0xF may do so
+before the deskew has set this training's delays. ``trained`` is then 0 and
+``adapter_rx_valid`` stays low, and firmware must train again.
 
 Registers
 ---------
@@ -111,7 +174,7 @@ addr   name             access kind      fields (reset)
                                          [24:16] capture_post (0)
 0x008  STATUS           RO     fabric    [0] link_ready, [1] copy_pending
 0x00C  LINK_STATUS      RO     link      [0] trained, [1] capture_done, [2] capture_running,
-                                         [7:4] locked, [16:8] capture next entry,
+                                         [3] aligned, [7:4] locked, [16:8] capture next entry,
                                          [31:24] deskew delay of group g in [25+2g:24+2g]
 0x010  COEF_INDEX       RW     fabric    [7:0] coef_index (0), [9:8] group (0)
 0x014  COEF_VALUE       RO     link      coefficient accumulator, sign-extended from 18 bits
@@ -210,8 +273,12 @@ port                link reset                        fabric reset
 adapter_tx_ready    0                                 unchanged
 adapter_rx_valid    0                                 unchanged
 adapter_rx_data     0                                 unchanged
-afe_tx_symbol       0                                 unchanged
-ahb_hreadyout       link-backed reads end with ERROR  1, then 0 for the two fabric_clk
-                                                      edges after fabric_rst_n rises
+afe_tx_symbol       codeword of data 000, 0xA9 in     unchanged
+                    every UI of every group
+ahb_hreadyout       link-backed reads end with ERROR  1 while fabric_rst_n is low,
+                                                      then 0 until the second
+                                                      fabric_clk edge after it rises;
+                                                      a transfer taken at those two
+                                                      edges is performed after them
 ahb_hresp           as above                          0
 =================== ================================= ================================

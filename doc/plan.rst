@@ -345,8 +345,12 @@ high. The ready is high in every cycle in which the encoder takes a word, and
 low in link reset, in the first 4 cycles after it, and while training is on.
 
 The encoder turns each group's 12 bits into the symbols of its four wires for
-four UIs. Every partition receives its own four wires and the adjacent wire
-of each neighbour. The top ties the west input of ``u_group0`` and the east
+four UIs. In a cycle with neither an adapter word nor training its output
+register takes the codeword of data ``000`` (symbols ``01``, ``10``, ``10``,
+``10`` on wires 0 to 3, the byte 0xA9 in each UI), and it resets to that
+value, so every UI on ``afe_tx_symbol`` is a codeword and the common value of
+a victim's own-wire taps never reaches the replica. Every partition receives
+its own four wires and the adjacent wire of each neighbour. The top ties the west input of ``u_group0`` and the east
 input of ``u_group3`` to the symbol ``00`` (level +1); their taps are
 disabled by ``cfg_nbr_en`` at reset.
 
@@ -509,12 +513,21 @@ to +3 cycles, after the intended ``8g``). It then sets each group's delay
 while training is off. The far end's skew between groups must lie within 3
 cycles.
 
+In the cycle in which it sets the delays the deskew sets ``aligned``
+(LINK_STATUS bit 3). Link reset clears it, and so does every training cycle
+in which a checker is not locked, which includes the first cycle of each
+training. A lag is taken after 15 matching cycles, so ``aligned`` rises 17
+cycles after all four groups lock at the earliest.
+
 Trained flag and ``adapter_rx_valid``
 -------------------------------------
 
-A link-domain ``trained`` flag is cleared by link reset and set when
-``train_en`` falls while all four checkers are locked. ``adapter_rx_valid``
-is high while ``trained`` is set and training is off. After a link reset
+A link-domain ``trained`` flag is cleared by link reset. When ``train_en``
+falls it is set if all four checkers are locked and ``aligned`` is set, and
+cleared otherwise, so firmware waits for LINK_STATUS.aligned before it clears
+``train_en``. ``adapter_rx_valid`` is high while ``trained`` is set and
+training is off, from the cycle after the fall, so no word is marked valid on
+the flag of an earlier training. After a link reset
 alone the flag stays clear whatever the copied registers hold, so the block
 never marks words valid with cleared taps: firmware must train again.
 
@@ -551,7 +564,11 @@ pending link-backed read when link-ready falls ERROR 2 fabric cycles later
 
 The AHB target decodes every accepted transfer in one wait cycle, so
 ``ahb_hreadyout`` comes from a register, gated only by the fabric reset as
-the interface specification states. An ERROR response is one OKAY wait
+the interface specification states. A transfer taken at the first or second
+fabric edge after ``fabric_rst_n`` rises, while the reset synchronizer still
+holds the target, is kept in the address-phase registers and decoded in the
+first cycle out of reset, with its wait cycle. No transfer may start while
+``fabric_rst_n`` is low. An ERROR response is one OKAY wait
 followed by the usual two ERROR cycles. Writes to read-only registers are
 ignored with OKAY. Words taken in the last 4 link cycles before a link reset
 are lost in the pipeline.
@@ -586,7 +603,8 @@ reset, so every register behind a gate is reset.
 reset      minimum low time             effect alone
 ========== ============================ ======================================
 link       16 link_clk and 4 fabric_clk  link domain to reset values, taps
-                                         cleared, ``trained`` cleared,
+                                         cleared, ``trained`` and
+                                         ``aligned`` cleared,
                                          link-ready falls
 fabric     16 fabric_clk and 8 link_clk  register file to reset values, any
                                          AHB access ends, the whole file is
@@ -1638,11 +1656,11 @@ Release 1.1: the error-count ECO
 
 Release 1.1 adds the error counts (see "Error counts") to the signed-off top
 as an ECO. The partitions do not change: the top places release 1.0's
-``lane_group`` views and GDS as they are. The released RTL, bench and layout
-scripts stay as they were, so that ``make signoff`` still rebuilds release
-1.0's databases from them. The change lives in two patches under
-``eco/eco1``, one for the RTL and one for the bench, which make applies to a
-copy of the sources.
+``lane_group`` views and GDS as they are. The change lives in two patches
+under ``eco/eco1``, one for the RTL and one for the bench, which make
+applied to a copy of the sources. Both patches are now part of ``rtl/`` and
+``tb/``, and the ECO's scripts stay in the tree outside the build; they run
+at commit 716aafb, with release 1.0's RTL and scripts.
 
 Logic patch
 -----------
@@ -1719,10 +1737,8 @@ Release 1.2 is release 1.1's function at a faster link clock: 4.5 GBd, so
 ``link_clk`` runs at 1.125 GHz (0.888 ns, rounded down from 0.8889 ns) and
 each module carries 54 Gb/s each way. The fabric clock (1.25 ns) and scan
 shift (10 ns) do not change, and neither does any cycle count at a port.
-Both levels are rebuilt from their RTL: the partition from the released
-``rtl/``, the top from ``rtl/`` with the error-count patch in the copy that
-the ECO's own step makes (``build/canceller_eco1/src``), so its ID is
-0x4543_0101.
+Both levels are rebuilt from their RTL, the top with the error-count patch,
+so its ID is 0x4543_0101.
 
 =========== =========== ================================ ==============================
 level       module      sign-off configuration           database
@@ -1732,8 +1748,7 @@ top         canceller   ``signoff/canceller_4g5.toml``   ``build/canceller_4g5``
 =========== =========== ================================ ==============================
 
 ``make GRADE=4g5 TARGET`` builds the grade's levels with the released
-targets. Without ``GRADE`` make builds releases 1.0 and 1.1 as before, and
-``make signoff`` rebuilds all three releases.
+targets, and without ``GRADE`` make builds the 4.25 GBd levels.
 
 One set of constraints, two grades
 ----------------------------------
@@ -1792,7 +1807,7 @@ north inputs           565      532      the top's share, 565 x 858 / 911
 north outputs          545      513      the top's share, 545 x 858 / 911
 ``link_rst_n`` in      350      330      the top's reset tree, 350 x 888 / 941
 reset bound            941      888      one period
-shift mode             as released       10 ns does not change
+shift mode             same     same     the 10 ns shift period does not change
 ====================== ======== ======== ============================================
 
 The partition's own shares then fall by 20 ps on north inputs (346 to 326
@@ -1921,6 +1936,35 @@ input of each copy, as the review expected (G2). The top's clock balance
 aims each copy's lead over the top's registers at the partition's insertion
 at SS and at FF, and on the final top it left the FF lead 4.6 to 6.4 ps
 short. An earlier top build against the same partition left +6 to +10 ps.
-Where a later pass needs more, the delay goes on the sample path inside the
-partition, which keeps about 260 ps of setup there, not on the top's port
-nets.
+The layouts of both grades now put that delay on the sample path inside
+the partition (see "Layouts of both grades").
+
+Layouts of both grades
+======================
+
+Both speed grades are laid out from one RTL and one set of scripts, which
+carry the error counts and the repairs of the replica's arithmetic, the
+idle codeword, the deskew's trained flag, the AHB target after a fabric
+reset and the window memories' hold derate. The 4.25 GBd levels are
+``signoff/lane_group.toml`` and ``signoff/canceller.toml`` in
+``build/lane_group`` and ``build/canceller``, and the 4.5 GBd levels those of
+the previous section.
+
+For chip integration both grades keep the released outlines, pins and
+bumps. The partition's core is 2,055 sites by 621 rows at both grades, and
+the utilization at that core is measured. The three fraction bits of every
+coefficient raise it to 59% at the floorplan, above the floorplan check's
+band of 52% +/- 3%, which the core cannot follow without moving the top's
+pins and passing the die-area goal. The top's pins come from
+``flow/canceller/frozen_pins.txt``, the pins of release 1.1's routed top. The
+pin stage places the south edge from the partition pins as before and must
+come out as in the table. The north and west edges, which the pin placer
+placed from the netlist, are read from it. The 4.5 GBd top's sign-off holds
+its pins, pin order and outline to the 4.25 GBd top's routed layout.
+
+Two hold measures serve both grades. The partition's repairs take the AFE
+samples as arriving 15 ps before the constraints' bound, so that the delay
+that the samples need at the top lies inside the partition. The top's
+hold_repair stage takes the balanced top with its extracted routes and
+buffers the paths that still miss by 5 ps, with every earlier cell locked,
+then routes the nets that the buffers split.

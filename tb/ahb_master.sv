@@ -19,9 +19,21 @@ module ahb_master
   localparam int MOST_WAITS = 400;
   localparam int MOST_TRANSFERS = 64;
 
-  // The bus ready is the target's own, unless another target is taken to stall the bus.
+  // The bus ready is the target's own, unless another target is taken to stall the bus. With shared_bus set it is that of a
+  // bus with more than one target, where the default target drives it while no data phase of this target is open.
   bit other_target_busy = 0;
-  assign ahb_hready = ahb_hreadyout && !other_target_busy;
+  bit shared_bus = 0;
+  logic data_phase_open = 0;
+
+  always @(posedge fabric_clk or negedge fabric_rst_n) begin
+    if (!fabric_rst_n) begin
+      data_phase_open <= 0;
+    end else if (ahb_hready) begin
+      data_phase_open <= ahb_hsel;
+    end
+  end
+
+  assign ahb_hready = (ahb_hreadyout || (shared_bus && !data_phase_open)) && !other_target_busy;
 
   // a list of transfers, issued back to back
   logic [11:0] list_address [MOST_TRANSFERS];
@@ -35,6 +47,7 @@ module ahb_master
   int list_waits [MOST_TRANSFERS];
   bit list_select [MOST_TRANSFERS];
   realtime list_end [MOST_TRANSFERS];
+  realtime list_taken [MOST_TRANSFERS];
   int list_count = 0;
 
   bit trace = 0;
@@ -70,6 +83,12 @@ module ahb_master
     sampled_rdata = ahb_hrdata;
   end
 
+  // The target's ready falls when fabric_rst_n rises, which may come after the falling edge.
+  always @(posedge fabric_rst_n) begin
+    #(0.01);
+    sampled_ready = ahb_hready;
+  end
+
   // Outputs go idle at once in reset, as a master's do.
   always @(negedge fabric_rst_n) begin
     ahb_hsel <= 0;
@@ -93,6 +112,7 @@ module ahb_master
     list_waits[list_count] = 0;
     list_select[list_count] = select;
     list_end[list_count] = 0;
+    list_taken[list_count] = 0;
     list_count++;
   endtask
 
@@ -214,6 +234,7 @@ module ahb_master
       if (ready && address_index < list_count) begin
         data_active = 1;
         data_index = address_index;
+        list_taken[address_index] = $realtime - HOLD_NS;
         ahb_hwdata = list_wdata[address_index];
         address_index++;
         drive_address(address_index);

@@ -358,7 +358,7 @@ module canceller_tb;
 
   task automatic read_link_status(output logic [31:0] status);
     read_register(ADDR_LINK_STATUS, status);
-    if (status[3] !== 1'b0 || status[23:17] !== '0) begin
+    if (status[23:17] !== '0) begin
       fail($sformatf("LINK_STATUS 0x%08h has bits set that are not listed", status));
     end
   endtask
@@ -377,6 +377,11 @@ module canceller_tb;
   // coefficient in sample LSB, acc[17:10]
   function automatic int coefficient_of(input int accumulator);
     return accumulator >>> 10;
+  endfunction
+
+  // coefficient in eighths of a sample LSB, acc[17:7], as the replica takes it
+  function automatic int eighths_of(input int accumulator);
+    return accumulator >>> 7;
   endfunction
 
   task automatic check_tap(input string what, input int group, input int wire_number, input int tap, input int target,
@@ -517,7 +522,6 @@ module canceller_tb;
   // training off while locked, then the receive checker starts
   task automatic finish_training();
     logic [31:0] status;
-    int spread;
 
     // the deskew needs a few cycles once all groups are locked
     link_cycles(48);
@@ -531,6 +535,17 @@ module canceller_tb;
     if (!status[0]) begin
       fail($sformatf("LINK_STATUS.trained not set after training (0x%08h)", status));
     end
+    if (!status[3]) begin
+      fail($sformatf("LINK_STATUS.aligned not set after a training that set trained (0x%08h)", status));
+    end
+    check_deskew(status);
+    u_rx.restart_alignment();
+    u_rx.checking = 1;
+  endtask
+
+  // deskew delays of LINK_STATUS against the channel's skews
+  task automatic check_deskew(input logic [31:0] status);
+    int spread;
     for (int g = 0; g < 4; g++) begin
       deskew[g] = int'(status[24 + 2 * g +: 2]);
     end
@@ -542,8 +557,6 @@ module canceller_tb;
         break;
       end
     end
-    u_rx.restart_alignment();
-    u_rx.checking = 1;
   endtask
 
   // Sign-sign LMS with 32 taps a wire dithers each tap by up to 1 LSB at step 5, which costs a few bit errors in a thousand
@@ -1740,10 +1753,10 @@ module canceller_tb;
   // Group 1 is driven at -32 on every wire with its reference level at 0, so every error sign is negative. In the first
   // phase every UI carries one codeword, so the four sign products of a tap agree and it moves by 4 each cycle at step 0.
   // The neighbour taps are cleared and the window taps have never run, so these start at 0 and stay under 1024 in size,
-  // with coefficients of 0 or -1. The own-group taps start where the cycles before the freeze left them, and the captured
-  // error signs show that the residuals stay negative all the same. In the second phase UIs 2 and 3 carry the complement,
-  // so any four consecutive UIs of an aggressor hold two symbols of each sign. Every sign sum is then zero and only the
-  // leak may move a tap.
+  // below one LSB. The own-group taps start where the cycles before the freeze left them, and the captured error signs
+  // show that the residuals stay negative all the same. In the second phase UIs 2 and 3 carry the complement, so any four
+  // consecutive UIs of an aggressor hold two symbols of each sign. Every sign sum is then zero and only the leak may move
+  // a tap.
   localparam logic [2:0] LMS_CODEWORD [4] = '{3'b000, 3'b010, 3'b111, 3'b000};
 
   function automatic logic [47:0] lms_word(input bit balanced);
@@ -1965,7 +1978,8 @@ module canceller_tb;
     return symbol_level(symbols[32 * (wire_index / 4) + 8 * (ui % 4) + 2 * (wire_index % 4) +: 2]);
   endfunction
 
-  // residual of one UI from the driven sample, the sent symbols and the read-back taps
+  // residual of one UI from the driven sample, the sent symbols and the read-back taps; the replica is summed in eighths of
+  // an LSB and only the difference is rounded
   function automatic int model_residual(input int group, input int wire_number, input int driven_cycle, input int u,
                                         input int neighbours, input int float_enable, input int delay0, input int delay1);
     int ui;
@@ -1981,20 +1995,20 @@ module canceller_tb;
     for (int a = 0; a < 6; a++) begin
       if (a < 4 || ((neighbours >> (a - 4)) & 1) == 1) begin
         for (int k = 0; k < DENSE_TAPS; k++) begin
-          replica += coefficient_of(tap_first[group][wire_number][a * DENSE_TAPS + k]) * sent_level(group, a, ui - k);
+          replica += eighths_of(tap_first[group][wire_number][a * DENSE_TAPS + k]) * sent_level(group, a, ui - k);
         end
       end
     end
     for (int f = 0; f < 2; f++) begin
       if (((float_enable >> f) & 1) == 1) begin
         for (int k = 0; k < 4; k++) begin
-          replica += coefficient_of(tap_first[group][wire_number][6 * DENSE_TAPS + 4 * f + k])
+          replica += eighths_of(tap_first[group][wire_number][6 * DENSE_TAPS + 4 * f + k])
                      * sent_level(group, wire_number, ui - delay[f] - k);
         end
       end
     end
     samples = driven_at(driven_cycle);
-    value = int'(signed'(samples[96 * group + (4 * u + wire_number) * 6 +: 6])) - replica;
+    value = (8 * int'(signed'(samples[96 * group + (4 * u + wire_number) * 6 +: 6])) - replica + 4) >>> 3;
     if (value > 127) begin
       value = 127;
     end
@@ -2138,22 +2152,25 @@ module canceller_tb;
     end
   endtask
 
-  // After a link reset the window rows read as the symbol 00 until they are written again. The adapter sends one codeword
-  // in every UI, which is 00 on three wires, so there the written rows equal the unwritten ones. Window 0 at delay 21
-  // reads only rows written since the reset, and window 1 at delay 510 reads unwritten rows for the first 125 cycles, so
-  // all eight window taps of those wires take the same updates until they are frozen. For the 160 cycles before the
-  // reset the complement goes out, which is -1 on the same wires and fills every row of the memories. An unwritten row
-  // that is read as an old one therefore shows as window taps that differ.
-  task automatic check_unwritten_rows(input logic [2:0] codeword, input int other_wire);
+  // After a link reset the window rows read as the symbol 00 until they are written again. For the 160 cycles before the
+  // reset the adapter sends old_word and its complement by turns, UI by UI, which fills every row of the memories with
+  // symbols whose sign alternates from UI to UI on every wire. Window 1 at delay 510 reads only unwritten rows for the
+  // first 125 cycles after the reset, and every wire is frozen before then, so its four taps take the same updates. Read
+  // as old ones, its rows would give each tap the alternating signs one UI apart, and the taps would differ. Window 0 at
+  // delay 21 reads only rows written since the reset, which hold the codeword of data 000 that goes out before the first
+  // adapter word and then codeword. Both have wire 0 positive, like 00, and the updates take only the symbols' signs, so
+  // on wire 0 all eight window taps take the same updates. The codeword is not that of data 000, so that the transmit
+  // checker can tell the first adapter word from the cycles before it.
+  task automatic check_unwritten_rows(input logic [2:0] old_word, input logic [2:0] codeword);
     int released;
-    int first_window;
+    int first_tap;
     int value;
     int moved;
 
     for (int g = 0; g < 4; g++) begin
       write_register(cfg1_address(g), cfg1_value(21, 510));
     end
-    u_tx.constant_word = {16{~codeword}};
+    u_tx.constant_word = {4{~old_word, old_word, ~old_word, old_word}};
     u_tx.constant_words = 1;
     link_cycles(160);
     u_tx.constant_word = {16{codeword}};
@@ -2161,32 +2178,38 @@ module canceller_tb;
     assert_resets(1, 0, 16, 0);
     released = cycle;
     wait_link_ready();
-    if (cycle - released < 200) begin
-      link_cycles(200 - (cycle - released));
+
+    // The windows update from about 25 cycles after the reset, once the copy has set their delays.
+    if (cycle - released < 45) begin
+      link_cycles(45 - (cycle - released));
     end
     freeze_all(4'hF);
     u_tx.constant_words = 0;
-    $display("NOTE codeword %03b: taps frozen %0d cycles after the link reset", codeword, cycle - released);
+    $display("NOTE old words %03b and %03b, then codeword %03b: taps frozen %0d cycles after the link reset", old_word, ~old_word,
+             codeword, cycle - released);
+    if (cycle - released > 125) begin
+      fail($sformatf("taps frozen %0d cycles after the link reset, when window 1 may already read written rows", cycle - released));
+    end
 
     moved = 0;
     for (int g = 0; g < 4; g++) begin
       for (int w = 0; w < 4; w++) begin
-        if (w == other_wire) begin
-          continue;
-        end
-        read_coefficient(g, w, 6 * DENSE_TAPS, first_window);
-        moved += (first_window != 0);
-        for (int k = 1; k < 8; k++) begin
+        read_coefficient(g, w, 6 * DENSE_TAPS + 4, first_tap);
+        moved += (first_tap != 0);
+        for (int k = (w == 0) ? 0 : 4; k < 8; k++) begin
+          if (k == 4) begin
+            continue;
+          end
           read_coefficient(g, w, 6 * DENSE_TAPS + k, value);
-          if (value != first_window) begin
-            fail($sformatf("codeword %03b, group %0d wire %0d: window tap %0d is %0d and tap 0 is %0d, though every row holds 00",
-                           codeword, g, w, k, value, first_window));
+          if (value != first_tap) begin
+            fail($sformatf("old words %03b, group %0d wire %0d: window tap %0d is %0d and window 1's first tap is %0d",
+                           old_word, g, w, k, value, first_tap));
           end
         end
       end
     end
     if (moved == 0) begin
-      fail($sformatf("codeword %03b: no window tap was updated after the link reset", codeword));
+      fail($sformatf("old words %03b: no tap of window 1 was updated after the link reset", old_word));
     end
   endtask
 
@@ -2318,11 +2341,11 @@ module canceller_tb;
       end
     end
 
-    // unwritten window rows after a link reset, with wire 1 and then wire 0 carrying the codeword's -3
+    // unwritten window rows after a link reset, with two patterns in the memories before it
     u_rx.checking = 0;
-    check_unwritten_rows(3'b111, 0);
+    check_unwritten_rows(3'b111, 3'b100);
     freeze_all(0);
-    check_unwritten_rows(3'b001, 1);
+    check_unwritten_rows(3'b001, 3'b010);
     check_all_registers();
   endtask
 
@@ -3131,6 +3154,400 @@ module canceller_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // the cycle between training and data
+
+  // The far die sends ENRZ at 8 LSB on a clean channel. With a large step the common value of a victim's four own-wire taps
+  // at one delay wanders far, because the levels of a codeword sum to zero and no error sign sees that value. Once the wires
+  // are frozen, a cycle that is not a codeword on afe_tx_symbol would put it into the replica.
+  task automatic test_idle_codeword();
+    logic [31:0] data;
+    logic [31:0] status;
+    int large_step;
+    int learning;
+    int value;
+    int common;
+    int largest;
+    int checked_before;
+
+    watchdog_us = 100.0;
+    amplitude = 8;
+    set_channel(13, 0, 0);
+    u_channel.echo_taps = '{0, 0, 0, 0};
+    u_channel.reflection_amplitude = '{0, 0};
+    u_channel.noise_rms = 0.3;
+    start_up();
+    large_step = random_range(7, 9);
+    learning = random_range(3000, 6000);
+    program_groups(2, 0, 0, 40, 80, 6);
+    u_channel.start_far_training(cycle + 2);
+    start_training();
+    wait_locked(3000);
+    set_step(large_step);
+    link_cycles(learning);
+    set_step(2);
+    link_cycles(2500);
+    freeze_all(4'hF);
+
+    // training stays clean with the wires frozen
+    read_register(ADDR_ERROR_COUNT01, data);
+    read_register(ADDR_ERROR_COUNT23, data);
+    link_cycles(2000);
+    read_register(ADDR_ERROR_COUNT01, data);
+    expect_equal("ERROR_COUNT01 over 2,000 cycles of training with the wires frozen", data, 32'h0);
+    read_register(ADDR_ERROR_COUNT23, data);
+    expect_equal("ERROR_COUNT23 over 2,000 cycles of training with the wires frozen", data, 32'h0);
+
+    // common value of the own-wire taps at each delay
+    largest = 0;
+    for (int g = 0; g < 4; g++) begin
+      for (int w = 0; w < 4; w++) begin
+        for (int k = 0; k < DENSE_TAPS; k++) begin
+          common = 0;
+          for (int a = 0; a < 4; a++) begin
+            read_coefficient(g, w, a * DENSE_TAPS + k, value);
+            common += coefficient_of(value);
+          end
+          largest = ((common < 0) ? -common : common) > largest ? ((common < 0) ? -common : common) : largest;
+        end
+      end
+    end
+    $display("NOTE step %0d for %0d cycles after lock: the largest common value of four own-wire taps is %0d LSB", large_step,
+             learning, largest);
+
+    // training off, every valid word checked from the first; the far die goes on with its PRBS, then sends data
+    u_tx.check_prbs = 0;
+    u_tx.ready_forbidden = 0;
+    u_rx.valid_allowed = 1;
+    u_rx.restart_alignment();
+    u_rx.checking = 1;
+    checked_before = u_rx.checked_words;
+    write_control(0);
+    wait_copy_done();
+    link_cycles(300);
+    u_channel.far_mode = 2;
+    link_cycles(600);
+    read_link_status(status);
+    if (!status[0]) begin
+      fail($sformatf("LINK_STATUS.trained not set after training (0x%08h)", status));
+    end
+    if (u_rx.checked_words - checked_before < 800) begin
+      fail($sformatf("only %0d valid words checked after training", u_rx.checked_words - checked_before));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // retraining with new skews, and train_en cleared at a status read
+
+  // Training on, the far die restarts its PRBS with the given skews, and firmware polls LINK_STATUS back to back. With
+  // wait_aligned set it clears train_en at the first read with aligned set, as the interface specification asks, otherwise
+  // extra fabric cycles after the first read with all four groups locked. The far die goes on with its PRBS, then sends
+  // data, and every valid word is checked against its words from the first.
+  task automatic train_with_skews(input int skews [4], input bit wait_aligned, input int extra, output bit trained);
+    logic [31:0] status;
+    bit aligned_read;
+    int start;
+    int valid_before;
+    int checked_before;
+    string awaited;
+    string read_showed;
+
+    // adapter_rx_valid is low once the copy is done, so the skews change under no valid word
+    start_training();
+    wait_copy_done();
+    u_channel.skew = skews;
+    u_channel.start_far_training(cycle + 2);
+
+    start = cycle;
+    forever begin
+      read_link_status(status);
+      if (status[3] && status[7:4] != 4'hF) begin
+        fail($sformatf("LINK_STATUS 0x%08h: aligned with groups 0b%04b locked while training", status, status[7:4]));
+      end
+      if (wait_aligned ? status[3] : (status[7:4] == 4'hF)) begin
+        break;
+      end
+      if (cycle - start > 2000) begin
+        awaited = "all four groups locked";
+        if (wait_aligned) begin
+          awaited = "aligned";
+        end
+        fail($sformatf("skews %0d %0d %0d %0d: LINK_STATUS 0x%08h %0d cycles into training, waiting for %s", skews[0], skews[1],
+                       skews[2], skews[3], status, cycle - start, awaited));
+        finish_test();
+      end
+    end
+    aligned_read = status[3];
+    read_showed = "all groups locked";
+    if (aligned_read) begin
+      read_showed = "aligned set";
+    end
+    fabric_cycles(extra);
+
+    u_tx.check_prbs = 0;
+    u_tx.ready_forbidden = 0;
+    u_rx.valid_allowed = 1;
+    u_rx.restart_alignment();
+    u_rx.checking = 1;
+    valid_before = u_rx.valid_cycles;
+    checked_before = u_rx.checked_words;
+    write_control(0);
+    wait_copy_done();
+    link_cycles(150);
+    u_channel.far_mode = 2;
+    link_cycles(150);
+
+    read_link_status(status);
+    trained = status[0];
+    $display("NOTE skews %0d %0d %0d %0d, train_en cleared %0d fabric cycles after a read with %s: LINK_STATUS 0x%08h",
+             skews[0], skews[1], skews[2], skews[3], extra, read_showed, status);
+    if (trained) begin
+      if (!status[3]) begin
+        fail($sformatf("LINK_STATUS 0x%08h: trained without aligned", status));
+      end
+      check_deskew(status);
+      if (u_rx.checked_words - checked_before < 250) begin
+        fail($sformatf("only %0d valid words checked after training", u_rx.checked_words - checked_before));
+      end
+    end else begin
+      if (aligned_read) begin
+        fail($sformatf("train_en cleared after a read with aligned set, but trained is clear (0x%08h)", status));
+      end
+      if (u_rx.valid_cycles != valid_before) begin
+        fail($sformatf("adapter_rx_valid high in %0d cycles with trained clear", u_rx.valid_cycles - valid_before));
+      end
+    end
+  endtask
+
+  // 1 when two sets of skews need the same deskew delays
+  function automatic bit same_delays(input int skews [4], input int other [4]);
+    int latest;
+    int other_latest;
+    latest = 0;
+    other_latest = 0;
+    for (int g = 0; g < 4; g++) begin
+      latest = (skews[g] > latest) ? skews[g] : latest;
+      other_latest = (other[g] > other_latest) ? other[g] : other_latest;
+    end
+    for (int g = 0; g < 4; g++) begin
+      if (latest - skews[g] != other_latest - other[g]) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // skews whose deskew delays differ from those of the given skews
+  task automatic new_skews(input int previous [4], output int skews [4]);
+    do begin
+      for (int g = 0; g < 4; g++) begin
+        skews[g] = random_range(0, 3);
+      end
+    end while (same_delays(skews, previous));
+  endtask
+
+  // Channel skews are cycles of delay, so 3 0 0 1 is the lag pattern 0 -3 -3 -2 relative to group 0 and needs delays
+  // 0 3 3 2. It follows skews whose delays are 1 0 3 0, and 2 2 2 0 (lags 1 1 1 -1, delays 0 0 0 2) follows delays 0 1 0 3.
+  task automatic test_retrain();
+    int series [5][4] = '{'{1, 3, 0, 2}, '{2, 3, 0, 3}, '{3, 0, 0, 1}, '{3, 2, 3, 0}, '{2, 2, 2, 0}};
+    int skews [4];
+    int previous [4];
+    bit trained;
+
+    watchdog_us = 100.0;
+    set_channel(13, 0, 0);
+    u_channel.echo_taps = '{0, 0, 0, 0};
+    u_channel.reflection_amplitude = '{0, 0};
+    start_up();
+    program_groups(2, 0, 0, 40, 80, 6);
+    for (int k = 0; k < 9; k++) begin
+      if (k < 5) begin
+        skews = series[k];
+      end else begin
+        new_skews(previous, skews);
+      end
+      train_with_skews(skews, 1, 0, trained);
+      if (!trained) begin
+        fail($sformatf("training %0d: trained clear although train_en was cleared once aligned was set", k));
+      end
+      previous = skews;
+    end
+  endtask
+
+  // The copy that clears train_en lands from about the last lock to some 20 link cycles after it, around the point where
+  // the deskew sets its delays. A training that ends before then must leave trained clear, and the bench trains again.
+  task automatic test_early_clear();
+    int skews [4];
+    int previous [4];
+    int ended_trained;
+    int ended_untrained;
+    bit trained;
+
+    watchdog_us = 200.0;
+    set_channel(13, 0, 0);
+    u_channel.echo_taps = '{0, 0, 0, 0};
+    u_channel.reflection_amplitude = '{0, 0};
+    start_up();
+    program_groups(2, 0, 0, 40, 80, 6);
+    previous = '{0, 0, 0, 0};
+    ended_trained = 0;
+    ended_untrained = 0;
+    for (int k = 0; k < 24; k++) begin
+      new_skews(previous, skews);
+      train_with_skews(skews, 0, k % 6, trained);
+      if (trained) begin
+        ended_trained++;
+      end else begin
+        ended_untrained++;
+        train_with_skews(skews, 1, 0, trained);
+        if (!trained) begin
+          fail($sformatf("training %0d again: trained clear although train_en was cleared once aligned was set", k));
+        end
+      end
+      previous = skews;
+    end
+    $display("NOTE %0d trainings cleared at the first read with all groups locked: %0d trained, %0d left untrained",
+             ended_trained + ended_untrained, ended_trained, ended_untrained);
+    if (ended_trained < 4 || ended_untrained < 4) begin
+      fail($sformatf("the sweep ended %0d trainings trained and %0d untrained, so it missed one side of the deskew's point",
+                     ended_trained, ended_untrained));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // transfers taken at the two edges after a fabric reset
+
+  // Fabric reset at its minimum length, released a fraction of the fabric period after the last edge in reset (edge 0). The
+  // transfer list is shown at once and taken at edge 1, or shown after edge 1 and taken at edge 2, where the synchronized
+  // reset still holds the target. On a bus with more than one target the bus ready is high at those edges, because no data
+  // phase of this target is open. With the target alone on the bus its own ready holds the list off.
+  task automatic access_after_fabric_reset(input bit shared, input real fraction, input int taken_edge, input int kind);
+    logic [31:0] value;
+    realtime edge0;
+    bit completed;
+    string bus;
+    string transfers;
+    string what;
+
+    value = (random32() & COEF_INDEX_MASK) | 32'h1;
+    bus = "single-target";
+    if (shared) begin
+      bus = "shared";
+    end
+    case (kind)
+      0: transfers = "ID read";
+      1: transfers = "COEF_INDEX read";
+      2: transfers = "COEF_INDEX write";
+      default: transfers = "COEF_INDEX write and read";
+    endcase
+    what = $sformatf("%s bus, release at %0.2f of a period, %s shown for edge %0d", bus, fraction, transfers, taken_edge);
+    u_ahb.shared_bus = shared;
+    #(real'(random_range(50, 400)) / 1000.0);
+    fabric_rst_n = 0;
+    fabric_reset_seen = 1;
+    fabric_cycles(16);
+    edge0 = $realtime;
+    #(fabric_period_ns * fraction);
+    fabric_rst_n = 1;
+    shadow_reset();
+    if (taken_edge == 2) begin
+      @(posedge fabric_clk);
+      #(0.1);
+    end
+
+    u_ahb.clear_list();
+    case (kind)
+      0: u_ahb.add(0, ADDR_ID, 0);
+      1: u_ahb.add(0, ADDR_COEF_INDEX, 0);
+      2: u_ahb.add(1, ADDR_COEF_INDEX, value);
+      default: begin
+        u_ahb.add(1, ADDR_COEF_INDEX, value);
+        u_ahb.add(0, ADDR_COEF_INDEX, 0);
+      end
+    endcase
+    u_ahb.run_list(completed, 1);
+    if (!completed) begin
+      fail($sformatf("%s: list not completed", what));
+    end
+    for (int i = 0; i < u_ahb.list_count; i++) begin
+      if (u_ahb.list_error[i]) begin
+        fail($sformatf("%s: transfer %0d ended with ERROR", what, i));
+      end
+    end
+    if (u_ahb.list_waits[0] < 1) begin
+      fail($sformatf("%s: answered without a wait cycle", what));
+    end
+    if (shared && (u_ahb.list_taken[0] < edge0 + real'(taken_edge) * fabric_period_ns - 0.05
+                   || u_ahb.list_taken[0] > edge0 + real'(taken_edge) * fabric_period_ns + 0.05)) begin
+      fail($sformatf("%s: address phase taken %0.3f ns after edge 0", what, u_ahb.list_taken[0] - edge0));
+    end
+    case (kind)
+      0: expect_equal(what, u_ahb.list_rdata[0], ID_VALUE);
+      1: expect_equal(what, u_ahb.list_rdata[0], 32'h0);
+      3: expect_equal(what, u_ahb.list_rdata[1], value);
+      default: ;
+    endcase
+    if (kind >= 2) begin
+      shadow[ADDR_COEF_INDEX] = value;
+    end
+    check_register(ADDR_COEF_INDEX);
+  endtask
+
+  task automatic test_fabric_release();
+    real fractions [6] = '{0.05, 0.3, 0.45, 0.6, 0.8, 0.95};
+
+    set_channel(13, 0, 0);
+    start_up();
+    for (int bus = 0; bus < 2; bus++) begin
+      for (int p = 0; p < 6; p++) begin
+        for (int edge_number = 1; edge_number <= 2; edge_number++) begin
+          for (int kind = 0; kind < 4; kind++) begin
+            access_after_fabric_reset(bus == 0, fractions[p], edge_number, kind);
+          end
+        end
+      end
+    end
+    u_ahb.shared_bus = 0;
+    wait_link_ready();
+    check_all_registers();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // clean channel at a unit level of 4 LSB
+
+  // Far-end ENRZ at 4 LSB with Gaussian noise of 0.5 LSB rms and no echo or NEXT, from both dies trained on. The samples
+  // alone slice to the far die's words, which the channel counts, so the adapted replica must not turn any into a wrong word.
+  task automatic test_clean_channel();
+    int first;
+    int wrong_before;
+
+    watchdog_us = 100.0;
+    amplitude = 4;
+    set_channel(13, 0, 0);
+    u_channel.echo_taps = '{0, 0, 0, 0};
+    u_channel.reflection_amplitude = '{0, 0};
+    u_channel.noise_rms = 0.5;
+    start_up();
+    program_groups(4, 0, 0, 40, 80, 6);
+    u_channel.start_far_training(cycle + 2);
+    start_training();
+    wait_locked(3000);
+    finish_training();
+    u_channel.slice_check = 1;
+    first = u_rx.checked_words;
+    wrong_before = u_rx.word_errors;
+    while (u_rx.checked_words - first < 30000) begin
+      link_cycles(1000);
+    end
+    u_channel.slice_check = 0;
+    $display("NOTE %0d valid words checked, %0d wrong; %0d group words sliced from the samples alone, %0d wrong",
+             u_rx.checked_words - first, u_rx.word_errors - wrong_before, u_channel.sliced_words, u_channel.sliced_wrong);
+    if (u_channel.sliced_wrong != 0) begin
+      fail($sformatf("the samples alone slice %0d of %0d group words wrong, so the channel is not clean", u_channel.sliced_wrong,
+                     u_channel.sliced_words));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
 
   initial begin
     #0.001;
@@ -3162,6 +3579,11 @@ module canceller_tb;
       "countresets": test_countresets();
       "countsat": test_countsat();
       "acquisition": test_acquisition();
+      "idlecodeword": test_idle_codeword();
+      "retrain": test_retrain();
+      "earlyclear": test_early_clear();
+      "fabricrelease": test_fabric_release();
+      "cleanchannel": test_clean_channel();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();

@@ -27,6 +27,7 @@ module channel_model
   int east_amplitude = 0;
   int east_lag = 0;
   bit noise_on = 1;
+  real noise_rms = 0.0;
   bit override_on = 0;
   logic [383:0] override_samples = '0;
 
@@ -57,6 +58,12 @@ module channel_model
   logic signed [2:0] tx_level [LEVEL_DEPTH][16];
 
   int samples_made = 0;
+
+  // With slice_check set, every group word that the far die sends is also sliced from the driven samples alone, without any
+  // replica, and counted.
+  bit slice_check = 0;
+  int sliced_words = 0;
+  int sliced_wrong = 0;
 
   initial begin
     afe_rx_sample = '0;
@@ -119,10 +126,19 @@ module channel_model
     return word;
   endfunction
 
+  // With noise_rms set, Gaussian noise of that rms in LSB, rounded to whole LSB; otherwise -1 and +1 LSB in one draw in ten
+  // each.
   function automatic int noise();
     int draw;
+    real first;
+    real second;
     if (!noise_on) begin
       return 0;
+    end
+    if (noise_rms > 0.0) begin
+      first = (real'(random32()) + 1.0) / 4294967296.0;
+      second = real'(random32()) / 4294967296.0;
+      return int'(noise_rms * $sqrt(-2.0 * $ln(first)) * $cos(6.283185307179586 * second));
     end
     draw = random_range(0, 9);
     return (draw == 0) ? -1 : (draw == 1) ? 1 : 0;
@@ -138,6 +154,8 @@ module channel_model
     logic [383:0] samples;
     logic [127:0] far_now;
     logic [47:0] far_word;
+    logic [11:0] sliced;
+    int level [4];
 
     now = cycle;
 
@@ -205,6 +223,25 @@ module channel_model
     end
     if (override_on) begin
       samples = override_samples;
+    end
+
+    // the samples alone sliced
+    if (slice_check) begin
+      for (int g = 0; g < 4; g++) begin
+        if (far_active[((far_cycle - skew[g]) % HISTORY + HISTORY) % HISTORY]) begin
+          for (int u = 0; u < 4; u++) begin
+            for (int w = 0; w < 4; w++) begin
+              level[w] = int'(signed'(samples[96 * g + (4 * u + w) * 6 +: 6]));
+            end
+            sliced[3 * u] = (level[0] + level[1] - level[2] - level[3]) < 0;
+            sliced[3 * u + 1] = (level[0] - level[1] + level[2] - level[3]) < 0;
+            sliced[3 * u + 2] = (level[0] - level[1] - level[2] + level[3]) < 0;
+          end
+          far_word = far_words[((far_cycle - skew[g]) % HISTORY + HISTORY) % HISTORY];
+          sliced_words++;
+          sliced_wrong += (sliced != far_word[12 * g +: 12]);
+        end
+      end
     end
 
     driven_samples[(now + 1) % HISTORY] = samples;

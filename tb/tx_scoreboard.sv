@@ -27,6 +27,9 @@ module tx_scoreboard
 
   int reset_edges = 0;
   int edges_since_release = 1000;
+  bit reset_seen = 0;
+  int reset_symbol_errors = 0;
+  logic [127:0] reset_symbol_seen;
   int words_taken = 0;
   int words_sent = 0;
   int words_lost = 0;
@@ -75,6 +78,7 @@ module tx_scoreboard
     if (in_reset) begin
       reset_edges++;
       edges_since_release = 0;
+      reset_seen = 1;
     end else begin
       if (reset_edges > 0) begin
         edges_since_release = 1;
@@ -104,9 +108,25 @@ module tx_scoreboard
       adapter_tx_data <= next_word();
     end
 
-    // afe_tx_symbol in reset
-    if (reset_edges >= 2 && afe_tx_symbol !== '0) begin
-      fail($sformatf("afe_tx_symbol not zero in link reset (cycle %0d)", now));
+    // afe_tx_symbol in reset: the codeword of data 000 in every UI, judged once for each reset when it ends
+    if (reset_edges >= 2 && afe_tx_symbol !== encode_word('0)) begin
+      if (reset_symbol_errors == 0) begin
+        reset_symbol_seen = afe_tx_symbol;
+      end
+      reset_symbol_errors++;
+    end
+    if (!in_reset && edges_since_release == 1 && reset_symbol_errors > 0) begin
+      fail($sformatf("afe_tx_symbol not the codeword of data 000 in %0d cycles of the link reset ended in cycle %0d (0x%032h)",
+                     reset_symbol_errors, now, reset_symbol_seen));
+      reset_symbol_errors = 0;
+    end
+
+    // A codeword in every group and UI once reset is over. The top's and the partitions' reset synchronizers release at the
+    // second edge after link_rst_n rises, and the partitions' port and output registers take the top's symbols at the third
+    // and fourth, so the value held after the fourth edge is the first one judged. This process sees at each edge the
+    // value held before it.
+    if (reset_seen && !in_reset && edges_since_release >= 5 && !decode_word(afe_tx_symbol, word)) begin
+      fail($sformatf("cycle %0d: afe_tx_symbol 0x%032h is not a codeword in every group and UI", now, afe_tx_symbol));
     end
 
     if (in_reset) begin

@@ -1,9 +1,11 @@
 // AHB-Lite target and register file.
 // The address phase is registered and every accepted transfer is decoded in
 // its first data-phase cycle with ahb_hreadyout low, so all outputs but the
-// ready after reset come from registers. A write is taken from ahb_hwdata, which the master holds
-// through the data phase, into the register file in that cycle, or later if
-// a copy is in flight. Link-backed reads wait for the read crossing.
+// ready after reset come from registers. A write is taken from ahb_hwdata,
+// which the master holds through the data phase, into the register file in
+// that cycle, or later if a copy is in flight. Link-backed reads wait for the
+// read crossing. A transfer taken while the synchronized reset still holds
+// the target is decoded in the first cycle out of reset.
 module ahb_target
   import canceller_pkg::*;
 (
@@ -178,10 +180,12 @@ module ahb_target
   end
 
   // Ready after reset
-  // While fabric_rst_n is low the target shows ready, as AHB-Lite asks. In the
-  // two cycles after it rises, the registers below are still held by the
-  // synchronized reset, so the target holds a transfer off with ready low
-  // instead of letting it pass unanswered.
+  // While fabric_rst_n is low the target shows ready, as AHB-Lite asks. At
+  // the two edges after it rises the synchronized reset still holds the
+  // target, and ready stays low. On a bus with several targets the bus ready
+  // comes from another target then, so a transfer can still be taken at
+  // those edges. The address-phase registers take it and keep it in
+  // AHB_DECODE, with ready low, until the register file is out of reset.
   logic hreadyout_q;
 
   assign ahb_hreadyout = ~fabric_rst_n | (fabric_rst_sync_n & hreadyout_q);
@@ -189,13 +193,21 @@ module ahb_target
   // Transfer state
   always_ff @(posedge fabric_clk) begin
     if (!fabric_rst_sync_n) begin
-      state         <= AHB_IDLE;
-      address       <= 12'd0;
-      write         <= 1'b0;
-      size          <= 3'd0;
-      hreadyout_q <= 1'b1;
-      ahb_hresp     <= 1'b0;
-      ahb_hrdata    <= 32'd0;
+      ahb_hresp  <= 1'b0;
+      ahb_hrdata <= 32'd0;
+      if (address_phase) begin
+        address     <= ahb_haddr;
+        write       <= ahb_hwrite;
+        size        <= ahb_hsize;
+        hreadyout_q <= 1'b0;
+        state       <= AHB_DECODE;
+      end else if ((state != AHB_DECODE) | ahb_hready) begin
+        address     <= 12'd0;
+        write       <= 1'b0;
+        size        <= 3'd0;
+        hreadyout_q <= 1'b1;
+        state       <= AHB_IDLE;
+      end
     end else begin
       case (state)
         AHB_IDLE: begin

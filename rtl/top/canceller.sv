@@ -140,6 +140,7 @@ module canceller
   logic             capture_done;
   logic [8:0]       capture_next_entry;
   logic             trained;
+  logic             aligned;
   logic [3:0]       locked;
   logic [1:0]       count_clear;
   logic [3:0][15:0] error_count;
@@ -150,7 +151,7 @@ module canceller
     7'd0,
     capture_next_entry,
     locked,
-    1'b0,
+    aligned,
     capture_running,
     capture_done,
     trained
@@ -230,6 +231,7 @@ module canceller
     .all_locked       (&locked),
     .group_word       (group_word),
     .deskew_delay     (deskew_delay),
+    .aligned          (aligned),
     .trained          (trained),
     .adapter_rx_data  (adapter_rx_data),
     .adapter_rx_valid (adapter_rx_valid)

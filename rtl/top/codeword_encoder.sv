@@ -1,7 +1,9 @@
 // ENRZ encoder from the adapter word, or the training PRBS, to wire symbols.
 // A word is taken at an edge where adapter_tx_ready is high and leaves the
-// encoder output register two cycles later. Each partition gets its own four
-// wires and the adjacent wire of each neighbour group.
+// encoder output register two cycles later. A cycle with neither a word nor
+// training sends data 000, so every wire carries a codeword in every cycle.
+// Each partition gets its own four wires and the adjacent wire of each
+// neighbour group.
 module codeword_encoder (
   input  logic             link_clk,
   input  logic             link_rst_sync_n,
@@ -48,14 +50,24 @@ module codeword_encoder (
   end
 
   // Encode
-  // Without a word or training the wires are sent symbol 00, as in reset.
+  // The codeword of data 000 is 01 10 10 10 on wires 0 to 3 (levels +3, -1,
+  // -1, -1), the byte 0xA9 in each UI. It is also the reset value, because
+  // symbol 00 on every wire is no codeword.
+  localparam logic [127:0] IDLE_SYMBOL = {16{8'hA9}};
+
   logic [47:0]  source;
-  logic         source_valid;
   logic [127:0] symbol_next;
   logic [127:0] symbol;
 
-  assign source       = word_valid ? word : prbs_word;
-  assign source_valid = word_valid | train_en;
+  always_comb begin
+    if (word_valid) begin
+      source = word;
+    end else if (train_en) begin
+      source = prbs_word;
+    end else begin
+      source = 48'd0;
+    end
+  end
 
   always_comb begin
     for (int group = 0; group < 4; group++) begin
@@ -73,11 +85,9 @@ module codeword_encoder (
   // Output register
   always_ff @(posedge link_clk) begin
     if (!link_rst_sync_n) begin
-      symbol <= 128'd0;
-    end else if (source_valid) begin
-      symbol <= symbol_next;
+      symbol <= IDLE_SYMBOL;
     end else begin
-      symbol <= 128'd0;
+      symbol <= symbol_next;
     end
   end
 

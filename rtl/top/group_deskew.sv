@@ -3,6 +3,8 @@
 // with group 0's history at its intended offset of 8g cycles plus a lag of
 // -3 to +3. A lag that matches for 15 cycles in a row is taken, and each
 // group is then delayed by 0 to 3 cycles so that all groups leave aligned.
+// The aligned flag tells that this training has set the delays, and trained
+// is only set when training ends with the flag set.
 module group_deskew (
   input  logic             link_clk,
   input  logic             link_rst_sync_n,
@@ -11,6 +13,7 @@ module group_deskew (
   input  logic             all_locked,
   output logic [3:0][11:0] group_word,
   output logic [3:0][1:0]  deskew_delay,
+  output logic             aligned,
   output logic             trained,
   output logic [47:0]      adapter_rx_data,
   output logic             adapter_rx_valid
@@ -113,19 +116,45 @@ module group_deskew (
     end
   end
 
+  logic delay_set;
+
+  assign delay_set = measure & (&lag_found) & ((latest - earliest) <= 3'd3);
+
   always_ff @(posedge link_clk) begin
     if (!link_rst_sync_n) begin
       deskew_delay <= '0;
-    end else if (measure & (&lag_found) & ((latest - earliest) <= 3'd3)) begin
+    end else if (delay_set) begin
       for (int group = 0; group < 4; group++) begin
         deskew_delay[group] <= 2'(latest - index_of[group]);
       end
     end
   end
 
-  // Trained flag and output registers
+  // Aligned flag
+  // The flag is cleared in every training cycle in which a group is not
+  // locked. That includes the first cycle of each training, because the
+  // checkers hold locked at 0 while training is off, so the flag only stands
+  // for delays that this training has set. The output also drops in the
+  // cycle of an unlock, so a status read never shows aligned during training
+  // without all four groups locked.
   logic train_last;
+  logic delays_aligned;
 
+  always_ff @(posedge link_clk) begin
+    if (!link_rst_sync_n) begin
+      delays_aligned <= 1'b0;
+    end else if (train_en & !all_locked) begin
+      delays_aligned <= 1'b0;
+    end else if (delay_set) begin
+      delays_aligned <= 1'b1;
+    end
+  end
+
+  assign aligned = delays_aligned & (all_locked | !train_en);
+
+  // Trained flag and output registers
+  // In the cycle in which train_en falls, trained still holds the value of
+  // the training before, so adapter_rx_valid waits one cycle for the new one.
   always_ff @(posedge link_clk) begin
     if (!link_rst_sync_n) begin
       train_last       <= 1'b0;
@@ -134,9 +163,9 @@ module group_deskew (
       adapter_rx_data  <= 48'd0;
     end else begin
       train_last       <= train_en;
-      adapter_rx_valid <= trained & !train_en;
+      adapter_rx_valid <= trained & !train_en & !train_last;
       if (train_last & !train_en) begin
-        trained <= all_locked;
+        trained <= all_locked & delays_aligned;
       end
       for (int group = 0; group < 4; group++) begin
         case (deskew_delay[group])
