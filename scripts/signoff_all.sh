@@ -67,14 +67,8 @@ base_chain() {
   local lane_built=0 top_built=0 signed=0
 
   # The bench's long runs need only the sources and several minutes of
-  # simulation, so they run beside the builds, one after another in one
-  # bench folder
-  ( status=0
-    for target in bench-leak15 bench-saturation bench-repairs; do
-      echo "bench: $target"
-      make "$target" || { echo "bench: $target FAILED"; status=1; }
-    done
-    exit $status ) > "$out/bench_long.run.log" 2>&1 &
+  # simulation, so they run beside the builds
+  make bench-long > "$out/bench_long.run.log" 2>&1 &
   local bench_job=$!
   if step build_lane_group make final && step views_lane_group make lane_group-views LANE_VIEW_STAGE=final; then
     lane_built=1

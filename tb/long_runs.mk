@@ -22,3 +22,14 @@ bench-repairs:
 	    $(MAKE) --no-print-directory -f tb/bench.mk bench-run BENCH_DIR=build/bench \
 	        RUNS="+test=$${run%:*} +seed=$${run#*:}" || status=1; \
 	done; exit $$status
+
+# All of the above, one after another in one bench folder, since each run
+# writes the folder's run list; the last line says which failed
+.PHONY: bench-long
+bench-long:
+	@failed=; for target in bench-leak15 bench-saturation bench-repairs; do \
+	    echo "bench: $$target"; \
+	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bench: failed:$$failed"; exit 1; fi; \
+	echo "bench: all long runs passed"

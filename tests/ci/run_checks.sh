@@ -43,15 +43,9 @@ functional canceller &
 canceller_job=$!
 
 # the bench's long runs take several minutes of simulation, so they go on in
-# the background, one after another in one bench folder, and the first leak
-# at setting 15 on the faulty copy beside them; their logs are named apart
-# from the steps' own, which the waits write
-( status=0
-  for target in bench-leak15 bench-saturation bench-repairs; do
-    echo "bench: $target"
-    make "$target" || { echo "bench: $target FAILED"; status=1; }
-  done
-  exit $status ) > "$out/bench_long.run.log" 2>&1 &
+# the background, and the first leak at setting 15 on the faulty copy beside
+# them; their logs are named apart from the steps' own, which the waits write
+make bench-long > "$out/bench_long.run.log" 2>&1 &
 bench_long_job=$!
 make bench-leak15-fault > "$out/bench_leak15_fault.run.log" 2>&1 &
 leak15_fault_job=$!
