@@ -160,6 +160,15 @@ Firmware that clears ``train_en`` as soon as ``locked`` reads 0xF may do so
 before the deskew has set this training's delays. ``trained`` is then 0 and
 ``adapter_rx_valid`` stays low, and firmware must train again.
 
+The far end must still send its training PRBS when this die's ``train_en``
+falls, because a checker unlocks once 4 cycles in a window of 64 carry
+errors. Where the two dies train each other, the die that stops first can
+leave the other untrained: a far end that stops 20 link cycles before this
+die's fall leaves ``trained`` at 0, while falls in the same cycle train both
+dies. System firmware therefore clears
+``train_en`` on both dies together, once both read ``aligned``, and trains
+again a die that then reads ``trained`` = 0.
+
 Registers
 ---------
 

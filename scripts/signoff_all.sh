@@ -101,6 +101,9 @@ base_chain() {
   # The model's clean-channel rule, and the proofs for the top's surviving
   # mutants
   step clean_channel_model make -f tests/xcheck/xcheck.mk clean-channel-model
+  for taps in 4 5 6; do
+    step xcheck_dense_taps_$taps make -f tests/xcheck/xcheck.mk xcheck-dense-taps XCHECK_DENSE_TAPS=$taps
+  done
   step proof_leak_counter make proof-leak-counter proof-leak-counter-negative
   step equivalence_leak_counter make equivalence-leak-counter equivalence-leak-counter-negative
   step proof_capture_wire make proof-capture-wire proof-capture-wire-negative proof-capture-wire-clocks capture-wire-bus

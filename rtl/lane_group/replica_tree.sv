@@ -86,7 +86,11 @@ module replica_tree #(
     middle = first + second + third - widest - ((first < second) ? ((first < third) ? first : third) : ((second < third) ? second : third));
     return (index < groups) ? widest : middle + 1;
   endfunction
-  localparam int WIDTH         = bits_for(TAPS * 3072 + 256) + 1;
+
+  // The second stage is wide enough for the offset's magnitude as well as for
+  // the sum, so that the offset alone, which the stage registers give after
+  // reset, reads as a negative difference at every tap count.
+  localparam int WIDTH         = bits_for(TAPS * 4096 + 256) + 1;
 
   // Operands carry an inverted top bit instead of a sign extension, which adds 2^12 to
   // each product and 2^8 to the sample. This constant takes the sum of those back and

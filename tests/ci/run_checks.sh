@@ -61,6 +61,9 @@ canceller_4g5_job=$!
 # model's clean-channel rule
 step xcheck make -f tests/xcheck/xcheck.mk xcheck
 step clean_channel_model make -f tests/xcheck/xcheck.mk clean-channel-model
+for taps in 4 5 6; do
+  step xcheck_dense_taps_$taps make -f tests/xcheck/xcheck.mk xcheck-dense-taps XCHECK_DENSE_TAPS=$taps
+done
 
 # partition flow through global placement, its equivalence and floorplan targets
 step flow_lane_group make ci-flow

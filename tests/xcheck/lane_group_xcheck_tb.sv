@@ -1,7 +1,5 @@
 // lane_group against the reference model's vectors, cycle by cycle
-module lane_group_xcheck_tb #(
-  parameter int DENSE_TAPS = 3
-);
+module lane_group_xcheck_tb;
 
   localparam int MaxCycles = 65536;
   localparam int MaxReports = 10;
@@ -64,9 +62,7 @@ module lane_group_xcheck_tb #(
   logic [17:0] coef_value;
   logic [3:0]  scan_out;
 
-  lane_group #(
-    .DENSE_TAPS (DENSE_TAPS)
-  ) dut (
+  lane_group dut (
     .link_clk         (link_clk),
     .link_rst_n       (link_rst_n),
     .afe_rx_sample    (afe_rx_sample),

@@ -51,9 +51,17 @@ xcheck: model-selftest $(XCHECK_MANIFEST) $(XCHECK_BINARY)
 $(XCHECK_TAPS_MANIFEST): $(XCHECK_MODEL)
 	$(PYTHON) -m model.make_cases --dense-taps $(XCHECK_DENSE_TAPS) --directory $(XCHECK_TAPS_CASES)
 
-$(XCHECK_TAPS_BINARY): $(XCHECK_TB) $(XCHECK_SOURCES)
-	$(VERILATOR) $(XCHECK_FLAGS) -GDENSE_TAPS=$(XCHECK_DENSE_TAPS) -Mdir $(XCHECK_TAPS_BUILD) \
-	  -o lane_group_xcheck_tb $(XCHECK_SOURCES) $(XCHECK_TB)
+# The bench sets no parameter of the partition, as the sign-off's benches may
+# not, so the partition is compiled from a copy with another default
+XCHECK_TAPS_SOURCES := $(patsubst rtl/lane_group/lane_group.sv,$(XCHECK_TAPS_BUILD)/lane_group.sv,$(XCHECK_SOURCES))
+$(XCHECK_TAPS_BUILD)/lane_group.sv: rtl/lane_group/lane_group.sv
+	@mkdir -p $(@D)
+	sed 's/^\(  parameter int DENSE_TAPS = \)3$$/\1$(XCHECK_DENSE_TAPS)/' $< > $@
+	@grep -q '^  parameter int DENSE_TAPS = $(XCHECK_DENSE_TAPS)$$' $@ || { echo "no DENSE_TAPS default in $<"; exit 1; }
+
+$(XCHECK_TAPS_BINARY): $(XCHECK_TB) $(XCHECK_TAPS_SOURCES)
+	$(VERILATOR) $(XCHECK_FLAGS) -Mdir $(XCHECK_TAPS_BUILD) \
+	  -o lane_group_xcheck_tb $(XCHECK_TAPS_SOURCES) $(XCHECK_TB)
 
 xcheck-dense-taps: model-selftest $(XCHECK_TAPS_MANIFEST) $(XCHECK_TAPS_BINARY)
 	$(XCHECK_TAPS_BINARY) +cases=$(XCHECK_TAPS_CASES) +verilator+rand+reset+2 +verilator+seed+$(XCHECK_SEED)
