@@ -222,6 +222,7 @@ include tests/mutants/leak15.mk
 include tb/long_runs.mk
 include tests/mutants/leak_counter.mk
 include tests/mutants/capture_wire.mk
+include tests/mutants/row_pointer.mk
 include flow/grade.mk
 
 # Continuous integration: every CI step, with a closing count

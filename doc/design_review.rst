@@ -14,7 +14,10 @@ before its RTL patch was written. Their bench checks are in
 the ECO's bench patch and ran in the ECO's sign-off run (run 121), except
 E7's, which was added later and ran in run 129. A fifth set (G1 to G3) came
 from the review of the plan for the 4.5 GBd speed grade (release 1.2),
-before the grade's first build.
+before the grade's first build. A sixth set (D1 to D5) are faults of the
+delivered releases 1.0 to 1.2, each shown with its failing case, which
+release 1.3 repairs, and a seventh (V1 to V3) came from an independent
+review of those repairs, worked through in simulation before their sign-off.
 
 The last column names the test or run that covers the finding. Every bench
 run and cross-check case named there passed in the whole sign-off of run 119
@@ -166,6 +169,46 @@ G3        The 53 ps loss was split wrongly      low      The plan gives each sha
           between the levels, and the AFE and            scaled set (528 and 388 ps after the   interface and path group (runs 133
           adapter shares left out the                    uncertainty), and the set is revised   and 134); flat timing of the first
           uncertainty                                    once from the first assembly           assembly (run 133)
+D1        On a clean channel the replica's      high     Three fraction bits of each           Cross-check case clean_channel at
+          whole-LSB coefficients (acc[17:10])            accumulator reach the replica         DENSE_TAPS 3 to 6, judged against the
+          cross LSB steps as the hidden common           (acc[17:7]), and the sum is rounded   far end; model check
+          value of the own-wire taps wanders:            to whole LSB                          clean-channel-model; bench
+          0.4 to 0.7% wrong codewords at                                                       test=cleanchannel (run 140)
+          DENSE_TAPS 6 where the samples slice
+          correctly
+D2        In the cycle after training, and      high     Such cycles and the reset values      Bench check on every run that each UI
+          before the first word after a link             carry the codeword of data 000 (0xA9  of afe_tx_symbol is a codeword; bench
+          reset, the encoder and the                     a UI)                                 test=idlecodeword; the cross-check's
+          partition's symbol registers send                                                    codeword check (run 140)
+          symbol 00 on every wire, which is no
+          codeword, and the hidden common value
+          enters the replica: wrong valid words
+D3        Firmware that clears train_en at the  high     An aligned flag that only this        Bench test=retrain and
+          first locked = 0xF can go live with            training's delays set; trained needs  test=earlyclear (run 140)
+          the previous training's deskew delays          it; LINK_STATUS[3] shows it, and
+          or the reset's zeros, because trained          firmware waits for it
+          asks only for the locks
+D4        On a bus whose HREADY comes from a    medium   The address-phase registers take a    Bench test=fabricrelease, shared and
+          default target, a transfer taken at            transfer also at the two edges that   single-target HREADY (run 140)
+          the second fabric edge after reset             the synchronized reset still holds
+          ends OKAY unperformed
+D5        The partition's SDCs derate the       medium   -early 1.10 -cell_check as well       The partition's CI flow check at all
+          window memories' setup checks only,                                                  94 memory inputs, with make
+          so every hold check at their inputs                                                  ci-flow-negative
+          lacks 5 ps
+V1        With the offset constant alone in the medium   The second stage also holds the       make -f tests/xcheck/xcheck.mk
+          tree's second stage after reset,               offset's magnitude                    xcheck-dense-taps at 4, 5 and 6 in CI
+          DENSE_TAPS 4 and 5 read +127 where                                                   and make signoff
+          the model has -128
+V2        Two dies that train each other: the   medium   Stated: firmware clears train_en on   Interface specification, Training; no
+          die whose far end stops its PRBS 20            both dies together once both read     bench run
+          cycles before its own fall stays               aligned, and trains again a die with
+          untrained                                      trained = 0
+V3        After a fabric reset alone the reset  medium   None in this pass: the behaviour      Open; listed in the README
+          file is copied into the link while             predates these repairs, and the pass
+          trained stays set, so                          adds no other change
+          adapter_rx_valid stays high over
+          wrong words
 ========= ===================================== ======== ===================================== =====================================
 
 Also noted in the first review and kept in the plan: the one-cycle 18-bit

@@ -22,6 +22,39 @@ f8526c8 rebuilt both levels from a fresh checkout and gave
 same as that of run 118's last trial, is the final one. The release runs
 (``signoff run --release``) are recorded in ``runs/``.
 
+Release 1.3
+===========
+
+Release 1.3 repairs five faults of releases 1.0 to 1.2 and is laid out anew
+at both speed grades, 4.25 GBd (``signoff/lane_group.toml``,
+``signoff/canceller.toml``) and 4.5 GBd (``signoff/lane_group_4g5.toml``,
+``signoff/canceller_4g5.toml``). Every view of both levels is new. For the
+chip this means:
+
+- **Ports, outline, pins, bump map.** Unchanged at both grades. The top's
+  pins are read from a table of release 1.1's pins, the pin stage fails
+  unless every pin comes out as in it, and the 4.5 GBd top's sign-off holds
+  its pins, pin order and outline to the 4.25 GBd top's. The partitions
+  keep their 113.130 x 169.830 um outline and places.
+- **Registers.** LINK_STATUS bit 3 is new: ``aligned``, set once the deskew
+  has set this training's delays. Firmware sets ``train_en``, polls
+  LINK_STATUS until ``aligned`` reads 1 and then clears ``train_en``; where
+  both dies train each other, both clear it together. ID still reads
+  0x4543_0101 (interface specification, Training).
+- **Transmit symbols.** Every UI on ``afe_tx_symbol`` carries an ENRZ
+  codeword in every link cycle, in link reset too. A cycle with neither an
+  adapter word nor training, such as the first after training, carries the
+  codeword of data 000 (0xA9 in each UI), where releases 1.0 to 1.2 sent
+  symbol 00 on every wire.
+- **AHB after a fabric reset.** A transfer taken at the first or second
+  fabric edge after ``fabric_rst_n`` rises, which a bus with a default
+  target can give, is performed with its wait cycle.
+- **adapter_rx_valid** rises one link cycle after ``train_en``'s link copy
+  falls, and only when this training set the deskew delays.
+- **Timing views.** The partition's window memories carry their 10% hold
+  derate, which the partition's Liberty views and hand-off SDCs reflect. The
+  partition keeps 15 ps more hold inside on the AFE sample inputs.
+
 Release 1.1
 ===========
 

@@ -391,6 +391,28 @@ def clean_channel():
     return [Segment("clean channel", 32000, channel, config, unfreeze=0, judge_from=2000, seed=890)]
 
 
+def window_reset():
+    """Windows enabled and learning from the first cycle after a second link reset.
+
+    The first stretch writes every row of both window memories, with the
+    windows off. After the second reset each window's first reads must see
+    the symbol 00, not the rows left from before the reset. The first stretch
+    stays shorter than the model's 256-cycle stream, so the model's stream is
+    still empty at the rows that the windows read before their first write.
+    """
+    first = Segment("rows written", 200, Channel(16, full_echo(), FAR_LEVEL, NOISE, seed=920), seed=921)
+
+    # A setting of 0 acts as 20 and equals the port register's reset value, so window 0
+    # learns with no hold. Window 1 holds for ten cycles, which end before its first row
+    # reaches an update.
+    terms = full_echo() + reflection(20, REFLECTION_A) + reflection(37, REFLECTION_B)
+    channel = Channel(16, terms, FAR_LEVEL, NOISE, seed=930)
+    config = {"cfg_float_en": 3, "cfg_float_delay0": 0, "cfg_float_delay1": 37, "cfg_capture_wire": 1}
+    learning = Segment("windows from reset", 400, channel, config, readback="all", unfreeze=0, seed=931,
+                       report=report_all(report_window(0, (1,)), report_window(1, (1,))))
+    return [first, learning]
+
+
 CASES = (
     ("float_sweep", float_sweep),
     ("dense_rt13", lambda: dense_case(13, 700)),
@@ -401,6 +423,9 @@ CASES = (
     ("coef_readback", coef_readback),
     ("clean_channel", clean_channel),
 )
+
+# Written only on request, into a folder of its own
+WINDOW_RESET_CASE = ("window_reset", window_reset)
 
 
 # Files
@@ -427,11 +452,18 @@ def main():
     parser.add_argument("--only", nargs="*", help="case names to write")
     parser.add_argument("--dense-taps", type=int, default=DENSE_TAPS, help="DENSE_TAPS of the partition")
     parser.add_argument("--directory", default=CASE_DIR, help="folder for the cases and their list")
+    parser.add_argument("--window-reset", action="store_true",
+                        help="write only the window_reset case and its list, into --directory")
     arguments = parser.parse_args()
+    cases = CASES
+    if arguments.window_reset:
+        if os.path.abspath(arguments.directory) == CASE_DIR:
+            parser.error("--window-reset needs a --directory other than tests/cases")
+        cases = (WINDOW_RESET_CASE,)
 
     os.makedirs(arguments.directory, exist_ok=True)
     lengths = []
-    for name, build in CASES:
+    for name, build in cases:
         if arguments.only and name not in arguments.only:
             continue
         print(name)
