@@ -120,8 +120,8 @@ def main():
             elif section == "PINS":
                 if words[0] == "-":
                     pin = words[1]
-                if pin == MOVED_PIN and "PLACED" in words:
-                    line, count = re.subn(r"PLACED \( -?\d+ -?\d+ \)", f"PLACED ( {WEST_PLACE[0]} {WEST_PLACE[1]} )", line)
+                if pin == MOVED_PIN and ("PLACED" in words or "FIXED" in words):
+                    line, count = re.subn(r"(PLACED|FIXED) \( -?\d+ -?\d+ \)", f"PLACED ( {WEST_PLACE[0]} {WEST_PLACE[1]} )", line)
                     if count == 1:
                         done.add("pins_adapter")
             elif section == "NETS":
