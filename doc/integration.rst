@@ -15,12 +15,9 @@ is ASAP7.
 Function, registers and port behaviour are in the interface specification,
 and the derivations behind the floorplan, the clocking and the budgets are in
 the plan. Every figure here names the run that made it, as kept in the run
-table. Both levels are signed off. In run 119, ``make signoff`` at commit
-f8526c8 rebuilt both levels from a fresh checkout and gave
-``SIGNOFF PASS lane_group`` (28 checks) and ``SIGNOFF PASS canceller``
-(29 checks), and every check of the project's own passed. Its layout, the
-same as that of run 118's last trial, is the final one. The release runs
-(``signoff run --release``) are recorded in ``runs/``.
+table. The current release is 1.3, at two speed grades; the sections after
+its own give what releases 1.0 to 1.2 changed, and the figures of later
+sections are release 1.0's unless a line names another release.
 
 Release 1.3
 ===========
@@ -1021,17 +1018,14 @@ project's own checks. These are the floorplan and scan checks of both
 levels, the scan flush of all 20 chains, the four-state reset checks, flat
 timing with its fault case, and the summed drop. ``SIGNOFF_RECORD=--record``
 adds the figures to the run table. The block is signed off only when this
-run gives ``SIGNOFF PASS`` at both levels and every check passes. Run 119
-did so in 2 hours 29 minutes, with other jobs sharing the machine, and its
-four-state reset check on the final netlists passed both from X and with the
-windows off.
+run gives ``SIGNOFF PASS`` at both levels and every check passes, or a miss
+stands listed in ``signoff/pending``.
 
-The same command then goes on to release 1.1. It applies the ECO to the
-released top (``make eco1``) and signs off the ECO'd top. It runs that top's
-own checks, and writes release 1.0's hand-off in ``build/handoff_1.0/`` and
-release 1.1's in ``build/handoff_1.1/``. Run 123 passed all 25 steps from a
-fresh clone at commit 034c18c in 3 hours 50 minutes. Its layouts have the
-same DEF checksums as the released ones.
+The same command builds the 4.5 GBd levels beside them, with the same
+checks, and writes both hand-offs, ``build/handoff/`` and
+``build/handoff_4g5/``. Run 140 did so for release 1.3. Releases 1.0 to 1.2,
+with release 1.1's ECO, build at commit 716aafb, where run 137 rebuilt all
+three to their signed-off DEFs.
 
 ``make handoff`` collects the views for chip integration in
 ``build/handoff/``. It builds no layout. Every view is written from the

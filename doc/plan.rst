@@ -123,8 +123,9 @@ and ``E_f`` the delay of floating window ``f``, all in UI. A product
 ``c * x`` is ``c``, ``3c``, ``-c`` or ``-3c``. ``DENSE_TAPS`` is a parameter of
 ``lane_group`` (accepted 3 to 6). Its default is 3, the lowest accepted value. The
 first estimate of 29,000 cells a partition was low: the partition
-synthesizes to 56,101 cells at 3 and 68,486 at 4 (see "Size and power by
-unit"). At 3 the partition has 104 taps, 26 a wire.
+synthesizes to 64,399 cells at 3, with three fraction bits in every
+coefficient (see "Size and power by unit"). At 3 the partition has 104 taps,
+26 a wire.
 
 The coefficients, and with them the products and ``R``, are in eighths of a
 sample LSB (see "Sign-sign LMS"). The adder tree adds eight times the sample
@@ -852,8 +853,13 @@ partition set is unchanged. Runs 117 and 118 fixed the rest at the top.
 Size and power by unit
 ======================
 
-The partition synthesizes to 56,101 cells at ``DENSE_TAPS`` = 3, which are
-56,099 standard cells and the two window memories. 8,811 of them are flops.
+With three fraction bits in every coefficient and replica tree, the
+partition synthesizes to 64,397 standard cells and the two window memories
+at ``DENSE_TAPS`` = 3, 10,131 of them flops, and draws an estimated 58.2 mW
+at the workload, the block 251.2 mW (run 140). The breakdown below is that of
+the whole-LSB design at RTL freeze, which sized the outline. It synthesized
+to 56,101 cells at ``DENSE_TAPS`` = 3, which are 56,099 standard cells and
+the two window memories. 8,811 of them are flops.
 The LMS taps and the replica trees hold 85% of the cells and 73% of the
 flops, and both grow with the number of taps. One step of ``DENSE_TAPS`` adds
 six taps to every wire and about 12,400 cells and 1,310 flops to the

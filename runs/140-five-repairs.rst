@@ -104,7 +104,48 @@ run was stopped in the top's sign-off.
 Run 140
 -------
 
-@@RUN140@@
+``make signoff`` ran at 7730c31 in a fresh clone with an empty ``build/``
+and ``SIGNOFF_RECORD=--record``, at the default thread counts. It passed 36
+of its 39 steps in 6,171 s; the step lines, verdicts, flat timing and drop
+are in ``runs/excerpts/signoff_all_140.txt``::
+
+   SIGNOFF PASS lane_group: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS lane_group_4g5: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS canceller: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS canceller_4g5: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The three failed steps are the 4.25 GBd top's sign-off and the drop and
+hand-off steps that read it. A CI run started beside it at 16:10 compiled
+several copies of the bench at once, memory ran out at 16:15, and the
+kernel killed the sign-off's process (7.5 GB). The CI run was stopped. The
+top's sign-off then ran again on the same layout, alone, with ``--record``
+(30 minutes), and the steps that read it passed after it: the reset check
+of its final netlist, flat timing with its fault case, the summed drop and
+``make handoff``. Every other step passed in the run itself, the bench's
+long runs (``test=leak15``, the saturation run, the five repair runs) and
+the cross-check at DENSE_TAPS 4, 5 and 6 among them.
+
+============================== ================== ===================
+figure                         4.25 GBd           4.5 GBd
+============================== ================== ===================
+partition setup / hold, ps     +35.4 / +13.2      +49.9 / +11.9
+top setup / hold, ps           +66.8 / +13.1      +87.3 / +12.9
+flat setup / hold, ps          +33.46 / +13.10    +54.23 / +11.90
+budget misses                  0                  0
+partition / top drop           0.739% / 1.50%     0.765% / 1.60%
+summed drop, worst             15.70 mV           16.55 mV
+power, partition / block       58.19 / 251.23 mW  61.86 / 266.53 mW
+top coverage, lines / branches 96.3% / 96.0%      96.3% / 96.0%
+top mutants, all / control     90% / 95%          90% / 90%
+============================== ================== ===================
+
+Against release 1.2 (run 134) the grade's flat setup fell from +64.18 to
++54.23 ps and its hold rose from +0.79 to +11.90 ps; the power estimate rose
+by 11%, with the wider trees. The final DEFs are, by their sha256's first 16
+digits: partition be9f5a3f5004e8cd and 798029e6a5eb5df2, top
+dd553b07f442465c and cda8bc37fca889ed (4.25 and 4.5 GBd). The partitions'
+flow figures equal those of the same layouts built in the working tree at
+4 threads (+26.2 / +13.7 ps and +40.9 / +12.9 ps).
 
 Review of the repairs
 ---------------------
@@ -134,3 +175,15 @@ of the draw has no test of its own.
 The model keeps window rows through a reset by the cycle modulo 256 and does
 not apply the rule that rows not written since reset read as ``00``; the
 mutant case stays clear of it, and the model is not changed in this pass.
+
+Run 141, CI
+-----------
+
+CI ran in a fresh clone of 5bf9cfe with an empty HOME, alone on the
+machine: 40 of 40 steps passed in 1,041 s (``runs/excerpts/ci_141.txt``).
+Two earlier starts beside run 140 were stopped: the first when its memory
+use killed the top's sign-off, the second, started with a raised
+out-of-memory score, when free memory fell to zero. Before 5bf9cfe, the
+steps run one by one showed the top's floorplan fault case failing to move
+a pin that the frozen table makes FIXED, which 5bf9cfe mends.
+

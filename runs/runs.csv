@@ -61,3 +61,6 @@ run,level,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflow,DRC
 136,both,CI (fresh clone),,,,,,,,135-grade-release.rst,"37b0618, empty HOME: 40 of 40 steps in 2168 s (32 steps in 2019 s at 90749dc); grade: lock/design/bench of both levels, partition flow to global placement with floorplan checks, early sign-off of both levels"
 137,all,whole sign-off (make signoff),+37.0 / +95.8 / +36.8 / +65.2 / +78.4,0.0,+12.2 / +3.5 / +5.2 / +14.0 / +0.1,0,0,,,137-whole-signoff.rst,"fresh clone at 097c4d6: 48 of 48 steps in 12963 s; SIGNOFF PASS lane_group (29), canceller (30), canceller_eco1 (31), lane_group_4g5 (29), canceller_4g5 (31); all five DEFs equal to the signed-off ones; flat +49.61/+2.73, +36.33/+4.35, +64.18/+0.79 ps, 0 budget misses; three hand-offs equal but for dates and comments"
 138,both,CI (fresh clone),,,,,,,,137-whole-signoff.rst,"a41fed0, empty HOME: 40 of 40 steps in 2068 s (2168 s in run 136)"
+139,all,whole sign-off (make signoff),+35.4 / +49.9 (partitions),,+13.2 / +11.9 (partitions),0,0,11027 / 11095,,140-five-repairs.rst,"fresh clone at 75261a0: both partition sign-offs failed mutants only (the cross-check bench set DENSE_TAPS, which a sign-off bench may not); stopped in the tops' sign-offs"
+140,all,whole sign-off (make signoff),+35.4 / +66.8 / +49.9 / +87.3,0.0,+13.2 / +13.1 / +11.9 / +12.9,0,0,11027 / 1702 / 11095 / 1690,11.1% / 5.9% / 12.2% / 7.9% (flow),140-five-repairs.rst,"fresh clone at 7730c31: 36 of 39 steps in 6171 s; the 4.25 GBd top's sign-off was killed for memory beside CI and passed alone after, then its drop and hand-off; SIGNOFF PASS lane_group (28), canceller (29), lane_group_4g5 (28), canceller_4g5 (30); flat +33.46/+13.10 and +54.23/+11.90 ps, 0 budget misses; summed drop 15.70 and 16.55 mV; partition at 59.0% of its core at the floorplan (open)"
+141,both,CI (fresh clone),,,,,,,,140-five-repairs.rst,"5bf9cfe, empty HOME, alone on the machine: 40 of 40 steps in 1041 s"
