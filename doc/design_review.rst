@@ -161,10 +161,19 @@ G1        The flow derives both outlines, so a  high     The grade takes the rel
           and moves its pins and bumps                   every top pin from the released top;   places and pins; frozen pins, pin
                                                          the floorplan check holds the core     order and outline in the top's
                                                                                                 sign-off (runs 133 and 134)
-G2        A threshold swap on a clock tree      medium   Swaps on data cells only; each clock   Flat hold at FF on all 384 sample
-          fails hold at the AFE sample inputs            and role keeps the released flavours;  inputs, +6 ps or more at every copy
-                                                         the copy lead balanced again at SS     (run 134); ``make
-                                                         and FF on the grade's views            grade-clock-flavours`` (run 134)
+G2        A threshold swap on a clock tree      medium   Swaps on data cells only; each clock   Run 134: flat hold at FF +0.79 ps
+          fails hold at the AFE sample inputs            and role keeps the released flavours;  (+1 to +4 ps at the worst input of
+                                                         the copy lead balanced again at SS     each copy), +0.1 ps at the top's
+                                                         and FF on the grade's views            sign-off. The copy-lead balance left
+                                                                                                the FF lead 4.6 to 6.4 ps short, and
+                                                                                                the planned hold delay on the
+                                                                                                partition's sample path was not
+                                                                                                applied: the fix did not give the
+                                                                                                planned cover. ``make
+                                                                                                grade-clock-flavours`` (run 134).
+                                                                                                Release 1.3 takes the samples 15 ps
+                                                                                                early in the partition: flat hold at
+                                                                                                FF +13.10 and +11.90 ps (run 140)
 G3        The 53 ps loss was split wrongly      low      The plan gives each share from the     Placed timing of both levels by
           between the levels, and the AFE and            scaled set (528 and 388 ps after the   interface and path group (runs 133
           adapter shares left out the                    uncertainty), and the set is revised   and 134); flat timing of the first

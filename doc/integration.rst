@@ -632,7 +632,7 @@ fabric  west, M4,       16 fabric_clk and        register file to its reset valu
 The link minimum covers the synchronizer, the 8-cycle partition pipeline and
 the fabric-side synchronizer of link-ready. A longer link reset with
 ``link_clk`` stopped is allowed. Link-ready then falls at once, and the
-fabric side answers link-backed accesses with ERROR.
+fabric side answers link-backed reads with ERROR.
 
 The specification defines each reset alone and both together, so no order is
 required between them. After a link reset alone, the ``trained`` flag stays

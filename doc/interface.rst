@@ -183,7 +183,8 @@ addr   name             access kind      fields (reset)
                                          [24:16] capture_post (0)
 0x008  STATUS           RO     fabric    [0] link_ready, [1] copy_pending
 0x00C  LINK_STATUS      RO     link      [0] trained, [1] capture_done, [2] capture_running,
-                                         [3] aligned, [7:4] locked, [16:8] capture next entry,
+                                         [3] aligned, [7:4] locked, [16:8] capture next entry
+                                         (modulo 512),
                                          [31:24] deskew delay of group g in [25+2g:24+2g]
 0x010  COEF_INDEX       RW     fabric    [7:0] coef_index (0), [9:8] group (0)
 0x014  COEF_VALUE       RO     link      coefficient accumulator, sign-extended from 18 bits
@@ -231,6 +232,12 @@ Copied registers
 A write to CONTROL or a GROUPn_CFG register updates the register file and
 starts a copy of the whole copied set into the link domain. STATUS.copy_pending
 is 1 from that write until the link's acknowledge has returned.
+``STATUS.copy_pending`` also shows the copy that the block makes after a fabric
+reset and when ``link_ready`` rises: it is 1 from the first cycle out of a
+fabric reset, or from the fabric cycle after ``link_ready`` rises, until that
+copy's acknowledge has returned. So a STATUS read in the cycle in which
+``link_ready`` rises after a link reset can show ``link_ready`` 1 with
+``copy_pending`` 0.
 
 Concurrent requests
 ===================
@@ -255,6 +262,10 @@ configuration copy while the link runs      every field of all partitions change
                                             same link cycle; see the plan for the floating
                                             windows' settling
 capture_arm rising while capturing          the capture restarts at entry 0
+capture_group and capture_wire in one copy  a copy that changes both while capturing
+                                            stores up to 9 entries of the new group's
+                                            previous wire, because the wire select travels
+                                            with the samples and the group select does not
 adapter word while training or in reset     not taken (``adapter_tx_ready`` low)
 fabric reset while a copy is pending        the link copy may be torn; the whole set is
                                             copied again after the fabric reset ends
@@ -291,3 +302,6 @@ ahb_hreadyout       link-backed reads end with ERROR  1 while fabric_rst_n is lo
                                                       edges is performed after them
 ahb_hresp           as above                          0
 =================== ================================= ================================
+
+In link reset the link copy takes the register file's reset values, so the
+partitions run on them until the copy that follows ``link_ready`` rising.

@@ -208,7 +208,8 @@ Registering the 512 products would cost about 7,200 flops, so the products
 are formed at the start of the first carry-save stage from registered
 selects and the coefficient pair.
 
-The sample-to-``rx_data`` latency is 6 cycles (the requirement is at most 9).
+The sample-to-``rx_data`` latency is 6 cycles from the sample port register
+and 7 from the ``afe_rx_sample`` pins (the requirement is at most 9).
 The error-sign-to-coefficient latency is 2 cycles, from the error sign
 register to the coefficient register ``c`` (at most 6). The products for the
 samples of cycle ``t`` are formed in cycle ``t + 1`` from the coefficient
@@ -242,15 +243,24 @@ details are fixed.
   on every wire and UI in the third cycle out of reset, and the error sign
   register holds -1 on every wire and UI in the fifth. The decision from those
   residuals is ``000``, as from the reset values.
+- The six pipeline entries behind the sample port register in the first
+  cycle out of reset are not data: ``rx_data`` in the first six cycles out of
+  reset, ``capture_data`` in the second to seventh, and the error signs that
+  these entries give the second to sixth updates are free. The two rules
+  above give what the RTL holds there, and the cross-check does not compare
+  these outputs.
 - The leak counter holds 0 in the first cycle out of reset and counts up by one
   a cycle, wrapping at 2^22. An update from cycle ``t`` to ``t + 1`` is a leak
   update when ``cfg_leak`` is not 0 and the low ``cfg_leak + 7`` bits of the
   counter are all zero in cycle ``t``.
 - An accumulator's update from cycle ``t`` to ``t + 1`` happens when its wire
   is not frozen in cycle ``t`` (and, for a floating window, the window is
-  enabled and not in its 8-cycle hold).
-- A window's hold covers the updates from cycles ``t`` to ``t + 9`` when its
-  delay differs between cycles ``t - 1`` and ``t``.
+  enabled and not in its hold).
+- A window's hold covers the updates from cycles ``t`` to ``t + 9`` when the
+  value of its ``cfg_float_delay`` port register differs between cycles
+  ``t - 1`` and ``t``, also between two values that act as 20. So a window
+  programmed to 20 is held after the first cycle out of reset, in which the
+  port register holds 0.
 - The bulk-delayed row of cycle ``t`` is ``y[4t + u] = x[4t + u - D]`` with
   ``D`` from the port register of cycle ``t - 1``. The dense taps and the
   window writes both use it.
@@ -371,7 +381,11 @@ die_role  sends                  checker expects
 ========= ===================== ==========================
 
 The bit order within a cycle is the bit order of the group word: bit 0 is
-the oldest. The LFSRs start from all ones at the rising edge of ``train_en``.
+the oldest. The LFSRs are loaded with all ones in the first cycle of
+training, in which the encoder still sends the last adapter word taken, and
+hold them in the second. The first bit sent is the first bit that the
+recurrence computes from them, so the first word of either sequence is
+0x000, sent in the second cycle of training.
 
 Each group's checker tests the expected polynomial's recurrence on its
 received 12-bit words (for PRBS23, ``b[n] = b[n-23] xor b[n-18]``). It locks
@@ -382,6 +396,10 @@ satisfy the other recurrence.
 
 Error counts
 ------------
+
+Training is the run of link cycles in which ``train_en`` is set in the link
+copy, and ``adapter_tx_ready`` is low in exactly these cycles outside link
+reset and the 4 cycles after it.
 
 From release 1.1 each checker also counts errors, so that margining firmware
 can measure an error ratio during training. Group ``g`` has a 16-bit count
@@ -510,9 +528,9 @@ Group deskew
 Once all four checkers are locked, the deskew compares each group's words
 with a history of group 0's words and finds its lag relative to group 0 (-3
 to +3 cycles, after the intended ``8g``). It then sets each group's delay
-(0 to 3 cycles) so that all four groups leave aligned. The delays stay fixed
-while training is off. The far end's skew between groups must lie within 3
-cycles.
+(0 to 3 cycles) so that all four groups leave aligned. The latest group
+gets delay 0. The delays stay fixed while training is off. The far end's
+skew between groups must lie within 3 cycles.
 
 In the cycle in which it sets the delays the deskew sets ``aligned``
 (LINK_STATUS bit 3). Link reset clears it, and so does every training cycle
@@ -523,14 +541,16 @@ cycles after all four groups lock at the earliest.
 Trained flag and ``adapter_rx_valid``
 -------------------------------------
 
-A link-domain ``trained`` flag is cleared by link reset. When ``train_en``
-falls it is set if all four checkers are locked and ``aligned`` is set, and
-cleared otherwise, so firmware waits for LINK_STATUS.aligned before it clears
-``train_en``. ``adapter_rx_valid`` is high while ``trained`` is set and
-training is off, from the cycle after the fall, so no word is marked valid on
-the flag of an earlier training. After a link reset
-alone the flag stays clear whatever the copied registers hold, so the block
-never marks words valid with cleared taps: firmware must train again.
+A link-domain ``trained`` flag is cleared by link reset, and set or cleared
+at each fall of ``train_en`` by whether the training completed: it is set if
+all four checkers are locked and ``aligned`` is set, and cleared otherwise,
+so a failed training clears it. Firmware therefore waits for
+LINK_STATUS.aligned before it clears ``train_en``. ``adapter_rx_valid`` is
+high while ``trained`` is set and training is off, from the cycle after
+``trained`` has taken its new value, so no word is marked valid on the flag
+of an earlier training. After a link reset alone the flag stays clear
+whatever the copied registers hold, so the block never marks words valid
+with cleared taps: firmware must train again.
 
 Capture buffer
 --------------
@@ -540,22 +560,30 @@ selected group's ``capture_data`` (bits ``[59:0]`` of an entry, upper bits
 zero). An arming edge (``capture_arm`` rising in the link copy) starts
 writing at entry 0. In count mode the buffer stops after 512 entries. In
 trigger mode it writes round the 512 entries until ``capture_trigger`` rises,
-then writes ``capture_post`` more entries and stops. The link domain reports
-``capture_done``, ``capture_running`` and the next write entry.
+then writes ``capture_post`` more entries and stops. A ``capture_trigger``
+rise in the same copy as the arming edge is the trigger: entries 0 to
+``capture_post`` are written. The link domain reports ``capture_done``,
+``capture_running`` and the next write entry. The next write entry counts
+modulo 512, so it reads 0 after a count-mode capture of 512 entries.
 
 Top latencies
 -------------
 
 The latencies below were measured by the testbench and are held by it where
-the requirements set a bound.
+the requirements set a bound. The testbench counts the receive path from the
+partition's sample port register; counted from the ``afe_rx_sample`` pins it
+takes one cycle more.
 
 ============================================== ==================================
 path                                           latency
 ============================================== ==================================
 adapter word taken to ``afe_tx_symbol``        4 link cycles
+``afe_rx_sample`` pins to ``rx_data``          7 link cycles, 6 from the sample
+                                               port register
 partition ``rx_data`` to ``adapter_rx_data``   2 link cycles plus the group's
                                                deskew delay (0 to 3)
-``afe_rx_sample`` to ``adapter_rx_data``       8 link cycles before deskew
+``afe_rx_sample`` pins to ``adapter_rx_data``  9 link cycles before deskew, 8
+                                               from the sample port register
 link reset release to ``adapter_tx_ready``     6 link edges
 configuration copy, write to link copy         about 3 link edges after the write
                                                edge, one more to the partitions
@@ -616,7 +644,10 @@ Both clocks run during a reset of the minimum length. The link minimum covers
 the synchronizer, the 8-cycle partition pipeline and the fabric-side
 synchronizer of link-ready. A longer link reset with ``link_clk`` stopped is
 allowed: link-ready falls at once, and the fabric side answers link-backed
-accesses with ERROR.
+reads with ERROR.
+
+In link reset the link copy takes the register file's reset values, so the
+partitions run on them until the copy that follows ``link_ready`` rising.
 
 Link-ready
 ----------
@@ -628,11 +659,11 @@ registers without that clear. Only the last register, ``link_ready``, feeds
 the AHB logic, so every fabric register sees one fall, at a fabric_clk edge,
 two cycles after the clear.
 
-While ``link_ready`` is low, a link-backed access ends with an ERROR response
+While ``link_ready`` is low, a link-backed read ends with an ERROR response
 and raises no request, a pending request ends with ERROR, and writes to
 copied registers update the register file only. When ``link_ready`` rises,
 and when the fabric domain leaves reset, the whole copied set is sent to the
-link before any link-backed access is started.
+link before any link-backed read is started.
 
 Configuration crossing
 ----------------------

@@ -63,7 +63,7 @@ figure below is from run 140 (`make signoff` from a fresh clone at 7730c31,
 | target | limit or plan | 4.25 GBd (0.941 ns) | 4.5 GBd (0.888 ns) |
 |---|---|---|---|
 | throughput | 48 bits per link clock each way | 48.000 and 48.000 | 48.000 and 48.000 |
-| sample to `adapter_rx_data`, error to coefficient | at most 9 and 6 cycles | 8 and 2 (whole loop 8) | same |
+| sample to `adapter_rx_data`, error to coefficient | at most 9 and 6 cycles | 9 from the `afe_rx_sample` pins before deskew, 8 from the sample port register as the bench measures it (7 and 6 to `rx_data`); 2 (whole loop 8) | same |
 | clean channel, unit level and `ref_level` 4 | no decision error that the samples alone do not give | 0 wrong of 30,000 words (partition, DENSE_TAPS 3 to 6) and of 30,991 (top); model 0 of 683,392 | same RTL |
 | partition cells | 58,000 (locked, twice the estimate) | 64,397 synthesized, 72,083 placed | 64,856 and 72,578 |
 | partition outline | at most 19,300 um2 | 113.13 x 169.83 um, 19,213 um2 | same |
