@@ -121,8 +121,8 @@ reason = "request and acknowledge levels of the configuration copy and the link-
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb_target.config_file", "u_ahb_target.coef_index", "u_ahb_target.coef_group", "u_ahb_target.capture_address", "u_readback_crossing.request_kind", "u_readback_crossing.request_pair"]
-reason = "held in the fabric domain from the request until its acknowledge returns; the link domain takes them only on the synchronized request (the error count pair select also clears the counts it names only then)"
+from = ["u_ahb_target.config_file", "u_config_crossing.reset_copy", "u_ahb_target.coef_index", "u_ahb_target.coef_group", "u_ahb_target.capture_address", "u_readback_crossing.request_kind", "u_readback_crossing.request_pair"]
+reason = "held in the fabric domain from the request until its acknowledge returns; the link domain takes them only on the synchronized request (the error count pair select also clears the counts it names only then, and the reset copy flag clears the training only then)"
 
 [[crossing]]
 scheme = "qualified"

@@ -67,6 +67,7 @@ module canceller
   copied_config_t config_file;
   copied_config_t config_link;
   logic           config_load;
+  logic           reset_copy_load;
   logic           copy_write;
   logic           copy_in_flight;
   logic           copy_pending;
@@ -125,6 +126,7 @@ module canceller
     .link_rst_sync_n   (link_rst_sync_n),
     .link_alive        (link_alive),
     .config_load       (config_load),
+    .reset_copy_load   (reset_copy_load),
     .config_link       (config_link)
   );
 
@@ -229,6 +231,7 @@ module canceller
     .rx_data          (rx_data),
     .train_en         (config_link.control.train_en),
     .all_locked       (&locked),
+    .reset_copy_load  (reset_copy_load),
     .group_word       (group_word),
     .deskew_delay     (deskew_delay),
     .aligned          (aligned),

@@ -2,7 +2,8 @@
 // The fabric raises a request and holds the set stable, the link loads its
 // copy in one cycle and acknowledges, and both sides return to zero before
 // the next copy. A copy is owed after fabric reset, after link_ready rises
-// and after a write made while link_ready was low.
+// and after a write made while link_ready was low. The first copy that lands
+// after a fabric reset is flagged to the link, which then drops its training.
 module config_crossing
   import canceller_pkg::*;
 (
@@ -18,6 +19,7 @@ module config_crossing
   input  logic           link_rst_sync_n,
   input  logic           link_alive,
   output logic           config_load,
+  output logic           reset_copy_load,
   output copied_config_t config_link
 );
 
@@ -66,6 +68,19 @@ module config_crossing
     end
   end
 
+  // Reset copy flag
+  // The flag is held from the fabric reset until a copy has landed, so the
+  // link reads it stable with the file on its synchronized request.
+  logic reset_copy;
+
+  always_ff @(posedge fabric_clk) begin
+    if (!fabric_rst_sync_n) begin
+      reset_copy <= 1'b1;
+    end else if (copy_request & acknowledge_synced) begin
+      reset_copy <= 1'b0;
+    end
+  end
+
   // Link side
   // Requests are ignored until link_alive, so that a request left in the
   // synchronizer while link_clk was stopped in reset is not taken.
@@ -79,7 +94,8 @@ module config_crossing
     .sync_out (request_synced)
   );
 
-  assign config_load = request_synced & !copy_acknowledge & link_alive;
+  assign config_load     = request_synced & !copy_acknowledge & link_alive;
+  assign reset_copy_load = config_load & reset_copy;
 
   always_ff @(posedge link_clk) begin
     if (!link_rst_sync_n) begin

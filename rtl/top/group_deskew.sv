@@ -4,13 +4,15 @@
 // -3 to +3. A lag that matches for 15 cycles in a row is taken, and each
 // group is then delayed by 0 to 3 cycles so that all groups leave aligned.
 // The aligned flag tells that this training has set the delays, and trained
-// is only set when training ends with the flag set.
+// is only set when training ends with the flag set. The first configuration
+// copy after a fabric reset clears both.
 module group_deskew (
   input  logic             link_clk,
   input  logic             link_rst_sync_n,
   input  logic [3:0][11:0] rx_data,
   input  logic             train_en,
   input  logic             all_locked,
+  input  logic             reset_copy_load,
   output logic [3:0][11:0] group_word,
   output logic [3:0][1:0]  deskew_delay,
   output logic             aligned,
@@ -131,26 +133,24 @@ module group_deskew (
   end
 
   // Aligned flag
-  // The flag is cleared in every training cycle in which a group is not
-  // locked. That includes the first cycle of each training, because the
-  // checkers hold locked at 0 while training is off, so the flag only stands
-  // for delays that this training has set. The output also drops in the
-  // cycle of an unlock, so a status read never shows aligned during training
-  // without all four groups locked.
+  // The flag is cleared in the first cycle of each training and set with this
+  // training's delays. It then stands until the next training even if the
+  // groups unlock, because the far die can end its own training and stop its
+  // PRBS before our firmware has read the flag or cleared train_en.
   logic train_last;
   logic delays_aligned;
 
   always_ff @(posedge link_clk) begin
     if (!link_rst_sync_n) begin
       delays_aligned <= 1'b0;
-    end else if (train_en & !all_locked) begin
+    end else if (reset_copy_load | (train_en & !train_last)) begin
       delays_aligned <= 1'b0;
     end else if (delay_set) begin
       delays_aligned <= 1'b1;
     end
   end
 
-  assign aligned = delays_aligned & (all_locked | !train_en);
+  assign aligned = delays_aligned;
 
   // Trained flag and output registers
   // In the cycle in which train_en falls, trained still holds the value of
@@ -164,8 +164,10 @@ module group_deskew (
     end else begin
       train_last       <= train_en;
       adapter_rx_valid <= trained & !train_en & !train_last;
-      if (train_last & !train_en) begin
-        trained <= all_locked & delays_aligned;
+      if (reset_copy_load) begin
+        trained <= 1'b0;
+      end else if (train_last & !train_en) begin
+        trained <= delays_aligned;
       end
       for (int group = 0; group < 4; group++) begin
         case (deskew_delay[group])
