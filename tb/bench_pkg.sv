@@ -55,7 +55,7 @@ package bench_pkg;
   function automatic logic [31:0] cfg0_reset(input int group);
     logic [1:0] neighbours;
     neighbours = (group == 0) ? 2'b10 : (group == 3) ? 2'b01 : 2'b11;
-    return {3'b0, 5'd8, 4'b0, 2'b00, neighbours, 2'b0, 6'd16, 4'd0, 4'd4};
+    return {3'b0, 5'd8, 4'b0, 2'b00, neighbours, 2'b0, 6'd16, 4'd0, 4'd2};
   endfunction
 
   function automatic logic [31:0] cfg0_value(input int step, input int freeze, input int echo_delay,

@@ -1103,6 +1103,16 @@ module canceller_tb;
     end
   endtask
 
+  // Once the reset file's copy has landed, no training stands and no word is valid.
+  task automatic expect_untrained(input string what);
+    logic [31:0] status;
+    u_rx.valid_allowed = 0;
+    read_link_status(status);
+    if (status[0] || status[3]) begin
+      fail($sformatf("%s: LINK_STATUS 0x%08h, trained or aligned still set after the copy of the reset file", what, status));
+    end
+  endtask
+
   task automatic test_resets();
     logic [31:0] status;
     logic [31:0] data;
@@ -1157,7 +1167,8 @@ module canceller_tb;
                      coefficient_of(own), coefficient_of(other)));
     end
 
-    // fabric reset alone in mid-traffic, during a link-backed read, with the taps frozen in the file
+    // Fabric reset alone in mid-traffic, during a link-backed read, with the taps frozen in the file. Valid words go on
+    // through the reset, and the copy of the reset file then ends the training.
     for (int g = 0; g < 4; g++) begin
       write_register(cfg0_address(g), shadow[cfg0_address(g)] | 32'hF0);
     end
@@ -1168,12 +1179,14 @@ module canceller_tb;
       begin
         fabric_cycles(3);
         assert_resets(0, 1, 0, 16);
+        u_rx.valid_required = 0;
       end
       check_first_read_after_fabric_reset();
     join
     u_rx.checking = 0;
     check_all_registers();
     wait_link_ready();
+    expect_untrained("after fabric reset");
     expect_ready_every_cycle("after fabric reset");
     read_coefficient(2, 1, DENSE_TAPS * 1, first);
     link_cycles(50);
@@ -1182,12 +1195,8 @@ module canceller_tb;
       fail("after fabric reset the taps stay frozen, so the reset file was not copied to the link");
     end
     program_groups(5, 0, 3, 37, 301, 6);
+    train();
     link_cycles(200);
-    settle_taps();
-    u_rx.restart_alignment();
-    u_rx.checking = 1;
-    link_cycles(200);
-    u_rx.valid_required = 0;
 
     // both resets together in mid-traffic
     fork
@@ -1404,21 +1413,27 @@ module canceller_tb;
       end
     end
 
-    // a broken stream on group 3 while training ends: the trained flag stays clear
+    // A broken stream on group 3 while training ends: this training has set its delays, so aligned stands and trained is
+    // set. Words are not checked, since group 3's are flipped by the channel.
     u_channel.flip_cycles[3] = 1 << 30;
     link_cycles(40);
     read_link_status(status);
     if (status[7:4] != 4'b0111) begin
       fail($sformatf("groups locked 0b%04b with group 3's stream broken, expected 0b0111", status[7:4]));
     end
+    if (!status[3]) begin
+      fail($sformatf("LINK_STATUS.aligned cleared when group 3 unlocked after this training had set its delays (0x%08h)", status));
+    end
     u_tx.check_prbs = 0;
     u_tx.ready_forbidden = 0;
+    u_rx.valid_allowed = 1;
     write_control(0);
     wait_copy_done();
     link_cycles(10);
     read_link_status(status);
-    if (status[0]) begin
-      fail($sformatf("LINK_STATUS.trained set although group 3 was not locked when training ended (0x%08h)", status));
+    if (!status[0]) begin
+      fail($sformatf("LINK_STATUS.trained clear after a training that had set aligned, group 3 unlocked at its end (0x%08h)",
+                     status));
     end
     link_cycles(100);
     u_channel.flip_cycles[3] = 0;
@@ -3548,6 +3563,204 @@ module canceller_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // repeated words, fabric reset alone, far die ending its training first
+
+  // Training as the interface gives it: train_en set, LINK_STATUS polled until aligned, train_en cleared.
+  task automatic poll_aligned(input int most_cycles);
+    logic [31:0] status;
+    int start;
+    start = cycle;
+    forever begin
+      read_link_status(status);
+      if (status[3]) begin
+        break;
+      end
+      if (cycle - start > most_cycles) begin
+        fail($sformatf("training: LINK_STATUS 0x%08h, aligned not set after %0d cycles", status, cycle - start));
+        finish_test();
+      end
+    end
+  endtask
+
+  task automatic train_by_procedure();
+    u_channel.start_far_training(cycle + 2);
+    start_training();
+    poll_aligned(3000);
+    finish_training();
+  endtask
+
+  // valid words until the given number are checked
+  task automatic check_words(input int count);
+    int first;
+    first = u_rx.checked_words;
+    while (u_rx.checked_words - first < count) begin
+      link_cycles(100);
+    end
+  endtask
+
+  // A clean channel at the reset configuration, which firmware does not change. Once the link is live, our adapter sends
+  // runs of one word, so every UI of a run carries the same codeword. Six trainings follow, each started while the far die
+  // sends zero words, so that the counts must be the acquisition's alone, and each is followed by one more run.
+  task automatic test_repeated_words();
+    int wrong_before;
+    int first;
+    int length;
+    int expected [4];
+    logic [47:0] word;
+    logic [31:0] data;
+
+    watchdog_us = 150.0;
+    amplitude = 8;
+    set_channel(13, 0, 0);
+    u_channel.echo_taps = '{0, 0, 0, 0};
+    u_channel.reflection_amplitude = '{0, 0};
+    u_channel.noise_rms = 0.3;
+    start_up();
+    train_by_procedure();
+    u_channel.slice_check = 1;
+    first = u_rx.checked_words;
+    wrong_before = u_rx.word_errors;
+    check_words(2000);
+    for (int k = 0; k < 16; k++) begin
+      length = random_range(70, 400);
+      word = (k % 4 == 3) ? random48() : '0;
+      u_tx.constant_word = word;
+      u_tx.constant_words = 1;
+      link_cycles(length);
+      u_tx.constant_words = 0;
+      link_cycles(random_range(100, 400));
+    end
+
+    for (int k = 0; k < 6; k++) begin
+      read_register(count_address(0), data);
+      read_register(count_address(1), data);
+      u_channel.far_order = 23;
+      expected_order = 23;
+      u_channel.start_far_acquisition(32'h3FFF_FFFF);
+      link_cycles(40);
+      far_lag = random_range(2, 12);
+      far_start_armed = 1;
+      start_training();
+      wait_locked(1000);
+      for (int g = 0; g < 4; g++) begin
+        expected[g] = acquisition_count(g);
+      end
+      expect_pairs($sformatf("training %0d at the reset configuration, far die %0d cycles late", k, far_lag), expected);
+      poll_aligned(500);
+      finish_training();
+      check_words(300);
+      u_tx.constant_word = '0;
+      u_tx.constant_words = 1;
+      link_cycles(random_range(70, 400));
+      u_tx.constant_words = 0;
+      check_words(300);
+    end
+    u_channel.slice_check = 0;
+    $display("NOTE %0d valid words checked, %0d wrong; %0d group words sliced from the samples alone, %0d wrong",
+             u_rx.checked_words - first, u_rx.word_errors - wrong_before, u_channel.sliced_words, u_channel.sliced_wrong);
+    if (u_channel.sliced_wrong != 0) begin
+      fail($sformatf("the samples alone slice %0d of %0d group words wrong, so the channel is not clean", u_channel.sliced_wrong,
+                     u_channel.sliced_words));
+    end
+  endtask
+
+  // Echo and NEXT that the samples alone cannot be sliced through, an echo delay and a reference level of firmware's own,
+  // and a fabric reset alone while the link is live. The reset file reaches the link, so the training must end there.
+  task automatic program_echo_delay();
+    for (int g = 0; g < 4; g++) begin
+      write_register(cfg0_address(g), (cfg0_reset(g) & ~32'h1F00_3F00) | (32'(amplitude) << 24) | (32'(round_trip) << 8));
+    end
+  endtask
+
+  task automatic test_fabric_reset_alone();
+    logic [31:0] status;
+    int valid_before;
+
+    watchdog_us = 120.0;
+    amplitude = 6;
+    set_channel(13, 1, 1);
+    u_channel.echo_taps = '{3, -1, 1, 0};
+    u_channel.reflection_amplitude = '{0, 0};
+    u_channel.noise_rms = 0.3;
+    start_up();
+    program_echo_delay();
+    train_by_procedure();
+    u_channel.slice_check = 1;
+    check_words(2100);
+    u_channel.slice_check = 0;
+    $display("NOTE %0d group words sliced from the samples alone, %0d wrong", u_channel.sliced_words, u_channel.sliced_wrong);
+    if (u_channel.sliced_wrong == 0) begin
+      fail("the samples alone slice every group word right, so the channel does not need the taps' configuration");
+    end
+
+    assert_resets(0, 1, 0, 16);
+    wait_link_ready();
+    expect_untrained("fabric reset alone");
+    valid_before = u_rx.valid_cycles;
+    link_cycles(3000);
+    read_link_status(status);
+    if (status[0] || status[3]) begin
+      fail($sformatf("LINK_STATUS 0x%08h 3000 cycles after a fabric reset alone, trained or aligned set", status));
+    end
+    if (u_rx.valid_cycles != valid_before) begin
+      fail($sformatf("adapter_rx_valid high in %0d cycles after the copy of the reset file", u_rx.valid_cycles - valid_before));
+    end
+
+    // firmware programs the file again and trains, and the far die trains with it
+    program_echo_delay();
+    train_by_procedure();
+    check_words(2000);
+  endtask
+
+  // Both dies train. Ours reads aligned, then the far die ends its own training and sends data k cycles before our write
+  // of train_en = 0. In the second half the far die stops before our firmware's first read of aligned, once the deskew has
+  // had time to set its delays.
+  task automatic test_far_stops_first();
+    int lead [10] = '{4, 9, 27, 54, 90, 181, 4, 30, 120, 181};
+    logic [31:0] status;
+
+    watchdog_us = 150.0;
+    set_channel(13, 0, 0);
+    u_channel.echo_taps = '{0, 0, 0, 0};
+    u_channel.reflection_amplitude = '{0, 0};
+    start_up();
+    program_groups(2, 0, 0, 40, 80, 6);
+    for (int k = 0; k < 10; k++) begin
+      for (int g = 0; g < 4; g++) begin
+        u_channel.skew[g] = random_range(0, 3);
+      end
+      u_channel.start_far_training(cycle + 2);
+      start_training();
+      if (k < 6) begin
+        poll_aligned(3000);
+        u_channel.far_mode = 2;
+      end else begin
+        wait_locked(3000);
+        link_cycles(60);
+        u_channel.far_mode = 2;
+        poll_aligned(300);
+      end
+      link_cycles(lead[k]);
+      u_tx.check_prbs = 0;
+      u_tx.ready_forbidden = 0;
+      u_rx.valid_allowed = 1;
+      write_control(0);
+      wait_copy_done();
+      read_link_status(status);
+      $display("NOTE training %0d: far die sent data %0d cycles before our write of train_en = 0, LINK_STATUS 0x%08h", k,
+               lead[k], status);
+      if (!status[0] || !status[3]) begin
+        fail($sformatf("training %0d: LINK_STATUS 0x%08h, trained or aligned clear after a training that read aligned", k,
+                       status));
+      end
+      check_deskew(status);
+      u_rx.restart_alignment();
+      u_rx.checking = 1;
+      check_words(400);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
 
   initial begin
     #0.001;
@@ -3584,6 +3797,9 @@ module canceller_tb;
       "earlyclear": test_early_clear();
       "fabricrelease": test_fabric_release();
       "cleanchannel": test_clean_channel();
+      "repeatedwords": test_repeated_words();
+      "fabricreset": test_fabric_reset_alone();
+      "farstopsfirst": test_far_stops_first();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();

@@ -11,12 +11,14 @@
 bench-saturation:
 	$(MAKE) --no-print-directory -f tb/bench.mk bench BENCH_DIR=build/bench RUNS='+test=countsat +seed=15'
 
-# Runs of the repairs of release 1.3, each a few seconds: the idle codeword
-# after training, retraining with new skews, train_en cleared before the
-# deskew is done, the first AHB transfer after a fabric reset, and the
-# clean channel
+# Runs of the repairs, each a few seconds: the idle codeword after training,
+# retraining with new skews, train_en cleared before the deskew is done, the
+# first AHB transfer after a fabric reset, the clean channel, repeated words
+# at the reset configuration, a fabric reset alone while the link is live,
+# and a far die that ends its training first
 .PHONY: bench-repairs
-REPAIR_RUNS := idlecodeword:21 retrain:22 earlyclear:23 fabricrelease:24 cleanchannel:25
+REPAIR_RUNS := idlecodeword:21 retrain:22 earlyclear:23 fabricrelease:24 cleanchannel:25 \
+    repeatedwords:26 fabricreset:27 farstopsfirst:28
 bench-repairs:
 	@status=0; for run in $(REPAIR_RUNS); do \
 	    $(MAKE) --no-print-directory -f tb/bench.mk bench-run BENCH_DIR=build/bench \
