@@ -6,8 +6,10 @@ import os
 import numpy as np
 
 from . import enrz
+from .adapter_words import PATTERNS, RepeatedWords
 from .channel import Channel, crosstalk, dense_echo, reflection
 from .lane_group import DENSE_TAPS, LaneGroup
+from .reset_config import RESET_CONFIG
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASE_DIR = os.path.join(REPOSITORY, "tests", "cases")
@@ -62,8 +64,8 @@ RESET_CYCLES = 16
 UNFREEZE_CYCLE = 32
 WINDOW_START = 160
 
-# Step 4 rather than the register default of 8: with the eight-cycle loop
-# latency a step of 8 keeps hunting and about a quarter of the bits are wrong
+# Step 4 rather than 8: with the eight-cycle loop latency a step of 8 keeps
+# hunting and about a quarter of the bits are wrong
 BASE_CONFIG = {
     "cfg_step": 4,
     "cfg_freeze": 0,
@@ -86,6 +88,7 @@ NEXT_ADJACENT = (1.0, 0.5)
 NEXT_SECOND = (0.25,)
 REFLECTION_A = (1.0, 0.5)
 REFLECTION_B = (-0.75, -0.25)
+REPEATED_NOISE = 0.3
 
 
 def neighbour_next(lag=0):
@@ -106,11 +109,12 @@ class Segment:
     the new value from t on. A constant span (first, last) holds the own
     wires at one codeword in the symbol output register over those cycles.
     Every tap stays frozen until time `unfreeze`. From time `judge_from` on,
-    rx_data is also held to the far end's words.
+    rx_data is also held to the far end's words. `words` replaces the random
+    adapter words at the times that it covers.
     """
 
     def __init__(self, name, cycles, channel, config=None, events=(), readback="taps",
-                 constant=(), seed=1, report=None, unfreeze=UNFREEZE_CYCLE, judge_from=None):
+                 constant=(), seed=1, report=None, unfreeze=UNFREEZE_CYCLE, judge_from=None, words=None):
         self.name = name
         self.cycles = cycles
         self.channel = channel
@@ -122,6 +126,7 @@ class Segment:
         self.report = report
         self.unfreeze = unfreeze
         self.judge_from = judge_from
+        self.words = words
 
     def config_at(self, time):
         config = dict(self.config)
@@ -165,6 +170,8 @@ def run_segment(model, segment, stimulus, expected):
         samples = channel.step(offset, model.symbol_out)
 
         word = int(random.integers(0, 1 << 48))
+        if segment.words is not None:
+            word = segment.words.word(time, word)
         symbols = enrz.encode_adapter_word(word)
         if any(first <= time + 2 <= last for first, last in segment.constant):
             symbols[1] = [enrz.encode_symbols(0)] * 4
@@ -382,13 +389,26 @@ def coef_readback():
 
 
 def clean_channel():
-    """Far-end data alone under the reset configuration, which leaks at 6 and freezes nothing.
+    """Far-end data alone at the base configuration with a leak of 6 and nothing frozen.
 
     The samples slice without error, so rx_data must equal the far end's words.
     """
     channel = Channel(16, (), FAR_LEVEL, CLEAN_NOISE, seed=880)
     config = {"cfg_leak": 6}
     return [Segment("clean channel", 32000, channel, config, unfreeze=0, judge_from=2000, seed=890)]
+
+
+def repeated_words(config=RESET_CONFIG):
+    """Far-end data alone under the reset configuration, with runs of repeated adapter words.
+
+    The patterns of repeated words take turns, each run followed by random
+    words. rx_data must equal the far end's words.
+    """
+    cycles = 14000
+    channel = Channel(16, (), config["cfg_ref_level"], REPEATED_NOISE, seed=960)
+    words = RepeatedWords(PATTERNS, 970, 2000, cycles)
+    return [Segment("repeated words", cycles, channel, config, unfreeze=0, judge_from=2000, seed=980,
+                    words=words)]
 
 
 def window_reset():
@@ -422,6 +442,7 @@ CASES = (
     ("mid_run_controls", mid_run_controls),
     ("coef_readback", coef_readback),
     ("clean_channel", clean_channel),
+    ("repeated_words", repeated_words),
 )
 
 # Written only on request, into a folder of its own
@@ -454,12 +475,20 @@ def main():
     parser.add_argument("--directory", default=CASE_DIR, help="folder for the cases and their list")
     parser.add_argument("--window-reset", action="store_true",
                         help="write only the window_reset case and its list, into --directory")
+    parser.add_argument("--reset-step", type=int,
+                        help="LMS step of the repeated_words case in place of the reset one, into --directory")
     arguments = parser.parse_args()
     cases = CASES
     if arguments.window_reset:
         if os.path.abspath(arguments.directory) == CASE_DIR:
             parser.error("--window-reset needs a --directory other than tests/cases")
         cases = (WINDOW_RESET_CASE,)
+    if arguments.reset_step is not None:
+        if os.path.abspath(arguments.directory) == CASE_DIR:
+            parser.error("--reset-step needs a --directory other than tests/cases")
+        config = dict(RESET_CONFIG, cfg_step=arguments.reset_step)
+        cases = tuple((name, (lambda: repeated_words(config)) if name == "repeated_words" else build)
+                      for name, build in cases)
 
     os.makedirs(arguments.directory, exist_ok=True)
     lengths = []

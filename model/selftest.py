@@ -1,9 +1,31 @@
 # Checks of the model's codeword, PRBS and tap-index helpers
 
+import argparse
+import os
+import re
 import sys
 
 from . import enrz, prbs
 from .lane_group import LaneGroup, pack_samples, unpack_samples
+from .reset_config import group_reset_config
+
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+PACKAGE = os.path.join(REPOSITORY, "rtl", "top", "canceller_pkg.sv")
+
+# Fields of group_config_t and the partition ports that they drive
+PACKAGE_FIELDS = {
+    "leak": ("cfg_leak", 4),
+    "float_delay1": ("cfg_float_delay1", 9),
+    "float_delay0": ("cfg_float_delay0", 9),
+    "ref_level": ("cfg_ref_level", 5),
+    "float_en": ("cfg_float_en", 2),
+    "nbr_en": ("cfg_nbr_en", 2),
+    "echo_delay": ("cfg_echo_delay", 6),
+    "freeze": ("cfg_freeze", 4),
+    "step": ("cfg_step", 4),
+}
+PACKAGE_GROUPS = (("GROUP_RESET", 1), ("GROUP0_RESET", 0), ("GROUP3_RESET", 3))
+LITERAL_BASES = {"b": 2, "d": 10, "h": 16}
 
 failures = []
 
@@ -121,12 +143,73 @@ def tap_index():
                 check(value == expected, "DENSE_TAPS %d index %d" % (dense_taps, (wire << 6) | index))
 
 
+def literal_value(text):
+    """Value of a sized SystemVerilog literal (4'd6, 2'b10, 4'h0) with its width."""
+    match = re.fullmatch(r"(\d+)'([bdh])([0-9a-fA-F_]+)", text)
+    if not match:
+        return None, None
+    return int(match.group(3).replace("_", ""), LITERAL_BASES[match.group(2)]), int(match.group(1))
+
+
+def package_group(text, name):
+    """Fields of one group_config_t constant, or a list of what could not be read."""
+    match = re.search(r"localparam\s+group_config_t\s+%s\s*=\s*'\{(.*?)\};" % name, text, re.S)
+    if not match:
+        return None, ["%s not found" % name]
+    fields = {}
+    seen = set()
+    problems = []
+    for item in match.group(1).split(","):
+        item = re.sub(r"//.*", "", item).strip()
+        parts = [part.strip() for part in item.split(":")]
+        if len(parts) != 2 or parts[0] not in PACKAGE_FIELDS:
+            problems.append("%s: cannot read %r" % (name, item))
+            continue
+        field = parts[0]
+        if field in seen:
+            problems.append("%s: %s given twice" % (name, field))
+        seen.add(field)
+        value, width = literal_value(parts[1])
+        if value is None or width != PACKAGE_FIELDS[field][1]:
+            problems.append("%s: cannot read %s value %r" % (name, field, parts[1]))
+            continue
+        fields[field] = value
+    for field in PACKAGE_FIELDS:
+        if field not in seen:
+            problems.append("%s: no %s" % (name, field))
+    return fields, problems
+
+
+def reset_config(package):
+    """The top's register reset values against the model's reset configuration."""
+    try:
+        with open(package) as handle:
+            text = handle.read()
+    except OSError as error:
+        check(False, "cannot read %s: %s" % (package, error.strerror))
+        return
+    for name, group in PACKAGE_GROUPS:
+        fields, problems = package_group(text, name)
+        for problem in problems:
+            check(False, "%s in %s" % (problem, package))
+        model = group_reset_config(group)
+        for field, value in sorted((fields or {}).items()):
+            port = PACKAGE_FIELDS[field][0]
+            check(value == model[port], "%s %s is %d, the model's reset %s is %d"
+                  % (name, field, value, port, model[port]))
+
+
 def main():
+    parser = argparse.ArgumentParser(description="Self-test of the reference model.")
+    parser.add_argument("--package", default=PACKAGE, help="register package with the reset values")
+    arguments = parser.parse_args()
+
     codewords()
     encoder()
     samples()
     prbs_sequences()
     tap_index()
+    reset_config(arguments.package)
     for message in failures:
         print("FAIL", message)
     print("model self-test: %d failures" % len(failures))

@@ -98,9 +98,10 @@ base_chain() {
   fi
   [ "$top_built" -eq 1 ] || touch "$out/canceller.failed"
 
-  # The model's clean-channel rule, and the proofs for the top's surviving
-  # mutants
+  # The model's clean-channel and repeated-word rules, and the proofs for the
+  # top's surviving mutants
   step clean_channel_model make -f tests/xcheck/xcheck.mk clean-channel-model
+  step repeated_words_model make -f tests/xcheck/xcheck.mk repeated-words-model repeated-words-model-negative
   for taps in 4 5 6; do
     step xcheck_dense_taps_$taps make -f tests/xcheck/xcheck.mk xcheck-dense-taps XCHECK_DENSE_TAPS=$taps
   done

@@ -58,9 +58,11 @@ functional canceller_4g5 lock,design,bench &
 canceller_4g5_job=$!
 
 # bit-true cross-check of the partition against the reference model, and the
-# model's clean-channel rule
+# model's clean-channel and repeated-word rules
 step xcheck make -f tests/xcheck/xcheck.mk xcheck
 step clean_channel_model make -f tests/xcheck/xcheck.mk clean-channel-model
+step repeated_words_model make -f tests/xcheck/xcheck.mk repeated-words-model
+step repeated_words_model_negative make -f tests/xcheck/xcheck.mk repeated-words-model-negative
 for taps in 4 5 6; do
   step xcheck_dense_taps_$taps make -f tests/xcheck/xcheck.mk xcheck-dense-taps XCHECK_DENSE_TAPS=$taps
 done

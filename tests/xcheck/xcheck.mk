@@ -7,6 +7,7 @@ XCHECK_JOBS ?= 3
 XCHECK_SEED ?= 1
 XCHECK_DENSE_TAPS ?= 6
 CLEAN_CHANNEL_JOBS ?= 4
+REPEATED_WORDS_JOBS ?= 4
 
 XCHECK_CASES := tests/cases
 XCHECK_MANIFEST := $(XCHECK_CASES)/xcheck_cases.txt
@@ -26,7 +27,8 @@ XCHECK_SOURCES += $(filter-out rtl/lane_group/lane_group.sv,$(wildcard rtl/lane_
 XCHECK_SOURCES += sim/macros/fakeregfile_128x64.sv sim/cells/ICGx1_ASAP7_75t_R.sv
 XCHECK_SOURCES += $(filter-out sim/macros/fakeregfile_128x64.sv,$(wildcard sim/macros/*.sv))
 
-.PHONY: xcheck xcheck-cases xcheck-dense-taps model-selftest clean-channel-model leak-study
+.PHONY: xcheck xcheck-cases xcheck-dense-taps model-selftest clean-channel-model repeated-words-model \
+  repeated-words-model-negative leak-study
 
 model-selftest:
 	$(PYTHON) -m model.selftest
@@ -68,6 +70,17 @@ xcheck-dense-taps: model-selftest $(XCHECK_TAPS_MANIFEST) $(XCHECK_TAPS_BINARY)
 
 clean-channel-model:
 	$(PYTHON) -m model.clean_channel --jobs $(CLEAN_CHANNEL_JOBS)
+
+repeated-words-model:
+	$(PYTHON) -m model.repeated_words --jobs $(REPEATED_WORDS_JOBS)
+
+# The rule must fail at step 4, where the replica hunts on repeated words
+repeated-words-model-negative:
+	@mkdir -p $(XCHECK_BUILD)
+	@if $(PYTHON) -m model.repeated_words --jobs $(REPEATED_WORDS_JOBS) --step 4 > $(XCHECK_BUILD)/repeated_words_step4.log 2>&1; then \
+	    echo "repeated words: the rule passed at step 4"; exit 1; \
+	fi
+	@tail -n 1 $(XCHECK_BUILD)/repeated_words_step4.log | grep 'FAIL$$' || { echo "repeated words: no verdict at step 4"; exit 1; }
 
 leak-study:
 	$(PYTHON) -m model.leak_study

@@ -1,0 +1,147 @@
+# Repeated-word rule: at the reset configuration the model decides every far-end word right
+
+import argparse
+import itertools
+import multiprocessing
+import sys
+
+import numpy as np
+
+from . import enrz
+from .adapter_words import PATTERNS, RepeatedWords, random_word
+from .channel import Channel
+from .lane_group import LaneGroup
+from .make_cases import RESET_CYCLES
+from .reset_config import RESET_CONFIG
+
+DENSE_TAPS = (3, 4, 5, 6)
+SEEDS = (1, 2)
+NOISE = 0.3
+
+# Random words up to this cycle after reset, then runs of repeated words. Decisions
+# are judged from the same cycle on.
+JUDGE_FROM = 2000
+CYCLES = 20000
+
+STUDY_LEVELS = (4, 6, 8)
+STUDY_STEPS = (4, 3, 2, 1, 0)
+
+# rx_data shows the decisions on the samples of seven input cycles before
+LATENCY = 7
+
+
+def run_loop(job):
+    """One closed loop of the model with a channel that carries far-end data alone."""
+    dense_taps, step, level, pattern, seed = job
+    number = 1000 * dense_taps + 100 * level + 10 * PATTERNS.index(pattern) + seed
+    model = LaneGroup(dense_taps)
+    channel = Channel(16, (), level, NOISE, seed=number)
+    random = np.random.default_rng(number + 1)
+    schedule = RepeatedWords((pattern,), number + 2, JUDGE_FROM, CYCLES)
+    config = dict(RESET_CONFIG, cfg_step=step, cfg_ref_level=level, coef_index=0)
+
+    judged = 0
+    wrong = 0
+    for offset in range(RESET_CYCLES + 2 + CYCLES):
+        since = model.since_reset
+        if since is not None and since >= JUDGE_FROM:
+            sent = channel.far_words.pop(offset - LATENCY)
+            decided = model.rx_data
+            for ui in range(4):
+                judged += 1
+                wrong += ((sent ^ decided) >> (3 * ui)) & 7 != 0
+
+        inputs = dict(config)
+        inputs["link_rst_n"] = 0 if offset < RESET_CYCLES else 1
+        inputs["afe_rx_sample"] = channel.step(offset, model.symbol_out)
+        word = random_word(random)
+        if since is not None:
+            word = schedule.word(since, word)
+        symbols = enrz.encode_adapter_word(word)
+        inputs["tx_symbol"] = enrz.partition_tx_symbol(symbols, 1)
+        model.advance(inputs)
+    return job, judged, wrong
+
+
+def run_jobs(jobs, processes):
+    # Longest runs first, so that the pool ends together
+    ordered = sorted(jobs, key=lambda job: -job[0])
+    with multiprocessing.Pool(processes) as pool:
+        results = pool.map(run_loop, ordered, chunksize=1)
+    return {job: (judged, wrong) for job, judged, wrong in results}
+
+
+def check(step, processes):
+    level = RESET_CONFIG["cfg_ref_level"]
+    jobs = list(itertools.product(DENSE_TAPS, (step,), (level,), PATTERNS, SEEDS))
+    results = run_jobs(jobs, processes)
+
+    print("DENSE_TAPS step level pattern      runs  judged  wrong")
+    total_judged = 0
+    total_wrong = 0
+    empty_runs = 0
+    for dense_taps, pattern in itertools.product(DENSE_TAPS, PATTERNS):
+        counts = [results[(dense_taps, step, level, pattern, seed)] for seed in SEEDS]
+        judged = sum(count[0] for count in counts)
+        wrong = sum(count[1] for count in counts)
+        empty_runs += sum(count[0] == 0 for count in counts)
+        total_judged += judged
+        total_wrong += wrong
+        print("%10d %4d %5d %-11s %5d %7d %6d" % (dense_taps, step, level, pattern, len(counts), judged, wrong))
+
+    failed = total_wrong != 0 or empty_runs != 0
+    print("repeated words at step %d: %d wrong codewords in %d judged, %d runs judged nothing, %s"
+          % (step, total_wrong, total_judged, empty_runs, "FAIL" if failed else "PASS"))
+    return 1 if failed else 0
+
+
+def study(processes):
+    """Largest step at which no pattern gives a wrong codeword, per DENSE_TAPS and unit level."""
+    settings = list(itertools.product(DENSE_TAPS, STUDY_LEVELS))
+    found = {}
+    above = {}
+    for step in STUDY_STEPS:
+        open_settings = [setting for setting in settings if setting not in found]
+        if not open_settings:
+            break
+        jobs = [(dense_taps, step, level, pattern, seed)
+                for dense_taps, level in open_settings for pattern in PATTERNS for seed in SEEDS]
+        results = run_jobs(jobs, processes)
+        for dense_taps, level in open_settings:
+            counts = [results[job] for job in jobs if job[0] == dense_taps and job[2] == level]
+            judged = sum(count[0] for count in counts)
+            wrong = sum(count[1] for count in counts)
+            print("  DENSE_TAPS %d level %d step %d: %d wrong in %d judged" % (dense_taps, level, step, wrong, judged),
+                  flush=True)
+            if judged == 0 or any(count[0] == 0 for count in counts):
+                raise RuntimeError("a run at DENSE_TAPS %d level %d step %d judged nothing" % (dense_taps, level, step))
+            if wrong == 0:
+                found[(dense_taps, level)] = (step, judged)
+            else:
+                above[(dense_taps, level)] = (step, judged, wrong)
+
+    print("DENSE_TAPS level  step  judged  wrong  step above  judged  wrong")
+    for dense_taps, level in settings:
+        step, judged = found.get((dense_taps, level), (None, 0))
+        text = "%10d %5d " % (dense_taps, level)
+        text += "  none        -      -" if step is None else "%5d %7d %6d" % (step, judged, 0)
+        if (dense_taps, level) in above:
+            text += "  %10d %7d %6d" % above[(dense_taps, level)]
+        print(text)
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Repeated-word rule on the reference model.")
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--step", type=int, default=RESET_CONFIG["cfg_step"], help="LMS step in place of the reset one")
+    parser.add_argument("--study", action="store_true",
+                        help="find the largest step from 4 to 0 that passes, per DENSE_TAPS and unit level")
+    arguments = parser.parse_args()
+    if arguments.study:
+        return study(arguments.jobs)
+    return check(arguments.step, arguments.jobs)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
