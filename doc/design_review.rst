@@ -18,6 +18,8 @@ before the grade's first build. A sixth set (D1 to D5) are faults of the
 delivered releases 1.0 to 1.2, each shown with its failing case, which
 release 1.3 repairs, and a seventh (V1 to V3) came from an independent
 review of those repairs, worked through in simulation before their sign-off.
+V4 is a fault of release 1.3, shown with its failing case, and release 1.4
+repairs it together with V2 and V3.
 
 The last column names the test or run that covers the finding. Every bench
 run and cross-check case named there passed in the whole sign-off of run 119
@@ -209,15 +211,22 @@ V1        With the offset constant alone in the medium   The second stage also h
           tree's second stage after reset,               offset's magnitude                    xcheck-dense-taps at 4, 5 and 6 in CI
           DENSE_TAPS 4 and 5 read +127 where                                                   and make signoff
           the model has -128
-V2        Two dies that train each other: the   medium   Stated: firmware clears train_en on   Interface specification, Training; no
-          die whose far end stops its PRBS 20            both dies together once both read     bench run
-          cycles before its own fall stays               aligned, and trains again a die with
-          untrained                                      trained = 0
-V3        After a fabric reset alone the reset  medium   None in this pass: the behaviour      Open; listed in the README
-          file is copied into the link while             predates these repairs, and the pass
-          trained stays set, so                          adds no other change
-          adapter_rx_valid stays high over
+V2        Two dies that train each other: the   medium   aligned stands from the delays that   Bench test=farstopsfirst, far die
+          die whose far end stops its PRBS               set it until the next training, and   stopping 4 to 181 cycles before the
+          before its own fall of train_en stays          trained takes aligned at the fall of  fall and before the first read of
+          untrained, and firmware cannot clear           train_en                              aligned (run 142)
+          train_en on two dies together
+V3        After a fabric reset alone the reset  medium   The first copy after a fabric reset   Bench test=fabricreset, and the
+          file is copied into the link while             clears trained and aligned, so        fabric reset of test=resets
+          trained stays set, so                          adapter_rx_valid falls and firmware   (run 142)
+          adapter_rx_valid stays high over               trains again
           wrong words
+V4        While the adapter repeats one word,   high     The step resets to 2, the largest     Bench test=repeatedwords; cross-check
+          every tap of a wire moves the same             step at which repeated words give no  case repeated_words at DENSE_TAPS 3
+          way each cycle, and with the 8-cycle           wrong decision at ref_level 8 and     to 6; model check
+          loop the replica swings by about               DENSE_TAPS 3 to 6; the interface      repeated-words-model (run 142)
+          +-14 LSB at step 4: wrong valid                gives the largest such step by
+          words on a clean channel                       DENSE_TAPS and reference level
 ========= ===================================== ======== ===================================== =====================================
 
 Also noted in the first review and kept in the plan: the one-cycle 18-bit

@@ -626,7 +626,8 @@ link    south, M5,      16 link_clk and          link domain to its reset values
                         functional clocks)
 fabric  west, M4,       16 fabric_clk and        register file to its reset values, any
         y 213.516       8 link_clk cycles        AHB access ends, the whole file is
-                        (20.0 ns)                copied to the link after release
+                        (20.0 ns)                copied to the link after release, and
+                                                 that copy clears ``trained``
 ======= =============== ======================== =======================================
 
 The link minimum covers the synchronizer, the 8-cycle partition pipeline and
@@ -638,8 +639,10 @@ The specification defines each reset alone and both together, so no order is
 required between them. After a link reset alone, the ``trained`` flag stays
 clear and firmware must train the link again. A fabric reset alone returns
 the register file to its reset values, and after its release the whole file
-is copied to the link, so the link then runs on the reset configuration
-until firmware programs it again. What each port does during a reset, and
+is copied to the link, so the link then runs on the reset configuration.
+That copy clears ``trained`` and ``aligned`` and ``adapter_rx_valid`` falls,
+so firmware programs the block again and trains, and the far die must train
+with it. What each port does during a reset, and
 the outcome of an access in the first cycle after one, is in the interface
 specification (Port behaviour in reset, Concurrent requests).
 

@@ -136,38 +136,67 @@ LINK_STATUS until ``aligned`` reads 1, and then clears ``train_en``.
 ``aligned`` is set once the deskew has found every group's lag and set this
 training's delays. A lag is found after it has matched for 15 cycles in a
 row, so ``aligned`` rises 17 link cycles after all four groups are locked at
-the earliest. It is cleared by link reset and in every training cycle in which a group is not
-locked, which includes the first cycle of each training, so while training
-``aligned = 1`` implies ``locked = 0xF``. Once training is off, ``locked``
-reads 0 and ``aligned`` keeps its value until the next training.
+the earliest. It is cleared by link reset, in the first cycle of each
+training and by the first configuration copy after a fabric reset. Once set,
+it stays set until one of these, even if groups unlock, because the far end
+can end its own training and stop its PRBS before this die's firmware has
+read the flag or cleared ``train_en``. Once training is off, ``locked``
+reads 0.
 
-When the link copy of ``train_en`` falls, ``trained`` takes the value of all
-four groups locked with ``aligned`` set. ``adapter_rx_valid`` is high while
-``trained`` is set and training is off, from the link cycle after ``trained``
-has taken its new value, so no word is marked valid on the flag of an earlier
-training.
+When the link copy of ``train_en`` falls, ``trained`` takes the value of
+``aligned``. ``adapter_rx_valid`` is high while ``trained`` is set and
+training is off, from the link cycle after ``trained`` has taken its new
+value, so no word is marked valid on the flag of an earlier training.
 
-============================================= ========= ==========================
-``train_en`` falls with                       trained   adapter_rx_valid
-============================================= ========= ==========================
-all four groups locked and ``aligned`` set    1         high until training or a
-                                                        link reset
-``aligned`` clear                             0         low
-a group not locked                            0         low
-============================================= ========= ==========================
+================ ========= =====================================================
+``train_en``     trained   adapter_rx_valid
+falls with
+================ ========= =====================================================
+``aligned`` set  1         high until the next training, a link reset or the
+                           first configuration copy after a fabric reset
+``aligned``      0         low
+clear
+================ ========= =====================================================
 
 Firmware that clears ``train_en`` as soon as ``locked`` reads 0xF may do so
 before the deskew has set this training's delays. ``trained`` is then 0 and
 ``adapter_rx_valid`` stays low, and firmware must train again.
 
-The far end must still send its training PRBS when this die's ``train_en``
-falls, because a checker unlocks once 4 cycles in a window of 64 carry
-errors. Where the two dies train each other, the die that stops first can
-leave the other untrained: a far end that stops 20 link cycles before this
-die's fall leaves ``trained`` at 0, while falls in the same cycle train both
-dies. System firmware therefore clears
-``train_en`` on both dies together, once both read ``aligned``, and trains
-again a die that then reads ``trained`` = 0.
+Each die's firmware follows these steps on its own, and the order in which
+the two dies clear ``train_en`` does not matter. A die can only reach
+``aligned`` while the far end still sends its PRBS, so a die whose groups
+are still unlocked when the far end ends its training polls without end.
+Firmware bounds its poll, and both dies then train again.
+
+Step size
+---------
+
+The step resets to 2. A sample reaches the coefficients that it updates 8
+link cycles later, and while the adapter repeats one word, every tap of a
+wire sees the same symbol sign in all four UIs and moves the same way in
+every cycle. A large step then lets the replica overshoot and swing across
+the slicer thresholds, and valid words go wrong on a clean channel. The
+table gives the largest step at which repeated words gave no wrong decision
+in the reference model, on a clean channel with ``ref_level`` equal to the
+far end's unit level and 0.3 LSB of noise. Each entry ran five kinds of
+repeated word (word 0, one codeword in every UI, a random constant word, two
+words in turn, three words at random) with two seeds each, in 20,000-cycle
+runs (``python3 -m model.repeated_words --study``). The released partition
+has ``DENSE_TAPS`` = 3.
+
+============ ============== ============== ==============
+DENSE_TAPS   ref_level 4    ref_level 6    ref_level 8
+============ ============== ============== ==============
+3            2              2              3
+4            1              2              2
+5            1              2              2
+6            0              1              2
+============ ============== ============== ==============
+
+Firmware that lowers ``ref_level`` or raises the step, for faster
+convergence in training for example, keeps to the table whenever the
+adapter can send repeated words, and training itself sends them: group g
+sends one word for its first 8g cycles.
 
 Registers
 ---------
@@ -195,7 +224,7 @@ addr   name             access kind      fields (reset)
                                          cleared by the read (0)
 0x024  ERROR_COUNT23    RO     link      [15:0] group 2 error count, [31:16] group 3;
                                          cleared by the read (0)
-0x040  GROUP0_CFG0      RW     copied    [3:0] step (4), [7:4] freeze (0), [13:8] echo_delay (16),
+0x040  GROUP0_CFG0      RW     copied    [3:0] step (2), [7:4] freeze (0), [13:8] echo_delay (16),
                                          [17:16] nbr_en (see below), [19:18] float_en (0),
                                          [28:24] ref_level (8)
 0x044  GROUP0_CFG1      RW     copied    [8:0] float_delay0 (20), [24:16] float_delay1 (20)
@@ -280,7 +309,8 @@ fabric reset during a pending count read    if ``fabric_rst_n`` falls after the 
                                             if before, nothing is lost
 fabric reset, no count read pending         counts held; training stops at the copy after
                                             the reset, because the reset file's
-                                            ``train_en`` is clear
+                                            ``train_en`` is clear, and that copy clears
+                                            ``trained`` and ``aligned``
 error count read, error in its sample cycle that count restarts at 1
 =========================================== ===============================================
 
@@ -291,7 +321,9 @@ Port behaviour in reset
 port                link reset                        fabric reset
 =================== ================================= ================================
 adapter_tx_ready    0                                 unchanged
-adapter_rx_valid    0                                 unchanged
+adapter_rx_valid    0                                 unchanged until the first copy
+                                                      after the reset, then 0 until a
+                                                      training completes
 adapter_rx_data     0                                 unchanged
 afe_tx_symbol       codeword of data 000, 0xA9 in     unchanged
                     every UI of every group
@@ -305,3 +337,11 @@ ahb_hresp           as above                          0
 
 In link reset the link copy takes the register file's reset values, so the
 partitions run on them until the copy that follows ``link_ready`` rising.
+
+A fabric reset alone returns the register file to its reset values, and the
+first copy after its release carries them to the link. The taps were trained
+on the configuration before, so the copy also clears ``trained`` and
+``aligned``, and ``adapter_rx_valid`` falls in the next link cycle. The words
+marked valid until then were decided on the trained configuration. Firmware
+programs the register file again and trains, and the far end must train with
+it.

@@ -317,6 +317,20 @@ tap wraps after about 6.5e7 cycles at a step of 4. The reference model shows
 the leak holding a common offset of 2^16 on four taps down to the noise
 floor (``tests/cases/``).
 
+The errors of the samples of one cycle first reach the products of the
+samples 8 cycles later (see "Pipeline"). While the transmitted words
+repeat, every tap of a wire sees one symbol sign in all four UIs and at
+every delay, so all of them move the same way in each cycle and the replica
+of that stream goes on moving for 8 cycles after it has passed the right
+value. It then swings about the right value, and each wire at its own phase,
+so the subchannel sums can cross the slicer thresholds on a clean channel.
+The swing grows with the step and with the number of taps, and shrinks
+against the reference level. The step therefore resets to 2, the largest
+step at which the reference model decides every word right with repeated
+words at the reset reference level of 8 and ``DENSE_TAPS`` from 3 to 6.
+The interface specification gives the largest step for other reference
+levels.
+
 Tap control:
 
 - ``cfg_freeze[w]`` stops the updates of every tap of wire ``w`` by closing
@@ -497,7 +511,8 @@ fabric reset alone, no count read pending           held. Link-ready is cleared 
                                                     gets ERROR and clears nothing. The copy that
                                                     follows link-ready rising sends the reset file,
                                                     whose ``train_en`` is clear, so counting stops
-                                                    there and the counts hold until read. A read
+                                                    there and the counts hold until read. That copy
+                                                    also clears ``trained`` and ``aligned``. A read
                                                     that starts once STATUS.link_ready is 1 waits for
                                                     that copy, then returns them
 fabric reset during a pending count read            the pair that the read selected is lost, see below
@@ -533,24 +548,36 @@ gets delay 0. The delays stay fixed while training is off. The far end's
 skew between groups must lie within 3 cycles.
 
 In the cycle in which it sets the delays the deskew sets ``aligned``
-(LINK_STATUS bit 3). Link reset clears it, and so does every training cycle
-in which a checker is not locked, which includes the first cycle of each
-training. A lag is taken after 15 matching cycles, so ``aligned`` rises 17
-cycles after all four groups lock at the earliest.
+(LINK_STATUS bit 3). Link reset clears it, and so do the first cycle of each
+training and the first configuration copy after a fabric reset. Between
+these it stands, even if checkers unlock. The far die trains on our PRBS and
+may end its training first, and its data then unlock our checkers, so a
+flag that fell with the locks would leave our die untrained whenever the far
+die stops first. A lag is taken after 15
+matching cycles, so ``aligned`` rises 17 cycles after all four groups lock at
+the earliest. The delays only change while all four checkers are locked, so
+a flag that stands always belongs to delays that this training set.
 
 Trained flag and ``adapter_rx_valid``
 -------------------------------------
 
-A link-domain ``trained`` flag is cleared by link reset, and set or cleared
-at each fall of ``train_en`` by whether the training completed: it is set if
-all four checkers are locked and ``aligned`` is set, and cleared otherwise,
-so a failed training clears it. Firmware therefore waits for
-LINK_STATUS.aligned before it clears ``train_en``. ``adapter_rx_valid`` is
-high while ``trained`` is set and training is off, from the cycle after
-``trained`` has taken its new value, so no word is marked valid on the flag
-of an earlier training. After a link reset alone the flag stays clear
-whatever the copied registers hold, so the block never marks words valid
-with cleared taps: firmware must train again.
+A link-domain ``trained`` flag is set or cleared at each fall of
+``train_en`` by whether the training completed: it takes the value of
+``aligned``, so a training that never set its delays clears it. Firmware
+therefore waits for LINK_STATUS.aligned before it clears ``train_en``.
+``adapter_rx_valid`` is high while ``trained`` is set and training is off,
+from the cycle after ``trained`` has taken its new value, so no word is
+marked valid on the flag of an earlier training.
+
+Link reset clears the flag, and it stays clear whatever the copied registers
+hold, so the block never marks words valid with cleared taps. The first
+configuration copy after a fabric reset also clears it, together with
+``aligned``. That copy carries the reset file, whose echo delay, reference
+level and step need not be those the taps were trained on, so words decided
+after it would be marked valid without a training behind them. The fabric
+side holds a flag from its reset until a copy has landed, and the link takes
+it with the file on the synchronized request. In both cases firmware must
+train again, and the far die with it.
 
 Capture buffer
 --------------
@@ -637,7 +664,9 @@ link       16 link_clk and 4 fabric_clk  link domain to reset values, taps
                                          link-ready falls
 fabric     16 fabric_clk and 8 link_clk  register file to reset values, any
                                          AHB access ends, the whole file is
-                                         copied to the link after release
+                                         copied to the link after release,
+                                         and that copy clears ``trained``
+                                         and ``aligned``
 ========== ============================ ======================================
 
 Both clocks run during a reset of the minimum length. The link minimum covers
