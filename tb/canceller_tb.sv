@@ -1459,6 +1459,9 @@ module canceller_tb;
       if (status[7:4] != 4'h0) begin
         fail($sformatf("groups 0b%04b locked with the far end silent", status[7:4]));
       end
+      if (status[3]) begin
+        fail($sformatf("LINK_STATUS 0x%08h: aligned set with the far end silent", status));
+      end
     end
     u_channel.start_far_training(cycle + 2);
     wait_locked(2000);
