@@ -214,19 +214,19 @@ V1        With the offset constant alone in the medium   The second stage also h
 V2        Two dies that train each other: the   medium   aligned stands from the delays that   Bench test=farstopsfirst, far die
           die whose far end stops its PRBS               set it until the next training, and   stopping 4 to 181 cycles before the
           before its own fall of train_en stays          trained takes aligned at the fall of  fall and before the first read of
-          untrained, and firmware cannot clear           train_en                              aligned (run 142)
+          untrained, and firmware cannot clear           train_en                              aligned (run 143)
           train_en on two dies together
 V3        After a fabric reset alone the reset  medium   The first copy after a fabric reset   Bench test=fabricreset, and the
           file is copied into the link while             clears trained and aligned, so        fabric reset of test=resets
-          trained stays set, so                          adapter_rx_valid falls and firmware   (run 142)
+          trained stays set, so                          adapter_rx_valid falls and firmware   (run 143)
           adapter_rx_valid stays high over               trains again
           wrong words
 V4        While the adapter repeats one word,   high     The step resets to 2, the largest     Bench test=repeatedwords; cross-check
           every tap of a wire moves the same             step at which repeated words give no  case repeated_words at DENSE_TAPS 3
           way each cycle, and with the 8-cycle           wrong decision at ref_level 8 and     to 6; model check
-          loop the replica swings by about               DENSE_TAPS 3 to 6; the interface      repeated-words-model (run 142)
-          +-14 LSB at step 4: wrong valid                gives the largest such step by
-          words on a clean channel                       DENSE_TAPS and reference level
+          loop the replica swings across the             DENSE_TAPS 3 to 6; the interface      repeated-words-model (run 143)
+          slicer thresholds at step 4: wrong             gives the largest such step by
+          valid words on a clean channel                 DENSE_TAPS and reference level
 ========= ===================================== ======== ===================================== =====================================
 
 Also noted in the first review and kept in the plan: the one-cycle 18-bit

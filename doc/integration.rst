@@ -15,9 +15,32 @@ is ASAP7.
 Function, registers and port behaviour are in the interface specification,
 and the derivations behind the floorplan, the clocking and the budgets are in
 the plan. Every figure here names the run that made it, as kept in the run
-table. The current release is 1.3, at two speed grades; the sections after
-its own give what releases 1.0 to 1.2 changed, and the figures of later
+table. The current release is 1.4, at two speed grades; the sections after
+its own give what releases 1.0 to 1.3 changed, and the figures of later
 sections are release 1.0's unless a line names another release.
+
+Release 1.4
+===========
+
+Release 1.4 repairs three faults of release 1.3 in the top's RTL and lays
+the top out anew at both speed grades. The partition's RTL, constraints and
+layout scripts are release 1.3's. For the chip this means:
+
+- **Reset step.** Every GROUPn_CFG0 resets with step 2. Firmware that sets
+  a larger step or a lower ``ref_level`` keeps to the table in the
+  interface specification (Step size) wherever the adapter can repeat a
+  word, as an idle adapter commonly does.
+- **Training.** Each die's firmware trains on its own: it sets
+  ``train_en``, polls LINK_STATUS until ``aligned`` reads 1 and clears
+  ``train_en``. ``aligned`` stands until the next training even when the
+  far die ends its training first, and ``trained`` takes it at the fall of
+  ``train_en``. Firmware no longer clears ``train_en`` on both dies
+  together.
+- **Fabric reset alone.** The first configuration copy after it clears
+  ``trained`` and ``aligned``, so ``adapter_rx_valid`` falls. Firmware
+  programs the block again and trains, and the far die trains with it.
+- **Ports, outline, pins, bump map, registers.** Unchanged but for the
+  reset value of the step. ID still reads 0x4543_0101.
 
 Release 1.3
 ===========
@@ -35,9 +58,8 @@ chip this means:
   keep their 113.130 x 169.830 um outline and places.
 - **Registers.** LINK_STATUS bit 3 is new: ``aligned``, set once the deskew
   has set this training's delays. Firmware sets ``train_en``, polls
-  LINK_STATUS until ``aligned`` reads 1 and then clears ``train_en``; where
-  both dies train each other, both clear it together. ID still reads
-  0x4543_0101 (interface specification, Training).
+  LINK_STATUS until ``aligned`` reads 1 and then clears ``train_en``. ID
+  still reads 0x4543_0101 (interface specification, Training).
 - **Transmit symbols.** Every UI on ``afe_tx_symbol`` carries an ENRZ
   codeword in every link cycle, in link reset too. A cycle with neither an
   adapter word nor training, such as the first after training, carries the

@@ -164,14 +164,14 @@ before the deskew has set this training's delays. ``trained`` is then 0 and
 
 Each die's firmware follows these steps on its own, and the order in which
 the two dies clear ``train_en`` does not matter. A die can only reach
-``aligned`` while the far end still sends its PRBS, so a die whose groups
-are still unlocked when the far end ends its training polls without end.
+``aligned`` while the far end still sends its PRBS, so a die that has not
+reached ``aligned`` when the far end ends its training polls without end.
 Firmware bounds its poll, and both dies then train again.
 
 Step size
 ---------
 
-The step resets to 2. A sample reaches the coefficients that it updates 8
+The step resets to 2. The error of a sample first reaches the replica 8
 link cycles later, and while the adapter repeats one word, every tap of a
 wire sees the same symbol sign in all four UIs and moves the same way in
 every cycle. A large step then lets the replica overshoot and swing across
@@ -181,8 +181,9 @@ in the reference model, on a clean channel with ``ref_level`` equal to the
 far end's unit level and 0.3 LSB of noise. Each entry ran five kinds of
 repeated word (word 0, one codeword in every UI, a random constant word, two
 words in turn, three words at random) with two seeds each, in 20,000-cycle
-runs (``python3 -m model.repeated_words --study``). The released partition
-has ``DENSE_TAPS`` = 3.
+runs (``python3 -m model.repeated_words --study``). Step 2 is the largest
+that holds at ``ref_level`` 8 for every ``DENSE_TAPS`` from 3 to 6, and the
+released partition has ``DENSE_TAPS`` = 3.
 
 ============ ============== ============== ==============
 DENSE_TAPS   ref_level 4    ref_level 6    ref_level 8

@@ -64,3 +64,5 @@ run,level,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflow,DRC
 139,all,whole sign-off (make signoff),+35.4 / +49.9 (partitions),,+13.2 / +11.9 (partitions),0,0,11027 / 11095,,140-five-repairs.rst,"fresh clone at 75261a0: both partition sign-offs failed mutants only (the cross-check bench set DENSE_TAPS, which a sign-off bench may not); stopped in the tops' sign-offs"
 140,all,whole sign-off (make signoff),+35.4 / +66.8 / +49.9 / +87.3,0.0,+13.2 / +13.1 / +11.9 / +12.9,0,0,11027 / 1702 / 11095 / 1690,11.1% / 5.9% / 12.2% / 7.9% (flow),140-five-repairs.rst,"fresh clone at 7730c31: 36 of 39 steps in 6171 s; the 4.25 GBd top's sign-off was killed for memory beside CI and passed alone after, then its drop and hand-off; SIGNOFF PASS lane_group (28), canceller (29), lane_group_4g5 (28), canceller_4g5 (30); flat +33.46/+13.10 and +54.23/+11.90 ps, 0 budget misses; summed drop 15.70 and 16.55 mV; partition at 59.0% of its core at the floorplan (open)"
 141,both,CI (fresh clone),,,,,,,,140-five-repairs.rst,"5bf9cfe, empty HOME, alone on the machine: 40 of 40 steps in 1041 s"
+142,all,whole sign-off (make signoff),,,,,,,,143-three-repairs.rst,"fresh clone at 5c2702b under the cache folder, where the lock check found no lock to compare (N/A): stopped after 11 minutes in the partition sign-offs"
+143,all,whole sign-off (make signoff),+35.4 / +97.0 / +49.9 / +83.1,0.0,+13.2 / +9.3 / +11.9 / +12.7,0,0,11027 / 1674 / 11095 / 1730,11.1% / 6.6% / 12.2% / 6.4% (flow),143-three-repairs.rst,"fresh clone at 5c2702b beside the lock: 41 of 41 steps in 6316 s; SIGNOFF PASS lane_group (28), canceller (29), lane_group_4g5 (28), canceller_4g5 (30); partition DEFs equal to run 140's; flat +33.46/+9.31 and +54.23/+11.90 ps, 0 budget misses; summed drop 15.70 and 16.54 mV; partition at 59.0% of its core at the floorplan (open)"

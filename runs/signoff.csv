@@ -3,36 +3,36 @@ canceller,bench_lms_loop_cycles,8
 canceller,bench_rx_bits_per_clock,48
 canceller,bench_rx_latency_cycles,8
 canceller,bench_tx_bits_per_clock,48
-canceller,cell_area_um2,1701.7
+canceller,cell_area_um2,1673.94
 canceller,core_area_um2,129776
 canceller,die_area_um2,129776
-canceller,excepted_endpoints,1552
+canceller,excepted_endpoints,1560
 canceller,exceptions,19
-canceller,hold_slack_ns,0.013098
+canceller,hold_slack_ns,0.009327
 canceller,max_delays_ns,12.541
 canceller,period_ns,0.941
-canceller,power_mw,251.231
-canceller,setup_slack_ns,0.066821
-canceller,synth_cells,8089
-canceller,timed_endpoints,11808
-canceller,wire_length_um,203334
+canceller,power_mw,251.108
+canceller,setup_slack_ns,0.097012
+canceller,synth_cells,8030
+canceller,timed_endpoints,11812
+canceller,wire_length_um,201166
 canceller_4g5,bench_lms_loop_cycles,8
 canceller_4g5,bench_rx_bits_per_clock,48
 canceller_4g5,bench_rx_latency_cycles,8
 canceller_4g5,bench_tx_bits_per_clock,48
-canceller_4g5,cell_area_um2,1690.03
+canceller_4g5,cell_area_um2,1729.48
 canceller_4g5,core_area_um2,129776
 canceller_4g5,die_area_um2,129776
-canceller_4g5,excepted_endpoints,1552
+canceller_4g5,excepted_endpoints,1560
 canceller_4g5,exceptions,19
-canceller_4g5,hold_slack_ns,0.012896
+canceller_4g5,hold_slack_ns,0.01272
 canceller_4g5,max_delays_ns,12.468
 canceller_4g5,period_ns,0.888
-canceller_4g5,power_mw,266.528
-canceller_4g5,setup_slack_ns,0.087337
-canceller_4g5,synth_cells,8077
-canceller_4g5,timed_endpoints,11808
-canceller_4g5,wire_length_um,201820
+canceller_4g5,power_mw,266.57
+canceller_4g5,setup_slack_ns,0.083134
+canceller_4g5,synth_cells,8037
+canceller_4g5,timed_endpoints,11812
+canceller_4g5,wire_length_um,205241
 canceller_eco1,bench_lms_loop_cycles,8
 canceller_eco1,bench_rx_bits_per_clock,48
 canceller_eco1,bench_rx_latency_cycles,8
@@ -62,7 +62,7 @@ lane_group,exceptions,6
 lane_group,hold_slack_ns,0.013186
 lane_group,max_delays_ns,0.941
 lane_group,period_ns,0.941
-lane_group,power_mw,58.1923
+lane_group,power_mw,58.198
 lane_group,setup_slack_ns,0.035389
 lane_group,synth_cells,64397
 lane_group,timed_endpoints,40974
@@ -79,7 +79,7 @@ lane_group_4g5,exceptions,6
 lane_group_4g5,hold_slack_ns,0.011861
 lane_group_4g5,max_delays_ns,0.888
 lane_group_4g5,period_ns,0.888
-lane_group_4g5,power_mw,61.8626
+lane_group_4g5,power_mw,61.8353
 lane_group_4g5,setup_slack_ns,0.049946
 lane_group_4g5,synth_cells,64856
 lane_group_4g5,timed_endpoints,40974

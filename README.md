@@ -10,17 +10,17 @@ ASAP7 as one hardened partition, `lane_group`, placed four times along the
 south edge, and the top level `canceller` with the AHB-Lite target, the
 encoder, the training PRBS, the deskew and a capture buffer.
 
-**Release 1.3** is the current release. It repairs five faults of releases
-1.0, 1.1 and 1.2 and is laid out anew at both speed grades from one RTL: the
+**Release 1.4** is the current release. It repairs three faults of release
+1.3 in the top's RTL and lays the top out anew at both speed grades: the
 4.25 GBd levels `signoff/lane_group.toml` and `signoff/canceller.toml`
 (link clock 0.941 ns) and the 4.5 GBd levels `signoff/lane_group_4g5.toml`
-and `signoff/canceller_4g5.toml` (0.888 ns). Ports, pins, outline, bump map
-and registers are release 1.2's but for one new status bit
-(LINK_STATUS.aligned), and the function is release 1.1's with the repairs.
+and `signoff/canceller_4g5.toml` (0.888 ns). The partition's RTL and layout
+scripts are release 1.3's. Ports, pins, outline, bump map and registers are
+release 1.3's but for the reset value of the LMS step, now 2.
 
-![routed top level, release 1.3 at 4.25 GBd](doc/images/canceller_routed.png)
+![routed top level, release 1.4 at 4.25 GBd](doc/images/canceller_routed.png)
 
-The routed top at 4.25 GBd (run 140): four `lane_group` partitions along
+The routed top at 4.25 GBd (run 143): four `lane_group` partitions along
 the south edge, the process-monitor keep-out north of the channel between
 `u_group0` and `u_group1`, and the top's logic and capture memories in the
 north band. The pictures of the 4.5 GBd top and of both partitions are in
@@ -28,12 +28,13 @@ north band. The pictures of the 4.5 GBd top and of both partitions are in
 
 ## Releases
 
-| release | commit | what it is | carries the five faults |
+| release | commit | what it is | faults it carries |
 |---|---|---|---|
-| 1.0 | 336ff88 | both levels at 4.25 GBd | yes |
-| 1.1 | 034c18c | 1.0 with the error counts, an ECO on 1.0's routed top | yes |
-| 1.2 | c1265d8 | 1.1's function at 4.5 GBd, both levels rebuilt | yes |
-| 1.3 | 7730c31, signed off in run 140 | the five repairs, both grades laid out anew | no |
+| 1.0 | 336ff88 | both levels at 4.25 GBd | the five that 1.3 repairs and the three that 1.4 repairs |
+| 1.1 | 034c18c | 1.0 with the error counts, an ECO on 1.0's routed top | the same |
+| 1.2 | c1265d8 | 1.1's function at 4.5 GBd, both levels rebuilt | the same |
+| 1.3 | 7730c31 | the five repairs, both grades laid out anew; SIGNOFF PASS at every level in run 140, not signed off (utilization miss) | the three that 1.4 repairs |
+| 1.4 | 5c2702b | the three repairs, the top laid out anew at both grades | none of these eight |
 
 Releases 1.0 to 1.2 build at commit 716aafb (`make signoff` there rebuilt
 all three to their signed-off DEFs in run 137). Release 1.1's ECO scripts
@@ -53,82 +54,100 @@ D1 to D5, `runs/140-five-repairs.rst`):
 | the first AHB transfer after a fabric reset answered OKAY and not performed | the address-phase registers take a transfer at the two edges that the synchronized reset holds | bench `test=fabricrelease` |
 | no hold derate on the window memories | `-early 1.10 -cell_check` in both partition SDCs | the partition's CI flow check, `make ci-flow-negative` |
 
+The three repairs of release 1.4, each with the test that failed before it
+(design review V2 to V4, `runs/143-three-repairs.rst`):
+
+| fault | repair | test that failed before |
+|---|---|---|
+| wrong valid words on a clean channel while the adapter repeats a word: at the reset step of 4 the replica swings across the slicer thresholds | the step resets to 2; the interface specification gives the largest step by DENSE_TAPS and reference level | bench `test=repeatedwords`, cross-check case `repeated_words` at DENSE_TAPS 3 and 6, `make -f tests/xcheck/xcheck.mk repeated-words-model` (its negative case runs step 4) |
+| after a fabric reset alone, words marked valid over the reset file's configuration | the first configuration copy after a fabric reset clears trained and aligned | bench `test=fabricreset` |
+| a die whose far end ends its training first stays untrained | aligned stands from this training's delays until the next training, and trained takes it at the fall of train_en | bench `test=farstopsfirst` |
+
 ## Results
 
 Each figure names the run in `runs/` that made it and its commit. Figures
 that rest on the memories' typical-only timing views are estimates. Every
-figure below is from run 140 (`make signoff` from a fresh clone at 7730c31,
-`runs/140-five-repairs.rst`) unless a cell names another run. In that run the 4.25 GBd top's sign-off was stopped by the out-of-memory killer while a CI run shared the machine; it was run again on the same layout and passed, and the steps after it (reset check of the final netlists, flat timing, summed drop, hand-off) then passed.
+figure below is from run 143 (`make signoff` from a fresh clone at 5c2702b,
+`runs/143-three-repairs.rst`) unless a cell names another run. The
+partitions' final DEFs in that run equal those of release 1.3 (run 140).
 
 | target | limit or plan | 4.25 GBd (0.941 ns) | 4.5 GBd (0.888 ns) |
 |---|---|---|---|
 | throughput | 48 bits per link clock each way | 48.000 and 48.000 | 48.000 and 48.000 |
 | sample to `adapter_rx_data`, error to coefficient | at most 9 and 6 cycles | 9 from the `afe_rx_sample` pins before deskew, 8 from the sample port register as the bench measures it (7 and 6 to `rx_data`); 2 (whole loop 8) | same |
-| clean channel, unit level and `ref_level` 4 | no decision error that the samples alone do not give | 0 wrong of 30,000 words (partition, DENSE_TAPS 3 to 6) and of 30,991 (top); model 0 of 683,392 | same RTL |
+| clean channel, unit level and `ref_level` 4, random words | no decision error that the samples alone do not give | 0 wrong of 30,000 words (partition, DENSE_TAPS 3 to 6) and of 30,991 (top); model check passes | same RTL |
+| clean channel at the reset configuration, repeated words | no decision error that the samples alone do not give, whatever words the adapter sends | top: 0 wrong of 15,287 valid words (`test=repeatedwords +seed=26`); partition: 0 wrong of 12,000 far-end words at DENSE_TAPS 3 to 6 (cross-check case `repeated_words`); model 0 wrong of 2,880,000 codewords | same RTL |
 | partition cells | 58,000 (locked, twice the estimate) | 64,397 synthesized, 72,083 placed | 64,856 and 72,578 |
 | partition outline | at most 19,300 um2 | 113.13 x 169.83 um, 19,213 um2 | same |
-| partition utilization at the floorplan | 52%, the check's band +/- 3 | **59.0%, open** (`signoff/pending`); 62.7% routed | 59.0%; 63.0% routed |
+| partition utilization at the floorplan | 52%, the check's band +/- 3 | **59.0%, missed** (`signoff/pending`); 62.7% routed | **59.0%, missed**; 63.0% routed |
 | top outline, pins | at most 130,000 um2; release 1.1's pins | 509.706 x 254.610 um, 129,776 um2; pins as the frozen table | same; frozen pins, pin order and outline pass against the 4.25 GBd top |
 | partition setup at SS, hold at FF | 0 or better | +35.4 ps, +13.2 ps | +49.9 ps, +11.9 ps |
-| top setup at SS, hold at FF | 0 or better | +66.8 ps, +13.1 ps | +87.3 ps, +12.9 ps |
-| flat setup at SS, hold at FF, both modes | 0 or better, no budget miss | +33.46 ps, +13.10 ps, no budget miss | +54.23 ps, +11.90 ps, no budget miss |
-| clock slew at TT | at most 60 ps | partition 42.3 ps, top 27.0 ps | 42.0 ps, 29.8 ps |
-| SLVT share, flow | at most 32% | partition 11.1%, top 5.9% | 12.2%, 7.9% |
+| top setup at SS, hold at FF | 0 or better | +97.0 ps, +9.3 ps | +83.1 ps, +12.7 ps |
+| flat setup at SS, hold at FF, both modes | 0 or better, no budget miss | +33.46 ps, +9.31 ps, no budget miss | +54.23 ps, +11.90 ps, no budget miss |
+| clock slew at TT | at most 60 ps | partition 42.3 ps, top 29.6 ps | 42.0 ps, 26.6 ps |
+| SLVT share, flow | at most 32% | partition 11.1%, top 6.6% | 12.2%, 6.4% |
 | static IR drop, partition | 0.8% (4.25), 1.0% (4.5) | 0.739% (5.17 mV) | 0.765% (5.36 mV) |
 | static IR drop, top | 2.2% (4.25), 2.0% (4.5) | 1.50% (10.53 mV) | 1.60% (11.19 mV) |
-| summed IR drop | at most 21 mV | 15.70 mV (VDD at `u_group3`) | 16.55 mV (VDD at `u_group3`) |
-| power at the workload (estimate, memory models) | | partition 58.19 mW, block 251.23 mW | 61.86 mW, 266.53 mW |
+| summed IR drop | at most 21 mV | 15.70 mV (VDD at `u_group3`) | 16.54 mV (VDD at `u_group3`) |
+| power at the workload (estimate, memory models) | | partition 58.20 mW, block 251.11 mW | 61.84 mW, 266.57 mW |
 | routing, DRC, LVS, equivalence | clean | 0 router markers, DRC and LVS pass at both levels | same |
-| coverage, lines and branches | 90% | partition 100% and 100%, top 96.3% and 96.0% | partition 100% and 100%, top 96.3% and 96.0% |
-| mutants | 26 of 30 and 14 of 20 | partition 100% and 95% (96.7% and 95% by the design's own bench alone), top 90% and 95% | partition 100% and 95%, top 90% and 90% |
-| bench, gate-level runs | all pass | 12 of 12 and 24 of 24 at both levels; long runs (leak15, saturation, five repair runs) pass | 12 of 12 and 24 of 24; leak15 and saturation pass |
+| coverage, lines and branches | 90% | partition 100% and 100%, top 96.4% and 96.1% | partition 100% and 100%, top 96.4% and 96.1% |
+| mutants | 26 of 30 and 14 of 20 | partition 100% and 95% (96.7% and 95% by the design's own bench alone), top 90% and 95% | partition 100% and 95%, top 93.3% and 95% |
+| bench, gate-level runs | all pass | 12 of 12 and 24 of 24 at both levels; long runs (leak15, saturation, eight repair runs) pass | 12 of 12 and 24 of 24; leak15 and saturation pass |
 | scan flush, four-state reset | 20 of 20; no X | pass; pass on the RTL and both final netlists | pass; pass |
 | sign-off verdict | SIGNOFF PASS | `lane_group` PASS (28 checks), `canceller` PASS (29) | `lane_group_4g5` PASS (28), `canceller_4g5` PASS (30) |
 | hand-off | views, SDCs, both budget sets | `make handoff`: manifest with both verdicts PASS | `make handoff-4g5`: manifest with both verdicts PASS |
 
 The mutant survivors, each with its test or proof: 94 of the partition's
-draw (`make mutant-row-pointer`); 16, 25 and 96 of the top's, as in release
-1.1 (`make proof-capture-wire`, `make bench-leak15`, `make
-proof-leak-counter`). Two have none: 3 of the top's draw, half an LSB on one
-product of one tree, which the cross-check catches only with the fault in
-every tree, and 104 of the 4.5 GBd top's draw, the encoder's word register
-loading in every cycle, which changes no output because the register is
-read only in the cycle after a taken word.
+draw (`make mutant-row-pointer`); 16, 25 and 96 of both tops' draws, as in
+release 1.1 (`make proof-capture-wire`, `make bench-leak15`, `make
+proof-leak-counter`). 3 of the 4.25 GBd top's draw, half an LSB on one
+product of one tree, has none: the cross-check catches it only with the
+fault in every tree. The sign-off judges mutant 104 of the 4.5 GBd top's
+draw, the encoder's word register loading in every cycle, equivalent. The
+top's survivor 23 of an earlier draw on the
+repaired RTL, the deskew's lock input stuck at 1, got a check in the
+`silent` run, which fails on it.
 
 ## Status
 
-**Release 1.3.** All four levels give SIGNOFF PASS on the layouts that
-`make signoff` built from a fresh clone at 7730c31 (run 140), and flat
-timing of both grades meets with no budget miss. Every project check
-passed but one, which stands open in `signoff/pending`: the partition's
-utilization at its floorplan. Both hand-offs are written. `signoff run
---release` was not run in this pass.
+**Release 1.4 is not signed off.** All four levels give SIGNOFF PASS on the
+layouts that `make signoff` built from a fresh clone at 5c2702b (run 143),
+flat timing of both grades meets with no budget miss, and every other
+project check passed. One target of the requirements is missed: the
+partition fills 59.0% of its core at the floorplan against 52% within the
+floorplan check's band of 3, which stands in `signoff/pending` and which
+the floorplan check reports as open. The requirements call the design
+signed off only when one run passes at every level and the project's own
+checks pass, so neither release 1.3 nor release 1.4 is signed off. Both
+hand-offs are written. `signoff run --release` was not run in this pass.
 
-- **Repairs.** Each of the five faults has a test that failed before its
-  repair and passes now (table above; `runs/140-five-repairs.rst`). A review
-  of the repairs found one more fault, the replica tree's offset at
-  DENSE_TAPS 4 and 5, which is mended (design review V1).
+- **Repairs.** Each of the three faults of release 1.3 has a test that
+  failed before its repair and passes now (table above;
+  `runs/143-three-repairs.rst`). The top's RTL changed, and the top is laid
+  out anew at both grades with its frozen pins; the partition's layouts
+  are rebuilt from unchanged inputs and equal release 1.3's.
 - **Outline.** Both grades keep the released outline, pins and bumps. The
-  partition's utilization at its floorplan is 59.0%, above the floorplan
-  check's band of 52% +/- 3%, because the fraction bits add 1,320 flops and
-  8,300 cells inside a core that the die-area goal and the top's pins fix.
-  The miss stands in `signoff/pending`, and the floorplan check reports it
-  as open. Both partitions route clean.
-- **Hold.** The partition's repairs keep 15 ps more hold on the AFE
-  samples, and the top's new hold_repair stage mends the port-to-register
-  paths that its clock balance and extraction leave short.
-- **Open.** After a fabric reset alone, `adapter_rx_valid` stays high while
-  the link takes the reset file's configuration (design review V3, older
-  than these repairs). The reference model does not itself apply the rule
-  that window rows not written since reset read as `00` after a second link
-  reset. Mutant 3 of the top's draw and 104 of the 4.5 GBd top's have no
-  test of their own.
-- **CI.** In a fresh clone with an empty HOME, CI passed all 40 steps in
-  1,041 s at 5bf9cfe (run 141), with nothing else on the machine. An earlier
-  start beside the sign-off was stopped for memory.
+  partition's utilization at its floorplan is 59.0% because release 1.3's
+  fraction bits add 1,320 flops and 8,300 cells inside a core that the
+  die-area goal and the top's pins fix. Both partitions route clean.
+- **Step.** The reset step of 2 holds the repeated-word rule at the reset
+  reference level of 8. A lower reference level needs a lower step, down
+  to 0 at `ref_level` 4 and DENSE_TAPS 6, which the interface
+  specification tabulates for firmware.
+- **Training of two dies.** Each die trains on its own, but a die can only
+  reach `aligned` while the far die still sends its PRBS; a die that has
+  not aligned when the far die ends its training must train again with
+  it. The interface specification says so.
+- **Open.** The reference model does not itself apply the rule that window
+  rows not written since reset read as `00` after a second link reset.
+  Mutant 3 of the 4.25 GBd top's draw has no test of its own.
+- **CI.** CI now has 42 steps, with the model's repeated-word check and its
+  negative case. Release 1.3's 40 passed in 1,041 s at 5bf9cfe (run 141).
 
-The RTL is frozen again at 7730c31: a later RTL change needs a reason from a
+The RTL is frozen again at 5c2702b: a later RTL change needs a reason from a
 report, a review or a failing test.
+
 ## Building and testing
 
 The test command, which CI runs through `.ci/run`:
@@ -139,16 +158,16 @@ It runs the sign-off command's functional items (`lock`, `design`, `bench`,
 `coverage`, `mutants`) on both 4.25 GBd levels and `lock`, `design` and
 `bench` on both 4.5 GBd levels, whose RTL and bench are the same at
 0.888 ns. It also runs the bit-true cross-check of the partition against
-the reference model at DENSE_TAPS 3 to 6, the model's clean-channel check,
-the partition flow through global placement with its equivalence proof,
+the reference model at DENSE_TAPS 3 to 6, the model's clean-channel and
+repeated-word checks, the partition flow through global placement with its equivalence proof,
 constraint and memory-derate checks and floorplan checks, the early
 sign-off of every level, the top's placement with its floorplan and scan
 checks, and the four-state reset check, each with its fault cases. The
 bench's long runs (`make bench-long`: `test=leak15`, the saturation run and
-the five repair runs) and the mutant proofs follow, each with its negative
+the eight repair runs) and the mutant proofs follow, each with its negative
 case. Its last line counts the steps that passed and failed.
-A clean run in a fresh clone with an empty HOME passed all 40 steps in
-1,041 s at 5bf9cfe (run 141).
+A clean run of release 1.3's 40 steps in a fresh clone with an empty HOME
+passed in 1,041 s at 5bf9cfe (run 141).
 
 The whole sign-off, from a clean checkout:
 
@@ -163,12 +182,15 @@ of both levels with boundary slack per copy and interface (which fails on
 any budget miss, with its fault case) and the summed IR drop. Each ends
 with its hand-off (`make handoff`, `make handoff-4g5`). The 4.25 GBd chain
 also runs the bench's long runs, the cross-check at DENSE_TAPS 4 to 6, the
-model's clean-channel check and the proofs for the mutant survivors. The
+model's clean-channel and repeated-word checks and the proofs for the
+mutant survivors. The
 partition sign-offs overlap at 4 threads each (`SIGNOFF_JOBS`); a top's
 sign-off runs alone among sign-offs, for memory, at 8 threads
 (`SIGNOFF_TOP_JOBS`), and the 4.5 GBd top's waits for the 4.25 GBd top's
 layout, against which its pins are held. `SIGNOFF_RECORD=--record` writes
-the figures to `runs/signoff.csv`. In run 140 it took 6,171 s for 39 steps, of which 36 passed: the partition sign-offs side by side in 38 and 37 minutes, the 4.5 GBd top's in 45. The 4.25 GBd top's sign-off was killed for memory while CI ran beside it, and with it its drop and hand-off steps; its rerun alone took 30 minutes, and those steps then passed.
+the figures to `runs/signoff.csv`. In run 143 it passed all 41 steps in
+6,316 s: the partition sign-offs side by side in 35 and 36 minutes, the
+4.25 GBd top's in 33 and the 4.5 GBd top's in 51.
 
 Other targets:
 
@@ -192,7 +214,7 @@ Other targets:
 | `make bench-leak15-fault` | the leak run on a copy with mutant 25's fault, which must fail on group 2 alone |
 | `make proof-leak-counter`, `make equivalence-leak-counter`, `make proof-capture-wire` | proofs for the top's mutant survivors, each with its `-negative` target |
 | `make -f tb/bench.mk bench` | the top-level testbench in Verilator |
-| `make -f tests/xcheck/xcheck.mk xcheck`, `xcheck-dense-taps`, `clean-channel-model` | partition against the reference model, at another DENSE_TAPS, and the model's clean-channel rule |
+| `make -f tests/xcheck/xcheck.mk xcheck`, `xcheck-dense-taps`, `clean-channel-model`, `repeated-words-model` | partition against the reference model, at another DENSE_TAPS, and the model's clean-channel and repeated-word rules (`repeated-words-model-negative` runs the rule at step 4, where it must fail) |
 
 Build products go to `build/`, which a developer links to a cache folder.
 
