@@ -6,8 +6,8 @@ Release 1.4 repairs three faults of release 1.3 in the top's RTL (design
 review V2 to V4) and lays the top out anew at both speed grades. The
 partition's RTL, constraints and scripts do not change. This record covers
 the model study behind the step, the tests that failed before each repair,
-a stopped first start of ``make signoff`` (run 142) and ``make signoff``
-from a fresh clone at 5c2702b (run 143).
+a stopped first start of ``make signoff`` (run 142), ``make signoff`` from a
+fresh clone at 5c2702b (run 143) and the CI run (run 144).
 
 Repeated words and the step
 ---------------------------
@@ -156,3 +156,9 @@ Not done: ``signoff run --release``. The partition's utilization at its
 floorplan stays 59.0% against 52% within 3 (``signoff/pending``), so the
 release is not signed off.
 
+Run 144, CI
+-----------
+
+CI ran in a fresh clone of ffe08be with an empty HOME, after run 143 had
+ended: 42 of 42 steps passed in 1,159 s (``runs/excerpts/ci_144.txt``). The
+two new steps are the model's repeated-word check and its negative case.

@@ -66,3 +66,4 @@ run,level,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflow,DRC
 141,both,CI (fresh clone),,,,,,,,140-five-repairs.rst,"5bf9cfe, empty HOME, alone on the machine: 40 of 40 steps in 1041 s"
 142,all,whole sign-off (make signoff),,,,,,,,143-three-repairs.rst,"fresh clone at 5c2702b under the cache folder, where the lock check found no lock to compare (N/A): stopped after 11 minutes in the partition sign-offs"
 143,all,whole sign-off (make signoff),+35.4 / +97.0 / +49.9 / +83.1,0.0,+13.2 / +9.3 / +11.9 / +12.7,0,0,11027 / 1674 / 11095 / 1730,11.1% / 6.6% / 12.2% / 6.4% (flow),143-three-repairs.rst,"fresh clone at 5c2702b beside the lock: 41 of 41 steps in 6316 s; SIGNOFF PASS lane_group (28), canceller (29), lane_group_4g5 (28), canceller_4g5 (30); partition DEFs equal to run 140's; flat +33.46/+9.31 and +54.23/+11.90 ps, 0 budget misses; summed drop 15.70 and 16.54 mV; partition at 59.0% of its core at the floorplan (open)"
+144,both,CI (fresh clone),,,,,,,,143-three-repairs.rst,"ffe08be, empty HOME, after run 143: 42 of 42 steps in 1159 s"

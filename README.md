@@ -142,8 +142,9 @@ hand-offs are written. `signoff run --release` was not run in this pass.
 - **Open.** The reference model does not itself apply the rule that window
   rows not written since reset read as `00` after a second link reset.
   Mutant 3 of the 4.25 GBd top's draw has no test of its own.
-- **CI.** CI now has 42 steps, with the model's repeated-word check and its
-  negative case. Release 1.3's 40 passed in 1,041 s at 5bf9cfe (run 141).
+- **CI.** In a fresh clone with an empty HOME, CI passed all 42 steps in
+  1,159 s at ffe08be (run 144), with the model's repeated-word check and its
+  negative case among them.
 
 The RTL is frozen again at 5c2702b: a later RTL change needs a reason from a
 report, a review or a failing test.
@@ -166,8 +167,8 @@ checks, and the four-state reset check, each with its fault cases. The
 bench's long runs (`make bench-long`: `test=leak15`, the saturation run and
 the eight repair runs) and the mutant proofs follow, each with its negative
 case. Its last line counts the steps that passed and failed.
-A clean run of release 1.3's 40 steps in a fresh clone with an empty HOME
-passed in 1,041 s at 5bf9cfe (run 141).
+A clean run in a fresh clone with an empty HOME passed all 42 steps in
+1,159 s at ffe08be (run 144).
 
 The whole sign-off, from a clean checkout:
 
