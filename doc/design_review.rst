@@ -28,7 +28,9 @@ bench), and the bench runs passed again in the release runs of run 120. The
 floorplan checks, the four-state reset check, flat timing and the summed drop
 passed in run 119. The model study of S1 (``tests/cases/leak.txt``)
 is a committed output of the reference model that no run repeats; its
-cross-check case ``leak_saturate`` ran in run 119.
+cross-check case ``leak_saturate`` ran in run 119. The bench runs,
+cross-check cases and model checks of the D and V rows passed in the whole
+sign-off of run 143, and D5's flow check passed in CI (run 144).
 
 ========= ===================================== ======== ===================================== =====================================
 id        failing case                          severity fix                                   covered by
