@@ -8,7 +8,14 @@ WORD_BITS = 48
 RUN_CYCLES = (40, 400)
 RANDOM_CYCLES = (100, 400)
 
-PATTERNS = ("zero", "codeword", "constant", "alternating", "three")
+PATTERNS = ("zero", "codeword", "constant", "alternating", "three", "neighbours")
+
+# Partition of the model's closed loops, whose neighbours are groups 0 and 2
+VICTIM_GROUP = 1
+
+# Data whose codeword puts level 3 on wire 3 (west neighbour) or on wire 0 (east neighbour)
+WEST_LEVEL3_DATA = (3, 4)
+EAST_LEVEL3_DATA = (0, 7)
 
 
 def random_word(random):
@@ -18,6 +25,17 @@ def random_word(random):
 def codeword_word(bits):
     """The codeword of data `bits` in every UI of every group."""
     return sum(bits << (3 * ui) for ui in range(16))
+
+
+def neighbours_word(random, group=VICTIM_GROUP):
+    """One codeword on group `group` in every UI, and level 3 on both of its neighbour wires."""
+    data = [int(random.integers(0, 8)) for _ in range(4)]
+    data[group] = int(random.integers(0, 8))
+    if group > 0:
+        data[group - 1] = WEST_LEVEL3_DATA[int(random.integers(0, 2))]
+    if group < 3:
+        data[group + 1] = EAST_LEVEL3_DATA[int(random.integers(0, 2))]
+    return sum(data[g] << (12 * g + 3 * ui) for g in range(4) for ui in range(4))
 
 
 def run_words(pattern, length, random):
@@ -33,6 +51,8 @@ def run_words(pattern, length, random):
     if pattern == "three":
         choices = [random_word(random) for _ in range(3)]
         return [choices[int(random.integers(0, 3))] for _ in range(length)]
+    if pattern == "neighbours":
+        return [neighbours_word(random)] * length
     raise ValueError("no repeated-word pattern %r" % pattern)
 
 

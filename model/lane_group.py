@@ -14,9 +14,9 @@ DENSE_TAPS = 3
 RESIDUAL_MIN = -128
 RESIDUAL_MAX = 127
 
-# Coefficients are acc[17:7], in eighths of a sample LSB
+# Coefficients are acc[17:7], in 32nds of a sample LSB
 COEF_SHIFT = 7
-FRACTION_BITS = 3
+FRACTION_BITS = 5
 
 # Ring sizes in UI, larger than the deepest look-back
 HISTORY_UI = 256
@@ -223,7 +223,7 @@ class LaneGroup:
                 levels = LEVEL[float_symbols[window]]
                 replica += np.einsum("wk,uwk->uw", self.coef_float[:, window, :], levels)
 
-        # The replica is in 1/8 LSB, and the difference is rounded to whole LSB
+        # The replica is in 1/32 LSB, and the difference is rounded to whole LSB
         difference = (self.sample << FRACTION_BITS) - replica + (1 << (FRACTION_BITS - 1))
         residual = np.minimum(np.maximum(difference >> FRACTION_BITS, RESIDUAL_MIN), RESIDUAL_MAX)
         subchannel = residual @ SUBCHANNEL_SIGNS.T

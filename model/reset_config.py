@@ -2,7 +2,7 @@
 
 # An inner group. The end groups differ in cfg_nbr_en only (2 for group 0, 1 for group 3).
 RESET_CONFIG = {
-    "cfg_step": 2,
+    "cfg_step": 3,
     "cfg_freeze": 0,
     "cfg_echo_delay": 16,
     "cfg_float_delay0": 20,

@@ -108,7 +108,7 @@ module lms_tap (
     end
   end
 
-  // Coefficient c, in eighths of a sample LSB, a cycle after the accumulator, and c
+  // Coefficient c, in 32nds of a sample LSB, a cycle after the accumulator, and c
   // with 3c a cycle later for the products, which are formed in the cycle after their
   // samples.
   logic [10:0] coef;

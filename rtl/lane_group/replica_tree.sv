@@ -1,5 +1,5 @@
 // Replica adder tree of one wire and one UI.
-// The tree adds the sample and the negated product of every tap in eighths of a sample
+// The tree adds the sample and the negated product of every tap in 32nds of a sample
 // LSB, rounds the difference to whole LSB and saturates it to the 8-bit residual. A
 // product is c or 3c, inverted for a positive symbol, with its +1 in the free low bit of
 // a carry vector. Four compressor levels sit in the first cycle, the rest in the second,
@@ -58,7 +58,7 @@ module replica_tree #(
   endfunction
 
   localparam int PRODUCT_WIDTH = 13;
-  localparam int SAMPLE_WIDTH  = 9;
+  localparam int SAMPLE_WIDTH  = 11;
   localparam int FIRST_LAYERS  = 4;
   localparam int OPERANDS      = TAPS + 1;
 
@@ -90,12 +90,12 @@ module replica_tree #(
   // The second stage is wide enough for the offset's magnitude as well as for
   // the sum, so that the offset alone, which the stage registers give after
   // reset, reads as a negative difference at every tap count.
-  localparam int WIDTH         = bits_for(TAPS * 4096 + 256) + 1;
+  localparam int WIDTH         = bits_for(TAPS * 4096 + 1024) + 1;
 
   // Operands carry an inverted top bit instead of a sign extension, which adds 2^12 to
-  // each product and 2^8 to the sample. This constant takes the sum of those back and
-  // adds half an LSB, so that dropping the three fraction bits rounds the difference.
-  localparam logic [WIDTH-1:0] OFFSET = WIDTH'((1 << WIDTH) - TAPS * 4096 - 256 + 4);
+  // each product and 2^10 to the sample. This constant takes the sum of those back and
+  // adds half an LSB, so that dropping the five fraction bits rounds the difference.
+  localparam logic [WIDTH-1:0] OFFSET = WIDTH'((1 << WIDTH) - TAPS * 4096 - 1024 + 16);
 
   localparam int HELD_COUNT    = reduced_count(OPERANDS, FIRST_LAYERS);
   localparam int FIRST_GROUPS  = groups_used(OPERANDS, FIRST_LAYERS);
@@ -123,8 +123,8 @@ module replica_tree #(
     assign product_negative[tap] = tap_select[tap][2];
   end
 
-  // eight times the sample, whose zero fraction bits need no cells in the compressors
-  assign sample_operand = {~sample[5], sample[4:0], 3'b000};
+  // 32 times the sample, whose zero fraction bits need no cells in the compressors
+  assign sample_operand = {~sample[5], sample[4:0], 5'b00000};
 
   // First carry-save stage. Level k holds the operands after k compressor levels, each
   // group's sum first, then their carries, then the operands left over.
@@ -259,11 +259,11 @@ module replica_tree #(
   logic [7:0]       limited;
 
   assign difference = second_sum + second_carry;
-  assign in_range   = (difference[WIDTH-1:10] == '0) || (difference[WIDTH-1:10] == '1);
+  assign in_range   = (difference[WIDTH-1:12] == '0) || (difference[WIDTH-1:12] == '1);
 
   always_comb begin
     if (in_range) begin
-      limited = difference[10:3];
+      limited = difference[12:5];
     end else if (difference[WIDTH-1]) begin
       limited = 8'h80;
     end else begin

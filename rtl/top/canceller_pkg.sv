@@ -41,7 +41,7 @@ package canceller_pkg;
     nbr_en:       2'b11,
     echo_delay:   6'd16,
     freeze:       4'h0,
-    step:         4'd2
+    step:         4'd3
   };
 
   // The end groups reset with their missing neighbour disabled.
@@ -54,7 +54,7 @@ package canceller_pkg;
     nbr_en:       2'b10,
     echo_delay:   6'd16,
     freeze:       4'h0,
-    step:         4'd2
+    step:         4'd3
   };
 
   localparam group_config_t GROUP3_RESET = '{
@@ -66,7 +66,7 @@ package canceller_pkg;
     nbr_en:       2'b01,
     echo_delay:   6'd16,
     freeze:       4'h0,
-    step:         4'd2
+    step:         4'd3
   };
 
   localparam copied_config_t CONFIG_RESET = '{
