@@ -23,8 +23,14 @@ NOISE = 0.3
 JUDGE_FROM = 2000
 CYCLES = 20000
 
-STUDY_LEVELS = (4, 6, 8)
-STUDY_STEPS = (4, 3, 2, 1, 0)
+# The study runs both floating windows as well, since they add taps that move with the
+# rest, and longer runs with more seeds. A run stops at its first wrong codeword.
+STUDY_LEVELS = (2, 3, 4, 5, 6, 7, 8)
+STUDY_STEPS = (6, 5, 4, 3, 2, 1, 0)
+STUDY_SEEDS = (1, 2, 3)
+STUDY_WINDOWS = (0, 3)
+STUDY_CYCLES = 30000
+WINDOW_DELAYS = {"cfg_float_delay0": 40, "cfg_float_delay1": 200}
 
 # rx_data shows the decisions on the samples of seven input cycles before
 LATENCY = 7
@@ -32,17 +38,21 @@ LATENCY = 7
 
 def run_loop(job):
     """One closed loop of the model with a channel that carries far-end data alone."""
-    dense_taps, step, level, pattern, seed = job
+    dense_taps, step, level, pattern, seed, windows, cycles, first_only = job
     number = 1000 * dense_taps + 100 * level + 10 * PATTERNS.index(pattern) + seed
     model = LaneGroup(dense_taps)
     channel = Channel(16, (), level, NOISE, seed=number)
     random = np.random.default_rng(number + 1)
-    schedule = RepeatedWords((pattern,), number + 2, JUDGE_FROM, CYCLES)
+    schedule = RepeatedWords((pattern,), number + 2, JUDGE_FROM, cycles)
     config = dict(RESET_CONFIG, cfg_step=step, cfg_ref_level=level, coef_index=0)
+    if windows:
+        config.update(WINDOW_DELAYS, cfg_float_en=windows)
 
     judged = 0
     wrong = 0
-    for offset in range(RESET_CYCLES + 2 + CYCLES):
+    for offset in range(RESET_CYCLES + 2 + cycles):
+        if first_only and wrong:
+            break
         since = model.since_reset
         if since is not None and since >= JUDGE_FROM:
             sent = channel.far_words.pop(offset - LATENCY)
@@ -73,7 +83,8 @@ def run_jobs(jobs, processes):
 
 def check(step, processes):
     level = RESET_CONFIG["cfg_ref_level"]
-    jobs = list(itertools.product(DENSE_TAPS, (step,), (level,), PATTERNS, SEEDS))
+    jobs = [(dense_taps, step, level, pattern, seed, 0, CYCLES, False)
+            for dense_taps, pattern, seed in itertools.product(DENSE_TAPS, PATTERNS, SEEDS)]
     results = run_jobs(jobs, processes)
 
     print("DENSE_TAPS step level pattern      runs  judged  wrong")
@@ -81,7 +92,7 @@ def check(step, processes):
     total_wrong = 0
     empty_runs = 0
     for dense_taps, pattern in itertools.product(DENSE_TAPS, PATTERNS):
-        counts = [results[(dense_taps, step, level, pattern, seed)] for seed in SEEDS]
+        counts = [results[(dense_taps, step, level, pattern, seed, 0, CYCLES, False)] for seed in SEEDS]
         judged = sum(count[0] for count in counts)
         wrong = sum(count[1] for count in counts)
         empty_runs += sum(count[0] == 0 for count in counts)
@@ -96,7 +107,11 @@ def check(step, processes):
 
 
 def study(processes):
-    """Largest step at which no pattern gives a wrong codeword, per DENSE_TAPS and unit level."""
+    """Largest step at which no pattern gives a wrong codeword, per DENSE_TAPS and unit level.
+
+    A setting's counts cover every pattern and seed, with the windows off and on. A
+    failed step counts up to the first wrong codeword of each run.
+    """
     settings = list(itertools.product(DENSE_TAPS, STUDY_LEVELS))
     found = {}
     above = {}
@@ -104,15 +119,16 @@ def study(processes):
         open_settings = [setting for setting in settings if setting not in found]
         if not open_settings:
             break
-        jobs = [(dense_taps, step, level, pattern, seed)
-                for dense_taps, level in open_settings for pattern in PATTERNS for seed in SEEDS]
+        jobs = [(dense_taps, step, level, pattern, seed, windows, STUDY_CYCLES, True)
+                for dense_taps, level in open_settings for pattern in PATTERNS for seed in STUDY_SEEDS
+                for windows in STUDY_WINDOWS]
         results = run_jobs(jobs, processes)
         for dense_taps, level in open_settings:
             counts = [results[job] for job in jobs if job[0] == dense_taps and job[2] == level]
             judged = sum(count[0] for count in counts)
             wrong = sum(count[1] for count in counts)
-            print("  DENSE_TAPS %d level %d step %d: %d wrong in %d judged" % (dense_taps, level, step, wrong, judged),
-                  flush=True)
+            print("  DENSE_TAPS %d level %d step %d: %d of %d runs wrong, %d judged"
+                  % (dense_taps, level, step, wrong, len(counts), judged), flush=True)
             if judged == 0 or any(count[0] == 0 for count in counts):
                 raise RuntimeError("a run at DENSE_TAPS %d level %d step %d judged nothing" % (dense_taps, level, step))
             if wrong == 0:
@@ -120,7 +136,7 @@ def study(processes):
             else:
                 above[(dense_taps, level)] = (step, judged, wrong)
 
-    print("DENSE_TAPS level  step  judged  wrong  step above  judged  wrong")
+    print("DENSE_TAPS level  step  judged  wrong  step above  judged  runs wrong")
     for dense_taps, level in settings:
         step, judged = found.get((dense_taps, level), (None, 0))
         text = "%10d %5d " % (dense_taps, level)
@@ -136,7 +152,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--step", type=int, default=RESET_CONFIG["cfg_step"], help="LMS step in place of the reset one")
     parser.add_argument("--study", action="store_true",
-                        help="find the largest step from 4 to 0 that passes, per DENSE_TAPS and unit level")
+                        help="find the largest step from 6 to 0 that passes, per DENSE_TAPS and unit level")
     arguments = parser.parse_args()
     if arguments.study:
         return study(arguments.jobs)
