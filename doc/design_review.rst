@@ -218,10 +218,10 @@ V2        Two dies that train each other: the   medium   aligned stands from the
           before its own fall of train_en stays          trained takes aligned at the fall of  fall and before the first read of
           untrained, and firmware cannot clear           train_en                              aligned (run 143)
           train_en on two dies together
-V3        After a fabric reset alone the reset  medium   The first copy after a fabric reset   Bench test=fabricreset, and the
-          file is copied into the link while             clears trained and aligned, so        fabric reset of test=resets
-          trained stays set, so                          adapter_rx_valid falls and firmware   (run 143)
-          adapter_rx_valid stays high over               trains again
+V3        After a fabric reset alone the reset  medium   The first copy that lands after a     Bench test=fabricreset, and the
+          file is copied into the link while             fabric reset begins clears trained    fabric reset of test=resets
+          trained stays set, so                          and aligned, so adapter_rx_valid      (run 143)
+          adapter_rx_valid stays high over               falls and firmware trains again
           wrong words
 V4        While the adapter repeats one word,   high     The step resets to 2, the largest     Bench test=repeatedwords; cross-check
           every tap of a wire moves the same             step at which repeated words give no  case repeated_words at DENSE_TAPS 3

@@ -36,8 +36,10 @@ layout scripts are release 1.3's. For the chip this means:
   far die ends its training first, and ``trained`` takes it at the fall of
   ``train_en``. Firmware no longer clears ``train_en`` on both dies
   together.
-- **Fabric reset alone.** The first configuration copy after it clears
-  ``trained`` and ``aligned``, so ``adapter_rx_valid`` falls. Firmware
+- **Fabric reset alone.** The first configuration copy that lands after
+  it begins clears ``trained`` and ``aligned``, so ``adapter_rx_valid``
+  falls. A copy in flight when ``fabric_rst_n`` falls can land inside the
+  reset and clear them there. Firmware
   programs the block again and trains, and the far die trains with it.
 - **Ports, outline, pins, bump map, registers.** Unchanged but for the
   reset value of the step. ID still reads 0x4543_0101.
@@ -649,7 +651,8 @@ link    south, M5,      16 link_clk and          link domain to its reset values
 fabric  west, M4,       16 fabric_clk and        register file to its reset values, any
         y 213.516       8 link_clk cycles        AHB access ends, the whole file is
                         (20.0 ns)                copied to the link after release, and
-                                                 that copy clears ``trained``
+                                                 the first copy that lands after the
+                                                 reset begins clears ``trained``
 ======= =============== ======================== =======================================
 
 The link minimum covers the synchronizer, the 8-cycle partition pipeline and
@@ -662,9 +665,10 @@ required between them. After a link reset alone, the ``trained`` flag stays
 clear and firmware must train the link again. A fabric reset alone returns
 the register file to its reset values, and after its release the whole file
 is copied to the link, so the link then runs on the reset configuration.
-That copy clears ``trained`` and ``aligned`` and ``adapter_rx_valid`` falls,
-so firmware programs the block again and trains, and the far die must train
-with it. What each port does during a reset, and
+The first copy that lands after the reset begins clears ``trained`` and
+``aligned`` and ``adapter_rx_valid`` falls (see the interface specification,
+Port behaviour in reset), so firmware programs the block again and trains,
+and the far die must train with it. What each port does during a reset, and
 the outcome of an access in the first cycle after one, is in the interface
 specification (Port behaviour in reset, Concurrent requests).
 

@@ -137,7 +137,8 @@ LINK_STATUS until ``aligned`` reads 1, and then clears ``train_en``.
 training's delays. A lag is found after it has matched for 15 cycles in a
 row, so ``aligned`` rises 17 link cycles after all four groups are locked at
 the earliest. It is cleared by link reset, in the first cycle of each
-training and by the first configuration copy after a fabric reset. Once set,
+training and by the first configuration copy that lands after a fabric
+reset begins. Once set,
 it stays set until one of these, even if groups unlock, because the far end
 can end its own training and stop its PRBS before this die's firmware has
 read the flag or cleared ``train_en``. Once training is off, ``locked``
@@ -153,7 +154,8 @@ value, so no word is marked valid on the flag of an earlier training.
 falls with
 ================ ========= =====================================================
 ``aligned`` set  1         high until the next training, a link reset or the
-                           first configuration copy after a fabric reset
+                           first configuration copy that lands after a
+                           fabric reset begins
 ``aligned``      0         low
 clear
 ================ ========= =====================================================
@@ -310,8 +312,9 @@ fabric reset during a pending count read    if ``fabric_rst_n`` falls after the 
                                             if before, nothing is lost
 fabric reset, no count read pending         counts held; training stops at the copy after
                                             the reset, because the reset file's
-                                            ``train_en`` is clear, and that copy clears
-                                            ``trained`` and ``aligned``
+                                            ``train_en`` is clear, and ``trained`` and
+                                            ``aligned`` clear at the first copy that
+                                            lands after the reset begins
 error count read, error in its sample cycle that count restarts at 1
 =========================================== ===============================================
 
@@ -323,8 +326,11 @@ port                link reset                        fabric reset
 =================== ================================= ================================
 adapter_tx_ready    0                                 unchanged
 adapter_rx_valid    0                                 unchanged until the first copy
-                                                      after the reset, then 0 until a
-                                                      training completes
+                                                      that lands after the reset
+                                                      begins (a copy in flight then
+                                                      can land inside the reset),
+                                                      then 0 until a training
+                                                      completes
 adapter_rx_data     0                                 unchanged
 afe_tx_symbol       codeword of data 000, 0xA9 in     unchanged
                     every UI of every group
@@ -340,9 +346,11 @@ In link reset the link copy takes the register file's reset values, so the
 partitions run on them until the copy that follows ``link_ready`` rising.
 
 A fabric reset alone returns the register file to its reset values, and the
-first copy after its release carries them to the link. The taps were trained
-on the configuration before, so the copy also clears ``trained`` and
-``aligned``, and ``adapter_rx_valid`` falls in the next link cycle. The words
-marked valid until then were decided on the trained configuration. Firmware
+copy after its release carries them to the link. The taps were trained on
+the configuration before, so the first copy that lands after the reset
+begins clears ``trained`` and ``aligned``, and ``adapter_rx_valid`` falls in
+the next link cycle. That copy is the one after the release, or a copy that
+was in flight when ``fabric_rst_n`` fell and lands inside the reset. The
+words marked valid until then were decided on the trained configuration. Firmware
 programs the register file again and trains, and the far end must train with
 it.

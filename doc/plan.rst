@@ -549,7 +549,8 @@ skew between groups must lie within 3 cycles.
 
 In the cycle in which it sets the delays the deskew sets ``aligned``
 (LINK_STATUS bit 3). Link reset clears it, and so do the first cycle of each
-training and the first configuration copy after a fabric reset. Between
+training and the first configuration copy that lands after a fabric reset
+begins. Between
 these it stands, even if checkers unlock. The far die trains on our PRBS and
 may end its training first, and its data then unlock our checkers, so a
 flag that fell with the locks would leave our die untrained whenever the far
@@ -571,12 +572,15 @@ marked valid on the flag of an earlier training.
 
 Link reset clears the flag, and it stays clear whatever the copied registers
 hold, so the block never marks words valid with cleared taps. The first
-configuration copy after a fabric reset also clears it, together with
-``aligned``. That copy carries the reset file, whose echo delay, reference
-level and step need not be those the taps were trained on, so words decided
-after it would be marked valid without a training behind them. The fabric
-side holds a flag from its reset until a copy has landed, and the link takes
-it with the file on the synchronized request. In both cases firmware must
+configuration copy that lands after a fabric reset begins also clears it,
+together with ``aligned``. The copies after a fabric reset carry the reset
+file, whose echo delay, reference level and step need not be those the taps
+were trained on, so words decided after them would be marked valid without a
+training behind them. The fabric side sets a flag at its first edge in reset
+and holds it until a copy has landed, and the link takes it with the file on
+the synchronized request. A copy that was in flight when the reset began can
+therefore land inside the reset and clear the flags there, which is safe,
+because such a copy can already carry the file as the reset leaves it. In both cases firmware must
 train again, and the far die with it.
 
 Capture buffer

@@ -3,7 +3,8 @@
 // copy in one cycle and acknowledges, and both sides return to zero before
 // the next copy. A copy is owed after fabric reset, after link_ready rises
 // and after a write made while link_ready was low. The first copy that lands
-// after a fabric reset is flagged to the link, which then drops its training.
+// after a fabric reset begins is flagged to the link, which then drops its
+// training. A copy in flight at the reset can be that copy.
 module config_crossing
   import canceller_pkg::*;
 (

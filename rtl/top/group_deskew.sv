@@ -5,7 +5,7 @@
 // group is then delayed by 0 to 3 cycles so that all groups leave aligned.
 // The aligned flag tells that this training has set the delays, and trained
 // is only set when training ends with the flag set. The first configuration
-// copy after a fabric reset clears both.
+// copy that lands after a fabric reset begins clears both.
 module group_deskew (
   input  logic             link_clk,
   input  logic             link_rst_sync_n,

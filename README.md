@@ -60,7 +60,7 @@ The three repairs of release 1.4, each with the test that failed before it
 | fault | repair | test that failed before |
 |---|---|---|
 | wrong valid words on a clean channel while the adapter repeats a word: at the reset step of 4 the replica swings across the slicer thresholds | the step resets to 2; the interface specification gives the largest step by DENSE_TAPS and reference level | bench `test=repeatedwords`, cross-check case `repeated_words` at DENSE_TAPS 3 and 6, `make -f tests/xcheck/xcheck.mk repeated-words-model` (its negative case runs step 4) |
-| after a fabric reset alone, words marked valid over the reset file's configuration | the first configuration copy after a fabric reset clears trained and aligned | bench `test=fabricreset` |
+| after a fabric reset alone, words marked valid over the reset file's configuration | the first configuration copy that lands after a fabric reset begins clears trained and aligned | bench `test=fabricreset` |
 | a die whose far end ends its training first stays untrained | aligned stands from this training's delays until the next training, and trained takes it at the fall of train_en | bench `test=farstopsfirst` |
 
 ## Results
