@@ -17,6 +17,11 @@ VICTIM_GROUP = 1
 WEST_LEVEL3_DATA = (3, 4)
 EAST_LEVEL3_DATA = (0, 7)
 
+# Group 0 sends data 3 and the others data 0, so group 1 repeats the codeword of data 000
+# and both of its neighbour wires sit at level +3. Of the neighbour words this one swung
+# the replica most.
+LEVEL3_WORD = 0x0000_0000_06DB
+
 
 def random_word(random):
     return int(random.integers(0, 1 << WORD_BITS))
@@ -53,6 +58,8 @@ def run_words(pattern, length, random):
         return [choices[int(random.integers(0, 3))] for _ in range(length)]
     if pattern == "neighbours":
         return [neighbours_word(random)] * length
+    if pattern == "level3":
+        return [LEVEL3_WORD] * length
     raise ValueError("no repeated-word pattern %r" % pattern)
 
 

@@ -8,8 +8,9 @@ import numpy as np
 from . import enrz
 from .adapter_words import PATTERNS, RepeatedWords
 from .channel import Channel, crosstalk, dense_echo, reflection
-from .lane_group import DENSE_TAPS, LaneGroup
+from .lane_group import COEF_SHIFT, DENSE_TAPS, FRACTION_BITS, LaneGroup
 from .reset_config import RESET_CONFIG
+from .step_table import table_step
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASE_DIR = os.path.join(REPOSITORY, "tests", "cases")
@@ -64,7 +65,7 @@ RESET_CYCLES = 16
 UNFREEZE_CYCLE = 32
 WINDOW_START = 160
 
-# Step 4 rather than 8: with the eight-cycle loop latency a step of 8 keeps
+# Step 4 rather than 10: with the eight-cycle loop latency a step of 10 keeps
 # hunting and about a quarter of the bits are wrong
 BASE_CONFIG = {
     "cfg_step": 4,
@@ -212,7 +213,8 @@ def run_segment(model, segment, stimulus, expected):
 
 
 def taps_text(values):
-    return " ".join("%5.2f" % (value / 1024.0) for value in values)
+    unit = float(1 << (COEF_SHIFT + FRACTION_BITS))
+    return " ".join("%5.2f" % (value / unit) for value in values)
 
 
 def print_figures(model, segment, trace):
@@ -411,6 +413,26 @@ def repeated_words(config=RESET_CONFIG):
                     words=words)]
 
 
+# The table case runs where releases before the 32nds scale failed with their own table
+TABLE_LEVEL = 4
+TABLE_PATTERNS = ("level3", "neighbours", "zero", "level3", "codeword", "neighbours")
+
+
+def repeated_table(dense_taps, step=None):
+    """Far-end data alone at ref_level 4 and the step table's entry, mostly with level 3 on both neighbours.
+
+    rx_data must equal the far end's words.
+    """
+    if step is None:
+        step = table_step(dense_taps, TABLE_LEVEL)
+    cycles = 40000
+    config = dict(RESET_CONFIG, cfg_step=step, cfg_ref_level=TABLE_LEVEL)
+    channel = Channel(16, (), TABLE_LEVEL, REPEATED_NOISE, seed=1060)
+    words = RepeatedWords(TABLE_PATTERNS, 1070, 2000, cycles)
+    return [Segment("repeated words, table", cycles, channel, config, unfreeze=0, judge_from=2000, seed=1080,
+                    words=words)]
+
+
 def window_reset():
     """Windows enabled and learning from the first cycle after a second link reset.
 
@@ -433,20 +455,22 @@ def window_reset():
     return [first, learning]
 
 
+# Each builder takes the DENSE_TAPS of the partition
 CASES = (
-    ("float_sweep", float_sweep),
-    ("dense_rt13", lambda: dense_case(13, 700)),
-    ("dense_rt16", lambda: dense_case(16, 710)),
-    ("next_lag", next_lag),
-    ("leak_saturate", leak_saturate),
-    ("mid_run_controls", mid_run_controls),
-    ("coef_readback", coef_readback),
-    ("clean_channel", clean_channel),
-    ("repeated_words", repeated_words),
+    ("float_sweep", lambda dense_taps: float_sweep()),
+    ("dense_rt13", lambda dense_taps: dense_case(13, 700)),
+    ("dense_rt16", lambda dense_taps: dense_case(16, 710)),
+    ("next_lag", lambda dense_taps: next_lag()),
+    ("leak_saturate", lambda dense_taps: leak_saturate()),
+    ("mid_run_controls", lambda dense_taps: mid_run_controls()),
+    ("coef_readback", lambda dense_taps: coef_readback()),
+    ("clean_channel", lambda dense_taps: clean_channel()),
+    ("repeated_words", lambda dense_taps: repeated_words()),
+    ("repeated_table", repeated_table),
 )
 
 # Written only on request, into a folder of its own
-WINDOW_RESET_CASE = ("window_reset", window_reset)
+WINDOW_RESET_CASE = ("window_reset", lambda dense_taps: window_reset())
 
 
 # Files
@@ -477,18 +501,33 @@ def main():
                         help="write only the window_reset case and its list, into --directory")
     parser.add_argument("--reset-step", type=int,
                         help="LMS step of the repeated_words case in place of the reset one, into --directory")
+    parser.add_argument("--ref-level", type=int,
+                        help="reference level and far-end unit level of the repeated_words case in place of the "
+                             "reset one, into --directory")
+    parser.add_argument("--table-step", type=int,
+                        help="LMS step of the repeated_table case in place of the table's, into --directory")
     arguments = parser.parse_args()
     cases = CASES
     if arguments.window_reset:
         if os.path.abspath(arguments.directory) == CASE_DIR:
             parser.error("--window-reset needs a --directory other than tests/cases")
         cases = (WINDOW_RESET_CASE,)
+    changes = {}
     if arguments.reset_step is not None:
+        changes["cfg_step"] = arguments.reset_step
+    if arguments.ref_level is not None:
+        changes["cfg_ref_level"] = arguments.ref_level
+    if changes:
         if os.path.abspath(arguments.directory) == CASE_DIR:
-            parser.error("--reset-step needs a --directory other than tests/cases")
-        config = dict(RESET_CONFIG, cfg_step=arguments.reset_step)
-        cases = tuple((name, (lambda: repeated_words(config)) if name == "repeated_words" else build)
+            parser.error("--reset-step and --ref-level need a --directory other than tests/cases")
+        config = dict(RESET_CONFIG, **changes)
+        cases = tuple((name, (lambda dense_taps: repeated_words(config)) if name == "repeated_words" else build)
                       for name, build in cases)
+    if arguments.table_step is not None:
+        if os.path.abspath(arguments.directory) == CASE_DIR:
+            parser.error("--table-step needs a --directory other than tests/cases")
+        cases = tuple((name, (lambda dense_taps: repeated_table(dense_taps, arguments.table_step))
+                       if name == "repeated_table" else build) for name, build in cases)
 
     os.makedirs(arguments.directory, exist_ok=True)
     lengths = []
@@ -499,7 +538,7 @@ def main():
         model = LaneGroup(arguments.dense_taps)
         stimulus = []
         expected = []
-        for segment in build():
+        for segment in build(arguments.dense_taps):
             trace = run_segment(model, segment, stimulus, expected)
             print_figures(model, segment, trace)
         write_case(arguments.directory, name, stimulus, expected)

@@ -13,8 +13,12 @@ from .channel import Channel
 from .lane_group import LaneGroup
 from .make_cases import RESET_CYCLES
 from .reset_config import RESET_CONFIG
+from .step_table import LEVELS, table_step
 
 DENSE_TAPS = (3, 4, 5, 6)
+
+# The check adds word 0x0000_0000_06DB, the neighbour word that swung the replica most
+CHECK_PATTERNS = PATTERNS + ("level3",)
 SEEDS = (1, 2)
 NOISE = 0.3
 
@@ -25,11 +29,12 @@ CYCLES = 20000
 
 # The study runs both floating windows as well, since they add taps that move with the
 # rest, and longer runs with more seeds. A run stops at its first wrong codeword.
-STUDY_LEVELS = (2, 3, 4, 5, 6, 7, 8)
+STUDY_LEVELS = (2, 3, 4, 5, 6, 7, 8, 9, 10)
 STUDY_STEPS = (6, 5, 4, 3, 2, 1, 0)
 STUDY_SEEDS = (1, 2, 3)
 STUDY_WINDOWS = (0, 3)
 STUDY_CYCLES = 30000
+VERIFY_SEEDS = (4, 5, 6, 7)
 WINDOW_DELAYS = {"cfg_float_delay0": 40, "cfg_float_delay1": 200}
 
 # rx_data shows the decisions on the samples of seven input cycles before
@@ -39,7 +44,7 @@ LATENCY = 7
 def run_loop(job):
     """One closed loop of the model with a channel that carries far-end data alone."""
     dense_taps, step, level, pattern, seed, windows, cycles, first_only = job
-    number = 1000 * dense_taps + 100 * level + 10 * PATTERNS.index(pattern) + seed
+    number = 1000 * dense_taps + 100 * level + 10 * CHECK_PATTERNS.index(pattern) + seed
     model = LaneGroup(dense_taps)
     channel = Channel(16, (), level, NOISE, seed=number)
     random = np.random.default_rng(number + 1)
@@ -84,14 +89,14 @@ def run_jobs(jobs, processes):
 def check(step, processes):
     level = RESET_CONFIG["cfg_ref_level"]
     jobs = [(dense_taps, step, level, pattern, seed, 0, CYCLES, False)
-            for dense_taps, pattern, seed in itertools.product(DENSE_TAPS, PATTERNS, SEEDS)]
+            for dense_taps, pattern, seed in itertools.product(DENSE_TAPS, CHECK_PATTERNS, SEEDS)]
     results = run_jobs(jobs, processes)
 
     print("DENSE_TAPS step level pattern      runs  judged  wrong")
     total_judged = 0
     total_wrong = 0
     empty_runs = 0
-    for dense_taps, pattern in itertools.product(DENSE_TAPS, PATTERNS):
+    for dense_taps, pattern in itertools.product(DENSE_TAPS, CHECK_PATTERNS):
         counts = [results[(dense_taps, step, level, pattern, seed, 0, CYCLES, False)] for seed in SEEDS]
         judged = sum(count[0] for count in counts)
         wrong = sum(count[1] for count in counts)
@@ -126,7 +131,7 @@ def study(processes):
         for dense_taps, level in open_settings:
             counts = [results[job] for job in jobs if job[0] == dense_taps and job[2] == level]
             judged = sum(count[0] for count in counts)
-            wrong = sum(count[1] for count in counts)
+            wrong = sum(count[1] != 0 for count in counts)
             print("  DENSE_TAPS %d level %d step %d: %d of %d runs wrong, %d judged"
                   % (dense_taps, level, step, wrong, len(counts), judged), flush=True)
             if judged == 0 or any(count[0] == 0 for count in counts):
@@ -136,15 +141,50 @@ def study(processes):
             else:
                 above[(dense_taps, level)] = (step, judged, wrong)
 
-    print("DENSE_TAPS level  step  judged  wrong  step above  judged  runs wrong")
+    table = table_from_study({setting: found.get(setting, (None, 0))[0] for setting in settings})
+    print("DENSE_TAPS level  step  judged  wrong  step above  judged  runs wrong  table")
     for dense_taps, level in settings:
         step, judged = found.get((dense_taps, level), (None, 0))
         text = "%10d %5d " % (dense_taps, level)
         text += "  none        -      -" if step is None else "%5d %7d %6d" % (step, judged, 0)
-        if (dense_taps, level) in above:
-            text += "  %10d %7d %6d" % above[(dense_taps, level)]
+        text += "  %10d %7d %10d" % above[(dense_taps, level)] if (dense_taps, level) in above else " " * 30
+        text += "  %5s" % ("-" if table[(dense_taps, level)] is None else table[(dense_taps, level)])
         print(text)
     return 0
+
+
+def table_from_study(found):
+    """The step table: at each setting, the smallest step found at it or at an easier one.
+
+    More taps and a lower level make the swing larger, so a setting with no
+    more taps and no lower level is easier. A step that failed at an easier
+    setting is not given to a harder one, even where its own runs passed.
+    """
+    table = {}
+    for dense_taps, level in found:
+        easier = [step for (other_taps, other_level), step in found.items()
+                  if other_taps <= dense_taps and other_level >= level]
+        table[(dense_taps, level)] = None if None in easier else min(easier)
+    return table
+
+
+def verify(processes):
+    """Every entry of the step table with new seeds, the check's patterns and both windows on."""
+    jobs = [(dense_taps, table_step(dense_taps, level), level, pattern, seed, 3, STUDY_CYCLES, False)
+            for dense_taps in DENSE_TAPS for level in LEVELS for pattern in CHECK_PATTERNS for seed in VERIFY_SEEDS]
+    results = run_jobs(jobs, processes)
+
+    print("DENSE_TAPS level  step  runs  judged  wrong")
+    failed = 0
+    for dense_taps, level in itertools.product(DENSE_TAPS, LEVELS):
+        counts = [results[job] for job in jobs if job[0] == dense_taps and job[2] == level]
+        judged = sum(count[0] for count in counts)
+        wrong = sum(count[1] for count in counts)
+        failed += wrong != 0 or any(count[0] == 0 for count in counts)
+        print("%10d %5d %5d %5d %7d %6d" % (dense_taps, level, table_step(dense_taps, level), len(counts), judged, wrong))
+    print("step table: %d of %d entries with a wrong codeword or an empty run, %s"
+          % (failed, len(DENSE_TAPS) * len(LEVELS), "FAIL" if failed else "PASS"))
+    return 1 if failed else 0
 
 
 def main():
@@ -153,9 +193,13 @@ def main():
     parser.add_argument("--step", type=int, default=RESET_CONFIG["cfg_step"], help="LMS step in place of the reset one")
     parser.add_argument("--study", action="store_true",
                         help="find the largest step from 6 to 0 that passes, per DENSE_TAPS and unit level")
+    parser.add_argument("--verify", action="store_true",
+                        help="run every entry of the step table with seeds that the study did not use")
     arguments = parser.parse_args()
     if arguments.study:
         return study(arguments.jobs)
+    if arguments.verify:
+        return verify(arguments.jobs)
     return check(arguments.step, arguments.jobs)
 
 

@@ -8,9 +8,11 @@ import sys
 from . import enrz, prbs
 from .lane_group import LaneGroup, pack_samples, unpack_samples
 from .reset_config import group_reset_config
+from .step_table import STEP_TABLE
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PACKAGE = os.path.join(REPOSITORY, "rtl", "top", "canceller_pkg.sv")
+INTERFACE = os.path.join(REPOSITORY, "doc", "interface.rst")
 
 # Fields of group_config_t and the partition ports that they drive
 PACKAGE_FIELDS = {
@@ -199,9 +201,37 @@ def reset_config(package):
                   % (name, field, value, port, model[port]))
 
 
+def interface_step_table(path):
+    """The step table of the interface specification against the model's."""
+    try:
+        with open(path) as handle:
+            lines = handle.read().split("\n")
+    except OSError as error:
+        check(False, "cannot read %s: %s" % (path, error.strerror))
+        return
+    header = [index for index, line in enumerate(lines) if line.split()[:1] == ["ref_level"]
+              and "DENSE_TAPS" in line]
+    if len(header) != 1:
+        check(False, "%s: %d step tables found, not one" % (path, len(header)))
+        return
+    columns = [int(value) for value in re.findall(r"DENSE_TAPS (\d+)", lines[header[0]])]
+    table = {dense_taps: {} for dense_taps in columns}
+    for line in lines[header[0] + 2:]:
+        if line.startswith("="):
+            break
+        values = line.split()
+        if len(values) != len(columns) + 1 or not all(value.isdigit() for value in values):
+            check(False, "%s: cannot read step table row %r" % (path, line))
+            continue
+        for dense_taps, value in zip(columns, values[1:]):
+            table[dense_taps][int(values[0])] = int(value)
+    check(table == STEP_TABLE, "%s: step table %s differs from the model's %s" % (path, table, STEP_TABLE))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Self-test of the reference model.")
     parser.add_argument("--package", default=PACKAGE, help="register package with the reset values")
+    parser.add_argument("--interface", default=INTERFACE, help="interface specification with the step table")
     arguments = parser.parse_args()
 
     codewords()
@@ -210,6 +240,7 @@ def main():
     prbs_sequences()
     tap_index()
     reset_config(arguments.package)
+    interface_step_table(arguments.interface)
     for message in failures:
         print("FAIL", message)
     print("model self-test: %d failures" % len(failures))

@@ -28,7 +28,7 @@ XCHECK_SOURCES += sim/macros/fakeregfile_128x64.sv sim/cells/ICGx1_ASAP7_75t_R.s
 XCHECK_SOURCES += $(filter-out sim/macros/fakeregfile_128x64.sv,$(wildcard sim/macros/*.sv))
 
 .PHONY: xcheck xcheck-cases xcheck-dense-taps model-selftest clean-channel-model repeated-words-model \
-  repeated-words-model-negative leak-study
+  repeated-words-model-negative repeated-words-previous-negative leak-study
 
 model-selftest:
 	$(PYTHON) -m model.selftest
@@ -74,13 +74,50 @@ clean-channel-model:
 repeated-words-model:
 	$(PYTHON) -m model.repeated_words --jobs $(REPEATED_WORDS_JOBS)
 
-# The rule must fail at step 4, where the replica hunts on repeated words
+# The rule must fail at step 6, which has the rate of the former step 4, where
+# the replica hunts on repeated words
 repeated-words-model-negative:
 	@mkdir -p $(XCHECK_BUILD)
-	@if $(PYTHON) -m model.repeated_words --jobs $(REPEATED_WORDS_JOBS) --step 4 > $(XCHECK_BUILD)/repeated_words_step4.log 2>&1; then \
-	    echo "repeated words: the rule passed at step 4"; exit 1; \
+	@if $(PYTHON) -m model.repeated_words --jobs $(REPEATED_WORDS_JOBS) --step 6 > $(XCHECK_BUILD)/repeated_words_step6.log 2>&1; then \
+	    echo "repeated words: the rule passed at step 6"; exit 1; \
 	fi
-	@tail -n 1 $(XCHECK_BUILD)/repeated_words_step4.log | grep 'FAIL$$' || { echo "repeated words: no verdict at step 4"; exit 1; }
+	@tail -n 1 $(XCHECK_BUILD)/repeated_words_step6.log | grep 'FAIL$$' || { echo "repeated words: no verdict at step 6"; exit 1; }
+
+# repeated_table on release 1.4's partition and model, with today's case generator
+# and repeated words, at the entry of that release's step table for ref_level 4
+# (step 2 at DENSE_TAPS 3, 1 at 4 and 5, 0 at 6). The case must fail there on the
+# far end's words alone, with the model and the RTL in step.
+XCHECK_PREVIOUS ?= 5c2702b
+XCHECK_PREVIOUS_DENSE_TAPS ?= 3
+XCHECK_PREVIOUS_STEP ?= 2
+XCHECK_PREVIOUS_BUILD := $(XCHECK_BUILD)/previous_taps_$(XCHECK_PREVIOUS_DENSE_TAPS)_step_$(XCHECK_PREVIOUS_STEP)
+XCHECK_PREVIOUS_TREE := $(XCHECK_PREVIOUS_BUILD)/tree
+XCHECK_PREVIOUS_CASES := $(XCHECK_PREVIOUS_BUILD)/cases
+XCHECK_PREVIOUS_PATHS := model rtl/common rtl/lane_group rtl/top/canceller_pkg.sv sim
+XCHECK_PREVIOUS_VERDICT := (rx_data 0, capture_data 0, afe_tx_symbol 0, coef_value 0, codewords 0, far end [1-9][0-9]*)$$
+
+repeated-words-previous-negative:
+	rm -rf $(XCHECK_PREVIOUS_BUILD)
+	mkdir -p $(XCHECK_PREVIOUS_TREE) $(XCHECK_PREVIOUS_CASES)
+	git archive $(XCHECK_PREVIOUS) $(XCHECK_PREVIOUS_PATHS) | tar -x -C $(XCHECK_PREVIOUS_TREE)
+	cp model/make_cases.py model/adapter_words.py model/step_table.py $(XCHECK_PREVIOUS_TREE)/model/
+	cd $(XCHECK_PREVIOUS_TREE) && $(PYTHON) -m model.make_cases --only repeated_table \
+	  --dense-taps $(XCHECK_PREVIOUS_DENSE_TAPS) --table-step $(XCHECK_PREVIOUS_STEP) \
+	  --directory $(abspath $(XCHECK_PREVIOUS_CASES))
+	printf 'repeated_table %d\n' $$(grep -vc '^//' $(XCHECK_PREVIOUS_CASES)/repeated_table.stim.hex) \
+	  > $(XCHECK_PREVIOUS_CASES)/xcheck_cases.txt
+	sed -i 's/^\(  parameter int DENSE_TAPS = \)3$$/\1$(XCHECK_PREVIOUS_DENSE_TAPS)/' $(XCHECK_PREVIOUS_TREE)/rtl/lane_group/lane_group.sv
+	@grep -q '^  parameter int DENSE_TAPS = $(XCHECK_PREVIOUS_DENSE_TAPS)$$' $(XCHECK_PREVIOUS_TREE)/rtl/lane_group/lane_group.sv \
+	  || { echo "no DENSE_TAPS default in the release's lane_group.sv"; exit 1; }
+	cd $(XCHECK_PREVIOUS_TREE) && $(VERILATOR) $(XCHECK_FLAGS) -Mdir $(abspath $(XCHECK_PREVIOUS_BUILD))/obj \
+	  -o lane_group_xcheck_tb rtl/common/*.sv rtl/lane_group/*.sv sim/macros/*.sv sim/cells/*.sv $(abspath $(XCHECK_TB))
+	@if $(XCHECK_PREVIOUS_BUILD)/obj/lane_group_xcheck_tb +cases=$(XCHECK_PREVIOUS_CASES) +verilator+rand+reset+2 \
+	    +verilator+seed+$(XCHECK_SEED) > $(XCHECK_PREVIOUS_BUILD)/run.log 2>&1; then \
+	    echo "repeated words on $(XCHECK_PREVIOUS): the case passed"; exit 1; \
+	fi
+	@grep '^case repeated_table:' $(XCHECK_PREVIOUS_BUILD)/run.log | grep '$(XCHECK_PREVIOUS_VERDICT)' \
+	  || { echo "repeated words on $(XCHECK_PREVIOUS): no failure on the far end's words alone"; \
+	       tail -n 12 $(XCHECK_PREVIOUS_BUILD)/run.log; exit 1; }
 
 leak-study:
 	$(PYTHON) -m model.leak_study
