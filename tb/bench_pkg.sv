@@ -55,7 +55,7 @@ package bench_pkg;
   function automatic logic [31:0] cfg0_reset(input int group);
     logic [1:0] neighbours;
     neighbours = (group == 0) ? 2'b10 : (group == 3) ? 2'b01 : 2'b11;
-    return {3'b0, 5'd8, 4'b0, 2'b00, neighbours, 2'b0, 6'd16, 4'd0, 4'd2};
+    return {3'b0, 5'd8, 4'b0, 2'b00, neighbours, 2'b0, 6'd16, 4'd0, 4'd3};
   endfunction
 
   function automatic logic [31:0] cfg0_value(input int step, input int freeze, input int echo_delay,
@@ -306,6 +306,21 @@ package bench_pkg;
     if (error_count <= 40) begin
       $display("ERROR at %0t ps: %s", $time, message);
     end
+  endfunction
+
+  // step table, DENSE_TAPS 3 row, for ref_level equal to the far die's unit level
+  localparam int STEP_ROW_ENTRIES = 9;
+  localparam int STEP_ROW_LEVEL [STEP_ROW_ENTRIES] = '{2, 3, 4, 5, 6, 7, 8, 9, 10};
+  localparam int STEP_ROW_STEP [STEP_ROW_ENTRIES] = '{0, 1, 1, 1, 4, 4, 4, 4, 4};
+
+  function automatic int table_step(input int ref_level);
+    for (int i = 0; i < STEP_ROW_ENTRIES; i++) begin
+      if (STEP_ROW_LEVEL[i] == ref_level) begin
+        return STEP_ROW_STEP[i];
+      end
+    end
+    fail($sformatf("ref_level %0d is outside the step table", ref_level));
+    return 0;
   endfunction
 
   function automatic void expect_equal(input string what, input logic [31:0] got, input logic [31:0] expected);

@@ -374,13 +374,14 @@ module canceller_tb;
     value = int'(signed'(data[17:0]));
   endtask
 
-  // coefficient in sample LSB, acc[17:10]
+  // The replica takes acc[17:7] in 32nds of a sample LSB, so a sample LSB is acc[17:12].
+  localparam int FRACTION_BITS = 5;
+
   function automatic int coefficient_of(input int accumulator);
-    return accumulator >>> 10;
+    return accumulator >>> (7 + FRACTION_BITS);
   endfunction
 
-  // coefficient in eighths of a sample LSB, acc[17:7], as the replica takes it
-  function automatic int eighths_of(input int accumulator);
+  function automatic int replica_coefficient_of(input int accumulator);
     return accumulator >>> 7;
   endfunction
 
@@ -559,12 +560,12 @@ module canceller_tb;
     end
   endtask
 
-  // Sign-sign LMS with 32 taps a wire dithers each tap by up to 1 LSB at step 5, which costs a few bit errors in a thousand
-  // words, so the step comes down to 2 before the data is checked.
+  // Sign-sign LMS with 26 taps a wire dithers each tap by up to 1 LSB at step 7, which costs a few bit errors in a thousand
+  // words, so the step comes down to the step table's entry for the reference level before the data is checked.
   task automatic settle_taps();
-    set_step(3);
+    set_step(5);
     link_cycles(200);
-    set_step(2);
+    set_step(table_step(amplitude));
     link_cycles(150);
   endtask
 
@@ -733,7 +734,7 @@ module canceller_tb;
   task automatic test_workload(input int trip, input int cross_echo, input int window);
     set_channel(trip, 1, cross_echo);
     start_up();
-    program_groups(5, 0, 3, 37, 301, 6);
+    program_groups(7, 0, 3, 37, 301, 6);
     train();
     link_cycles(100);
     check_receive_latency();
@@ -765,7 +766,7 @@ module canceller_tb;
     u_channel.echo_taps = '{1, 0, 0, 0};
     u_channel.reflection_amplitude = '{0, 0};
     start_up();
-    program_groups(5, 0, 0, 100, 200, 6);
+    program_groups(7, 0, 0, 100, 200, 6);
     train();
 
     // A disabled window leaves its reflection in the residual and its taps untouched. The uncancelled reflection narrows the
@@ -812,9 +813,9 @@ module canceller_tb;
       link_cycles(64);
       u_channel.reflection_delay = '{first_delay[round] + offset0, second_delay[round] + offset1};
       u_channel.reflection_amplitude = '{3, -2};
-      set_step(3);
+      set_step(5);
       link_cycles(300);
-      set_step(2);
+      set_step(table_step(amplitude));
       link_cycles(100);
       u_rx.restart_alignment();
       u_rx.checking = 1;
@@ -844,7 +845,7 @@ module canceller_tb;
       u_channel.east_lag = (phase == 0) ? DENSE_TAPS - 1 : 0;
       if (phase == 0) begin
         start_up();
-        program_groups(5, 0, 0, 40, 80, 6);
+        program_groups(7, 0, 0, 40, 80, 6);
       end
       link_cycles(400);
       settle_taps();
@@ -862,7 +863,7 @@ module canceller_tb;
           end
         end
       end
-      set_step(5);
+      set_step(7);
     end
   endtask
 
@@ -1131,7 +1132,7 @@ module canceller_tb;
       check_first_read_after_fabric_reset();
     join
     check_reset_values();
-    program_groups(5, 0, 3, 37, 301, 6);
+    program_groups(7, 0, 3, 37, 301, 6);
     train();
     link_cycles(200);
 
@@ -1194,7 +1195,7 @@ module canceller_tb;
     if (first == second) begin
       fail("after fabric reset the taps stay frozen, so the reset file was not copied to the link");
     end
-    program_groups(5, 0, 3, 37, 301, 6);
+    program_groups(7, 0, 3, 37, 301, 6);
     train();
     link_cycles(200);
 
@@ -1205,7 +1206,7 @@ module canceller_tb;
     join
     u_rx.checking = 0;
     check_reset_values();
-    program_groups(5, 0, 3, 37, 301, 6);
+    program_groups(7, 0, 3, 37, 301, 6);
     train();
     link_cycles(100);
     u_rx.checking = 0;
@@ -1269,7 +1270,7 @@ module canceller_tb;
 
     set_channel(13, 1, 0);
     start_up();
-    program_groups(5, 0, 3, 37, 301, 6);
+    program_groups(7, 0, 3, 37, 301, 6);
     train();
     link_cycles(100);
 
@@ -1451,7 +1452,7 @@ module canceller_tb;
     u_channel.reflection_amplitude = '{0, 0};
     u_channel.far_mode = 0;
     start_up();
-    program_groups(5, 0, 0, 40, 80, 6);
+    program_groups(7, 0, 0, 40, 80, 6);
     start_training();
     repeat (15) begin
       link_cycles(40);
@@ -1582,7 +1583,7 @@ module canceller_tb;
     shadow[cfg2_address(1)] = 32'h6;
 
     // coefficient readback: an index beyond the last tap reads zero
-    program_groups(5, 0, 3, 37, 301, 6);
+    program_groups(7, 0, 3, 37, 301, 6);
     link_cycles(200);
     for (int tap = TAPS_PER_WIRE; tap < 64; tap += 7) begin
       read_coefficient(1, 2, tap, data);
@@ -1697,7 +1698,7 @@ module canceller_tb;
     u_tx.constant_word = {24'h000, 12'h924, 12'hE38};
     start_up();
     for (int g = 0; g < 4; g++) begin
-      write_register(cfg0_address(g), cfg0_value(9, (g == 0) ? 4'b1110 : 4'b1111, 13, cfg0_reset(g) >> 16, 0, amplitude));
+      write_register(cfg0_address(g), cfg0_value(11, (g == 0) ? 4'b1110 : 4'b1111, 13, cfg0_reset(g) >> 16, 0, amplitude));
       write_register(cfg2_address(g), 0);
     end
     link_cycles(300);
@@ -1771,7 +1772,7 @@ module canceller_tb;
   // Group 1 is driven at -32 on every wire with its reference level at 0, so every error sign is negative. In the first
   // phase every UI carries one codeword, so the four sign products of a tap agree and it moves by 4 each cycle at step 0.
   // The neighbour taps are cleared and the window taps have never run, so these start at 0 and stay under 1024 in size,
-  // below one LSB. The own-group taps start where the cycles before the freeze left them, and the captured error signs
+  // a quarter of an LSB. The own-group taps start where the cycles before the freeze left them, and the captured error signs
   // show that the residuals stay negative all the same. In the second phase UIs 2 and 3 carry the complement, so any four
   // consecutive UIs of an aggressor hold two symbols of each sign. Every sign sum is then zero and only the leak may move
   // a tap.
@@ -1916,7 +1917,7 @@ module canceller_tb;
       fail("STATUS.link_ready set while the link is in reset");
     end
     for (int g = 0; g < 4; g++) begin
-      write_register(cfg0_address(g), cfg0_value(5, 4'hF, 13, cfg0_reset(g) >> 16, 0, amplitude));
+      write_register(cfg0_address(g), cfg0_value(7, 4'hF, 13, cfg0_reset(g) >> 16, 0, amplitude));
       write_register(cfg1_address(g), cfg1_value(30, 60));
     end
     #(link_period_ns * 0.3);
@@ -1941,7 +1942,7 @@ module canceller_tb;
       fail($sformatf("a frozen tap moved from %0d to %0d", first, second));
     end
 
-    program_groups(5, 0, 3, 30, 60, 6);
+    program_groups(7, 0, 3, 30, 60, 6);
     train();
     link_cycles(300);
   endtask
@@ -1996,8 +1997,8 @@ module canceller_tb;
     return symbol_level(symbols[32 * (wire_index / 4) + 8 * (ui % 4) + 2 * (wire_index % 4) +: 2]);
   endfunction
 
-  // residual of one UI from the driven sample, the sent symbols and the read-back taps; the replica is summed in eighths of
-  // an LSB and only the difference is rounded
+  // residual of one UI from the driven sample, the sent symbols and the read-back taps; the replica is summed in 32nds of
+  // an LSB and only the difference is rounded, half up
   function automatic int model_residual(input int group, input int wire_number, input int driven_cycle, input int u,
                                         input int neighbours, input int float_enable, input int delay0, input int delay1);
     int ui;
@@ -2013,20 +2014,21 @@ module canceller_tb;
     for (int a = 0; a < 6; a++) begin
       if (a < 4 || ((neighbours >> (a - 4)) & 1) == 1) begin
         for (int k = 0; k < DENSE_TAPS; k++) begin
-          replica += eighths_of(tap_first[group][wire_number][a * DENSE_TAPS + k]) * sent_level(group, a, ui - k);
+          replica += replica_coefficient_of(tap_first[group][wire_number][a * DENSE_TAPS + k]) * sent_level(group, a, ui - k);
         end
       end
     end
     for (int f = 0; f < 2; f++) begin
       if (((float_enable >> f) & 1) == 1) begin
         for (int k = 0; k < 4; k++) begin
-          replica += eighths_of(tap_first[group][wire_number][6 * DENSE_TAPS + 4 * f + k])
+          replica += replica_coefficient_of(tap_first[group][wire_number][6 * DENSE_TAPS + 4 * f + k])
                      * sent_level(group, wire_number, ui - delay[f] - k);
         end
       end
     end
     samples = driven_at(driven_cycle);
-    value = (8 * int'(signed'(samples[96 * group + (4 * u + wire_number) * 6 +: 6])) - replica + 4) >>> 3;
+    value = ((int'(signed'(samples[96 * group + (4 * u + wire_number) * 6 +: 6])) << FRACTION_BITS) - replica
+             + (1 << (FRACTION_BITS - 1))) >>> FRACTION_BITS;
     if (value > 127) begin
       value = 127;
     end
@@ -2246,7 +2248,7 @@ module canceller_tb;
     u_channel.reflection_amplitude = '{4, -1};
     start_up();
     check_group_registers();
-    program_groups(5, 0, 3, 37, 301, 6);
+    program_groups(7, 0, 3, 37, 301, 6);
 
     // The far die sends PRBS15, so the checkers run on the second polynomial.
     u_channel.far_order = 15;
@@ -2539,7 +2541,7 @@ module canceller_tb;
     u_channel.echo_taps = '{0, 0, 0, 0};
     u_channel.reflection_amplitude = '{0, 0};
     start_up();
-    program_groups(2, 0, 0, 40, 80, 6);
+    program_groups(4, 0, 0, 40, 80, 6);
     u_rx.valid_allowed = 1;
     u_channel.far_order = 23;
     expected_order = 23;
@@ -2807,7 +2809,7 @@ module canceller_tb;
     link_cycles(10);
     account_streams(0);
     check_count_read("second read after fabric reset", 0, 1);
-    program_groups(2, 0, 0, 40, 80, 6);
+    program_groups(4, 0, 0, 40, 80, 6);
 
     // A fabric reset in each fabric cycle of a count read. The target takes the address at the edge after the master shows
     // it, decodes in the next cycle and raises the request at the edge after that. A reset that falls before that edge
@@ -2849,7 +2851,7 @@ module canceller_tb;
       end
       outcome = !error ? "read ended" : lost ? "pair lost" : "nothing lost";
       wait_link_ready();
-      program_groups(2, 0, 0, 40, 80, 6);
+      program_groups(4, 0, 0, 40, 80, 6);
       check_counts($sformatf("fabric reset %0d cycles into a read of pair %0d, %s", k, pair, outcome));
     end
 
@@ -3007,7 +3009,7 @@ module canceller_tb;
     u_channel.skew = '{1, 0, 3, 2};
     u_channel.hold = '{0, 0, 0, 0};
     start_up();
-    program_groups(2, 0, 0, 40, 80, 6);
+    program_groups(4, 0, 0, 40, 80, 6);
     u_rx.valid_allowed = 1;
 
     // PRBS23 with the far die 5 cycles behind us and skews 1 0 3 2: 5 + 8g + skew + 7 flagged cycles
@@ -3194,15 +3196,15 @@ module canceller_tb;
     u_channel.reflection_amplitude = '{0, 0};
     u_channel.noise_rms = 0.3;
     start_up();
-    large_step = random_range(7, 9);
+    large_step = random_range(9, 11);
     learning = random_range(3000, 6000);
-    program_groups(2, 0, 0, 40, 80, 6);
+    program_groups(4, 0, 0, 40, 80, 6);
     u_channel.start_far_training(cycle + 2);
     start_training();
     wait_locked(3000);
     set_step(large_step);
     link_cycles(learning);
-    set_step(2);
+    set_step(table_step(amplitude));
     link_cycles(2500);
     freeze_all(4'hF);
 
@@ -3376,7 +3378,7 @@ module canceller_tb;
     u_channel.echo_taps = '{0, 0, 0, 0};
     u_channel.reflection_amplitude = '{0, 0};
     start_up();
-    program_groups(2, 0, 0, 40, 80, 6);
+    program_groups(4, 0, 0, 40, 80, 6);
     for (int k = 0; k < 9; k++) begin
       if (k < 5) begin
         skews = series[k];
@@ -3405,7 +3407,7 @@ module canceller_tb;
     u_channel.echo_taps = '{0, 0, 0, 0};
     u_channel.reflection_amplitude = '{0, 0};
     start_up();
-    program_groups(2, 0, 0, 40, 80, 6);
+    program_groups(4, 0, 0, 40, 80, 6);
     previous = '{0, 0, 0, 0};
     ended_trained = 0;
     ended_untrained = 0;
@@ -3545,7 +3547,7 @@ module canceller_tb;
     u_channel.reflection_amplitude = '{0, 0};
     u_channel.noise_rms = 0.5;
     start_up();
-    program_groups(4, 0, 0, 40, 80, 6);
+    program_groups(6, 0, 0, 40, 80, 6);
     u_channel.start_far_training(cycle + 2);
     start_training();
     wait_locked(3000);
@@ -3601,15 +3603,75 @@ module canceller_tb;
     end
   endtask
 
+  // Group 0 sends data 3 in every UI and the others data 0, so group 1 repeats the codeword of data 000 with level 3 on
+  // wire 3 of group 0 and on wire 0 of group 2.
+  localparam logic [47:0] LEVEL3_WORD = 48'h0000_0000_06DB;
+
+  // data whose codeword puts level 3 on wire 3 or on wire 0
+  localparam logic [2:0] WEST_LEVEL3_DATA [2] = '{3'd3, 3'd4};
+  localparam logic [2:0] EAST_LEVEL3_DATA [2] = '{3'd0, 3'd7};
+
+  // one codeword on the victim group in every UI, level 3 on both of its neighbour wires, the fourth group random
+  function automatic logic [47:0] neighbours_word(input int victim);
+    logic [47:0] word;
+    logic [2:0] data;
+    word = random48();
+    data = 3'(random_range(0, 7));
+    word[12 * victim +: 12] = {4{data}};
+    data = WEST_LEVEL3_DATA[random_range(0, 1)];
+    word[12 * (victim - 1) +: 12] = {4{data}};
+    data = EAST_LEVEL3_DATA[random_range(0, 1)];
+    word[12 * (victim + 1) +: 12] = {4{data}};
+    return word;
+  endfunction
+
+  // runs of word 0 and of random constant words, each followed by 100 to 400 cycles of random words
+  task automatic plain_runs(input int count);
+    for (int k = 0; k < count; k++) begin
+      u_tx.constant_word = (k % 4 == 3) ? random48() : '0;
+      u_tx.constant_words = 1;
+      link_cycles(random_range(70, 400));
+      u_tx.constant_words = 0;
+      link_cycles(random_range(100, 400));
+    end
+  endtask
+
+  // Word 0x06DB and words of its family on groups 1 and 2 by turns, each followed by 300 cycles of random words. Every
+  // other run is 8 to 40 cycles long, because the replica first overshoots some 8 cycles into a run.
+  task automatic neighbour_runs(input int count);
+    int shortest;
+    int longest;
+    int length;
+    shortest = 400;
+    longest = 0;
+    for (int k = 0; k < count; k++) begin
+      u_tx.constant_word = (k % 3 == 0) ? LEVEL3_WORD : neighbours_word(k % 3);
+      length = (k % 2 == 0) ? random_range(8, 40) : random_range(41, 400);
+      shortest = (length < shortest) ? length : shortest;
+      longest = (length > longest) ? length : longest;
+      u_tx.constant_words = 1;
+      link_cycles(length);
+      u_tx.constant_words = 0;
+      link_cycles(300);
+    end
+    $display("NOTE %0d runs with level 3 on both neighbour wires of a group, %0d to %0d cycles", count, shortest, longest);
+  endtask
+
+  task automatic expect_clean_channel();
+    if (u_channel.sliced_wrong != 0) begin
+      fail($sformatf("the samples alone slice %0d of %0d group words wrong, so the channel is not clean", u_channel.sliced_wrong,
+                     u_channel.sliced_words));
+    end
+  endtask
+
   // A clean channel at the reset configuration, which firmware does not change. Once the link is live, our adapter sends
-  // runs of one word, so every UI of a run carries the same codeword. Six trainings follow, each started while the far die
-  // sends zero words, so that the counts must be the acquisition's alone, and each is followed by one more run.
+  // runs of one word, so every UI of a run carries the same codeword, and then runs with level 3 on both neighbour wires
+  // of a group. Six trainings follow, each started while the far die sends zero words, so that the counts must be the
+  // acquisition's alone, and each is followed by one more run.
   task automatic test_repeated_words();
     int wrong_before;
     int first;
-    int length;
     int expected [4];
-    logic [47:0] word;
     logic [31:0] data;
 
     watchdog_us = 150.0;
@@ -3624,15 +3686,8 @@ module canceller_tb;
     first = u_rx.checked_words;
     wrong_before = u_rx.word_errors;
     check_words(2000);
-    for (int k = 0; k < 16; k++) begin
-      length = random_range(70, 400);
-      word = (k % 4 == 3) ? random48() : '0;
-      u_tx.constant_word = word;
-      u_tx.constant_words = 1;
-      link_cycles(length);
-      u_tx.constant_words = 0;
-      link_cycles(random_range(100, 400));
-    end
+    plain_runs(16);
+    neighbour_runs(18);
 
     for (int k = 0; k < 6; k++) begin
       read_register(count_address(0), data);
@@ -3661,10 +3716,79 @@ module canceller_tb;
     u_channel.slice_check = 0;
     $display("NOTE %0d valid words checked, %0d wrong; %0d group words sliced from the samples alone, %0d wrong",
              u_rx.checked_words - first, u_rx.word_errors - wrong_before, u_channel.sliced_words, u_channel.sliced_wrong);
-    if (u_channel.sliced_wrong != 0) begin
-      fail($sformatf("the samples alone slice %0d of %0d group words wrong, so the channel is not clean", u_channel.sliced_wrong,
-                     u_channel.sliced_words));
+    expect_clean_channel();
+  endtask
+
+  // The DENSE_TAPS 3 row of the step table on a clean channel. After training at the reset configuration, each entry in
+  // turn sets ref_level and the far die's unit level to its level and the step to its step. The adapter then sends 2,000
+  // cycles of random words and the runs of test_repeated_words. +ref_level and +step select one entry alone.
+  task automatic test_repeated_table();
+    int levels [$];
+    int steps [$];
+    int level;
+    int step;
+    int first;
+    int checked_before;
+    int wrong_before;
+    int random_wrong;
+    int runs_wrong;
+
+    if ($value$plusargs("ref_level=%d", level)) begin
+      if (!$value$plusargs("step=%d", step)) begin
+        step = table_step(level);
+      end
+      levels.push_back(level);
+      steps.push_back(step);
+    end else begin
+      for (int i = 0; i < STEP_ROW_ENTRIES; i++) begin
+        levels.push_back(STEP_ROW_LEVEL[i]);
+        steps.push_back(STEP_ROW_STEP[i]);
+      end
     end
+    watchdog_us = 30.0 + 40.0 * real'(levels.size());
+
+    amplitude = 8;
+    set_channel(13, 0, 0);
+    u_channel.echo_taps = '{0, 0, 0, 0};
+    u_channel.reflection_amplitude = '{0, 0};
+    u_channel.noise_rms = 0.3;
+    start_up();
+    train_by_procedure();
+    u_channel.slice_check = 1;
+    first = u_rx.checked_words;
+
+    for (int i = 0; i < levels.size(); i++) begin
+      for (int g = 0; g < 4; g++) begin
+        write_register(cfg0_address(g), (shadow[cfg0_address(g)] & ~32'h1F00_000F) | (32'(levels[i]) << 24) | 32'(steps[i]));
+      end
+      wait_copy_done();
+      amplitude = levels[i];
+      u_channel.amplitude = levels[i];
+
+      // random words first, then the runs
+      checked_before = u_rx.checked_words;
+      wrong_before = u_rx.word_errors;
+      link_cycles(2000);
+      random_wrong = u_rx.word_errors - wrong_before;
+      if (u_rx.checked_words - checked_before < 1900) begin
+        fail($sformatf("ref_level %0d step %0d: only %0d valid words checked in 2,000 cycles", levels[i], steps[i],
+                       u_rx.checked_words - checked_before));
+      end
+      wrong_before = u_rx.word_errors;
+      plain_runs(4);
+      neighbour_runs(60);
+      runs_wrong = u_rx.word_errors - wrong_before;
+      $display("NOTE ref_level %0d step %0d: %0d valid words checked, %0d wrong in the random words, %0d wrong in the runs",
+               levels[i], steps[i], u_rx.checked_words - checked_before, random_wrong, runs_wrong);
+      if (random_wrong + runs_wrong != 0) begin
+        fail($sformatf("ref_level %0d step %0d: %0d wrong valid words with random words, %0d with repeated words", levels[i],
+                       steps[i], random_wrong, runs_wrong));
+      end
+    end
+    u_channel.slice_check = 0;
+    $display("NOTE %0d valid words checked over %0d entries; %0d group words sliced from the samples alone, %0d wrong",
+             u_rx.checked_words - first, levels.size(), u_channel.sliced_words, u_channel.sliced_wrong);
+    expect_clean_channel();
   endtask
 
   // Echo and NEXT that the samples alone cannot be sliced through, an echo delay and a reference level of firmware's own,
@@ -3727,7 +3851,7 @@ module canceller_tb;
     u_channel.echo_taps = '{0, 0, 0, 0};
     u_channel.reflection_amplitude = '{0, 0};
     start_up();
-    program_groups(2, 0, 0, 40, 80, 6);
+    program_groups(4, 0, 0, 40, 80, 6);
     for (int k = 0; k < 10; k++) begin
       for (int g = 0; g < 4; g++) begin
         u_channel.skew[g] = random_range(0, 3);
@@ -3801,6 +3925,7 @@ module canceller_tb;
       "fabricrelease": test_fabric_release();
       "cleanchannel": test_clean_channel();
       "repeatedwords": test_repeated_words();
+      "repeatedtable": test_repeated_table();
       "fabricreset": test_fabric_reset_alone();
       "farstopsfirst": test_far_stops_first();
       default: fail($sformatf("unknown test %s", test_name));

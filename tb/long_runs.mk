@@ -15,10 +15,11 @@ bench-saturation:
 # retraining with new skews, train_en cleared before the deskew is done, the
 # first AHB transfer after a fabric reset, the clean channel, repeated words
 # at the reset configuration, a fabric reset alone while the link is live,
-# and a far die that ends its training first
+# a far die that ends its training first, and repeated words at every entry
+# of the step table's DENSE_TAPS 3 row
 .PHONY: bench-repairs
 REPAIR_RUNS := idlecodeword:21 retrain:22 earlyclear:23 fabricrelease:24 cleanchannel:25 \
-    repeatedwords:26 fabricreset:27 farstopsfirst:28
+    repeatedwords:26 fabricreset:27 farstopsfirst:28 repeatedtable:30
 bench-repairs:
 	@status=0; for run in $(REPAIR_RUNS); do \
 	    $(MAKE) --no-print-directory -f tb/bench.mk bench-run BENCH_DIR=build/bench \
