@@ -182,10 +182,10 @@ G3        The 53 ps loss was split wrongly      low      The plan gives each sha
           between the levels, and the AFE and            scaled set (528 and 388 ps after the   interface and path group (runs 133
           adapter shares left out the                    uncertainty), and the set is revised   and 134); flat timing of the first
           uncertainty                                    once from the first assembly           assembly (run 133)
-D1        On a clean channel the replica's      high     Three fraction bits of each           Cross-check case clean_channel at
-          whole-LSB coefficients (acc[17:10])            accumulator reach the replica         DENSE_TAPS 3 to 6, judged against the
-          cross LSB steps as the hidden common           (acc[17:7]), and the sum is rounded   far end; model check
-          value of the own-wire taps wanders:            to whole LSB                          clean-channel-model; bench
+D1        On a clean channel the replica's      high     Fraction bits of each accumulator     Cross-check case clean_channel at
+          whole-LSB coefficients (acc[17:10])            reach the replica (acc[17:7], three   DENSE_TAPS 3 to 6, judged against the
+          cross LSB steps as the hidden common           in release 1.3 and five from V5), and far end; model check
+          value of the own-wire taps wanders:            the sum is rounded to whole LSB       clean-channel-model; bench
           0.4 to 0.7% wrong codewords at                                                       test=cleanchannel (run 140)
           DENSE_TAPS 6 where the samples slice
           correctly
@@ -224,11 +224,25 @@ V3        After a fabric reset alone the reset  medium   The first copy that lan
           adapter_rx_valid stays high over               falls and firmware trains again
           wrong words
 V4        While the adapter repeats one word,   high     The step resets to 2, the largest     Bench test=repeatedwords; cross-check
-          every tap of a wire moves the same             step at which repeated words give no  case repeated_words at DENSE_TAPS 3
-          way each cycle, and with the 8-cycle           wrong decision at ref_level 8 and     to 6; model check
-          loop the replica swings across the             DENSE_TAPS 3 to 6; the interface      repeated-words-model (run 143)
-          slicer thresholds at step 4: wrong             gives the largest such step by
-          valid words on a clean channel                 DENSE_TAPS and reference level
+          every tap of a wire moves the same             step at which the repeated words of   case repeated_words at DENSE_TAPS 3
+          way each cycle, and with the 8-cycle           that study give no wrong decision at  to 6; model check
+          loop the replica swings across the             ref_level 8 and DENSE_TAPS 3 to 6;    repeated-words-model (run 143)
+          slicer thresholds at step 4: wrong             the interface gives the largest such
+          valid words on a clean channel                 step by DENSE_TAPS and reference
+                                                         level. V5 replaces the step and the
+                                                         table
+V5        While a group repeats one codeword    high     Coefficients count in 32nds of an LSB Bench test=repeatedwords and
+          and both neighbour wires sit at level          from the same accumulator bits, so    test=repeatedtable; cross-check case
+          3 (adapter word 0x0000_0000_06DB),             every step moves a quarter as far;    repeated_table at DENSE_TAPS 3 to 6;
+          the replica swings across the slicer           the step resets to 3; the interface's model check repeated-words-model with
+          thresholds on a clean channel at               table gives a step for every          these words (run 145)
+          release 1.4's reset step 2 with                ref_level from 2 to 10 at DENSE_TAPS
+          DENSE_TAPS 6, and at DENSE_TAPS 6 and          3 to 6, from a study that sends these
+          ref_level 4 at every step, step 0              words, and states the range
+          included, because the smallest update
+          of coefficients in eighths moves a
+          wire's replica too far in the 8-cycle
+          loop
 ========= ===================================== ======== ===================================== =====================================
 
 Also noted in the first review and kept in the plan: the one-cycle 18-bit

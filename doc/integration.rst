@@ -15,9 +15,30 @@ is ASAP7.
 Function, registers and port behaviour are in the interface specification,
 and the derivations behind the floorplan, the clocking and the budgets are in
 the plan. Every figure here names the run that made it, as kept in the run
-table. The current release is 1.4, at two speed grades; the sections after
-its own give what releases 1.0 to 1.3 changed, and the figures of later
+table. The current release is 1.5, at two speed grades; the sections after
+its own give what releases 1.0 to 1.4 changed, and the figures of later
 sections are release 1.0's unless a line names another release.
+
+Release 1.5
+===========
+
+Release 1.5 changes the scale of the partition's coefficients and the reset
+step, so that repeated adapter words give no wrong decision at any entry of
+the step table. Both levels are laid out anew at both speed grades. For the
+chip this means:
+
+- **Coefficient scale.** A coefficient is still bits [17:7] of its
+  accumulator, now in 32nds of a sample LSB (release 1.4: eighths), so it
+  spans -32 to +31.97 LSB and COEF_VALUE counts 4096 to the LSB. Firmware
+  that reads coefficients scales them by that.
+- **Step.** A step moves a tap a quarter as far as the same value did in
+  release 1.4, so release 1.4's step ``s`` has the rate of step ``s + 2``
+  now. Every GROUPn_CFG0 resets with step 3, which has the rate of release
+  1.4's step 1. Firmware keeps to the table in the interface specification
+  (Step size) wherever the adapter can repeat a word, and sets
+  ``ref_level`` from 2 to 10.
+- **Ports, outline, pins, bump map, registers.** Unchanged but for the
+  reset value of the step. ID still reads 0x4543_0101.
 
 Release 1.4
 ===========
@@ -26,10 +47,8 @@ Release 1.4 repairs three faults of release 1.3 in the top's RTL and lays
 the top out anew at both speed grades. The partition's RTL, constraints and
 layout scripts are release 1.3's. For the chip this means:
 
-- **Reset step.** Every GROUPn_CFG0 resets with step 2. Firmware that sets
-  a larger step or a lower ``ref_level`` keeps to the table in the
-  interface specification (Step size) wherever the adapter can repeat a
-  word, as an idle adapter commonly does.
+- **Reset step.** Every GROUPn_CFG0 resets with step 2. Release 1.5
+  replaces this step and the table behind it.
 - **Training.** Each die's firmware trains on its own: it sets
   ``train_en``, polls LINK_STATUS until ``aligned`` reads 1 and clears
   ``train_en``. ``aligned`` stands until the next training even when the

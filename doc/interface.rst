@@ -173,28 +173,50 @@ Firmware bounds its poll, and both dies then train again.
 Step size
 ---------
 
-The step resets to 2. The error of a sample first reaches the replica 8
-link cycles later, and while the adapter repeats one word, every tap of a
-wire sees the same symbol sign in all four UIs and moves the same way in
-every cycle. A large step then lets the replica overshoot and swing across
-the slicer thresholds, and valid words go wrong on a clean channel. The
-table gives the largest step at which repeated words gave no wrong decision
-in the reference model, on a clean channel with ``ref_level`` equal to the
-far end's unit level and 0.3 LSB of noise. Each entry ran five kinds of
-repeated word (word 0, one codeword in every UI, a random constant word, two
-words in turn, three words at random) with two seeds each, in 20,000-cycle
-runs (``python3 -m model.repeated_words --study``). Step 2 is the largest
-that holds at ``ref_level`` 8 for every ``DENSE_TAPS`` from 3 to 6, and the
+The step resets to 3. A step of ``s`` moves a tap by up to ``4 * 2^s``
+accumulator units a cycle (``5 * 2^s`` in a leak cycle), and an
+accumulator unit is 1/4096 of a sample LSB. The error of a sample first reaches the replica 8 link cycles later,
+and while the adapter repeats one word, every tap of a wire sees the same
+symbol sign in all four UIs and moves the same way in every cycle. A large
+step then lets the replica overshoot and swing across the slicer
+thresholds, and valid words go wrong on a clean channel. The swing is
+largest when a group repeats one codeword and both of its neighbour wires
+sit at level 3, as adapter word 0x0000_0000_06DB does for group 1.
+
+The table gives the step that firmware may use while the adapter can repeat
+words. It comes from the reference model on a clean channel, with
+``ref_level`` equal to the far end's unit level and 0.3 LSB of noise. A
+study (``python3 -m model.repeated_words --study``) found, at each entry,
+the largest step from 6 down at which six kinds of repeated word gave no
+wrong decision: word 0, one codeword in every UI, a random constant word,
+two words in turn, three words at random, and one codeword on the group
+with level 3 on both neighbour wires. Each ran with three seeds and with
+both floating windows off and on, in 30,000-cycle runs. Fewer taps and a
+higher reference level only shrink the swing, so each entry is the smallest
+step that the study found at its own setting and at every setting with no
+more taps and no lower level. Every entry was then run again with four
+other seeds, word 0x0000_0000_06DB among the patterns and both windows on
+(``--verify``), and gave no wrong decision. Step 3 is the largest that
+holds at ``ref_level`` 8 for every ``DENSE_TAPS`` from 3 to 6, and the
 released partition has ``DENSE_TAPS`` = 3.
 
-============ ============== ============== ==============
-DENSE_TAPS   ref_level 4    ref_level 6    ref_level 8
-============ ============== ============== ==============
-3            2              2              3
-4            1              2              2
-5            1              2              2
-6            0              1              2
-============ ============== ============== ==============
+========= ============ ============ ============ ============
+ref_level DENSE_TAPS 3 DENSE_TAPS 4 DENSE_TAPS 5 DENSE_TAPS 6
+========= ============ ============ ============ ============
+2         0            0            0            0
+3         1            1            1            1
+4         1            1            1            1
+5         1            1            1            1
+6         4            3            3            3
+7         4            4            3            3
+8         4            4            3            3
+9         4            4            4            3
+10        4            4            4            4
+========= ============ ============ ============ ============
+
+``ref_level`` is set from 2 to 10. At 1 the whole-LSB residuals give wrong
+decisions at every step, even with random words, and a unit level above 10
+puts the far end's level 3 outside the 6-bit sample range.
 
 Firmware that lowers ``ref_level`` or raises the step, for faster
 convergence in training for example, keeps to the table whenever the
@@ -227,7 +249,7 @@ addr   name             access kind      fields (reset)
                                          cleared by the read (0)
 0x024  ERROR_COUNT23    RO     link      [15:0] group 2 error count, [31:16] group 3;
                                          cleared by the read (0)
-0x040  GROUP0_CFG0      RW     copied    [3:0] step (2), [7:4] freeze (0), [13:8] echo_delay (16),
+0x040  GROUP0_CFG0      RW     copied    [3:0] step (3), [7:4] freeze (0), [13:8] echo_delay (16),
                                          [17:16] nbr_en (see below), [19:18] float_en (0),
                                          [28:24] ref_level (8)
 0x044  GROUP0_CFG1      RW     copied    [8:0] float_delay0 (20), [24:16] float_delay1 (20)
@@ -241,6 +263,8 @@ select of every partition is ``capture_wire``, and the top stores the
 ``capture_data`` of ``capture_group``.
 
 A read of a copied register returns the register file, not the link copy.
+COEF_VALUE counts 4096 to a sample LSB, so its bits [17:7] are the
+coefficient that the replica takes, in 32nds of an LSB.
 
 Link-backed reads
 -----------------

@@ -127,14 +127,14 @@ synthesizes to 64,399 cells at 3, with three fraction bits in every
 coefficient (see "Size and power by unit"). At 3 the partition has 104 taps,
 26 a wire.
 
-The coefficients, and with them the products and ``R``, are in eighths of a
-sample LSB (see "Sign-sign LMS"). The adder tree adds eight times the sample
-and the negated products, adds half an LSB and drops the three fraction bits,
-so the residual is
+The coefficients, and with them the products and ``R``, are in 32nds of a
+sample LSB (see "Sign-sign LMS"). The adder tree adds 32 times the sample and
+the negated products, adds half an LSB and drops the five fraction bits, so
+the residual is
 
 .. code-block:: text
 
-   r_w[N] = sat8(floor((8 * sample_w[N] - R_w[N] + 4) / 8))
+   r_w[N] = sat8(floor((32 * sample_w[N] - R_w[N] + 16) / 32))
 
 where ``sat8`` saturates to the signed range -128 to 127. Only the sum is
 rounded, never a coefficient. Samples are 6-bit two's complement.
@@ -287,8 +287,12 @@ Sign-sign LMS
 -------------
 
 Each tap has an 18-bit two's complement accumulator ``acc``. Its coefficient
-is ``acc[17:7]``, a signed 11-bit value in eighths of a sample LSB. The three
-fraction bits reach the replica because the taps never stand still.
+is ``acc[17:7]``, a signed 11-bit value in 32nds of a sample LSB, so it spans
+-32 to +31.97 LSB and one accumulator unit is 1/4096 LSB. A sample spans 64
+LSB and a symbol's level is at most 3, so a term that the AFE can pass
+without clipping needs a coefficient of less than 11 LSB, and the rest of
+the range holds the common value described below. The fraction bits reach
+the replica because the taps never stand still.
 Sign-sign updates move every accumulator in every cycle, and the common value
 of a victim's four own-wire taps at one delay, which the error cannot see
 (see the leak below), wanders over several LSB. Coefficients cut to whole LSB
@@ -324,12 +328,21 @@ every delay, so all of them move the same way in each cycle and the replica
 of that stream goes on moving for 8 cycles after it has passed the right
 value. It then swings about the right value, and each wire at its own phase,
 so the subchannel sums can cross the slicer thresholds on a clean channel.
-The swing grows with the step and with the number of taps, and shrinks
-against the reference level. The step therefore resets to 2, the largest
-step at which the reference model decides every word right with repeated
-words at the reset reference level of 8 and ``DENSE_TAPS`` from 3 to 6.
-The interface specification gives the largest step for other reference
-levels.
+In one cycle the replica of a wire moves by up to ``4 * 2^step`` accumulator
+units times the sum of the levels under its taps. The swing therefore grows
+with the step, with the number of taps and with the aggressors' levels, and
+shrinks against the reference level. It is largest when the group repeats
+one codeword and both neighbour wires sit at level 3. At ``DENSE_TAPS`` 6
+with both windows on, the levels under a wire's 44 taps then sum to as much
+as 96, so at step 0 the replica moves by up to 0.09 LSB a cycle. The
+coefficients count in 32nds of an LSB so that this smallest move is small
+enough for a reference level of 2. The step resets to 3, the largest step
+at which the reference model decides every word right with repeated words
+at the reset reference level of 8 and ``DENSE_TAPS`` from 3 to 6. The
+interface specification gives the largest step for each reference level
+from 2 to 10. At a reference level of 1 the whole-LSB residual itself is too
+coarse, and the model decides words wrong at every step even with random
+words.
 
 Tap control:
 
