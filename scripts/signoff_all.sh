@@ -109,6 +109,7 @@ base_chain() {
   step equivalence_leak_counter make equivalence-leak-counter equivalence-leak-counter-negative
   step proof_capture_wire make proof-capture-wire proof-capture-wire-negative proof-capture-wire-clocks capture-wire-bus
   step mutant_row_pointer make mutant-row-pointer
+  step mutant_row_pointer_no_reset make mutant-row-pointer-no-reset
   step bench_long finish "$bench_job" "$out/bench_long.run.log"
   [ "$top_built" -eq 1 ] && [ "$signed" -eq 1 ] && echo built >> "$results"
 }

@@ -110,6 +110,7 @@ step proof_capture_wire_negative make proof-capture-wire-negative
 step proof_capture_wire_clocks make proof-capture-wire-clocks
 step capture_wire_bus make capture-wire-bus
 step mutant_row_pointer make mutant-row-pointer
+step mutant_row_pointer_no_reset make mutant-row-pointer-no-reset
 
 step bench_long wait "$bench_long_job"
 grep -E '^(bench:|passed|failed|[0-9]+ passed)' "$out/bench_long.run.log"

@@ -61,3 +61,9 @@ mutant-row-pointer: $(ROW_POINTER_MANIFEST) $(ROW_POINTER_COPY)/src/applied
 	fi; \
 	echo "mutant-row-pointer: PASS, window_reset passes on the design and fails on the mutant with" \
 	  "$$(echo "$$mutant_case" | sed 's/^.* judged, //'), the first at $$first"
+
+# The 4.5 GBd top's survivor 8, the pointer's reset held off, against the same case
+.PHONY: mutant-row-pointer-no-reset
+mutant-row-pointer-no-reset:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) mutant-row-pointer \
+	    ROW_POINTER_PATCH=tests/mutants/row_pointer/no_reset.patch ROW_POINTER_BUILD=build/mutants/row_pointer_no_reset
