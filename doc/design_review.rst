@@ -19,7 +19,9 @@ delivered releases 1.0 to 1.2, each shown with its failing case, which
 release 1.3 repairs, and a seventh (V1 to V3) came from an independent
 review of those repairs, worked through in simulation before their sign-off.
 V4 is a fault of release 1.3, shown with its failing case, and release 1.4
-repairs it together with V2 and V3.
+repairs it together with V2 and V3. V5 is a fault of release 1.4, shown with
+its failing case, which release 1.5 repairs, and V6 to V9 came from an
+independent review of that repair, worked through before its sign-off.
 
 The last column names the test or run that covers the finding. Every bench
 run and cross-check case named there passed in the whole sign-off of run 119
@@ -235,7 +237,7 @@ V5        While a group repeats one codeword    high     Coefficients count in 3
           and both neighbour wires sit at level          from the same accumulator bits, so    test=repeatedtable; cross-check case
           3 (adapter word 0x0000_0000_06DB),             every step moves a quarter as far;    repeated_table at DENSE_TAPS 3 to 6;
           the replica swings across the slicer           the step resets to 3; the interface's model check repeated-words-model with
-          thresholds on a clean channel at               table gives a step for every          these words (run 145)
+          thresholds on a clean channel at               table gives a step for every          these words (run 146)
           release 1.4's reset step 2 with                ref_level from 2 to 10 at DENSE_TAPS
           DENSE_TAPS 6, and at DENSE_TAPS 6 and          3 to 6, from a study that sends these
           ref_level 4 at every step, step 0              words, and states the range
@@ -243,8 +245,31 @@ V5        While a group repeats one codeword    high     Coefficients count in 3
           of coefficients in eighths moves a
           wire's replica too far in the 8-cycle
           loop
+V6        The interface's register table gives  medium   The table reads step (3)              The model's self-test holds the
+          GROUPn_CFG0's reset step as 2 where                                                  package's reset values to the
+          the RTL, the model and the Step size                                                 model's; the bench reads every
+          text give 3, so a reset-value test                                                   register against its reset values
+          written from the table fails
+V7        The plan gives the step table for     low      The plan reads 2 to 10                Read against the interface
+          ref_level 2 to 8, the interface and                                                  specification
+          the study 2 to 10
+V8        The plan's size figures still speak   low      The figures are those of the 32nds    Synthesis in run 146
+          of three fraction bits in every                scale's synthesis
+          coefficient
+V9        The interface bounds a tap's move at  low      5 x 2^step in a leak cycle            Read against the plan's update rule
+          4 x 2^step units a cycle, but a leak
+          cycle adds one more step
 ========= ===================================== ======== ===================================== =====================================
 
 Also noted in the first review and kept in the plan: the one-cycle 18-bit
 update fits at the slow corner only as an increment from the step-size bit
 upward.
+
+Also noted in the review of V5, by reasoning and not shown with a failing
+case: with coefficients in 32nds, the hidden common value of a victim's
+four own-wire taps at one delay, which the leak holds to a spread of about
+8 LSB at the reset step and leak, reaches the coefficient range of 32 LSB
+about 2% of the time, where release 1.4's range of 128 LSB was reached
+about 0.05% of the time. Saturation then stops one of the four taps and
+costs about one step of replica error until the others follow. No run has
+shown a wrong decision from it.

@@ -215,7 +215,7 @@ ref_level DENSE_TAPS 3 DENSE_TAPS 4 DENSE_TAPS 5 DENSE_TAPS 6
 ========= ============ ============ ============ ============
 
 ``ref_level`` is set from 2 to 10. At 1 the whole-LSB residuals give wrong
-decisions at every step, even with random words, and a unit level above 10
+decisions even at step 0 and with random words, and a unit level above 10
 puts the far end's level 3 outside the 6-bit sample range.
 
 Firmware that lowers ``ref_level`` or raises the step, for faster

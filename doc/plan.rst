@@ -123,7 +123,7 @@ and ``E_f`` the delay of floating window ``f``, all in UI. A product
 ``c * x`` is ``c``, ``3c``, ``-c`` or ``-3c``. ``DENSE_TAPS`` is a parameter of
 ``lane_group`` (accepted 3 to 6). Its default is 3, the lowest accepted value. The
 first estimate of 29,000 cells a partition was low: the partition
-synthesizes to 64,399 cells at 3, with three fraction bits in every
+synthesizes to 63,821 cells at 3, with five fraction bits in every
 coefficient (see "Size and power by unit"). At 3 the partition has 104 taps,
 26 a wire.
 
@@ -341,7 +341,7 @@ at which the reference model decides every word right with repeated words
 at the reset reference level of 8 and ``DENSE_TAPS`` from 3 to 6. The
 interface specification gives the largest step for each reference level
 from 2 to 10. At a reference level of 1 the whole-LSB residual itself is too
-coarse, and the model decides words wrong at every step even with random
+coarse, and the model decides words wrong even at step 0 and with random
 words.
 
 Tap control:
@@ -930,10 +930,10 @@ partition set is unchanged. Runs 117 and 118 fixed the rest at the top.
 Size and power by unit
 ======================
 
-With three fraction bits in every coefficient and replica tree, the
-partition synthesizes to 64,397 standard cells and the two window memories
-at ``DENSE_TAPS`` = 3, 10,131 of them flops, and draws an estimated 58.2 mW
-at the workload, the block 251.2 mW (run 140). The breakdown below is that of
+With five fraction bits in every coefficient and replica tree, the
+partition synthesizes to 63,819 standard cells and the two window memories
+at ``DENSE_TAPS`` = 3, 10,131 of them flops, and draws an estimated 59.3 mW
+at the workload, the block 255.7 mW (run 146). The breakdown below is that of
 the whole-LSB design at RTL freeze, which sized the outline. It synthesized
 to 56,101 cells at ``DENSE_TAPS`` = 3, which are 56,099 standard cells and
 the two window memories. 8,811 of them are flops.
@@ -2035,9 +2035,10 @@ the previous section.
 
 For chip integration both grades keep the released outlines, pins and
 bumps. The partition's core is 2,055 sites by 621 rows at both grades, and
-the utilization at that core is measured. The three fraction bits of every
-coefficient raise it to 59% at the floorplan, above the floorplan check's
-band of 52% +/- 3%, which the core cannot follow without moving the top's
+the utilization at that core is measured. The fraction bits of every coefficient
+(three from release 1.3, five in the same 11 bits from release 1.5) raise it
+to 58.7% at 4.25 GBd and 59.0% at 4.5 GBd at the floorplan (run 146), above
+the floorplan check's band of 52% +/- 3%, which the core cannot follow without moving the top's
 pins and passing the die-area goal. The top's pins come from
 ``flow/canceller/frozen_pins.txt``, the pins of release 1.1's routed top. The
 pin stage places the south edge from the partition pins as before and must
