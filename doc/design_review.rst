@@ -32,7 +32,8 @@ passed in run 119. The model study of S1 (``tests/cases/leak.txt``)
 is a committed output of the reference model that no run repeats; its
 cross-check case ``leak_saturate`` ran in run 119. The bench runs,
 cross-check cases and model checks of the D and V rows passed in the whole
-sign-off of run 143, and D5's flow check passed in CI (run 144).
+sign-off of run 146, and D5's flow check passed in CI (run 147). The V5
+study's table verification ran outside both, at be33b8b.
 
 ========= ===================================== ======== ===================================== =====================================
 id        failing case                          severity fix                                   covered by

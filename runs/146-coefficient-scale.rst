@@ -158,6 +158,16 @@ beside ``mutant-row-pointer`` in CI and ``make signoff``. Survivor 3 (bit 2
 of one product's magnitude stuck at 1 in one tree, an eighth of an LSB) has
 no test of its own.
 
+Run 147, CI
+-----------
+
+CI ran at 4f6cd42 in a fresh clone beside the lock with an empty HOME, after
+run 146 had ended, and passed all 43 steps in 1,566 s. That is over the
+20 minutes that CI aims at, against 1,159 s in run 144. The longest steps
+were ``proof_capture_wire_clocks`` (207 s), ``repeated_words_model`` (154 s,
+now seven patterns) and the early sign-offs of the partitions (127 and
+137 s).
+
 Not run
 -------
 

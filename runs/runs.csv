@@ -69,3 +69,4 @@ run,level,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflow,DRC
 144,both,CI (fresh clone),,,,,,,,143-three-repairs.rst,"ffe08be, empty HOME, after run 143: 42 of 42 steps in 1159 s"
 145,both,development layouts and partition sign-off (working tree),+49.3 (partition),0.0,+9.9 (partition),0,0,11024 (partition),10.8% (partition flow),146-coefficient-scale.rst,"RTL of 5ce3004, default threads: both grades built to GDS, partition DEFs equal to run 146's; lane_group sign-off 28 passed, record failed (wire length of release 1.4 recorded)"
 146,all,whole sign-off (make signoff),+49.3 / +67.5 / +33.1 / +59.0,0.0,+9.9 / +13.1 / +14.2 / +12.7,0,0,11024 / 1683 / 11128 / 1687,10.8% / 5.4% / 11.5% / 6.7% (flow),146-coefficient-scale.rst,"fresh clone at 8e892fb beside the lock: 41 of 41 steps in 7370 s; SIGNOFF PASS lane_group (28), canceller (29), lane_group_4g5 (28), canceller_4g5 (30); flat +43.03/+9.96 and +45.59/+12.65 ps, 0 budget misses; summed drop 16.13 and 16.79 mV; partition at 58.7% and 59.0% of its core at the floorplan (open)"
+147,both,CI (fresh clone),,,,,,,,146-coefficient-scale.rst,"4f6cd42, empty HOME, after run 146: 43 of 43 steps in 1566 s"

@@ -37,7 +37,7 @@ north band. The pictures of the 4.5 GBd top and of both partitions are in
 | 1.2 | c1265d8 | 1.1's function at 4.5 GBd, both levels rebuilt | the same |
 | 1.3 | 7730c31 | the five repairs, both grades laid out anew; SIGNOFF PASS at every level in run 140, not signed off (utilization miss) | the three that 1.4 repairs and the one that 1.5 mends |
 | 1.4 | 5c2702b | the three repairs, the top laid out anew at both grades; SIGNOFF PASS at every level in run 143, not signed off (utilization miss) | the one that 1.5 mends |
-| 1.5 | 8e892fb | coefficients in 32nds of an LSB and reset step 3, both levels laid out anew at both grades | none of these nine |
+| 1.5 | 8e892fb | coefficients in 32nds of an LSB and reset step 3, both levels laid out anew at both grades; SIGNOFF PASS at every level in run 146, not signed off (utilization miss) | none of these nine |
 
 Releases 1.0 to 1.2 build at commit 716aafb (`make signoff` there rebuilt
 all three to their signed-off DEFs in run 137). Release 1.1's ECO scripts
@@ -155,7 +155,11 @@ in this pass.
   coefficients in 32nds, the hidden common value of four own-wire taps
   reaches the coefficient range more often than before (design review,
   after V9); no run has shown a wrong decision from it.
-- **CI.** @@CI
+- **CI.** In a fresh clone with an empty HOME, CI passed all 43 steps in
+  1,566 s at 4f6cd42 (run 147), with the model's repeated-word check, its
+  negative case and the new mutant test among them. That is over the
+  20 minutes that CI aims at; the model's repeated-word check and its
+  negative case take 154 and 91 s of it.
 
 The RTL is frozen again at 8e892fb: a later RTL change needs a reason from a
 report, a review or a failing test.
@@ -178,8 +182,8 @@ checks, and the four-state reset check, each with its fault cases. The
 bench's long runs (`make bench-long`: `test=leak15`, the saturation run and
 the nine repair runs) and the mutant proofs follow, each with its negative
 case. Its last line counts the steps that passed and failed.
-A clean run in a fresh clone with an empty HOME passed all 42 steps in
-1,159 s at ffe08be (run 144).
+A clean run in a fresh clone with an empty HOME passed all 43 steps in
+1,566 s at 4f6cd42 (run 147).
 
 The whole sign-off, from a clean checkout:
 
