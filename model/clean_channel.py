@@ -16,14 +16,15 @@ from .make_cases import BASE_CONFIG, CLEAN_NOISE, RESET_CYCLES
 DENSE_TAPS = (3, 4, 5, 6)
 STEPS = (4, 3)
 UNIT_LEVELS = (4, 8)
-LEAKS = (0, 6, 15)
+LEAKS = (0, 1, 2, 6, 15)
 
 # Decisions are judged from this cycle after reset on
 JUDGE_FROM = 2000
 
-# A leak at setting 6 or 15 first falls when the leak counter reaches 2^13 or
-# 2^22, so the three leak settings share every cycle before that and part just
-# ahead of it. Each part then runs on with data and noise of its own.
+# The leak settings share the first cycles with the leak off and then part,
+# each to run on with data and noise of its own. In its part, setting 1 leaks
+# every 16 cycles, setting 2 every 32 and setting 6 every 512, while setting 15
+# first falls when the leak counter reaches 2^18, beyond the end of the run.
 SHARED_CYCLES = 8180
 PART_CYCLES = 1500
 

@@ -6,7 +6,7 @@ from . import enrz
 
 ACC_MIN = -(1 << 17)
 ACC_MAX = (1 << 17) - 1
-LEAK_COUNTER_MODULUS = 1 << 22
+LEAK_COUNTER_MODULUS = 1 << 18
 MIN_ECHO_DELAY = 8
 MIN_FLOAT_DELAY = 20
 HOLD_CYCLES = 10
@@ -14,8 +14,11 @@ DENSE_TAPS = 3
 RESIDUAL_MIN = -128
 RESIDUAL_MAX = 127
 
-# Coefficients are acc[17:7], in 32nds of a sample LSB
+# Coefficients are acc[17:7] rounded by acc[6], in 32nds of a sample LSB, and the
+# largest accumulator keeps the largest coefficient
 COEF_SHIFT = 7
+COEF_HALF = 1 << (COEF_SHIFT - 1)
+COEF_MAX = ACC_MAX >> COEF_SHIFT
 FRACTION_BITS = 5
 
 # Ring sizes in UI, larger than the deepest look-back
@@ -255,13 +258,13 @@ class LaneGroup:
 
         # Readback and coefficient registers take the accumulators before the update
         self.coef_value = self.tap_value(self.coef_index) & ((1 << 18) - 1)
-        self.coef = self.acc >> COEF_SHIFT
-        self.coef_float = self.acc_float >> COEF_SHIFT
+        self.coef = np.minimum((self.acc + COEF_HALF) >> COEF_SHIFT, COEF_MAX)
+        self.coef_float = np.minimum((self.acc_float + COEF_HALF) >> COEF_SHIFT, COEF_MAX)
 
         # Sign-sign update from the error sign register
         oldest = self._record(cycle - 6)
         step = cfg["cfg_step"]
-        leak_bits = cfg["cfg_leak"] + 7
+        leak_bits = cfg["cfg_leak"] + 3
         leak = cfg["cfg_leak"] != 0 and self.leak_counter & ((1 << leak_bits) - 1) == 0
         dense_sum = np.einsum("uw,uak->wak", self.error, oldest.dense_sign)
         float_sum = np.einsum("uw,fuwk->wfk", self.error, oldest.float_sign)
@@ -297,7 +300,7 @@ class LaneGroup:
         decided = self._record(cycle - 5)
         self.rx_data = sum(int(decided.bits[ui]) << (3 * ui) for ui in range(4))
         reference = decided.residual - decided.levels * cfg["cfg_ref_level"]
-        self.error = np.where(reference >= 0, 1, -1)
+        self.error = np.sign(reference)
 
         # Window rows, x_w[4t - D + u] written at row t
         echo_delay = max(cfg["cfg_echo_delay"], MIN_ECHO_DELAY)

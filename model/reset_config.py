@@ -11,7 +11,7 @@ RESET_CONFIG = {
     "cfg_ref_level": 8,
     "cfg_nbr_en": 3,
     "cfg_capture_wire": 0,
-    "cfg_leak": 6,
+    "cfg_leak": 2,
 }
 
 END_GROUP_NBR_EN = {0: 2, 3: 1}

@@ -195,6 +195,7 @@ module lane_group #(
   logic [3:0][3:0][7:0]       residual;
   logic [3:0][3:0][7:0]       residual_held;
   logic [3:0][3:0]            error_sign;
+  logic [3:0][3:0]            error_zero;
 
   for (genvar wire_index = 0; wire_index < 4; wire_index++) begin : g_wire
     logic [1:0][6:0][2:0] own_window_select;
@@ -227,6 +228,7 @@ module lane_group #(
       .neighbour_enable (neighbour_enable),
       .frozen           (freeze[wire_index]),
       .error_sign       (error_sign[wire_index]),
+      .error_zero       (error_zero[wire_index]),
       .dense_sign       (dense_sign),
       .window_sign      (own_window_sign),
       .leak             (leak),
@@ -243,6 +245,7 @@ module lane_group #(
     .ref_level     (ref_level),
     .rx_data       (rx_data),
     .error_sign    (error_sign),
+    .error_zero    (error_zero),
     .residual_held (residual_held)
   );
 

@@ -6,17 +6,17 @@ module leak_timer (
   output logic        leak
 );
 
-  logic [21:0] counter;
+  logic [17:0] counter;
   logic [15:1] low_bits_set;
 
-  // Bit n of low_bits_set tells whether any of the low n+7 bits of the counter is set. It
+  // Bit n of low_bits_set tells whether any of the low n+3 bits of the counter is set. It
   // is kept beside the counter so that the flag is a plain select, since it reaches
   // every tap.
   always_ff @(posedge clk) begin
     if (reset) begin
       counter <= '0;
     end else begin
-      counter <= counter + 22'd1;
+      counter <= counter + 18'd1;
     end
   end
 
@@ -25,7 +25,7 @@ module leak_timer (
       if (reset) begin
         low_bits_set[setting] <= 1'b0;
       end else begin
-        low_bits_set[setting] <= ~&counter[setting+6:0];
+        low_bits_set[setting] <= ~&counter[setting+2:0];
       end
     end
   end

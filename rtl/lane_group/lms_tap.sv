@@ -1,8 +1,9 @@
 // Sign-sign LMS tap: 18-bit accumulator and its coefficient registers.
 // The update adds S' * 2^step, where S' is the sum of the four sign products less the
-// leak. The three bits from the step bit upward take S', and their carry or borrow
-// increments or decrements the bits above, whose runs of ones and zeros come from the
-// accumulator alone. Bits below the step bit never change.
+// leak, and a zero error gives a zero product. The three bits from the step bit upward
+// take S', and their carry or borrow increments or decrements the bits above, whose runs
+// of ones and zeros come from the accumulator alone. Bits below the step bit never
+// change.
 module lms_tap (
   input  logic        clk,
   input  logic        accumulator_clk,
@@ -10,6 +11,7 @@ module lms_tap (
   input  logic        clear,
   input  logic        update,
   input  logic [3:0]  error_sign,
+  input  logic [3:0]  error_zero,
   input  logic [3:0]  symbol_sign,
   input  logic        leak,
   input  logic [15:0] step_onehot,
@@ -18,13 +20,19 @@ module lms_tap (
 );
 
   // sum of the sign products
+  logic [3:0]        product_sign;
+  logic [3:0]        agree;
   logic [3:0]        disagree;
+  logic [2:0]        agree_count;
   logic [2:0]        disagree_count;
   logic signed [4:0] sign_sum;
 
-  assign disagree       = error_sign ^ symbol_sign;
+  assign product_sign   = error_sign ^ symbol_sign;
+  assign agree          = ~product_sign & ~error_zero;
+  assign disagree       = product_sign & ~error_zero;
+  assign agree_count    = 3'(agree[0]) + 3'(agree[1]) + 3'(agree[2]) + 3'(agree[3]);
   assign disagree_count = 3'(disagree[0]) + 3'(disagree[1]) + 3'(disagree[2]) + 3'(disagree[3]);
-  assign sign_sum       = 5'sd4 - signed'({1'b0, disagree_count, 1'b0});
+  assign sign_sum       = signed'({2'b00, agree_count}) - signed'({2'b00, disagree_count});
 
   // leak toward zero, and the three bits from the step bit upward
   logic              nonzero;
@@ -110,18 +118,23 @@ module lms_tap (
 
   // Coefficient c, in 32nds of a sample LSB, a cycle after the accumulator, and c
   // with 3c a cycle later for the products, which are formed in the cycle after their
-  // samples.
+  // samples. The coefficient is rounded, so that an accumulator that the leak holds
+  // within half a coefficient step of zero gives zero on either side of it.
   logic [10:0] coef;
+  logic        round_up;
+  logic [10:0] rounded;
   logic [12:0] triple;
 
-  assign triple = {{2{coef[10]}}, coef} + {coef[10], coef, 1'b0};
+  assign round_up = accumulator[6] && (accumulator[17:7] != 11'h3FF);
+  assign rounded  = accumulator[17:7] + 11'(round_up);
+  assign triple   = {{2{coef[10]}}, coef} + {coef[10], coef, 1'b0};
 
   always_ff @(posedge clk) begin
     if (reset) begin
       coef      <= '0;
       coef_pair <= '0;
     end else begin
-      coef      <= accumulator[17:7];
+      coef      <= rounded;
       coef_pair <= {triple, coef};
     end
   end

@@ -1,7 +1,8 @@
 // Subchannel slicer, codeword decoder and error signs.
 // The signs of the three Hadamard subchannels of each UI are registered, then go to
 // rx_data. In the same cycle each residual is compared with its decided wire level
-// times the reference level, which gives the error sign for the LMS.
+// times the reference level, which gives the error sign for the LMS: -1, 0 or +1,
+// held as a sign bit and a zero flag.
 module slicer (
   input  logic                 clk,
   input  logic                 reset,
@@ -9,6 +10,7 @@ module slicer (
   input  logic [4:0]           ref_level,
   output logic [11:0]          rx_data,
   output logic [3:0][3:0]      error_sign,
+  output logic [3:0][3:0]      error_zero,
   output logic [3:0][3:0][7:0] residual_held
 );
 
@@ -85,11 +87,16 @@ module slicer (
       assign level          = level_negative ? -target : target;
       assign value          = 10'(signed'(residual_held[wire_index][ui]));
 
+      // A residual exactly on its target gives no update, so that a clean channel,
+      // whose whole-LSB residuals sit on target in most UIs, does not push every tap
+      // one way while the adapter repeats a word.
       always_ff @(posedge clk) begin
         if (reset) begin
           error_sign[wire_index][ui] <= 1'b0;
+          error_zero[wire_index][ui] <= 1'b0;
         end else begin
           error_sign[wire_index][ui] <= value < level;
+          error_zero[wire_index][ui] <= value == level;
         end
       end
     end

@@ -33,7 +33,7 @@ package canceller_pkg;
 
   // Reset values
   localparam group_config_t GROUP_RESET = '{
-    leak:         4'd6,
+    leak:         4'd2,
     float_delay1: 9'd20,
     float_delay0: 9'd20,
     ref_level:    5'd8,
@@ -46,7 +46,7 @@ package canceller_pkg;
 
   // The end groups reset with their missing neighbour disabled.
   localparam group_config_t GROUP0_RESET = '{
-    leak:         4'd6,
+    leak:         4'd2,
     float_delay1: 9'd20,
     float_delay0: 9'd20,
     ref_level:    5'd8,
@@ -58,7 +58,7 @@ package canceller_pkg;
   };
 
   localparam group_config_t GROUP3_RESET = '{
-    leak:         4'd6,
+    leak:         4'd2,
     float_delay1: 9'd20,
     float_delay0: 9'd20,
     ref_level:    5'd8,

@@ -1,8 +1,8 @@
 # The first leak at setting 15 (run test=leak15)
 #
-# The leak comes about 4.2 million cycles after a link reset, several minutes
-# of simulation, so the run stays outside the sign-off's twelve, as the
-# saturation run does. Each is a plusarg run of its bench's own executable.
+# The leak comes about 262,000 cycles after a link reset, a long run, so it
+# stays outside the sign-off's twelve, as the saturation run does. Each is a
+# plusarg run of its bench's own executable.
 
 LEAK15_RUN := +test=leak15 +seed=13
 LEAK15_FAULT := build/mutants/leak15

@@ -38,7 +38,7 @@ proof-leak-counter: $(LEAK_COUNTER_BUILD)/src/leak_timer_counter_bit17.sv $(LEAK
 	$(call leak_counter_run,counter_bit17,PASS,0)
 
 # Bit 0 inverted makes the counter step by two, so the leak flag at setting 1
-# comes 128 cycles early. The proof must fail on it, and a plain run without the
+# comes 8 cycles early. The proof must fail on it, and a plain run without the
 # lemmas must show the leak outputs themselves differing.
 proof-leak-counter-negative: $(LEAK_COUNTER_BUILD)/src/leak_timer_counter_bit0.sv $(LEAK_COUNTER_INPUTS)
 	$(call leak_counter_run,counter_bit0,FAIL,2)

@@ -40,9 +40,9 @@ module leak_counter_miter #(
   // is even, and differs from it in the inverted bit while it is odd. The
   // flags then agree, because every setting that spans the inverted bit
   // also needs bit 0 set, and the mutant sees the true count in those cycles.
-  logic [21:0] counter_expected;
+  logic [17:0] counter_expected;
 
-  assign counter_expected = u_reference.counter ^ (22'(u_reference.counter[0]) << MUTATED_BIT);
+  assign counter_expected = u_reference.counter ^ (18'(u_reference.counter[0]) << MUTATED_BIT);
 
 `ifndef OUTPUT_ONLY
   always_comb begin
