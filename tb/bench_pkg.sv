@@ -58,6 +58,9 @@ package bench_pkg;
     return {3'b0, 5'd8, 4'b0, 2'b00, neighbours, 2'b0, 6'd16, 4'd0, 4'd3};
   endfunction
 
+  // leak field of every GROUPn_CFG2 at reset, a leak cycle every 32 cycles
+  localparam int LEAK_RESET = 2;
+
   function automatic logic [31:0] cfg0_value(input int step, input int freeze, input int echo_delay,
                                              input int neighbours, input int float_enable, input int ref_level);
     logic [31:0] value;

@@ -164,6 +164,7 @@ module canceller_tb;
   // verdict
 
   task automatic finish_test();
+    report_rounds();
     $display("NOTE %0d link cycles, %0d adapter words taken, %0d sent, %0d lost in link reset, %0d received and checked",
              cycle, u_tx.words_taken, u_tx.words_sent, u_tx.words_lost, u_rx.checked_words);
     if (error_count == 0) begin
@@ -246,7 +247,7 @@ module canceller_tb;
     for (int g = 0; g < 4; g++) begin
       shadow[cfg0_address(g)] = cfg0_reset(g);
       shadow[cfg1_address(g)] = 32'h0014_0014;
-      shadow[cfg2_address(g)] = 32'h0000_0006;
+      shadow[cfg2_address(g)] = 32'(LEAK_RESET);
     end
   endtask
 
@@ -374,7 +375,8 @@ module canceller_tb;
     value = int'(signed'(data[17:0]));
   endtask
 
-  // The replica takes acc[17:7] in 32nds of a sample LSB, so a sample LSB is acc[17:12].
+  // The replica takes acc[17:7] rounded by acc[6], in 32nds of a sample LSB, so a sample LSB is acc[17:12]. The largest
+  // accumulator keeps the largest coefficient.
   localparam int FRACTION_BITS = 5;
 
   function automatic int coefficient_of(input int accumulator);
@@ -382,7 +384,9 @@ module canceller_tb;
   endfunction
 
   function automatic int replica_coefficient_of(input int accumulator);
-    return accumulator >>> 7;
+    int rounded;
+    rounded = (accumulator + 64) >>> 7;
+    return (rounded > 1023) ? 1023 : rounded;
   endfunction
 
   task automatic check_tap(input string what, input int group, input int wire_number, input int tap, input int target,
@@ -397,6 +401,12 @@ module canceller_tb;
 
   // ---------------------------------------------------------------------------------------------
   // resets
+
+  int link_released = 0;
+
+  always @(posedge link_rst_n) begin
+    link_released = cycle;
+  end
 
   task automatic assert_resets(input bit link, input bit fabric, input int link_edges, input int fabric_edges,
                                input bit stop_link_clock = 0, input bit at_once = 0);
@@ -734,7 +744,7 @@ module canceller_tb;
   task automatic test_workload(input int trip, input int cross_echo, input int window);
     set_channel(trip, 1, cross_echo);
     start_up();
-    program_groups(7, 0, 3, 37, 301, 6);
+    program_groups(7, 0, 3, 37, 301, LEAK_RESET);
     train();
     link_cycles(100);
     check_receive_latency();
@@ -766,7 +776,7 @@ module canceller_tb;
     u_channel.echo_taps = '{1, 0, 0, 0};
     u_channel.reflection_amplitude = '{0, 0};
     start_up();
-    program_groups(7, 0, 0, 100, 200, 6);
+    program_groups(7, 0, 0, 100, 200, LEAK_RESET);
     train();
 
     // A disabled window leaves its reflection in the residual and its taps untouched. The uncancelled reflection narrows the
@@ -845,7 +855,7 @@ module canceller_tb;
       u_channel.east_lag = (phase == 0) ? DENSE_TAPS - 1 : 0;
       if (phase == 0) begin
         start_up();
-        program_groups(7, 0, 0, 40, 80, 6);
+        program_groups(7, 0, 0, 40, 80, LEAK_RESET);
       end
       link_cycles(400);
       settle_taps();
@@ -1132,7 +1142,7 @@ module canceller_tb;
       check_first_read_after_fabric_reset();
     join
     check_reset_values();
-    program_groups(7, 0, 3, 37, 301, 6);
+    program_groups(7, 0, 3, 37, 301, LEAK_RESET);
     train();
     link_cycles(200);
 
@@ -1195,7 +1205,7 @@ module canceller_tb;
     if (first == second) begin
       fail("after fabric reset the taps stay frozen, so the reset file was not copied to the link");
     end
-    program_groups(7, 0, 3, 37, 301, 6);
+    program_groups(7, 0, 3, 37, 301, LEAK_RESET);
     train();
     link_cycles(200);
 
@@ -1206,7 +1216,7 @@ module canceller_tb;
     join
     u_rx.checking = 0;
     check_reset_values();
-    program_groups(7, 0, 3, 37, 301, 6);
+    program_groups(7, 0, 3, 37, 301, LEAK_RESET);
     train();
     link_cycles(100);
     u_rx.checking = 0;
@@ -1270,7 +1280,7 @@ module canceller_tb;
 
     set_channel(13, 1, 0);
     start_up();
-    program_groups(7, 0, 3, 37, 301, 6);
+    program_groups(7, 0, 3, 37, 301, LEAK_RESET);
     train();
     link_cycles(100);
 
@@ -1452,7 +1462,7 @@ module canceller_tb;
     u_channel.reflection_amplitude = '{0, 0};
     u_channel.far_mode = 0;
     start_up();
-    program_groups(7, 0, 0, 40, 80, 6);
+    program_groups(7, 0, 0, 40, 80, LEAK_RESET);
     start_training();
     repeat (15) begin
       link_cycles(40);
@@ -1583,7 +1593,7 @@ module canceller_tb;
     shadow[cfg2_address(1)] = 32'h6;
 
     // coefficient readback: an index beyond the last tap reads zero
-    program_groups(7, 0, 3, 37, 301, 6);
+    program_groups(7, 0, 3, 37, 301, LEAK_RESET);
     link_cycles(200);
     for (int tap = TAPS_PER_WIRE; tap < 64; tap += 7) begin
       read_coefficient(1, 2, tap, data);
@@ -1682,8 +1692,12 @@ module canceller_tb;
     int half_period;
     int loop;
     int started;
+    int residual;
+    int error;
+    int zero_errors;
 
     started = cycle;
+    zero_errors = 0;
     set_channel(13, 0, 0);
     samples = '0;
     for (int u = 0; u < 4; u++) begin
@@ -1711,7 +1725,9 @@ module canceller_tb;
       end
     end
 
-    // error sums of both modes
+    // Error sums of both modes. The capture bit reads 0 for a zero error as for +1, so each error is rebuilt from its
+    // residual. Wires 1 to 3 sit near -31 on frozen taps, so the group decides 000 while wire 0's residual is above
+    // -3 * ref_level, and below it the error is -1 at either decision. Every error is thus sgn(residual - 3 * ref_level).
     uniform_activity = 0;
     alternating_activity = 0;
     for (int i = 0; i < 96; i++) begin
@@ -1719,8 +1735,15 @@ module canceller_tb;
       uniform[i] = 0;
       alternating[i] = 0;
       for (int u = 0; u < 4; u++) begin
-        uniform[i] += entry[15 * u + 14] ? -1 : 1;
-        alternating[i] += (entry[15 * u + 14] ? -1 : 1) * ((u % 2) ? -1 : 1);
+        residual = int'(signed'(entry[15 * u + 6 +: 8]));
+        error = (residual > 3 * amplitude) ? 1 : (residual < 3 * amplitude) ? -1 : 0;
+        if (entry[15 * u + 14] != (error < 0)) begin
+          fail($sformatf("capture entry %0d UI %0d: error bit %0d for residual %0d against target %0d", i, u,
+                         entry[15 * u + 14], residual, 3 * amplitude));
+        end
+        zero_errors += (error == 0);
+        uniform[i] += error;
+        alternating[i] += error * ((u % 2) ? -1 : 1);
       end
       uniform_activity += (uniform[i] < 0) ? -uniform[i] : uniform[i];
       alternating_activity += (alternating[i] < 0) ? -alternating[i] : alternating[i];
@@ -1754,8 +1777,9 @@ module canceller_tb;
     end
     loop = (half_period + 1) / 2;
     $display("FIGURE lms_loop_cycles %0d", loop);
-    $display("NOTE error sum of the %s mode flips every %0d cycles (%0d flips); error sign register to coefficient %0d cycles",
-             (alternating_activity > uniform_activity) ? "alternating" : "uniform", half_period, onsets.size(), loop - 6);
+    $display("NOTE error sum of the %s mode flips every %0d cycles (%0d flips, %0d zero errors); %s %0d cycles",
+             (alternating_activity > uniform_activity) ? "alternating" : "uniform", half_period, onsets.size(), zero_errors,
+             "error sign register to coefficient", loop - 6);
     if (half_period % 2 == 0 || loop != 8) begin
       fail($sformatf("errors of the samples in cycle t first act on the samples of cycle t+%0d (half period %0d), expected t+8",
                      loop, half_period));
@@ -1788,16 +1812,49 @@ module canceller_tb;
     return word;
   endfunction
 
-  // change in size of a tap over a number of cycles; a leak may only shrink it
-  task automatic leak_over(input int wire_number, input int tap, input int cycles, output int shrink);
+  // Leak updates of a setting at the edges that leave cycle in (first, last]. The partition leaves reset at the second
+  // edge after link_rst_n rises, and its first update out of reset, at the third, is a leak update.
+  function automatic int leak_updates(input int setting, input int first, input int last);
+    int period;
+    int start;
+    int upto [2];
+    int bound [2];
+    if (setting == 0 || last <= first) begin
+      return 0;
+    end
+    period = 1 << (setting + 3);
+    start = link_released + 3;
+    bound = '{first, last};
+    for (int i = 0; i < 2; i++) begin
+      upto[i] = (bound[i] < start) ? 0 : (bound[i] - start) / period + 1;
+    end
+    return upto[1] - upto[0];
+  endfunction
+
+  // Change in size of a tap over a number of cycles, against the leak updates that can fall between the two readbacks.
+  // A readback takes its value in some cycle of its own AHB accesses, so the fewest count over the cycles certainly
+  // between them and the most over the cycles that may be, with two cycles more on each side.
+  task automatic leak_over(input int setting, input int wire_number, input int tap, input int cycles, output int shrink,
+                           output int fewest, output int most);
     int first;
     int last;
+    int first_cycles [2];
+    int last_cycles [2];
+    first_cycles[0] = cycle;
     read_coefficient(1, wire_number, tap, first);
+    first_cycles[1] = cycle;
     link_cycles(cycles);
+    last_cycles[0] = cycle;
     read_coefficient(1, wire_number, tap, last);
+    last_cycles[1] = cycle;
+    fewest = leak_updates(setting, first_cycles[1] + 2, last_cycles[0] - 2);
+    most = leak_updates(setting, first_cycles[0] - 2, last_cycles[1] + 2);
     shrink = ((first < 0) ? -first : first) - ((last < 0) ? -last : last);
     if ((first < 0) != (last < 0) || (last != first && shrink <= 0)) begin
       fail($sformatf("group 1 wire %0d tap %0d went from %0d to %0d with a zero sign sum", wire_number, tap, first, last));
+    end
+    if (((first < 0) ? -first : first) <= most) begin
+      fail($sformatf("group 1 wire %0d tap %0d holds %0d, too close to zero for %0d leak steps", wire_number, tap, first, most));
     end
   endtask
 
@@ -1806,7 +1863,8 @@ module canceller_tb;
     int value;
     int size;
     int shrink;
-    int allowed;
+    int fewest;
+    int most;
     int wire_number;
     int tap;
     int west_last;
@@ -1866,29 +1924,32 @@ module canceller_tb;
       end
     end
 
-    // Leak setting 1 acts every 256 cycles, so 2048 cycles take 8 or 9 steps of 1 at step 0.
+    // Leak setting 1 acts every 16 cycles, so 2048 cycles take about 128 steps of 1 at step 0.
     write_register(cfg0_address(1), cfg0_value(0, 0, 13, 3, 3, 0));
     write_register(cfg2_address(1), 1);
     wait_copy_done();
-    leak_over(0, 0, 2048, shrink);
-    $display("NOTE leak setting 1: a tap shrank by %0d in 2048 cycles", shrink);
-    if (shrink < 7 || shrink > 9) begin
-      fail($sformatf("leak setting 1 shrank a tap by %0d in 2048 cycles, expected 8 or 9", shrink));
+    leak_over(1, 0, 0, 2048, shrink, fewest, most);
+    $display("NOTE leak setting 1: a tap shrank by %0d in 2048 cycles, %0d to %0d leak cycles between the readbacks", shrink,
+             fewest, most);
+    if (shrink < fewest || shrink > most) begin
+      fail($sformatf("leak setting 1 shrank a tap by %0d in 2048 cycles, expected %0d to %0d", shrink, fewest, most));
     end
 
-    // Every other setting acts at most once in 100 cycles, and off, 9 to 15 not at all this soon after reset.
+    // Every other setting over 100 cycles. Off, and the long intervals this soon after reset, leave the tap alone.
     for (int setting = 0; setting < 16; setting++) begin
       if (setting == 1) begin
         continue;
       end
       write_register(cfg2_address(1), setting);
       wait_copy_done();
-      allowed = (setting == 0 || cycle - started < (1 << (setting + 7)) - 200) ? 0 : 1;
-      leak_over(0, 0, 100, shrink);
-      if (shrink > allowed) begin
-        fail($sformatf("leak setting %0d shrank a tap by %0d in 100 cycles, at most %0d expected", setting, shrink, allowed));
+      leak_over(setting, 0, 0, 100, shrink, fewest, most);
+      if (shrink < fewest || shrink > most) begin
+        fail($sformatf("leak setting %0d shrank a tap by %0d in 100 cycles, expected %0d to %0d", setting, shrink, fewest,
+                       most));
       end
     end
+    $display("NOTE leak settings 0 and 2 to 15 checked over 100 cycles each, %0d cycles after the test started",
+             cycle - started);
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -1942,7 +2003,7 @@ module canceller_tb;
       fail($sformatf("a frozen tap moved from %0d to %0d", first, second));
     end
 
-    program_groups(7, 0, 3, 30, 60, 6);
+    program_groups(7, 0, 3, 30, 60, LEAK_RESET);
     train();
     link_cycles(300);
   endtask
@@ -2248,7 +2309,7 @@ module canceller_tb;
     u_channel.reflection_amplitude = '{4, -1};
     start_up();
     check_group_registers();
-    program_groups(7, 0, 3, 37, 301, 6);
+    program_groups(7, 0, 3, 37, 301, LEAK_RESET);
 
     // The far die sends PRBS15, so the checkers run on the second polynomial.
     u_channel.far_order = 15;
@@ -2302,9 +2363,9 @@ module canceller_tb;
       link_cycles(60);
       for (int g = 0; g < 4; g++) begin
         for (int v = 0; v < 4; v++) begin
-          // A settled tap can read the same value again later, because sign-sign LMS adds nothing in three cycles
-          // out of eight and the tap wanders back. A wire that is not frozen gets up to four more looks, 60 cycles
-          // apart, before it counts as stopped.
+          // A settled tap can read the same value again later, because its sign sum is often zero and the tap
+          // wanders back. A wire that is not frozen gets up to four more looks, 60 cycles apart, before it counts as
+          // stopped.
           moved = 0;
           for (int look = 0; look < ((v == w) ? 1 : 5) && moved == 0; look++) begin
             if (look > 0) begin
@@ -2541,7 +2602,7 @@ module canceller_tb;
     u_channel.echo_taps = '{0, 0, 0, 0};
     u_channel.reflection_amplitude = '{0, 0};
     start_up();
-    program_groups(4, 0, 0, 40, 80, 6);
+    program_groups(4, 0, 0, 40, 80, LEAK_RESET);
     u_rx.valid_allowed = 1;
     u_channel.far_order = 23;
     expected_order = 23;
@@ -2809,7 +2870,7 @@ module canceller_tb;
     link_cycles(10);
     account_streams(0);
     check_count_read("second read after fabric reset", 0, 1);
-    program_groups(4, 0, 0, 40, 80, 6);
+    program_groups(4, 0, 0, 40, 80, LEAK_RESET);
 
     // A fabric reset in each fabric cycle of a count read. The target takes the address at the edge after the master shows
     // it, decodes in the next cycle and raises the request at the edge after that. A reset that falls before that edge
@@ -2851,7 +2912,7 @@ module canceller_tb;
       end
       outcome = !error ? "read ended" : lost ? "pair lost" : "nothing lost";
       wait_link_ready();
-      program_groups(4, 0, 0, 40, 80, 6);
+      program_groups(4, 0, 0, 40, 80, LEAK_RESET);
       check_counts($sformatf("fabric reset %0d cycles into a read of pair %0d, %s", k, pair, outcome));
     end
 
@@ -3009,7 +3070,7 @@ module canceller_tb;
     u_channel.skew = '{1, 0, 3, 2};
     u_channel.hold = '{0, 0, 0, 0};
     start_up();
-    program_groups(4, 0, 0, 40, 80, 6);
+    program_groups(4, 0, 0, 40, 80, LEAK_RESET);
     u_rx.valid_allowed = 1;
 
     // PRBS23 with the far die 5 cycles behind us and skews 1 0 3 2: 5 + 8g + skew + 7 flagged cycles
@@ -3056,20 +3117,16 @@ module canceller_tb;
   // ---------------------------------------------------------------------------------------------
   // first leak at setting 15, outside the sign-off's twelve runs
 
-  // The leak counter restarts at the partition's reset release, and setting 15 acts once every 2^22 cycles, so the first
-  // leak comes about 4.2 million cycles after the link reset. Every wire sees -32 against a reference level of 0 and the
-  // balanced words of the LMS check, so no sign sum moves a dense tap and only the leak may. The window taps stay off.
+  // The leak counter restarts at the partition's reset release, and setting 15 acts once every 2^18 cycles, the counter's
+  // whole length, so the first leak after the one at the release comes about 262,000 cycles after the link reset. Every
+  // wire sees -32 against a reference level of 0 and the balanced words of the LMS check, so no sign sum moves a dense
+  // tap and only the leak may. The window taps stay off.
   // The taps are walked by one flat index of more than 64 steps, so that the loops stay loops in the built bench.
-  localparam int LEAK15_PERIOD = 1 << 22;
+  localparam int LEAK15_PERIOD = 1 << 18;
   localparam int LEAK15_TAPS = 4 * 4 * 6 * DENSE_TAPS;
 
   int leak_start [LEAK15_TAPS];
   int leak_now [LEAK15_TAPS];
-  int link_released = 0;
-
-  always @(posedge link_rst_n) begin
-    link_released = cycle;
-  end
 
   function automatic bit dense_tap_used(input int index);
     int group;
@@ -3116,7 +3173,7 @@ module canceller_tb;
     int moved;
     int nonzero;
 
-    watchdog_us = 4300.0;
+    watchdog_us = 300.0;
     set_channel(13, 0, 0);
     u_channel.override_samples = '0;
     for (int i = 0; i < 64; i++) begin
@@ -3198,7 +3255,7 @@ module canceller_tb;
     start_up();
     large_step = random_range(9, 11);
     learning = random_range(3000, 6000);
-    program_groups(4, 0, 0, 40, 80, 6);
+    program_groups(4, 0, 0, 40, 80, LEAK_RESET);
     u_channel.start_far_training(cycle + 2);
     start_training();
     wait_locked(3000);
@@ -3378,7 +3435,7 @@ module canceller_tb;
     u_channel.echo_taps = '{0, 0, 0, 0};
     u_channel.reflection_amplitude = '{0, 0};
     start_up();
-    program_groups(4, 0, 0, 40, 80, 6);
+    program_groups(4, 0, 0, 40, 80, LEAK_RESET);
     for (int k = 0; k < 9; k++) begin
       if (k < 5) begin
         skews = series[k];
@@ -3407,7 +3464,7 @@ module canceller_tb;
     u_channel.echo_taps = '{0, 0, 0, 0};
     u_channel.reflection_amplitude = '{0, 0};
     start_up();
-    program_groups(4, 0, 0, 40, 80, 6);
+    program_groups(4, 0, 0, 40, 80, LEAK_RESET);
     previous = '{0, 0, 0, 0};
     ended_trained = 0;
     ended_untrained = 0;
@@ -3547,7 +3604,7 @@ module canceller_tb;
     u_channel.reflection_amplitude = '{0, 0};
     u_channel.noise_rms = 0.5;
     start_up();
-    program_groups(6, 0, 0, 40, 80, 6);
+    program_groups(6, 0, 0, 40, 80, LEAK_RESET);
     u_channel.start_far_training(cycle + 2);
     start_training();
     wait_locked(3000);
@@ -3851,7 +3908,7 @@ module canceller_tb;
     u_channel.echo_taps = '{0, 0, 0, 0};
     u_channel.reflection_amplitude = '{0, 0};
     start_up();
-    program_groups(4, 0, 0, 40, 80, 6);
+    program_groups(4, 0, 0, 40, 80, LEAK_RESET);
     for (int k = 0; k < 10; k++) begin
       for (int g = 0; g < 4; g++) begin
         u_channel.skew[g] = random_range(0, 3);
@@ -3885,6 +3942,139 @@ module canceller_tb;
       u_rx.checking = 1;
       check_words(400);
     end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // long runs of one word at the reset configuration with both windows on
+
+  // The clean channel of test_repeated_words, and the reset configuration with both floating windows on at delays drawn
+  // for each group. Once the link is live our adapter sends 2,000 cycles of random words, then six rounds, each one
+  // random word for 1,000 to 4,000 cycles and random words for 1,000 cycles. +float_delay0 and +float_delay1 put one
+  // window delay in every group, so that a failing draw can be run again.
+  localparam int LONG_ROUNDS = 6;
+  localparam int LONG_RANDOM_CYCLES = 1000;
+
+  logic [47:0] round_word [LONG_ROUNDS];
+  int round_length [LONG_ROUNDS];
+  int round_checked [LONG_ROUNDS][3];
+  int round_wrong [LONG_ROUNDS][3];
+  int rounds_started = 0;
+
+  // Each round's counts are taken at its start, at its first random word and at its end. The verdict reports every round
+  // started, so a run stopped by its errors gives the counts so far.
+  task automatic mark_round(input int round, input int point);
+    round_checked[round][point] = u_rx.checked_words;
+    round_wrong[round][point] = u_rx.word_errors;
+  endtask
+
+  function automatic int round_count(input int marks [3], input int now, input int first, input int last);
+    if (marks[first] < 0) begin
+      return 0;
+    end
+    return ((marks[last] < 0) ? now : marks[last]) - marks[first];
+  endfunction
+
+  task automatic report_rounds();
+    string stopped;
+    for (int k = 0; k < rounds_started; k++) begin
+      stopped = (round_checked[k][2] < 0) ? ", stopped there" : "";
+      $display("NOTE round %0d: word 0x%012h for %0d cycles, %0d of %0d valid words wrong; %s, %0d of %0d wrong%s", k,
+               round_word[k], round_length[k], round_count(round_wrong[k], u_rx.word_errors, 0, 1),
+               round_count(round_checked[k], u_rx.checked_words, 0, 1), "random words after it",
+               round_count(round_wrong[k], u_rx.word_errors, 1, 2), round_count(round_checked[k], u_rx.checked_words, 1, 2),
+               stopped);
+    end
+  endtask
+
+  task automatic test_long_runs();
+    int delay [4][2];
+    int fixed [2];
+    bit use_fixed [2];
+    int checked_before;
+    int wrong_before;
+    int wrong;
+    logic [31:0] leak;
+
+    watchdog_us = 60.0;
+    amplitude = 8;
+    set_channel(13, 0, 0);
+    u_channel.echo_taps = '{0, 0, 0, 0};
+    u_channel.reflection_amplitude = '{0, 0};
+    u_channel.noise_rms = 0.3;
+
+    // window delays: one draw a group, then any fixed delay in place of the draws
+    use_fixed[0] = $value$plusargs("float_delay0=%d", fixed[0]);
+    use_fixed[1] = $value$plusargs("float_delay1=%d", fixed[1]);
+    for (int f = 0; f < 2; f++) begin
+      if (use_fixed[f] && (fixed[f] < 20 || fixed[f] > 511)) begin
+        fail($sformatf("+float_delay%0d=%0d is outside 20 to 511", f, fixed[f]));
+        finish_test();
+      end
+      if (use_fixed[f]) begin
+        $display("NOTE float_delay%0d %0d in every group, from the plusarg", f, fixed[f]);
+      end
+    end
+    for (int g = 0; g < 4; g++) begin
+      for (int f = 0; f < 2; f++) begin
+        delay[g][f] = random_range(20, 511);
+        if (use_fixed[f]) begin
+          delay[g][f] = fixed[f];
+        end
+      end
+      $display("NOTE group %0d: float_delay0 %0d, float_delay1 %0d", g, delay[g][0], delay[g][1]);
+    end
+
+    start_up();
+    for (int g = 0; g < 4; g++) begin
+      write_register(cfg0_address(g), cfg0_reset(g) | (32'd3 << 18));
+      write_register(cfg1_address(g), cfg1_value(delay[g][0], delay[g][1]));
+    end
+    read_register(cfg2_address(0), leak);
+    $display("NOTE reset configuration with both windows on: step %0d, ref_level %0d, leak %0d", cfg0_reset(0) & 32'hF,
+             (cfg0_reset(0) >> 24) & 32'h1F, leak);
+    train_by_procedure();
+    u_channel.slice_check = 1;
+
+    // random words
+    checked_before = u_rx.checked_words;
+    wrong_before = u_rx.word_errors;
+    link_cycles(2000);
+    wrong = u_rx.word_errors - wrong_before;
+    $display("NOTE 2,000 cycles of random words: %0d of %0d valid words wrong", wrong, u_rx.checked_words - checked_before);
+    if (u_rx.checked_words - checked_before < 1900) begin
+      fail($sformatf("only %0d valid words checked in 2,000 cycles of random words", u_rx.checked_words - checked_before));
+    end
+    if (wrong != 0) begin
+      fail($sformatf("%0d wrong valid words in 2,000 cycles of random words", wrong));
+    end
+
+    // rounds
+    for (int k = 0; k < LONG_ROUNDS; k++) begin
+      round_word[k] = random48();
+      round_length[k] = random_range(1000, 4000);
+      round_checked[k] = '{-1, -1, -1};
+      round_wrong[k] = '{-1, -1, -1};
+      mark_round(k, 0);
+      rounds_started = k + 1;
+      u_tx.constant_word = round_word[k];
+      u_tx.constant_words = 1;
+      link_cycles(round_length[k]);
+      u_tx.constant_words = 0;
+      mark_round(k, 1);
+      link_cycles(LONG_RANDOM_CYCLES);
+      mark_round(k, 2);
+      if (round_checked[k][2] - round_checked[k][0] < round_length[k] + LONG_RANDOM_CYCLES - 100) begin
+        fail($sformatf("round %0d: only %0d valid words checked in %0d cycles", k, round_checked[k][2] - round_checked[k][0],
+                       round_length[k] + LONG_RANDOM_CYCLES));
+      end
+      if (round_wrong[k][2] != round_wrong[k][0]) begin
+        fail($sformatf("round %0d: %0d wrong valid words in word 0x%012h for %0d cycles and the random words after it", k,
+                       round_wrong[k][2] - round_wrong[k][0], round_word[k], round_length[k]));
+      end
+    end
+    u_channel.slice_check = 0;
+    $display("NOTE %0d group words sliced from the samples alone, %0d wrong", u_channel.sliced_words, u_channel.sliced_wrong);
+    expect_clean_channel();
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -3928,6 +4118,7 @@ module canceller_tb;
       "repeatedtable": test_repeated_table();
       "fabricreset": test_fabric_reset_alone();
       "farstopsfirst": test_far_stops_first();
+      "longruns": test_long_runs();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();

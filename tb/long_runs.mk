@@ -15,11 +15,12 @@ bench-saturation:
 # retraining with new skews, train_en cleared before the deskew is done, the
 # first AHB transfer after a fabric reset, the clean channel, repeated words
 # at the reset configuration, a fabric reset alone while the link is live,
-# a far die that ends its training first, and repeated words at every entry
-# of the step table's DENSE_TAPS 3 row
+# a far die that ends its training first, repeated words at every entry of
+# the step table's DENSE_TAPS 3 row, and long runs of one word with both
+# windows on, whose seed gave wrong words on release 1.5
 .PHONY: bench-repairs
 REPAIR_RUNS := idlecodeword:21 retrain:22 earlyclear:23 fabricrelease:24 cleanchannel:25 \
-    repeatedwords:26 fabricreset:27 farstopsfirst:28 repeatedtable:30
+    repeatedwords:26 fabricreset:27 farstopsfirst:28 repeatedtable:30 longruns:29
 bench-repairs:
 	@status=0; for run in $(REPAIR_RUNS); do \
 	    $(MAKE) --no-print-directory -f tb/bench.mk bench-run BENCH_DIR=build/bench \
