@@ -2,11 +2,20 @@
 
 import numpy as np
 
+from . import enrz
+from .lane_group import LEVEL, unpack_tx_symbol
+
 WORD_BITS = 48
 
 # Lengths in cycles, both ends included
 RUN_CYCLES = (40, 400)
 RANDOM_CYCLES = (100, 400)
+
+# Long runs of one random word, after 2,000 random cycles
+LONG_RUN_CYCLES = (1000, 4000)
+LONG_RANDOM_CYCLES = (1000, 1000)
+LONG_ROUNDS = 6
+LONG_FIRST = 2000
 
 PATTERNS = ("zero", "codeword", "constant", "alternating", "three", "neighbours")
 
@@ -43,7 +52,39 @@ def neighbours_word(random, group=VICTIM_GROUP):
     return sum(data[g] << (12 * g + 3 * ui) for g in range(4) for ui in range(4))
 
 
+def blind(word, dense_taps, delays=(), echo_delay=16, group=VICTIM_GROUP):
+    """True when the word, repeated, leaves a wire of `group` with UI errors that move its taps and no replica.
+
+    While the word repeats, UI errors e move the taps of wire w by S^T e and its
+    replica in each UI by X S^T e, where X holds the level and S the sign of the
+    symbol under every tap in every UI. Where X S^T is singular, a mean error
+    along its null vector moves the taps with nothing in the residual to stop it.
+    """
+    symbols = unpack_tx_symbol(enrz.partition_tx_symbol(enrz.encode_adapter_word(word), group))
+    levels = LEVEL[symbols]
+    for wire in range(4):
+        rows = []
+        for ui in range(4):
+            row = [levels[(ui - echo_delay - k) % 4, aggressor] for aggressor in range(6) for k in range(dense_taps)]
+            row += [levels[(ui - echo_delay - delay - k) % 4, wire] for delay in delays for k in range(4)]
+            rows.append(row)
+        product = np.array(rows) @ np.sign(np.array(rows)).T
+        if round(np.linalg.det(product)) == 0:
+            return True
+    return False
+
+
+def blind_word(random, dense_taps, delays=()):
+    """A random word, drawn again until it is blind at this DENSE_TAPS and window delays."""
+    while True:
+        word = random_word(random)
+        if blind(word, dense_taps, delays):
+            return word
+
+
 def run_words(pattern, length, random):
+    if callable(pattern):
+        return [pattern(random)] * length
     if pattern == "zero":
         return [0] * length
     if pattern == "codeword":
@@ -64,24 +105,36 @@ def run_words(pattern, length, random):
 
 
 class RepeatedWords:
-    """Runs of repeated words from time `first` to `last`, taking the patterns in turn.
+    """Runs of repeated words from time `first` on, taking the patterns in turn.
 
     Each run is followed by a stretch of random words, which the caller
-    supplies. The caller also chooses what the times count.
+    supplies. The caller also chooses what the times count. The runs stop at
+    time `last` or after `rounds` runs, and `end` is the time at which the
+    last stretch of random words ends.
     """
 
-    def __init__(self, patterns, seed, first, last):
+    def __init__(self, patterns, seed, first, last=None, run_cycles=RUN_CYCLES, random_cycles=RANDOM_CYCLES,
+                 rounds=None):
         random = np.random.default_rng(seed)
         self.words = {}
         self.runs = []
         time = first
-        while time < last:
+        while (last is None or time < last) and (rounds is None or len(self.runs) < rounds):
             pattern = patterns[len(self.runs) % len(patterns)]
-            length = min(int(random.integers(RUN_CYCLES[0], RUN_CYCLES[1] + 1)), last - time)
+            length = int(random.integers(run_cycles[0], run_cycles[1] + 1))
+            if last is not None:
+                length = min(length, last - time)
             for offset, word in enumerate(run_words(pattern, length, random)):
                 self.words[time + offset] = word
             self.runs.append((time, time + length - 1, pattern))
-            time += length + int(random.integers(RANDOM_CYCLES[0], RANDOM_CYCLES[1] + 1))
+            time += length + int(random.integers(random_cycles[0], random_cycles[1] + 1))
+        self.end = time
 
     def word(self, time, otherwise):
         return self.words.get(time, otherwise)
+
+
+def long_run_words(seed, first=LONG_FIRST, rounds=LONG_ROUNDS, patterns=("constant",)):
+    """Runs of 1,000 to 4,000 cycles of one word, each followed by 1,000 random cycles."""
+    return RepeatedWords(patterns, seed, first, run_cycles=LONG_RUN_CYCLES, random_cycles=LONG_RANDOM_CYCLES,
+                         rounds=rounds)

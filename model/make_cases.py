@@ -6,7 +6,7 @@ import os
 import numpy as np
 
 from . import enrz
-from .adapter_words import PATTERNS, RepeatedWords
+from .adapter_words import PATTERNS, RepeatedWords, blind_word, long_run_words
 from .channel import Channel, crosstalk, dense_echo, reflection
 from .lane_group import COEF_SHIFT, DENSE_TAPS, FRACTION_BITS, LaneGroup
 from .reset_config import RESET_CONFIG
@@ -433,6 +433,38 @@ def repeated_table(dense_taps, step=None):
                     words=words)]
 
 
+# Both windows are on for the first three long runs, at delays that no other
+# repeated-word case uses, and off for the last three
+LONG_RUN_DELAYS = (23, 310)
+LONG_RUNS_WINDOWED = 3
+
+
+def long_runs(dense_taps):
+    """Far-end data alone under the reset configuration, with runs of one word for 1,000 to 4,000 cycles.
+
+    Each run is followed by 1,000 random cycles. rx_data must equal the far
+    end's words. About one random word in 60 is blind, and only those let the
+    taps of release 1.5 run away, so runs 1, 3 and 5 draw their word again
+    until it is blind at this DENSE_TAPS and with the windows then in use.
+    The others take the first word drawn.
+    """
+    def blind_windows_on(random):
+        return blind_word(random, dense_taps, LONG_RUN_DELAYS)
+
+    def blind_windows_off(random):
+        return blind_word(random, dense_taps)
+
+    patterns = (blind_windows_on, "constant", blind_windows_on, "constant", blind_windows_off, "constant")
+    words = long_run_words(1176, patterns=patterns)
+    windows_off = words.runs[LONG_RUNS_WINDOWED][0]
+    config = dict(RESET_CONFIG, cfg_float_delay0=LONG_RUN_DELAYS[0], cfg_float_delay1=LONG_RUN_DELAYS[1])
+    events = [(WINDOW_START, {"cfg_float_en": 3}), (windows_off, {"cfg_float_en": 0})]
+    channel = Channel(16, (), config["cfg_ref_level"], REPEATED_NOISE, seed=1166)
+    report = report_all(report_window(0, (0,)), report_window(1, (0,)), report_dense(0, (0, 4)))
+    return [Segment("long runs", words.end, channel, config, events=events, unfreeze=0, judge_from=2000,
+                    seed=1186, words=words, report=report)]
+
+
 def window_reset():
     """Windows enabled and learning from the first cycle after a second link reset.
 
@@ -467,6 +499,7 @@ CASES = (
     ("clean_channel", lambda dense_taps: clean_channel()),
     ("repeated_words", lambda dense_taps: repeated_words()),
     ("repeated_table", repeated_table),
+    ("long_runs", long_runs),
 )
 
 # Written only on request, into a folder of its own

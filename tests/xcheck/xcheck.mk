@@ -28,7 +28,7 @@ XCHECK_SOURCES += sim/macros/fakeregfile_128x64.sv sim/cells/ICGx1_ASAP7_75t_R.s
 XCHECK_SOURCES += $(filter-out sim/macros/fakeregfile_128x64.sv,$(wildcard sim/macros/*.sv))
 
 .PHONY: xcheck xcheck-cases xcheck-dense-taps model-selftest clean-channel-model repeated-words-model \
-  repeated-words-model-negative repeated-words-previous-negative leak-study
+  repeated-words-model-negative repeated-words-previous-negative long-runs-previous-negative leak-study
 
 model-selftest:
 	$(PYTHON) -m model.selftest
@@ -118,6 +118,39 @@ repeated-words-previous-negative:
 	@grep '^case repeated_table:' $(XCHECK_PREVIOUS_BUILD)/run.log | grep '$(XCHECK_PREVIOUS_VERDICT)' \
 	  || { echo "repeated words on $(XCHECK_PREVIOUS): no failure on the far end's words alone"; \
 	       tail -n 12 $(XCHECK_PREVIOUS_BUILD)/run.log; exit 1; }
+
+# long_runs on release 1.5's partition and model, with today's case generator, at
+# that release's reset configuration (binary error sign, leak every 2^13 cycles).
+# The case must fail there on the far end's words alone, with the model and the
+# RTL in step.
+LONG_RUNS_PREVIOUS ?= 8e892fb
+LONG_RUNS_PREVIOUS_DENSE_TAPS ?= 3
+LONG_RUNS_PREVIOUS_BUILD := $(XCHECK_BUILD)/long_runs_previous_taps_$(LONG_RUNS_PREVIOUS_DENSE_TAPS)
+LONG_RUNS_PREVIOUS_TREE := $(LONG_RUNS_PREVIOUS_BUILD)/tree
+LONG_RUNS_PREVIOUS_CASES := $(LONG_RUNS_PREVIOUS_BUILD)/cases
+LONG_RUNS_PREVIOUS_LANE_GROUP := $(LONG_RUNS_PREVIOUS_TREE)/rtl/lane_group/lane_group.sv
+
+long-runs-previous-negative:
+	rm -rf $(LONG_RUNS_PREVIOUS_BUILD)
+	mkdir -p $(LONG_RUNS_PREVIOUS_TREE) $(LONG_RUNS_PREVIOUS_CASES)
+	git archive $(LONG_RUNS_PREVIOUS) $(XCHECK_PREVIOUS_PATHS) | tar -x -C $(LONG_RUNS_PREVIOUS_TREE)
+	cp model/make_cases.py model/adapter_words.py model/step_table.py $(LONG_RUNS_PREVIOUS_TREE)/model/
+	cd $(LONG_RUNS_PREVIOUS_TREE) && $(PYTHON) -m model.make_cases --only long_runs \
+	  --dense-taps $(LONG_RUNS_PREVIOUS_DENSE_TAPS) --directory $(abspath $(LONG_RUNS_PREVIOUS_CASES))
+	printf 'long_runs %d\n' $$(grep -vc '^//' $(LONG_RUNS_PREVIOUS_CASES)/long_runs.stim.hex) \
+	  > $(LONG_RUNS_PREVIOUS_CASES)/xcheck_cases.txt
+	sed -i 's/^\(  parameter int DENSE_TAPS = \)3$$/\1$(LONG_RUNS_PREVIOUS_DENSE_TAPS)/' $(LONG_RUNS_PREVIOUS_LANE_GROUP)
+	@grep -q '^  parameter int DENSE_TAPS = $(LONG_RUNS_PREVIOUS_DENSE_TAPS)$$' $(LONG_RUNS_PREVIOUS_LANE_GROUP) \
+	  || { echo "no DENSE_TAPS default in the release's lane_group.sv"; exit 1; }
+	cd $(LONG_RUNS_PREVIOUS_TREE) && $(VERILATOR) $(XCHECK_FLAGS) -Mdir $(abspath $(LONG_RUNS_PREVIOUS_BUILD))/obj \
+	  -o lane_group_xcheck_tb rtl/common/*.sv rtl/lane_group/*.sv sim/macros/*.sv sim/cells/*.sv $(abspath $(XCHECK_TB))
+	@if $(LONG_RUNS_PREVIOUS_BUILD)/obj/lane_group_xcheck_tb +cases=$(LONG_RUNS_PREVIOUS_CASES) +verilator+rand+reset+2 \
+	    +verilator+seed+$(XCHECK_SEED) > $(LONG_RUNS_PREVIOUS_BUILD)/run.log 2>&1; then \
+	    echo "long runs on $(LONG_RUNS_PREVIOUS): the case passed"; exit 1; \
+	fi
+	@grep '^case long_runs:' $(LONG_RUNS_PREVIOUS_BUILD)/run.log | grep '$(XCHECK_PREVIOUS_VERDICT)' \
+	  || { echo "long runs on $(LONG_RUNS_PREVIOUS): no failure on the far end's words alone"; \
+	       tail -n 12 $(LONG_RUNS_PREVIOUS_BUILD)/run.log; exit 1; }
 
 leak-study:
 	$(PYTHON) -m model.leak_study
