@@ -21,7 +21,10 @@ review of those repairs, worked through in simulation before their sign-off.
 V4 is a fault of release 1.3, shown with its failing case, and release 1.4
 repairs it together with V2 and V3. V5 is a fault of release 1.4, shown with
 its failing case, which release 1.5 repairs, and V6 to V9 came from an
-independent review of that repair, worked through before its sign-off.
+independent review of that repair, worked through before its sign-off. V10
+is a fault of release 1.5, shown with its failing case, which release 1.6
+repairs, and V11 to V15 came from an independent review of that repair,
+worked through in the reference model before its sign-off.
 
 The last column names the test or run that covers the finding. Every bench
 run and cross-check case named there passed in the whole sign-off of run 119
@@ -73,8 +76,8 @@ R10       One feed point per bump read more     medium   1.0% in a partition, 2.
           than the top's share of IR drop                bump map with feed points along the    the summed-drop script
                                                          M9 straps
 S1        ENRZ levels sum to zero, so a common  high     Leak toward zero every                 Model study in ``tests/cases``
-          value on a victim's four own taps              2^(cfg_leak+7) cycles and 18-bit       (``leak``), cross-check case
-          random-walks until the accumulator             saturation                             ``leak_saturate``
+          value on a victim's four own taps              2^(cfg_leak+3) cycles (from V10) and   (``leak``), cross-check case
+          random-walks until the accumulator             18-bit saturation                      ``leak_saturate``
           wraps (about 6.7e7 cycles)
 S2        Four taps over four UIs need three    high     Each window holds the read row and     Cross-check ``float_sweep`` at every
           aligned rows at half of the delays             the two rows before it                 residue mod 4 and 8
@@ -260,17 +263,63 @@ V8        The plan's size figures still speak   low      The figures are those o
 V9        The interface bounds a tap's move at  low      5 x 2^step in a leak cycle            Read against the plan's update rule
           4 x 2^step units a cycle, but a leak
           cycle adds one more step
+V10       On a clean channel most whole-LSB     high     A zero error moves no tap, so noise   Bench test=longruns; cross-check case
+          residuals sit on their target, and             alone moves those combinations, and   long_runs at DENSE_TAPS 3 to 6; model
+          release 1.5 gave a zero error the              the leak, now every 32 cycles at its  check repeated-words-model with runs
+          sign +1. While the adapter repeats             reset setting of 2, holds them        of 1,000 to 4,000 cycles (run 149)
+          one word for 1,000 to 4,000 cycles,
+          or for 40 to 400 with both windows
+          on, the tap combinations that the
+          word cannot see grow by several LSB
+          and show when the words change: wrong
+          valid words at the reset
+          configuration and at table entries
+          down to step 0
+V11       With a leak every 16 cycles at step   high     The coefficient is acc[17:7] rounded  The review's failing runs, again on
+          0, the accumulators of a wire sit a            by acc[6], so an accumulator near     the release's model, with no wrong
+          few units either side of zero, and             zero gives zero on either side        word (run 149)
+          cut coefficients switch all of them
+          between 0 and -1/32 LSB in one cycle:
+          at ref_level 2, step 0 and DENSE_TAPS
+          6, 10 wrong codewords in 112,000 with
+          word 0x0000_0000_06DB, and single
+          wrong words at DENSE_TAPS 3 to 5 with
+          the windows on
+V12       At the table's largest steps with the medium   Rounded coefficients (V11) and the    The review's failing runs, again,
+          windows at delays other than 40 and            leak every 32 cycles                  with no wrong word; model --verify
+          200 (DENSE_TAPS 6, ref_level 10, step                                                with windows at delays from 20 to 511
+          4, windows 22 and 259; DENSE_TAPS 3,                                                 (run 149)
+          ref_level 6, step 4, windows 20 and
+          511), one or two wrong words in runs
+          of 50,000 cycles
+V13       A leak every 16 cycles also pulls the medium   The leak resets to every 32 cycles,   The review's failing run, again (run
+          echo taps that a long run of one word          where the same run gives no wrong     149)
+          hides toward zero: on the cases' echo          word. The margin after such runs
+          channel at step 3, 20,000 cycles of            still falls with the leak, which the
+          0x0000_0000_06DB left 3 wrong words            interface's table does not cover on
+          after the run, none with the leak off          channels with echo
+V14       The plan said that the residual       low      The plan says that firmware cannot    Read against the capture path
+          beside the capture bus's error bit             always tell them apart
+          tells a zero error from +1, but the
+          error depends on the decided level,
+          which the capture bus does not carry
+V15       The plan said that most whole-LSB     low      The plan names random words and       Read against the review's runs
+          residuals sit on their target on a             settled taps
+          clean channel, which holds for random
+          words (about 90%) but not while a
+          word repeats (70 to 99% nonzero
+          errors)
 ========= ===================================== ======== ===================================== =====================================
 
 Also noted in the first review and kept in the plan: the one-cycle 18-bit
 update fits at the slow corner only as an increment from the step-size bit
 upward.
 
-Also noted in the review of V5, by reasoning and not shown with a failing
-case: with coefficients in 32nds, the hidden common value of a victim's
-four own-wire taps at one delay, which the leak holds to a spread of about
-8 LSB at the reset step and leak, reaches the coefficient range of 32 LSB
-about 2% of the time, where release 1.4's range of 128 LSB was reached
-about 0.05% of the time. Saturation then stops one of the four taps and
-costs about one step of replica error until the others follow. No run has
-shown a wrong decision from it.
+Also noted while release 1.6 was checked, in the reference model and not
+mended: on the cases' echo channel, whose cross echo of 0.25 LSB at delay 1
+the AFE rounds, the common value of the four own-wire taps at delay 1 runs
+to the end of the coefficient range with random words in release 1.5 and in
+release 1.6, with and without the leak, and stays there. The rounding error
+follows the codeword's parity, which no tap can cancel, so its error signs
+push the common value one way. No run has shown a wrong decision from it
+(run 149).

@@ -15,9 +15,32 @@ is ASAP7.
 Function, registers and port behaviour are in the interface specification,
 and the derivations behind the floorplan, the clocking and the budgets are in
 the plan. Every figure here names the run that made it, as kept in the run
-table. The current release is 1.5, at two speed grades; the sections after
-its own give what releases 1.0 to 1.4 changed, and the figures of later
+table. The current release is 1.6, at two speed grades; the sections after
+its own give what releases 1.0 to 1.5 changed, and the figures of later
 sections are release 1.0's unless a line names another release.
+
+Release 1.6
+===========
+
+Release 1.6 changes how the partition's taps adapt, so that repeated adapter
+words give no wrong decision however long the adapter repeats one, with the
+floating windows off or on. Both levels are laid out anew at both speed
+grades. For the chip this means:
+
+- **Zero error.** A residual exactly on its target gives a zero error and
+  moves no tap. On a clean channel the taps then stand still in most cycles.
+  The capture bus's error bit is still 1 for a negative error only, so it
+  reads 0 for a zero error as for a positive one.
+- **Coefficient.** The replica takes each accumulator's bits [17:7] rounded
+  by bit 6, not cut. COEF_VALUE still reads the whole accumulator.
+- **Leak.** The leak interval is ``2^(leak + 3)`` cycles (release 1.5:
+  ``2^(leak + 7)``), and every GROUPn_CFG2 resets with leak 2, a leak cycle
+  every 32 cycles. Firmware keeps the leak at 2 wherever the adapter can
+  repeat a word. The step table in the interface specification (Step size)
+  holds there, as does the reset step of 3.
+- **Ports, outline, pins, bump map, registers.** Unchanged but for the
+  reset value and the meaning of the leak field. ID still reads
+  0x4543_0101.
 
 Release 1.5
 ===========
@@ -36,7 +59,8 @@ chip this means:
   now. Every GROUPn_CFG0 resets with step 3, which has the rate of release
   1.4's step 1. Firmware keeps to the table in the interface specification
   (Step size) wherever the adapter can repeat a word, and sets
-  ``ref_level`` from 2 to 10.
+  ``ref_level`` from 2 to 10. Release 1.6 keeps the table and the reset
+  step.
 - **Ports, outline, pins, bump map, registers.** Unchanged but for the
   reset value of the step. ID still reads 0x4543_0101.
 

@@ -90,7 +90,7 @@ cfg_float_en       in    2      window enables
 cfg_ref_level      in    5      unit level in sample LSB
 cfg_nbr_en         in    2      bit 0 west, bit 1 east aggressor enable
 cfg_capture_wire   in    2      wire on the capture bus
-cfg_leak           in    4      leak interval 2^(n+7) cycles, 0 off
+cfg_leak           in    4      leak interval 2^(n+3) cycles, 0 off
 coef_index         in    8      readback index (wire, tap)
 coef_value         out   18     readback value
 scan_en            in    1      scan shift enable
@@ -173,32 +173,43 @@ Firmware bounds its poll, and both dies then train again.
 Step size
 ---------
 
-The step resets to 3. A step of ``s`` moves a tap by up to ``4 * 2^s``
-accumulator units a cycle (``5 * 2^s`` in a leak cycle), and an
-accumulator unit is 1/4096 of a sample LSB. The error of a sample first reaches the replica 8 link cycles later,
-and while the adapter repeats one word, every tap of a wire sees the same
-symbol sign in all four UIs and moves the same way in every cycle. A large
-step then lets the replica overshoot and swing across the slicer
-thresholds, and valid words go wrong on a clean channel. The swing is
+The step resets to 3 and the leak to 2. A step of ``s`` moves a tap by up to
+``4 * 2^s`` accumulator units a cycle (``5 * 2^s`` in a leak cycle), and an
+accumulator unit is 1/4096 of a sample LSB. A residual exactly on its target
+gives a zero error and moves no tap. On a clean channel with random words
+about nine residuals in ten give a zero error once the taps have settled.
+
+The error of a sample first reaches the replica 8 link cycles later. While
+the adapter repeats one word, every tap of a wire sees the same symbol sign
+in all four UIs, so all of them move together whenever the error is not
+zero. A large step then lets the replica overshoot and swing across the
+slicer thresholds, and valid words go wrong on a clean channel. The swing is
 largest when a group repeats one codeword and both of its neighbour wires
-sit at level 3, as adapter word 0x0000_0000_06DB does for group 1.
+sit at level 3, as adapter word 0x0000_0000_06DB does for group 1. A repeated
+word also hides combinations of taps that cancel in its own replica. Noise
+moves them while the word lasts, and they reach the replica when the words
+change. The leak, every 32 cycles at its reset setting of 2, holds them near
+zero however long the word lasts.
 
 The table gives the step that firmware may use while the adapter can repeat
-words. It comes from the reference model on a clean channel, with
-``ref_level`` equal to the far end's unit level and 0.3 LSB of noise. A
-study (``python3 -m model.repeated_words --study``) found, at each entry,
-the largest step from 6 down at which six kinds of repeated word gave no
-wrong decision: word 0, one codeword in every UI, a random constant word,
-two words in turn, three words at random, and one codeword on the group
-with level 3 on both neighbour wires. Each ran with three seeds and with
-both floating windows off and on, in 30,000-cycle runs. Fewer taps and a
-higher reference level only shrink the swing, so each entry is the smallest
-step that the study found at its own setting and at every setting with no
-more taps and no lower level. Every entry was then run again with four
-other seeds, word 0x0000_0000_06DB among the patterns and both windows on
-(``--verify``), and gave no wrong decision. Step 3 is the largest that
-holds at ``ref_level`` 8 for every ``DENSE_TAPS`` from 3 to 6, and the
-released partition has ``DENSE_TAPS`` = 3.
+words, with ``cfg_leak`` at 2. It comes from the reference model on a clean
+channel, with ``ref_level`` equal to the far end's unit level and 0.3 LSB of
+noise. A study (``python3 -m model.repeated_words --study``) found, at each
+entry, the largest step from 6 down at which six kinds of repeated word gave
+no wrong decision with a zero error counted as +1, which moves the taps
+more than the release does. The six were word 0, one codeword in every UI, a random constant word,
+two words in turn, three words at random, and one codeword on the group with
+level 3 on both neighbour wires. Each ran with three seeds and with both
+floating windows off and on (at delays 40 and 200), in 30,000-cycle runs of
+repeated words lasting 40 to 400 cycles. Fewer taps and a higher reference
+level only shrink the swing, so each entry is the smallest step that the
+study found at its own setting and at every setting with no more taps and no
+lower level. Every entry was then run again on the release's arithmetic
+(``--verify``) with four other seeds, word 0x0000_0000_06DB among the patterns, and runs of one random word
+of 1,000 to 4,000 cycles with the windows off and on at delays from 20 to
+511, and gave no wrong decision. The reset step of 3 lies within the table
+at ``ref_level`` 8 for every ``DENSE_TAPS`` from 3 to 6, and the released
+partition has ``DENSE_TAPS`` = 3.
 
 ========= ============ ============ ============ ============
 ref_level DENSE_TAPS 3 DENSE_TAPS 4 DENSE_TAPS 5 DENSE_TAPS 6
@@ -253,7 +264,7 @@ addr   name             access kind      fields (reset)
                                          [17:16] nbr_en (see below), [19:18] float_en (0),
                                          [28:24] ref_level (8)
 0x044  GROUP0_CFG1      RW     copied    [8:0] float_delay0 (20), [24:16] float_delay1 (20)
-0x048  GROUP0_CFG2      RW     copied    [3:0] leak (6)
+0x048  GROUP0_CFG2      RW     copied    [3:0] leak (2)
 0x050+ GROUP1 to 3      RW     copied    as group 0, at 0x040 + 0x10g
 ====== ================ ====== ========= ======================================================
 

@@ -123,7 +123,7 @@ and ``E_f`` the delay of floating window ``f``, all in UI. A product
 ``c * x`` is ``c``, ``3c``, ``-c`` or ``-3c``. ``DENSE_TAPS`` is a parameter of
 ``lane_group`` (accepted 3 to 6). Its default is 3, the lowest accepted value. The
 first estimate of 29,000 cells a partition was low: the partition
-synthesizes to 63,821 cells at 3, with five fraction bits in every
+synthesizes to 67,246 cells at 3, with five fraction bits in every
 coefficient (see "Size and power by unit"). At 3 the partition has 104 taps,
 26 a wire.
 
@@ -235,9 +235,9 @@ details are fixed.
   byte 0xA9 in each UI) and to ``00`` on the two neighbour wires, so
   ``afe_tx_symbol`` carries a codeword in every cycle, in link reset too.
   Every other reset value in the partition is zero. The error sign register
-  therefore holds +1, so the first update adds 4 steps to the own-wire dense
-  taps of aggressor 0 and takes 4 steps from those of aggressors 1 to 3, on
-  every wire that is not frozen.
+  therefore holds +1 (sign bit and zero flag clear), so the first update
+  adds 4 steps to the own-wire dense taps of aggressor 0 and takes 4 steps
+  from those of aggressors 1 to 3, on every wire that is not frozen.
 - The trees' stage registers reset to zero, which their offset operands read
   as a large negative difference. The residual register therefore holds -128
   on every wire and UI in the third cycle out of reset, and the error sign
@@ -250,8 +250,8 @@ details are fixed.
   above give what the RTL holds there, and the cross-check does not compare
   these outputs.
 - The leak counter holds 0 in the first cycle out of reset and counts up by one
-  a cycle, wrapping at 2^22. An update from cycle ``t`` to ``t + 1`` is a leak
-  update when ``cfg_leak`` is not 0 and the low ``cfg_leak + 7`` bits of the
+  a cycle, wrapping at 2^18. An update from cycle ``t`` to ``t + 1`` is a leak
+  update when ``cfg_leak`` is not 0 and the low ``cfg_leak + 3`` bits of the
   counter are all zero in cycle ``t``.
 - An accumulator's update from cycle ``t`` to ``t + 1`` happens when its wire
   is not frozen in cycle ``t`` (and, for a floating window, the window is
@@ -280,24 +280,35 @@ Error sign
 
 For each wire and UI, ``e = sgn(r - L * ref)``, where ``L`` is the decided
 wire level and ``ref`` is ``cfg_ref_level`` (5 bits, unit level in sample
-LSB). ``e`` is +1 when ``r - L * ref`` is zero or positive. The error sign bit
-in the capture bus is 1 for ``e = -1``.
+LSB). ``e`` is -1, 0 or +1, and the slicer holds it as a sign bit and a zero
+flag. A residual exactly on its target gives ``e = 0``, and that UI moves no
+tap. On a clean channel with 0.3 LSB of noise about nine in ten whole-LSB
+residuals sit exactly on their target once the taps have settled, so a zero
+error counted as +1 would push every tap of a wire the same way in most
+cycles while the adapter repeats a word (see "Sign-sign LMS"). The error
+sign bit in the capture bus is 1 for ``e = -1`` and 0 for 0 and +1. The
+capture bus does not carry the decided level, so firmware cannot always
+tell those two apart from it.
 
 Sign-sign LMS
 -------------
 
 Each tap has an 18-bit two's complement accumulator ``acc``. Its coefficient
-is ``acc[17:7]``, a signed 11-bit value in 32nds of a sample LSB, so it spans
--32 to +31.97 LSB and one accumulator unit is 1/4096 LSB. A sample spans 64
+is ``acc[17:7]`` rounded by ``acc[6]`` (the largest accumulator keeps the
+largest coefficient), a signed 11-bit value in 32nds of a sample LSB, so it
+spans -32 to +31.97 LSB and one accumulator unit is 1/4096 LSB. The rounding
+gives a zero coefficient to an accumulator that the leak holds near zero,
+whichever side of zero it is on. Cut coefficients would switch every such
+tap of a wire between 0 and -1/32 LSB in the same cycle, and at
+``DENSE_TAPS`` 6 that moves the replica by up to 3 LSB. A sample spans 64
 LSB and a symbol's level is at most 3, so a term that the AFE can pass
 without clipping needs a coefficient of less than 11 LSB, and the rest of
 the range holds the common value described below. The fraction bits reach
-the replica because the taps never stand still.
-Sign-sign updates move every accumulator in every cycle, and the common value
-of a victim's four own-wire taps at one delay, which the error cannot see
-(see the leak below), wanders over several LSB. Coefficients cut to whole LSB
-would each cross an LSB step at its own time and put 1 to 3 LSB of error into
-the replica. In every cycle in which the tap is updated,
+the replica because the common value of a victim's four own-wire taps at
+one delay, which the error cannot see, moves with every update that a
+nonzero error makes. Coefficients cut to whole LSB would each cross an LSB
+step at its own time and put 1 to 3 LSB of error into the replica. In every
+cycle in which the tap is updated,
 
 .. code-block:: text
 
@@ -305,44 +316,76 @@ the replica. In every cycle in which the tap is updated,
    S'  = S - sgn(acc)   in a leak cycle, else S         (-5 .. +5)
    acc = sat18(acc + S' * 2^step)
 
-where ``x[u]`` is the symbol that multiplied the tap in UI ``u``,
-``sgn(acc)`` is 0 for a zero accumulator, ``step`` is ``cfg_step`` (4 bits, 0
-to 15) and ``sat18`` saturates to -131072 to 131071. The update only changes
-bits ``step`` and above, so it is built as a 5-bit signed increment from the
-step bit upward.
+where ``x[u]`` is the symbol that multiplied the tap in UI ``u``, a zero
+error gives a zero product, ``sgn(acc)`` is 0 for a zero accumulator,
+``step`` is ``cfg_step`` (4 bits, 0 to 15) and ``sat18`` saturates to
+-131072 to 131071. The update only changes bits ``step`` and above, so it is
+built as a 5-bit signed increment from the step bit upward. ``S`` is the
+number of agreeing products less the number of disagreeing ones, counted
+over the UIs whose error is not zero.
 
-A leak cycle comes once every ``2^(cfg_leak + 7)`` cycles, counted by a
-free-running counter that link reset clears; ``cfg_leak = 0`` turns the leak
-off. The leak exists because the four levels of an ENRZ codeword sum to zero:
-a value added to a victim's four own-wire taps at one delay leaves the
-replica unchanged, so the error cannot correct it, and the symbol signs keep
-moving that common value as a random walk. Without leak or saturation such a
-tap wraps after about 6.5e7 cycles at a step of 4. The reference model shows
-the leak holding a common offset of 2^16 on four taps down to the noise
-floor (``tests/cases/``).
+Some combinations of taps leave the replica unchanged, so the error cannot
+correct them. The four levels of an ENRZ codeword sum to zero, so a value
+added to a victim's four own-wire taps at one delay never shows (the common
+value). While the adapter repeats one word, more combinations cancel for
+that word alone, for example equal values on all eight window taps of a
+wire whose four levels in the word sum to zero, and they show again when
+the words change. Every nonzero error moves all of a wire's taps, so the
+noise moves these combinations as a random walk, and a residual offset that
+the repeated word cannot correct adds a slow drift. A zero error that
+counted as +1 would instead push them the same way in most cycles, by
+about ``3.6 * 2^step`` units a cycle, and a run of a few hundred cycles
+would leave an LSB or more in them.
+
+The leak holds them. A leak cycle comes once every ``2^(cfg_leak + 3)``
+cycles, counted by a free-running 18-bit counter that link reset clears, and
+``cfg_leak = 0`` turns the leak off. The leak resets to 2, a leak cycle every
+32 cycles, which moves each accumulator toward zero by ``2^step / 32`` units
+a cycle. In the reference model on a clean channel, runs of one word of
+100,000 cycles then leave no accumulator above 0.3 LSB at the reset
+configuration and at the table's largest and smallest steps, with the
+windows off and on, where a leak every 8,192 cycles let the words with the
+largest drift take taps to several LSB. A leak also pulls the true taps
+that a repeated word hides, and a leak every 16 cycles lost enough echo in
+a run of 20,000 cycles at step 3 to decide words wrong after it, which is
+why the leak resets to 2 and not to 1. On the cases' channels with echo and
+NEXT the leak moves the settled taps toward zero by 0.001 to 0.002 LSB on
+average, and over eight seeds the first 2,000 cycles of convergence decide
+within 3% as many words wrong as with the leak off.
+
+The leak does not hold the common value against a steady push. Part of a
+residual can follow the parity of an aggressor codeword (which wire carries
+the level 3) rather than its levels, and no tap can cancel it. The AFE's
+rounding of an echo that is not a whole LSB is one such part. Its error
+signs then push the common value at that delay one way in every cycle. On
+the cases' echo channel (a cross echo of 0.25 LSB at delay 1) the common
+value at delay 1 runs at about 3 accumulator units a cycle at step 3,
+against 0.25 from the leak, until the largest of the four taps saturates
+at 32 LSB. It then stays there. The replica is unchanged, and the
+reference model decides every word right over 60,000 cycles. The leak study
+(``tests/cases/leak.txt``, step 5) shows the same run to the end of the
+range with and without the leak.
 
 The errors of the samples of one cycle first reach the products of the
 samples 8 cycles later (see "Pipeline"). While the transmitted words
 repeat, every tap of a wire sees one symbol sign in all four UIs and at
-every delay, so all of them move the same way in each cycle and the replica
-of that stream goes on moving for 8 cycles after it has passed the right
-value. It then swings about the right value, and each wire at its own phase,
-so the subchannel sums can cross the slicer thresholds on a clean channel.
-In one cycle the replica of a wire moves by up to ``4 * 2^step`` accumulator
-units times the sum of the levels under its taps. The swing therefore grows
-with the step, with the number of taps and with the aggressors' levels, and
-shrinks against the reference level. It is largest when the group repeats
-one codeword and both neighbour wires sit at level 3. At ``DENSE_TAPS`` 6
-with both windows on, the levels under a wire's 44 taps then sum to as much
-as 96, so at step 0 the replica moves by up to 0.09 LSB a cycle. The
-coefficients count in 32nds of an LSB so that this smallest move is small
-enough for a reference level of 2. The step resets to 3, the largest step
-at which the reference model decides every word right with repeated words
-at the reset reference level of 8 and ``DENSE_TAPS`` from 3 to 6. The
-interface specification gives the largest step for each reference level
-from 2 to 10. At a reference level of 1 the whole-LSB residual itself is too
-coarse, and the model decides words wrong even at step 0 and with random
-words.
+every delay, so all of them move together whenever the error is not zero,
+and the replica of that stream goes on moving for 8 cycles after it has
+passed the right value. With a large step it then swings about the right
+value, and each wire at its own phase, so the subchannel sums can cross the
+slicer thresholds on a clean channel. In one cycle the replica of a wire
+moves by up to ``4 * 2^step`` accumulator units times the sum of the levels
+under its taps. The swing therefore grows with the step, with the number of
+taps and with the aggressors' levels, and shrinks against the reference
+level. It is largest when the group repeats one codeword and both neighbour
+wires sit at level 3. At ``DENSE_TAPS`` 6 with both windows on, the levels
+under a wire's 44 taps then sum to as much as 96, so at step 0 the replica
+moves by up to 0.09 LSB a cycle. The coefficients count in 32nds of an LSB
+so that this smallest move is small enough for a reference level of 2. The
+step resets to 3, and the interface specification gives the step that
+firmware may use for each reference level from 2 to 10. At a reference
+level of 1 the whole-LSB residual itself is too coarse, and the model
+decides words wrong even at step 0 and with random words.
 
 Tap control:
 
@@ -931,9 +974,9 @@ Size and power by unit
 ======================
 
 With five fraction bits in every coefficient and replica tree, the
-partition synthesizes to 63,819 standard cells and the two window memories
-at ``DENSE_TAPS`` = 3, 10,131 of them flops, and draws an estimated 59.3 mW
-at the workload, the block 255.7 mW (run 146). The breakdown below is that of
+partition synthesizes to 67,244 standard cells and the two window memories
+at ``DENSE_TAPS`` = 3, 10,143 of them flops. In release 1.5 it drew an
+estimated 59.3 mW at the workload, the block 255.7 mW (run 146). The breakdown below is that of
 the whole-LSB design at RTL freeze, which sized the outline. It synthesized
 to 56,101 cells at ``DENSE_TAPS`` = 3, which are 56,099 standard cells and
 the two window memories. 8,811 of them are flops.
@@ -1016,13 +1059,13 @@ sample registers                     192   192   96-bit port register and its co
 symbol history                       1,128 1,158 port register, history, delayed rows, sign rows and tap
                                                  selects (see below)
 floating windows and row pointer     532   532   262 a window and the 8-bit write pointer
-slicer and decoder                   168   168   12 subchannel signs, 16 x 8 held residuals, 12 ``rx_data``
-                                                 bits, 16 error signs
+slicer and decoder                   184   184   12 subchannel signs, 16 x 8 held residuals, 12 ``rx_data``
+                                                 bits, 16 error signs and their 16 zero flags
 capture path                         224   224   12 wire selects, 5 x 24 sample stages, 32 residual bits, 60
                                                  capture bits
 coefficient readback                 26    26    8-bit index and 18-bit value
-configuration and leak timer         107   107   70 configuration port bits (step and leak held decoded, 16
-                                                 and 15 bits), 22-bit leak counter and 15 leak flags
+configuration and leak timer         103   103   70 configuration port bits (step and leak held decoded, 16
+                                                 and 15 bits), 18-bit leak counter and 15 leak flags
 reset synchronizer and clock gates   2     2     two synchronizer stages, and six clock gates (four for the
                                                  wires, two for the windows)
 ==================================== ===== ===== ==========================================================
@@ -1031,8 +1074,10 @@ Taps. A tap costs about 285 cells at 3 and 290 at 4, of which 44 are flops.
 The rest is the one-cycle update: a 16-way pick of the three accumulator bits
 at the step size, the sum of four sign products and the leak, two 20-bit run
 chains for the carry and the borrow above the step bit, and saturation. The
-10-bit adder for 3c and the coefficient registers make up the remainder. The
-taps grow by 7,442 cells and 1,056 flops from 3 to 4.
+10-bit adder for 3c and the coefficient registers make up the remainder.
+Release 1.6 adds the zero error's gating to the sum of sign products and an
+11-bit rounding increment to every coefficient, about 3,400 cells in all.
+The taps grow by 7,442 cells and 1,056 flops from 3 to 4.
 
 Trees. Each tree adds ``T + 1`` operands (a 10-bit product for every tap and
 the 6-bit sample), 27 at 3 and 33 at 4. Four compressor levels in the first
