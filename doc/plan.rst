@@ -1395,7 +1395,13 @@ Power grid and layers
 The rails run on M1 and M2 at a pitch of 0.54 um. Straps run on M5 (0.12 um
 wide) and M6 (0.288 um wide), both at a pitch of 5.4 um. The M6 straps are
 the partition's supply pins, where the top's grid lands. The M5 straps pass
-over the memories and drop onto their M4 supply bars. Taps
+over the memories and drop onto their M4 supply bars. One more M5 pair runs
+the full height just west of the memories' halo, because the rows between
+the last regular strap and the halo are fed from their west end only, and
+the memory clock buffers sit there. Without it the sign-off put the 4.25 GBd
+partition's VSS drop at 0.906% against 0.8% (run 149), with the pair the
+router's analysis of the same currents gives 2.81 mV for the worst cell and
+leaves the memories' own 5.11 mV (0.73%) the worst node. Taps
 (TAPCELL_ASAP7_75t_R) stand every 25 um in each row. Signals route on M2 to
 M6.
 

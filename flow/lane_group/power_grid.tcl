@@ -17,6 +17,22 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch $rail_pitch -offset 0 -f
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -spacing 0.072 -pitch $strap_m5_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -spacing 0.096 -pitch $strap_m6_pitch -offset 0.513
+# The rows between the last core strap and the memories' halo are fed from
+# their west end only, and the clock buffers by the memories sit there, so an
+# M5 pair stands just west of the halo, over the full height.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set halo_west 1e9
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $macro_master} {
+        set halo_west [expr {min($halo_west, double([[$inst getBBox] xMin]) / $micron - $macro_halo)}]
+    }
+}
+set core_west [expr {double([[$block getCoreArea] xMin]) / $micron}]
+set memory_strap_offset [expr {$halo_west - $core_west - 2 * $strap_m5_width - 0.072 - 0.3}]
+puts "memory strap pair at [format %.3f [expr {$core_west + $memory_strap_offset}]] um"
+add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -spacing 0.072 -pitch $strap_m5_pitch -offset $memory_strap_offset \
+    -number_of_straps 1
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
