@@ -1399,9 +1399,9 @@ over the memories and drop onto their M4 supply bars. One more M5 pair runs
 the full height just west of the memories' halo, because the rows between
 the last regular strap and the halo are fed from their west end only, and
 the memory clock buffers sit there. Without it the sign-off put the 4.25 GBd
-partition's VSS drop at 0.906% against 0.8% (run 149), with the pair the
-router's analysis of the same currents gives 2.81 mV for the worst cell and
-leaves the memories' own 5.11 mV (0.73%) the worst node. Taps
+partition's VSS drop at 0.906% against 0.8% (run 149). With the pair, the
+sign-off's drop script on the same currents gives 2.81 mV at the worst cell
+and leaves the memories' own 5.11 mV (0.73%) the worst node. Taps
 (TAPCELL_ASAP7_75t_R) stand every 25 um in each row. Signals route on M2 to
 M6.
 
