@@ -196,20 +196,24 @@ words, with ``cfg_leak`` at 2. It comes from the reference model on a clean
 channel, with ``ref_level`` equal to the far end's unit level and 0.3 LSB of
 noise. A study (``python3 -m model.repeated_words --study``) found, at each
 entry, the largest step from 6 down at which six kinds of repeated word gave
-no wrong decision with a zero error counted as +1, which moves the taps
-more than the release does. The six were word 0, one codeword in every UI, a random constant word,
-two words in turn, three words at random, and one codeword on the group with
-level 3 on both neighbour wires. Each ran with three seeds and with both
-floating windows off and on (at delays 40 and 200), in 30,000-cycle runs of
-repeated words lasting 40 to 400 cycles. Fewer taps and a higher reference
-level only shrink the swing, so each entry is the smallest step that the
-study found at its own setting and at every setting with no more taps and no
-lower level. Every entry was then run again on the release's arithmetic
-(``--verify``) with four other seeds, word 0x0000_0000_06DB among the patterns, and runs of one random word
-of 1,000 to 4,000 cycles with the windows off and on at delays from 20 to
-511, and gave no wrong decision. The reset step of 3 lies within the table
-at ``ref_level`` 8 for every ``DENSE_TAPS`` from 3 to 6, and the released
-partition has ``DENSE_TAPS`` = 3.
+no wrong decision with a zero error counted as +1, which moves the taps more
+than the release does. The six were word 0, one codeword in every UI, a
+random constant word, two words in turn, three words at random, and one
+codeword on the group with level 3 on both neighbour wires. Each ran with
+three seeds and with both floating windows off and on (at delays 40 and
+200), in 30,000-cycle runs of repeated words lasting 40 to 400 cycles. Fewer
+taps and a higher reference level only shrink the swing, so each entry is
+the smallest step that the study found at its own setting and at every
+setting with no more taps and no lower level. Every entry was then run again
+on the release's arithmetic (``--verify``) with four other seeds, word
+0x0000_0000_06DB among the patterns, and six runs of one word of 1,000 to
+4,000 cycles with the windows off and on at delays drawn from 20 to 511.
+Half of those runs take blind words, which leave a wire whose taps an error
+can move with no change in its replica. No entry gave a wrong decision in
+161 million codewords. The study itself has not been run again with the long
+runs. The reset step of 3 lies within the table at ``ref_level`` 8 for every
+``DENSE_TAPS`` from 3 to 6, and the released partition has ``DENSE_TAPS`` =
+3.
 
 ========= ============ ============ ============ ============
 ref_level DENSE_TAPS 3 DENSE_TAPS 4 DENSE_TAPS 5 DENSE_TAPS 6
