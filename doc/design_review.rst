@@ -266,7 +266,7 @@ V9        The interface bounds a tap's move at  low      5 x 2^step in a leak cy
 V10       On a clean channel most whole-LSB     high     A zero error moves no tap, so noise   Bench test=longruns; cross-check case
           residuals sit on their target, and             alone moves those combinations, and   long_runs at DENSE_TAPS 3 to 6; model
           release 1.5 gave a zero error the              the leak, now every 32 cycles at its  check repeated-words-model with runs
-          sign +1. While the adapter repeats             reset setting of 2, holds them        of 1,000 to 4,000 cycles (run 149)
+          sign +1. While the adapter repeats             reset setting of 2, holds them        of 1,000 to 4,000 cycles (run 150)
           one word for 1,000 to 4,000 cycles,
           or for 40 to 400 with both windows
           on, the tap combinations that the
@@ -277,7 +277,7 @@ V10       On a clean channel most whole-LSB     high     A zero error moves no t
           down to step 0
 V11       With a leak every 16 cycles at step   high     The coefficient is acc[17:7] rounded  The review's failing runs, again on
           0, the accumulators of a wire sit a            by acc[6], so an accumulator near     the release's model, with no wrong
-          few units either side of zero, and             zero gives zero on either side        word (run 149)
+          few units either side of zero, and             zero gives zero on either side        word (run 150)
           cut coefficients switch all of them
           between 0 and -1/32 LSB in one cycle:
           at ref_level 2, step 0 and DENSE_TAPS
@@ -288,12 +288,12 @@ V11       With a leak every 16 cycles at step   high     The coefficient is acc[
 V12       At the table's largest steps with the medium   Rounded coefficients (V11) and the    The review's failing runs, again,
           windows at delays other than 40 and            leak every 32 cycles                  with no wrong word; model --verify
           200 (DENSE_TAPS 6, ref_level 10, step                                                with windows at delays from 20 to 511
-          4, windows 22 and 259; DENSE_TAPS 3,                                                 (run 149)
+          4, windows 22 and 259; DENSE_TAPS 3,                                                 (run 150)
           ref_level 6, step 4, windows 20 and
           511), one or two wrong words in runs
           of 50,000 cycles
 V13       A leak every 16 cycles also pulls the medium   The leak resets to every 32 cycles,   The review's failing run, again (run
-          echo taps that a long run of one word          where the same run gives no wrong     149)
+          echo taps that a long run of one word          where the same run gives no wrong     150)
           hides toward zero: on the cases' echo          word. The margin after such runs
           channel at step 3, 20,000 cycles of            still falls with the leak, which the
           0x0000_0000_06DB left 3 wrong words            interface's table does not cover on
@@ -322,4 +322,4 @@ to the end of the coefficient range with random words in release 1.5 and in
 release 1.6, with and without the leak, and stays there. The rounding error
 follows the codeword's parity, which no tap can cancel, so its error signs
 push the common value one way. No run has shown a wrong decision from it
-(run 149).
+(run 150).

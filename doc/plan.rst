@@ -123,7 +123,7 @@ and ``E_f`` the delay of floating window ``f``, all in UI. A product
 ``c * x`` is ``c``, ``3c``, ``-c`` or ``-3c``. ``DENSE_TAPS`` is a parameter of
 ``lane_group`` (accepted 3 to 6). Its default is 3, the lowest accepted value. The
 first estimate of 29,000 cells a partition was low: the partition
-synthesizes to 67,246 cells at 3, with five fraction bits in every
+synthesizes to 68,733 cells at 3, with five fraction bits in every
 coefficient (see "Size and power by unit"). At 3 the partition has 104 taps,
 26 a wire.
 
@@ -974,9 +974,9 @@ Size and power by unit
 ======================
 
 With five fraction bits in every coefficient and replica tree, the
-partition synthesizes to 67,244 standard cells and the two window memories
-at ``DENSE_TAPS`` = 3, 10,143 of them flops. In release 1.5 it drew an
-estimated 59.3 mW at the workload, the block 255.7 mW (run 146). The breakdown below is that of
+partition synthesizes to 68,731 standard cells and the two window memories
+at ``DENSE_TAPS`` = 3, 10,143 of them flops, and draws an estimated 59.5 mW
+at the workload, the block 256.3 mW (run 150). The breakdown below is that of
 the whole-LSB design at RTL freeze, which sized the outline. It synthesized
 to 56,101 cells at ``DENSE_TAPS`` = 3, which are 56,099 standard cells and
 the two window memories. 8,811 of them are flops.
@@ -1076,7 +1076,10 @@ at the step size, the sum of four sign products and the leak, two 20-bit run
 chains for the carry and the borrow above the step bit, and saturation. The
 10-bit adder for 3c and the coefficient registers make up the remainder.
 Release 1.6 adds the zero error's gating to the sum of sign products and an
-11-bit rounding increment to every coefficient, about 3,400 cells in all.
+11-bit rounding increment to every coefficient, about 4,900 cells in all.
+Written as a select between the coefficient and its increment, the rounding
+synthesized to 1,487 fewer cells than the released form, which adds the
+round bit (run 148).
 The taps grow by 7,442 cells and 1,056 flops from 3 to 4.
 
 Trees. Each tree adds ``T + 1`` operands (a 10-bit product for every tap and
@@ -1399,9 +1402,9 @@ over the memories and drop onto their M4 supply bars. One more M5 pair runs
 the full height just west of the memories' halo, because the rows between
 the last regular strap and the halo are fed from their west end only, and
 the memory clock buffers sit there. Without it the sign-off put the 4.25 GBd
-partition's VSS drop at 0.906% against 0.8% (run 149). With the pair, the
-sign-off's drop script on the same currents gives 2.81 mV at the worst cell
-and leaves the memories' own 5.11 mV (0.73%) the worst node. Taps
+partition's VSS drop at 0.906% against 0.8% (run 149). With the pair the
+worst node is the memory itself, and the sign-off gives 0.738% (5.17 mV) at
+4.25 GBd and 0.767% at 4.5 GBd (run 150). Taps
 (TAPCELL_ASAP7_75t_R) stand every 25 um in each row. Signals route on M2 to
 M6.
 

@@ -70,3 +70,6 @@ run,level,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflow,DRC
 145,both,development layouts and partition sign-off (working tree),+49.3 (partition),0.0,+9.9 (partition),0,0,11024 (partition),10.8% (partition flow),146-coefficient-scale.rst,"RTL of 5ce3004, default threads: both grades built to GDS, partition DEFs equal to run 146's; lane_group sign-off 28 passed, record failed (wire length of release 1.4 recorded)"
 146,all,whole sign-off (make signoff),+49.3 / +67.5 / +33.1 / +59.0,0.0,+9.9 / +13.1 / +14.2 / +12.7,0,0,11024 / 1683 / 11128 / 1687,10.8% / 5.4% / 11.5% / 6.7% (flow),146-coefficient-scale.rst,"fresh clone at 8e892fb beside the lock: 41 of 41 steps in 7370 s; SIGNOFF PASS lane_group (28), canceller (29), lane_group_4g5 (28), canceller_4g5 (30); flat +43.03/+9.96 and +45.59/+12.65 ps, 0 budget misses; summed drop 16.13 and 16.79 mV; partition at 58.7% and 59.0% of its core at the floorplan (open)"
 147,both,CI (fresh clone),,,,,,,,146-coefficient-scale.rst,"4f6cd42, empty HOME, after run 146: 43 of 43 steps in 1566 s"
+148,both,development layouts (working tree),+28.4 / +34.0 (partitions),0.0,+13.1 / +12.8 (partitions),0,0,11468 / 11587 (partitions),,150-zero-error.rst,"release 1.6's RTL with the coefficient's rounding as one expression, default threads: both grades built to GDS; 67,246 cells; utilization at the floorplan 61.5% and 61.4%; an earlier build with the leak every 16 cycles and cut coefficients (65,558 cells) was dropped with its partition sign-offs"
+149,all,whole sign-off (make signoff) stopped after the partitions,+44.8 / +55.4 (partitions),0.0,+11.3 / +10.0 (partitions),0,0,11512 / 11573 (partitions),,150-zero-error.rst,"fresh clone at 6a35be5 beside the lock: lane_group FAIL on ir (VSS 0.906% against 0.8%, 6.34 mV at clkbuf_memory_0), 27 passed; lane_group_4g5 SIGNOFF PASS (28, drop 0.801% against 1.0%); stopped during the 4.25 GBd top's sign-off for the power grid change"
+150,all,whole sign-off (make signoff),+39.2 / +102.3 / +51.0 / +65.5,0.0,+11.9 / +12.1 / +9.7 / +12.1,0,0,11520 / 1690 / 11556 / 1697,10.5% / 6.3% / 15.3% / 8.5% (flow),150-zero-error.rst,"fresh clone at d3f685d beside the lock: 41 of 42 steps in 9247 s; SIGNOFF PASS lane_group (28), canceller (29), lane_group_4g5 (28), canceller_4g5 (30); flat +44.44/+11.90 ps with 3 afe_out budget misses at 4.25 GBd (open) and +53.64/+12.06 ps with none at 4.5; summed drop 15.93 and 16.80 mV; partition at 61.3% of its core at the floorplan (open)"

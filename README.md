@@ -10,19 +10,21 @@ ASAP7 as one hardened partition, `lane_group`, placed four times along the
 south edge, and the top level `canceller` with the AHB-Lite target, the
 encoder, the training PRBS, the deskew and a capture buffer.
 
-**Release 1.5** is the current release. It mends a fault of release 1.4:
-words that put level 3 on both neighbour wires of a group swung the replica
-across the slicer thresholds at entries of the step table. The partition's
-coefficients now count in 32nds of an LSB and the LMS step resets to 3, and
-both levels are laid out anew at both speed grades: the 4.25 GBd levels
-`signoff/lane_group.toml` and `signoff/canceller.toml` (link clock
-0.941 ns) and the 4.5 GBd levels `signoff/lane_group_4g5.toml` and
-`signoff/canceller_4g5.toml` (0.888 ns). Ports, pins, outline, bump map and
-registers are release 1.4's but for the reset value of the step.
+**Release 1.6** is the current release. It mends a fault of releases 1.0
+to 1.5: while the adapter repeated one word, a zero error pushed every tap
+of a wire one way, and the tap combinations that the word hides grew until
+valid words went wrong once the words changed. A zero error now moves no
+tap, the replica's coefficients are rounded, and the leak resets to every
+32 cycles. Both levels are laid out anew at both speed grades: the
+4.25 GBd levels `signoff/lane_group.toml` and `signoff/canceller.toml`
+(link clock 0.941 ns) and the 4.5 GBd levels `signoff/lane_group_4g5.toml`
+and `signoff/canceller_4g5.toml` (0.888 ns). Ports, pins, outline, bump map
+and registers are release 1.5's but for the reset value and the meaning of
+the leak field.
 
-![routed top level, release 1.5 at 4.25 GBd](doc/images/canceller_routed.png)
+![routed top level, release 1.6 at 4.25 GBd](doc/images/canceller_routed.png)
 
-The routed top at 4.25 GBd (run 146): four `lane_group` partitions along
+The routed top at 4.25 GBd (run 150): four `lane_group` partitions along
 the south edge, the process-monitor keep-out north of the channel between
 `u_group0` and `u_group1`, and the top's logic and capture memories in the
 north band. The pictures of the 4.5 GBd top and of both partitions are in
@@ -32,12 +34,13 @@ north band. The pictures of the 4.5 GBd top and of both partitions are in
 
 | release | commit | what it is | faults it carries |
 |---|---|---|---|
-| 1.0 | 336ff88 | both levels at 4.25 GBd | the five that 1.3 repairs, the three that 1.4 repairs and the one that 1.5 mends |
+| 1.0 | 336ff88 | both levels at 4.25 GBd | the five that 1.3 repairs, the three that 1.4 repairs, the one that 1.5 mends and the one that 1.6 mends |
 | 1.1 | 034c18c | 1.0 with the error counts, an ECO on 1.0's routed top | the same |
 | 1.2 | c1265d8 | 1.1's function at 4.5 GBd, both levels rebuilt | the same |
-| 1.3 | 7730c31 | the five repairs, both grades laid out anew; SIGNOFF PASS at every level in run 140, not signed off (utilization miss) | the three that 1.4 repairs and the one that 1.5 mends |
-| 1.4 | 5c2702b | the three repairs, the top laid out anew at both grades; SIGNOFF PASS at every level in run 143, not signed off (utilization miss) | the one that 1.5 mends |
-| 1.5 | 8e892fb | coefficients in 32nds of an LSB and reset step 3, both levels laid out anew at both grades; SIGNOFF PASS at every level in run 146, not signed off (utilization miss) | none of these nine |
+| 1.3 | 7730c31 | the five repairs, both grades laid out anew; SIGNOFF PASS at every level in run 140, not signed off (utilization miss) | the three that 1.4 repairs, the one that 1.5 mends and the one that 1.6 mends |
+| 1.4 | 5c2702b | the three repairs, the top laid out anew at both grades; SIGNOFF PASS at every level in run 143, not signed off (utilization miss) | the one that 1.5 mends and the one that 1.6 mends |
+| 1.5 | 8e892fb | coefficients in 32nds of an LSB and reset step 3, both levels laid out anew at both grades; SIGNOFF PASS at every level in run 146, not signed off (utilization miss) | the one that 1.6 mends |
+| 1.6 | d3f685d | a zero error moves no tap, rounded coefficients and the leak every 32 cycles, both levels laid out anew at both grades; SIGNOFF PASS at every level in run 150, not signed off (utilization and flat-timing budget misses) | none of these ten |
 
 Releases 1.0 to 1.2 build at commit 716aafb (`make signoff` there rebuilt
 all three to their signed-off DEFs in run 137). Release 1.1's ECO scripts
@@ -72,96 +75,115 @@ The mend of release 1.5 (design review V5, `runs/146-coefficient-scale.rst`):
 |---|---|---|
 | wrong valid words on a clean channel with words that put level 3 on both neighbour wires of a group (such as 0x0000_0000_06DB): at release 1.4's reset step with DENSE_TAPS 6 and at entries of its step table, and at DENSE_TAPS 6 and `ref_level` 4 at every step | coefficients in 32nds of an LSB from the same accumulator bits, so each step moves the replica a quarter as far; the step resets to 3; the step table gives a step for every `ref_level` from 2 to 10 at DENSE_TAPS 3 to 6 | `make -f tests/xcheck/xcheck.mk repeated-words-model` (5 wrong on release 1.4's model), cross-check case `repeated_table` (1 wrong far-end word on release 1.4 at its entry, `make -f tests/xcheck/xcheck.mk repeated-words-previous-negative`), bench `test=repeatedtable` (wrong valid words on release 1.4's RTL at its entry, seeds 30 to 32) |
 
+The mend of release 1.6 (design review V10 to V15, `runs/150-zero-error.rst`):
+
+| fault | mend | test that failed before |
+|---|---|---|
+| wrong valid words on a clean channel after runs of one word: with both floating windows on at any delay (runs of 40 to 4,000 cycles), and with them off after runs of 1,000 to 4,000 cycles, at the reset configuration and at table entries down to step 0 | a zero error gives no update; the leak interval is 2^(cfg_leak + 3) cycles and resets to 2 (every 32 cycles); the replica's coefficients are rounded | bench `test=longruns` (seed 29: wrong valid words on release 1.5, 13 of 120 seeds failed there), cross-check case `long_runs` (`make -f tests/xcheck/xcheck.mk long-runs-previous-negative` on release 1.5), `make -f tests/xcheck/xcheck.mk repeated-words-model` with runs of 1,000 to 4,000 cycles (42,591 wrong codewords on release 1.5's model) |
+
 ## Results
 
 Each figure names the run in `runs/` that made it and its commit. Figures
 that rest on the memories' typical-only timing views are estimates. Every
-figure below is from run 146 (`make signoff` from a fresh clone at 8e892fb,
-`runs/146-coefficient-scale.rst`) unless a cell names another run.
+figure below is from run 150 (`make signoff` from a fresh clone at d3f685d,
+`runs/150-zero-error.rst`) unless a cell names another run.
 
 | target | limit or plan | 4.25 GBd (0.941 ns) | 4.5 GBd (0.888 ns) |
 |---|---|---|---|
 | throughput | 48 bits per link clock each way | 48.000 and 48.000 | 48.000 and 48.000 |
 | sample to `adapter_rx_data`, error to coefficient | at most 9 and 6 cycles | 9 from the `afe_rx_sample` pins before deskew, 8 from the sample port register as the bench measures it (7 and 6 to `rx_data`); 2 (whole loop 8) | same |
-| clean channel, unit level and `ref_level` 4, random words | no decision error that the samples alone do not give | 0 wrong of 30,000 words (partition, DENSE_TAPS 3 to 6) and of 30,991 (top); model check passes | same RTL |
-| clean channel, repeated words, at the reset configuration and at every entry of the step table | no decision error that the samples alone do not give, whatever words the adapter sends | top: 0 wrong of 23,834 valid words at the reset configuration (`test=repeatedwords +seed=26`) and of 265,173 over the nine entries of the DENSE_TAPS 3 row (`test=repeatedtable +seed=30`); partition: 0 wrong of 12,000 and 38,000 far-end words at DENSE_TAPS 3 to 6 (cross-check cases `repeated_words` and `repeated_table`); model: 0 wrong of 4,032,000 codewords at the reset configuration, and of 3,136,000 at each of the 36 entries (`python3 -m model.repeated_words --verify` at be33b8b) | same RTL |
-| partition cells | 58,000 (locked, twice the estimate) | 63,819 synthesized, 72,275 placed | 64,975 and 73,224 |
+| clean channel, unit level and `ref_level` 4, random words | no decision error that the samples alone do not give | 0 wrong of 30,000 words (partition, DENSE_TAPS 3 to 6) and of 30,991 (top); model check passes with leak settings 0, 1, 2, 6 and 15 | same RTL |
+| clean channel, repeated words, at the reset configuration and at every entry of the step table | no decision error that the samples alone do not give, whatever words the adapter sends and however long it repeats one | top: 0 wrong of 23,834 valid words at the reset configuration (`test=repeatedwords +seed=26`), of 265,665 over the nine entries of the DENSE_TAPS 3 row (`test=repeatedtable +seed=30`) and of 23,773 in six runs of 1,000 to 4,000 cycles with both windows on (`test=longruns +seed=29`; 120 of 120 seeds passed by hand); partition: 0 wrong of 12,000, 38,000 and 21,760 far-end words at DENSE_TAPS 3 to 6 (cross-check cases `repeated_words`, `repeated_table` and `long_runs`); model: 0 wrong of 6,718,224 codewords at the reset configuration (`repeated-words-model`), and of 161 million over the 36 entries with runs of 1,000 to 4,000 cycles (`python3 -m model.repeated_words --verify` at 944bc7c) | same RTL |
+| partition cells | 58,000 (locked, twice the estimate) | 68,731 synthesized, 76,637 placed | 68,665 and 77,282 |
 | partition outline | at most 19,300 um2 | 113.13 x 169.83 um, 19,213 um2 | same |
-| partition utilization at the floorplan | 52%, the check's band +/- 3 | **58.7%, missed** (`signoff/pending`); 62.7% routed | **59.0%, missed**; 63.2% routed |
+| partition utilization at the floorplan | 52%, the check's band +/- 3 | **61.3%, missed** (`signoff/pending`); 65.3% routed | **61.3%, missed**; 65.5% routed |
 | top outline, pins | at most 130,000 um2; release 1.1's pins | 509.706 x 254.610 um, 129,776 um2; pins as the frozen table | same; frozen pins, pin order and outline pass against the 4.25 GBd top |
-| partition setup at SS, hold at FF | 0 or better | +49.3 ps, +9.9 ps | +33.1 ps, +14.2 ps |
-| top setup at SS, hold at FF | 0 or better | +67.5 ps, +13.1 ps | +59.0 ps, +12.7 ps |
-| flat setup at SS, hold at FF, both modes | 0 or better, no budget miss | +43.03 ps, +9.96 ps, no budget miss | +45.59 ps, +12.65 ps, no budget miss |
-| clock slew at TT | at most 60 ps | partition 41.3 ps, top 27.8 ps | 41.5 ps, 28.2 ps |
-| SLVT share, flow | at most 32% | partition 10.8%, top 5.4% | 11.5%, 6.7% |
-| static IR drop, partition | 0.8% (4.25), 1.0% (4.5) | 0.738% VDD (5.17 mV), 0.78% VSS (5.46 mV) | 0.768% VDD (5.38 mV), 0.759% VSS (5.32 mV) |
-| static IR drop, top | 2.2% (4.25), 2.0% (4.5) | 1.533% VDD (10.7 mV), 1.524% VSS | 1.630% VDD (11.4 mV), 1.620% VSS |
-| summed IR drop | at most 21 mV | 16.13 mV (VSS at `u_group2`) | 16.79 mV (VDD at `u_group3`) |
-| power at the workload (estimate, memory models) | | partition 59.33 mW, block 255.71 mW | 63.07 mW, 271.31 mW |
+| partition setup at SS, hold at FF | 0 or better | +39.2 ps, +11.9 ps | +51.0 ps, +9.7 ps |
+| top setup at SS, hold at FF | 0 or better | +102.3 ps, +12.1 ps | +65.5 ps, +12.1 ps |
+| flat setup at SS, hold at FF, both modes | 0 or better, no budget miss | +44.44 ps, +11.90 ps; **3 budget misses** at `afe_out` (0.5, 4.6 and 0.5 ps on the top's side, `signoff/pending`) | +53.64 ps, +12.06 ps, no budget miss |
+| clock slew at TT | at most 60 ps | partition 40.9 ps, top 28.4 ps | 40.4 ps, 27.3 ps |
+| SLVT share, flow | at most 32% | partition 10.5%, top 6.3% | 15.3%, 8.5% |
+| static IR drop, partition | 0.8% (4.25), 1.0% (4.5) | 0.738% VDD (5.17 mV), 0.730% VSS (5.11 mV), at the upper memory | 0.767% VDD (5.37 mV), 0.759% VSS (5.31 mV) |
+| static IR drop, top | 2.2% (4.25), 2.0% (4.5) | 1.538% VDD (10.8 mV), 1.528% VSS | 1.632% VDD (11.4 mV), 1.622% VSS |
+| summed IR drop | at most 21 mV | 15.93 mV (VDD at `u_group3`) | 16.80 mV (VDD at `u_group3`) |
+| power at the workload (estimate, memory models) | | partition 59.50 mW, block 256.30 mW | 63.16 mW, 271.83 mW |
 | routing, DRC, LVS, equivalence | clean | 0 router markers, DRC and LVS pass at both levels | same |
 | coverage, lines and branches | 90% | partition 100% and 100%, top 96.4% and 96.1% | partition 100% and 100%, top 96.4% and 96.1% |
-| mutants | 26 of 30 and 14 of 20 | partition 100% and 95%, top 90% and 95% | partition 100% and 95%, top 90% and 95% |
-| bench, gate-level runs | all pass | 12 of 12 and 24 of 24 at both levels; long runs (leak15, saturation, nine repair runs) pass | 12 of 12 and 24 of 24; leak15 and saturation pass |
+| mutants | 26 of 30 and 14 of 20 | partition 96.7% and 95%, top 90% and 95% | partition 96.7% and 95%, top 90% and 95% |
+| bench, gate-level runs | all pass | 12 of 12 and 24 of 24 at both levels; long runs (leak15, saturation, ten repair runs) pass | 12 of 12 and 24 of 24; leak15 and saturation pass |
 | scan flush, four-state reset | 20 of 20; no X | pass; pass on the RTL and both final netlists | pass; pass |
 | sign-off verdict | SIGNOFF PASS | `lane_group` PASS (28 checks), `canceller` PASS (29) | `lane_group_4g5` PASS (28), `canceller_4g5` PASS (30) |
 | hand-off | views, SDCs, both budget sets | `make handoff`: manifest with both verdicts PASS | `make handoff-4g5`: manifest with both verdicts PASS |
 
-The mutant survivors, each with its test or proof: 94 of the partition's
-draw (`make mutant-row-pointer`); 8 of the 4.5 GBd top's draw, the row
-pointer's reset held off in `u_group3` (`make mutant-row-pointer-no-reset`,
-added after run 146, which fails on it with 348 mismatches); 16, 25 and 96
-of both tops' draws, as in release 1.1 (`make proof-capture-wire`, `make
-bench-leak15`, `make proof-leak-counter`). 3 of the 4.25 GBd top's draw, bit 2
-of one product's magnitude stuck at 1 in one tree (an eighth of an LSB),
-has no test of its own. The sign-off judges one mutant of
-the 4.5 GBd top's draw equivalent.
+The mutant survivors: 94 and 6 of the partition's draw (`make
+mutant-row-pointer`; 6 keeps setting 15 from ever leaking, the fault on
+which `make bench-leak15-fault` shows `test=leak15` failing); 16 and 96 of
+both tops' draws, as in release 1.1 (`make proof-capture-wire`, `make
+proof-leak-counter`). Three have no test of their own: 3 of the 4.5 GBd
+top's draw (bit 2 of one product's magnitude stuck at 1 in one tree, an
+eighth of an LSB), 23 of both tops' draws (group 0's first leak at setting
+15 comes 128 cycles early, and `test=leak15` reads only group 1 near the
+leak), and 24 of the 4.25 GBd top's (`all_locked` stuck at 1 at the
+deskew, which the `silent` run caught in releases 1.4 and 1.5 but no
+longer sees at its seed with release 1.6's LMS; `runs/150-zero-error.rst`).
 
 ## Status
 
-**Release 1.5 is not signed off.** All four levels give SIGNOFF PASS on the
-layouts that `make signoff` built from a fresh clone at 8e892fb (run 146),
-flat timing of both grades meets with no budget miss, and every other
-project check passed. One target of the requirements is missed: the
-partition fills 58.7% (4.25 GBd) and 59.0% (4.5 GBd) of its core at the
-floorplan against 52% within the floorplan check's band of 3, which stands
-in `signoff/pending` and which the floorplan check reports as open. The
+**Release 1.6 is not signed off.** All four levels give SIGNOFF PASS on the
+layouts that `make signoff` built from a fresh clone at d3f685d (run 150),
+and 41 of its 42 steps passed. Two targets of the requirements are missed.
+Flat timing meets at both grades (+44.44 / +11.90 ps and +53.64 / +12.06
+ps), but at 4.25 GBd three copies miss their `afe_out` budget on the top's
+side by 0.5, 4.6 and 0.5 ps, which stands in `signoff/pending`. The
+partition fills 61.3% of its core at both grades at the floorplan against
+52% within the floorplan check's band of 3, which stands in
+`signoff/pending` and which the floorplan check reports as open. The
 requirements call the design signed off only when one run passes at every
-level and the project's own checks pass, so no release from 1.3 on is
-signed off. Both hand-offs are written. `signoff run --release` was not run
-in this pass.
+level and the project's own checks pass, so no release from 1.3 on is signed
+off. `signoff run --release` was not run in this pass.
 
-- **Mend.** The fault of release 1.4 has tests that failed before the mend
-  and pass now (table above; `runs/146-coefficient-scale.rst`). The
-  partition's RTL changed in its replica trees, the top's in the reset
-  value of the step, and both levels are laid out anew at both grades with
-  the released outline, pins and bumps.
+- **Mend.** The fault of releases 1.0 to 1.5 has tests that failed before
+  the mend and pass now (table above; `runs/150-zero-error.rst`). The
+  partition's RTL changed in its slicer, its taps and its leak timer, the
+  top's in the reset value of the leak, and both levels are laid out anew
+  at both grades with the released outline, pins and bumps.
+- **Power grid.** The first whole sign-off of release 1.6 (run 149) put the
+  4.25 GBd partition's drop at 0.906% against 0.8%. One more M5 pair west
+  of the memories now feeds the rows beside them (run 150: 0.738%).
 - **Step table.** The interface specification gives a step for every
-  `ref_level` from 2 to 10 at DENSE_TAPS 3 to 6. Each entry holds in the
-  model's study and in its verification with other seeds; at DENSE_TAPS 3
-  the bench holds every entry too. The check at the reset configuration
-  that CI runs does not separate step 3 from step 4, which the study does.
+  `ref_level` from 2 to 10 at DENSE_TAPS 3 to 6, with the leak at its reset
+  setting of 2. The table is release 1.5's study; on release 1.6 every
+  entry passes `--verify` with runs of 1,000 to 4,000 cycles and the
+  windows at drawn delays (0 wrong in 161 million codewords), and at
+  DENSE_TAPS 3 the bench holds every entry too. The study was not run
+  again with the long runs.
 - **Outline.** Both grades keep the released outline, pins and bumps. The
-  partition's utilization at its floorplan stays near 59% because the
-  fraction bits of release 1.3 add 1,320 flops and 8,300 cells inside a
-  core that the die-area goal and the top's pins fix. Both partitions
-  route clean.
+  fraction bits of release 1.3 and release 1.6's zero-error gating and
+  coefficient rounding add about 13,000 cells inside a core that the
+  die-area goal and the top's pins fix. Both partitions route clean.
 - **Training of two dies.** Each die trains on its own, but a die can only
   reach `aligned` while the far die still sends its PRBS; a die that has
   not aligned when the far die ends its training must train again with
   it. The interface specification says so.
-- **Open.** The reference model does not itself apply the rule that window
-  rows not written since reset read as `00` after a second link reset.
-  Mutant 3 of the 4.25 GBd top's draw has no test of its own. With
-  coefficients in 32nds, the hidden common value of four own-wire taps
-  reaches the coefficient range more often than before (design review,
-  after V9); no run has shown a wrong decision from it.
-- **CI.** In a fresh clone with an empty HOME, CI passed all 43 steps in
-  1,566 s at 4f6cd42 (run 147), with the model's repeated-word check, its
-  negative case and the new mutant test among them. That is over the
-  20 minutes that CI aims at; the model's repeated-word check and its
-  negative case take 154 and 91 s of it.
+- **Open.** On a channel whose echo the AFE rounds in a way that follows
+  the codeword's parity, the hidden common value of four own-wire taps
+  runs to the end of the coefficient range with random words, in release
+  1.5 as in 1.6, with or without the leak (design review, after V15); no
+  run has shown a wrong decision from it. A leak every 32 cycles also
+  pulls hidden echo taps toward zero while a word repeats, so the step
+  table covers clean channels only. The reference model does not itself
+  apply the rule that window rows not written since reset read as `00`
+  after a second link reset. Top mutant survivors 3, 23 and 24 have no
+  test of their own (Results).
+- **CI.** CI was not run by hand on release 1.6; its steps ran one by one
+  in the working tree (cross-check at DENSE_TAPS 3 to 6, the model's
+  checks and their negative cases, the bench and its long runs, the leak
+  counter proofs, the leak fault run) and the partition's early sign-off
+  on run 150's placement. The model's repeated-word check now takes about
+  150 s and its negative case about 170 s, against 154 and 91 s in run
+  147, so CI runs longer than its 20-minute aim.
 
-The RTL is frozen again at 8e892fb: a later RTL change needs a reason from a
+The RTL is frozen again at d3f685d: a later RTL change needs a reason from a
 report, a review or a failing test.
 
 ## Building and testing
@@ -180,7 +202,7 @@ constraint and memory-derate checks and floorplan checks, the early
 sign-off of every level, the top's placement with its floorplan and scan
 checks, and the four-state reset check, each with its fault cases. The
 bench's long runs (`make bench-long`: `test=leak15`, the saturation run and
-the nine repair runs) and the mutant proofs follow, each with its negative
+the ten repair runs) and the mutant proofs follow, each with its negative
 case. Its last line counts the steps that passed and failed.
 A clean run in a fresh clone with an empty HOME passed all 43 steps in
 1,566 s at 4f6cd42 (run 147).
@@ -204,11 +226,10 @@ partition sign-offs overlap at 4 threads each (`SIGNOFF_JOBS`); a top's
 sign-off runs alone among sign-offs, for memory, at 8 threads
 (`SIGNOFF_TOP_JOBS`), and the 4.5 GBd top's waits for the 4.25 GBd top's
 layout, against which its pins are held. `SIGNOFF_RECORD=--record` writes
-the figures to `runs/signoff.csv`. In run 146 it passed all 41 steps in
-7,370 s: the partition sign-offs side by side in 43 and 40 minutes, the
-4.25 GBd top's in 34 and the 4.5 GBd top's in 61. The step
-`mutant_row_pointer_no_reset` was added after that run, so the script now
-has 42.
+the figures to `runs/signoff.csv`. In run 150 it passed 41 of its 42
+steps in 9,247 s, flat timing at 4.25 GBd failing on three budget misses:
+the partition sign-offs side by side in 55 and 56 minutes, the 4.25 GBd
+top's in 45 and the 4.5 GBd top's in 83.
 
 Other targets:
 
@@ -232,7 +253,7 @@ Other targets:
 | `make bench-leak15-fault` | the leak run on a copy with mutant 25's fault, which must fail on group 2 alone |
 | `make proof-leak-counter`, `make equivalence-leak-counter`, `make proof-capture-wire` | proofs for the top's mutant survivors, each with its `-negative` target |
 | `make -f tb/bench.mk bench` | the top-level testbench in Verilator |
-| `make -f tests/xcheck/xcheck.mk xcheck`, `xcheck-dense-taps`, `clean-channel-model`, `repeated-words-model` | partition against the reference model, at another DENSE_TAPS, and the model's clean-channel and repeated-word rules (`repeated-words-model-negative` runs the rule at step 6, where it must fail, and `repeated-words-previous-negative` runs case `repeated_table` on release 1.4, where it must fail) |
+| `make -f tests/xcheck/xcheck.mk xcheck`, `xcheck-dense-taps`, `clean-channel-model`, `repeated-words-model` | partition against the reference model, at another DENSE_TAPS, and the model's clean-channel and repeated-word rules (`repeated-words-model-negative` runs the rule at step 6, where it must fail; `repeated-words-previous-negative` runs case `repeated_table` on release 1.4 and `long-runs-previous-negative` case `long_runs` on release 1.5, where each must fail) |
 
 Build products go to `build/`, which a developer links to a cache folder.
 
