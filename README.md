@@ -93,7 +93,7 @@ figure below is from run 150 (`make signoff` from a fresh clone at d3f685d,
 | throughput | 48 bits per link clock each way | 48.000 and 48.000 | 48.000 and 48.000 |
 | sample to `adapter_rx_data`, error to coefficient | at most 9 and 6 cycles | 9 from the `afe_rx_sample` pins before deskew, 8 from the sample port register as the bench measures it (7 and 6 to `rx_data`); 2 (whole loop 8) | same |
 | clean channel, unit level and `ref_level` 4, random words | no decision error that the samples alone do not give | 0 wrong of 30,000 words (partition, DENSE_TAPS 3 to 6) and of 30,991 (top); model check passes with leak settings 0, 1, 2, 6 and 15 | same RTL |
-| clean channel, repeated words, at the reset configuration and at every entry of the step table | no decision error that the samples alone do not give, whatever words the adapter sends and however long it repeats one | top: 0 wrong of 23,834 valid words at the reset configuration (`test=repeatedwords +seed=26`), of 265,665 over the nine entries of the DENSE_TAPS 3 row (`test=repeatedtable +seed=30`) and of 23,773 in six runs of 1,000 to 4,000 cycles with both windows on (`test=longruns +seed=29`; 120 of 120 seeds passed by hand); partition: 0 wrong of 12,000, 38,000 and 21,760 far-end words at DENSE_TAPS 3 to 6 (cross-check cases `repeated_words`, `repeated_table` and `long_runs`); model: 0 wrong of 6,718,224 codewords at the reset configuration (`repeated-words-model`), and of 161 million over the 36 entries with runs of 1,000 to 4,000 cycles (`python3 -m model.repeated_words --verify` at 944bc7c) | same RTL |
+| clean channel, repeated words, at the reset configuration and at every entry of the step table | no decision error that the samples alone do not give, whatever words the adapter sends and however long it repeats one | top: 0 wrong of 23,834 valid words at the reset configuration (`test=repeatedwords +seed=26`), of 265,665 over the nine entries of the DENSE_TAPS 3 row (`test=repeatedtable +seed=30`) and of 23,773 in six runs of 1,000 to 4,000 cycles with both windows on (`test=longruns +seed=29`; 120 of 120 seeds passed by hand); partition: 0 wrong of 12,000, 38,000 and 21,760 far-end words at DENSE_TAPS 3 to 6 (cross-check cases `repeated_words`, `repeated_table` and `long_runs`); model: 0 wrong of 6,718,224 codewords at the reset configuration (`repeated-words-model`), and of 161 million over the 36 entries with runs of 1,000 to 4,000 cycles (`python3 -m model.repeated_words --verify` at 45c4fde) | same RTL |
 | partition cells | 58,000 (locked, twice the estimate) | 68,731 synthesized, 76,637 placed | 68,665 and 77,282 |
 | partition outline | at most 19,300 um2 | 113.13 x 169.83 um, 19,213 um2 | same |
 | partition utilization at the floorplan | 52%, the check's band +/- 3 | **61.3%, missed** (`signoff/pending`); 65.3% routed | **61.3%, missed**; 65.5% routed |
